@@ -1,0 +1,188 @@
+Fiord-SLV specification
+=======================
+
+Fiord-SLV is the switched-network solver of a power-electronics hardware-in-the-loop
+processor. Once per model step it applies one switch event in each of eight
+16-node subnetworks, takes 128 node current injections and returns 128 node
+voltages. The subnetworks are joined by up to eight link branches. The design is
+built on ASAP7 under the restricted cell list and runs at 800 MHz. The ports,
+word formats and registers are given in the interface document; this document
+gives the arithmetic, the schedule, clocks and resets, the floorplan, the power
+grid, the cell list and scan.
+
+Network and method
+------------------
+
+Subnetwork ``s`` has the symmetric conductance matrix ``G_s`` of its 16 local
+nodes and keeps its inverse ``H = G_s⁻¹``. Link ``k`` is a resistance ``R_k``
+between its from-node in one subnetwork and its to-node in another, and its
+current ``i_k`` flows from the from-node to the to-node. In a subnetwork, the
+link has the local node ``n_k`` and the sign ``s_k``, which is +1 at the
+from-node and −1 at the to-node. ``L`` is the set of links with an end in the
+subnetwork.
+
+A switch event ``(p, q, Δg)`` adds the conductance ``Δg`` between local nodes p
+and q, or between p and ground. With ``u = e_p − e_q`` (or ``e_p``), the
+Sherman-Morrison formula gives the new inverse::
+
+    H' = H − β c cᵀ,   c = H u,   α = uᵀ H u,   β = Δg / (1 + Δg α)
+
+With ``B`` the incidence of the links (``s_k`` at ``n_k``), the node voltages
+``v`` and link currents ``i`` solve ``v = H'(j − B i)`` and ``Bᵀ v = diag(R) i``.
+Each subnetwork contributes ``Z = Bᵀ H' B`` and ``e = Bᵀ H' j`` to the 8 × 8 link
+system ``(Σ Z + diag R) i = Σ e``. The top solves it, and each subnetwork then
+corrects its own voltages by ``v = H' j − H' B i``.
+
+Arithmetic
+----------
+
+Every value is IEEE-754 binary32. Every operation of the solver is one of the two
+below, and the order of every sum is fixed, so the result does not depend on the
+lane count or the schedule.
+
+Fused multiply-add
+~~~~~~~~~~~~~~~~~~
+
+``fma(a, b, c)`` returns ``a·b + c`` rounded once, to nearest even, with these
+rules:
+
+- A subnormal input is read as zero of the same sign.
+- The exact result is rounded to 24 significant bits with an unbounded exponent.
+  If the rounded magnitude is below 2⁻¹²⁶, the result is zero with the sign of
+  the exact result. If it is 2¹²⁸ or more, the result is infinity of that sign.
+- A NaN input, ``∞·0`` and ``∞ − ∞`` give the quiet NaN 0x7FC0_0000. Other
+  infinite operands give the usual infinities.
+- An exact zero result is −0 when ``a·b`` and ``c`` are both −0, and +0 in every
+  other case.
+
+The solver uses three short forms:
+
+- ``mul(a, b) = fma(a, b, −0)``, which is the rounded product with the product's
+  zero sign,
+- ``add(a, b) = fma(a, 1, b)``, which is commutative,
+- a change of sign is exact and is applied to an operand's sign bit.
+
+Reciprocal
+~~~~~~~~~~
+
+``recip(x)`` is defined by the integer steps below. It is within one unit in the
+last place of ``1/x``, and correctly rounded for most inputs (the error figure
+is given under the reference model below).
+
+- A subnormal input is read as zero. ``recip(±0) = ±∞``, ``recip(±∞) = ±0``, and
+  a NaN gives 0x7FC0_0000.
+- Let the biased exponent be ``E`` and the fraction ``F``. If ``F`` is 0 the
+  result is the exact power of two, with biased exponent ``254 − E``; when that
+  is 0 the result is zero of the input's sign.
+- Otherwise ``M = 2²³ + F``, and the seed ``T = round(2²⁴ / (257 + 2i))`` is read
+  from a 128-entry table with ``i = F[22:16]`` (half-way cases round up; every
+  entry lies between 2¹⁵ and 2¹⁶).
+- First iteration: ``D0 = (2³⁹ − M·T) >> 12`` and ``Y1 = T·2¹⁰ + ((T·D0) >> 17)``.
+- Second iteration: ``D1 = (2⁴⁹ − M·Y1) >> 12`` and
+  ``Y2 = Y1·2⁴ + ((Y1·D1) >> 33)``.
+- Every ``>>`` is an arithmetic shift of a two's-complement value (it rounds
+  toward minus infinity). ``Y2 / 2³⁰`` approximates ``2²³ / M``.
+- If ``Y2 ≥ 2²⁹`` the significand is ``Y2[29:6]``, the round bit ``Y2[5]`` and
+  the sticky bits ``Y2[4:0]``, else ``Y2[28:5]``, ``Y2[4]``, ``Y2[3:0]`` and the
+  exponent is one lower. It is rounded to nearest even. A carry out of the
+  significand raises the exponent by one.
+- The biased result exponent is ``253 − E`` (one less after the shift, one more
+  after a carry). If it is 0 or less, the result is zero of the input's sign.
+
+Update of a subnetwork
+~~~~~~~~~~~~~~~~~~~~~~
+
+For an event with ``valid`` = 1, in the order given:
+
+#. ``t = fma(H[p,q], −2, H[p,p])`` and ``α = fma(H[q,q], 1, t)``. For a
+   ground event, ``α = H[p,p]``.
+#. ``den = fma(Δg, α, 1)``. If ``den`` is zero, infinite or NaN the update is
+   singular: it is skipped and the step goes on as for an event with
+   ``valid`` = 0.
+#. ``r = recip(den)`` and ``β = mul(Δg, r)``.
+#. ``c[i] = fma(H[i,q], −1, H[i,p])`` for every node i, or ``c[i] = H[i,p]`` for
+   a ground event.
+#. ``d[i] = mul(β, c[i])``.
+#. ``cj = mul(c[0], j[0])``, then ``cj = fma(c[i], j[i], cj)`` for i = 1 to 15.
+#. ``H'[i,j] = fma(−d[i], c[j], H[i,j])`` for i ≤ j, and ``H'[j,i] = H'[i,j]``.
+
+With ``valid`` = 0, or for a singular update, ``H' = H`` and no step above
+beyond the second is carried out.
+
+Solve in a subnetwork
+~~~~~~~~~~~~~~~~~~~~~
+
+#. ``w[i] = mul(H[i,0], j[0])``, then ``w[i] = fma(H[i,j], j[j], w[i])`` for
+   j = 1 to 15, from the old copy ``H``.
+#. ``v0[i] = fma(−d[i], cj, w[i])`` after an applied update, else
+   ``v0[i] = w[i]``.
+#. For every pair ``k ≤ l`` of ``L``: ``Z[k,l] = s_k·s_l·H'[a,b]`` with
+   ``a = min(n_k, n_l)`` and ``b = max(n_k, n_l)``. ``H'[a,b]`` is the value of
+   step 7 of the update, formed by the same operation.
+#. For every ``k`` of ``L``: ``e[k] = s_k·v0[n_k]``.
+#. After the link currents arrive, for each ``k`` of ``L`` from the highest
+   to the lowest: ``v[i] = fma(−s_k·i_k, H'[i, n_k], v[i])`` for every node i,
+   starting from ``v = v0``.
+
+Link system
+~~~~~~~~~~~
+
+The top keeps the upper triangle ``A[k,l]`` (k ≤ l) and the right-hand side
+``b[k]``. An enabled link's entries are summed from the words that arrive, with
+at most two terms each, and never depend on their order:
+
+- ``A[k,k] = add(add(Z_from[k,k], Z_to[k,k]), R_k)``: the two Z terms first, then
+  the resistance.
+- ``A[k,l]`` for ``k < l``: the single Z term, or ``add`` of the two, or +0 if
+  no subnetwork holds both links.
+- ``b[k] = add(e_from[k], e_to[k])``.
+- A disabled link has ``A[k,k] = 1``, ``A[k,l] = +0`` and ``b[k] = +0``, so the
+  factorization always has eight pivots.
+
+The factorization is LDLᵀ without pivoting, right-looking, with the pivot
+reciprocal ``r_k``. For k = 0 to 7:
+
+#. ``r_k = recip(A[k,k])``.
+#. ``l[i,k] = mul(A[k,i], r_k)`` for ``i > k``.
+#. ``A[i,i] = fma(−mul(A[k,i], A[k,i]), r_k, A[i,i])`` for ``i > k``.
+#. ``A[i,i+1] = fma(−mul(A[k,i], A[k,i+1]), r_k, A[i,i+1])`` for ``k < i < 7``.
+#. ``A[i,j] = fma(−l[i,k], A[k,j], A[i,j])`` for ``k < i`` and ``j ≥ i + 2``.
+
+The diagonal and the first off-diagonal are updated in product form: the product
+of two entries of row k is formed before ``r_k`` is known, so the next pivot
+follows its reciprocal by a single fused multiply-add, and the product that
+the pivot after it needs is ready two operations later. This keeps the pivot
+recurrence at 12 cycles (read, reciprocal, fused multiply-add, write).
+
+Forward substitution runs ``y = b``, then ``y[i] = fma(−l[i,k], y[k], y[i])`` for
+k = 0 to 7 and ``i > k``. Then ``z[k] = mul(y[k], r_k)``. Backward substitution
+runs ``x = z`` and, for k = 7 down to 0, takes ``i_k = x[k]`` as final and
+broadcasts it, then sets ``x[i] = fma(−l[k,i], x[k], x[i])`` for ``i < k``.
+
+Conditioning of the update
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The update loses accuracy when ``1 + Δg·α`` cancels. For example, with 1 Ω from
+p and q to ground and a 1 mΩ switch, closing it (Δg = +1000) and then opening it
+(Δg = −1000) leaves ``H[p,p]`` near 0.955 instead of 1. For each applied update
+the partition computes the number of cancelled bits::
+
+    loss = max(0, max(0, ex(Δg) + ex(α)) − ex(den))
+
+where ``ex`` is the unbiased exponent of a normal number, and the first inner
+term is taken as 0 when ``Δg`` or ``α`` is zero. If ``loss`` exceeds
+``CTRL.loss_limit``, the update is flagged as a cancellation and the host must
+reload that inverse with the solver stopped. Reloading while the solver runs is
+not supported in this release.
+
+Errors that stay under the limit still add up over many events. A pair of
+Δg = +30 and −30 on one node loses 5 bits at the opening and leaves the inverse
+about 3·10⁻⁵ wrong, and later updates keep such errors. The partition therefore
+keeps a drift estimate, in units of one rounding (2⁻²⁴ relative)::
+
+    drift = min(2³² − 1, drift + 2^min(2·loss, 31))
+
+for every applied update. It is cleared by a commit (a write of 1 to the
+subnetwork's ``INV_VALID`` bit) and by reset. When it exceeds ``DRIFT_LIMIT``
+the partition flags drift and the host must reload the inverse. The estimate
+grows linearly and is an upper bound for errors that do not cancel.
