@@ -186,3 +186,77 @@ for every applied update. It is cleared by a commit (a write of 1 to the
 subnetwork's ``INV_VALID`` bit) and by reset. When it exceeds ``DRIFT_LIMIT``
 the partition flags drift and the host must reload the inverse. The estimate
 grows linearly and is an upper bound for errors that do not cancel.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 800 MHz
+     - 100 MHz
+     - everything but the APB slave
+   * - ``pclk``
+     - ``pclk``
+     - 100 MHz
+     - 100 MHz
+     - APB slave and its half of the crossing
+
+The two clocks are asynchronous. The only paths between them are the request
+and acknowledge of the register crossing, each through a two-stage synchronizer,
+and the address, data and tag that the four-phase handshake holds stable while
+they are sampled. These paths are bounded by ``set_max_delay`` of 1.25 ns and
+have no hold check.
+
+``rst_n`` is asserted asynchronously and released through a two-stage reset
+synchronizer on ``clk``. A pipeline of two registers then carries a synchronous
+reset to each partition, so every partition leaves reset in the same cycle,
+four cycles after ``rst_n`` rises. The minimum length of 40 ns covers the
+synchronizer, the pipeline and the two ``pclk`` cycles that the APB half needs
+to see the core reset and end an access with an error. ``presetn`` is released
+through its own synchronizer on ``pclk``. Its minimum length of 20 ns covers two
+``pclk`` cycles, and the core half of the crossing sees the low request long
+before the APB half raises a new one. A reset of one domain alone leaves the
+other running, as the interface describes.
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1, every clock gate is open
+and both clock pins run at 100 MHz. Every flop except the reset and data
+synchronizers is a scan flop. A chain holds at most 250 flops, stays inside one
+partition or inside the top and never mixes clock domains. The top's chains hold
+only ``clk`` flops, and the APB slave's ``pclk`` flops form chains of their own.
+
+Cell list
+---------
+
+The restricted view is written at build time from the installed ASAP7 Liberty
+files, by removal only. These cells are removed:
+
+- every logic cell below x1 drive (names with ``xp``), fillers and taps kept,
+- every SLVT flop, latch and clock gate,
+- every AOI or OAI gate whose stage has three transistors in series, and every AO
+  or OA cell built on such a stage, as read from the kit's transistor netlists.
+
+AOI21, AOI22, OAI21, OAI22, AO21, AO22, OA21 and OA22 remain at x1 and above.
+SLVT combinational cells may be at most 28% of the instances at each level.
+Synthesis, the adder map, the clock tree, repair, tie and filler cells all take
+their cells from this view. An audit of every netlist and routed database
+reports the banned masters (there must be none) and the SLVT share.
+
+Power
+-----
+
+The static drop allowed on each rail is 2.5% of the supply, shared as 1.0% inside
+a partition and 1.5% at the top, because the drops of the two levels add. Each
+SRAM is counted at 2 mW. The partition has M1 and M2 rails, M5 and M6 straps and
+a grid over the SRAMs, and brings VDD and VSS out as M6 straps. The top adds M7
+straps over the partitions' M6 pins and an M8 and M9 mesh over the whole die.
+The top is fed at the bump sites of the chip's flip-chip array, VDD and VSS each
+on a 50 µm grid, on the M9 straps under each pad. The process-monitor keep-out
+has no metal from M1 to M7.
