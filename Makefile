@@ -1,0 +1,123 @@
+# Fiord-SLV build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := ci
+
+BUILD := build
+THREADS ?= 6
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export TMPDIR ?= /tmp
+export PYTHON_EXE ?= python3
+
+# ORFS calls, one work area for both levels
+ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base NUM_CORES=$(THREADS)
+SUBNET_ORFS := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fiord_subnet/config.mk
+TOP_ORFS := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fiord_slv/config.mk
+SUBNET_RESULTS := $(ORFS_WORK)/results/asap7/fiord_subnet/base
+TOP_RESULTS := $(ORFS_WORK)/results/asap7/fiord_slv/base
+SUBNET_OUT := $(BUILD)/fiord_subnet
+TOP_OUT := $(BUILD)/fiord_slv
+OPENROAD := openroad -no_splash -threads $(THREADS) -exit
+
+# Stage inputs, hashed by content
+KIT_INPUTS := scripts/cell_list.tcl
+FLOW_COMMON := flow/asap7.mk $(wildcard flow/scripts/*.tcl)
+SUBNET_RTL := rtl/fiord_pkg.sv $(filter-out rtl/fiord_pkg.sv rtl/fiord_slv.sv,$(wildcard rtl/fiord_*.sv)) $(wildcard rtl/subnet_*.sv)
+SUBNET_SDC := constraints/fiord_subnet.func.sdc
+SUBNET_SYNTH_INPUTS = $(FLOW_COMMON) flow/fiord_subnet/config.mk $(SUBNET_RTL) $(SUBNET_SDC) $(wildcard $(BUILD)/kit/*)
+SUBNET_PLACE_INPUTS = $(FLOW_COMMON) $(wildcard flow/fiord_subnet/*) $(SUBNET_SDC) $(SUBNET_OUT)/synth/1_synth.v
+TOP_RTL := $(wildcard rtl/*.sv)
+TOP_SDC := constraints/fiord_slv.func.sdc
+TOP_SYNTH_INPUTS = $(FLOW_COMMON) flow/fiord_slv/config.mk $(TOP_RTL) $(TOP_SDC) $(wildcard $(BUILD)/kit/*)
+
+# Run a stage when the hash of its inputs differs from the last successful run
+# (1: stage name, 2: input files, 3: command)
+define stage
+	@mkdir -p $(BUILD)/stamps
+	@hash=$$(sha256sum $(sort $(2)) | sha256sum | cut -c1-64); \
+	if [ -f $(BUILD)/stamps/$(1) ] && [ "$$(cat $(BUILD)/stamps/$(1))" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged, kept"; \
+	else \
+	  echo "$(1): running"; \
+	  rm -f $(BUILD)/stamps/$(1); \
+	  start=$$(date +%s); \
+	  ( $(3) ); \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	  echo $$hash > $(BUILD)/stamps/$(1); \
+	fi
+endef
+
+.PHONY: kit synth-subnet place-subnet synth-top check ci signoff clean
+
+# Restricted cell view
+kit:
+	$(call stage,kit,$(KIT_INPUTS),tclsh scripts/cell_list.tcl --out $(BUILD)/kit --jobs $(THREADS))
+
+# Partition synthesis
+synth-subnet: kit
+	$(call stage,synth-subnet,$(SUBNET_SYNTH_INPUTS),\
+	  $(SUBNET_ORFS) clean_synth && \
+	  $(SUBNET_ORFS) synth && \
+	  mkdir -p $(SUBNET_OUT)/synth && \
+	  cp $(SUBNET_RESULTS)/1_2_yosys.v $(SUBNET_OUT)/synth/1_synth.v && \
+	  cp $(ORFS_WORK)/reports/asap7/fiord_subnet/base/synth_stat.txt $(SUBNET_OUT)/synth/synth_stat.txt)
+
+# Partition floorplan, scan and placement, then the placed timing report
+place-subnet: synth-subnet
+	$(call stage,place-subnet,$(SUBNET_PLACE_INPUTS),\
+	  $(SUBNET_ORFS) clean_floorplan clean_place && \
+	  $(SUBNET_ORFS) place && \
+	  cp $(SUBNET_RESULTS)/3_place.odb $(SUBNET_OUT)/placed.odb && \
+	  cp $(SUBNET_RESULTS)/3_place.sdc $(SUBNET_OUT)/placed.sdc && \
+	  $(SUBNET_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_6_report \
+	    FIORD_REPORT=$(CURDIR)/$(SUBNET_OUT)/placed_report.txt FIORD_IMAGE=$(CURDIR)/$(SUBNET_OUT)/placed.png)
+
+# Top synthesis, with the partition as a black box
+synth-top: kit
+	$(call stage,synth-top,$(TOP_SYNTH_INPUTS),\
+	  $(TOP_ORFS) clean_synth && \
+	  $(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v && \
+	  mkdir -p $(TOP_OUT)/synth && \
+	  cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_OUT)/synth/1_synth.v && \
+	  cp $(ORFS_WORK)/reports/asap7/fiord_slv/base/synth_stat.txt $(TOP_OUT)/synth/synth_stat.txt)
+
+# Floorplan and scan targets on the placed partition and on both levels' settings,
+# then the bad settings case, which must fail
+check: place-subnet
+	@echo "check: partition"
+	CHECK_LEVEL=fiord_subnet CHECK_ODB=$(SUBNET_OUT)/placed.odb CHECK_SETTINGS=flow/fiord_subnet/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+	@echo "check: top settings"
+	CHECK_LEVEL=fiord_slv CHECK_SETTINGS=flow/fiord_slv/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+	@echo "check: bad settings case must fail"
+	@if CHECK_LEVEL=fiord_subnet CHECK_ODB=$(SUBNET_OUT)/placed.odb \
+	    CHECK_SETTINGS=tests/cases/check_floorplan_bad.mk $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(SUBNET_OUT)/check_bad_case.log 2>&1; then \
+	  echo "check: bad settings case passed, so the check cannot fail"; exit 1; \
+	else \
+	  grep "FAIL" $(SUBNET_OUT)/check_bad_case.log; echo "check: bad settings case failed as it must"; \
+	fi
+
+# Continuous integration
+ci:
+	signoff run signoff/fiord_slv.toml --only lock,design,bench
+	$(MAKE) --no-print-directory place-subnet
+	signoff run signoff/fiord_subnet.toml --early $(SUBNET_OUT)/placed.odb
+	$(MAKE) --no-print-directory synth-top
+	signoff run signoff/fiord_slv.toml --early $(TOP_OUT)/synth/1_synth.v
+	$(MAKE) --no-print-directory check
+
+# Full sign-off: this flow stops at placement, so the whole runs fail on the missing layouts
+signoff: place-subnet synth-top
+	status=0; \
+	signoff run signoff/fiord_subnet.toml || status=1; \
+	signoff run signoff/fiord_slv.toml || status=1; \
+	echo "signoff: clock tree, routing and GDS are not in the flow yet"; \
+	exit 1
+
+clean:
+	rm -rf $(ORFS_WORK) $(SUBNET_OUT) $(TOP_OUT) $(BUILD)/kit $(BUILD)/stamps

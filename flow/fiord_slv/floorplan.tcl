@@ -1,0 +1,47 @@
+# Top floorplan: partitions around the centre tile
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db] getDbuPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set channel [expr { round($::env(FIORD_CHANNEL) * $dbu) }]
+set strip [expr { round($::env(FIORD_KEEP_OUT) * $dbu) }]
+
+# Find the partitions, in name order
+set partitions {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "fiord_subnet" } {
+    lappend partitions $inst
+  }
+}
+set partitions [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
+if { [llength $partitions] != 8 } {
+  utl::error FLW 940 "floorplan: expected eight fiord_subnet instances, found [llength $partitions]"
+}
+set tile_width [[[lindex $partitions 0] getMaster] getWidth]
+set tile_height [[[lindex $partitions 0] getMaster] getHeight]
+
+# Place each partition in its tile, its pin corner turned to the centre tile and its scan edges to the die edge
+set tiles {
+  {0 1 MY} {0 2 MY} {1 2 R0} {2 2 R0} {2 1 R0} {2 0 MX} {1 0 MX} {0 0 R180}
+}
+foreach inst $partitions tile $tiles {
+  lassign $tile column row orientation
+  set x [expr { [$core xMin] + $strip + $column * ($tile_width + $channel) }]
+  set y [expr { [$core yMin] + $row * ($tile_height + $channel) }]
+  place_macro -macro_name [$inst getName] -location [list [expr { double($x) / $dbu }] \
+    [expr { double($y) / $dbu }]] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  puts "floorplan: [$inst getName] in tile $column,$row $orientation"
+}
+
+# Block the process-monitor corner for cells and for routing on M1 to M7
+set keep_out [expr { round($::env(FIORD_KEEP_OUT) * $dbu) }]
+set x0 [$die xMin]
+set y0 [$die yMin]
+odb::dbBlockage_create $block $x0 $y0 [expr { $x0 + $keep_out }] [expr { $y0 + $keep_out }]
+foreach name {M1 M2 M3 M4 M5 M6 M7} {
+  set layer [[[ord::get_db] getTech] findLayer $name]
+  odb::dbObstruction_create $block $layer $x0 $y0 [expr { $x0 + $keep_out }] [expr { $y0 + $keep_out }]
+}
+puts "floorplan: keep-out of $::env(FIORD_KEEP_OUT) um at the south-west corner"

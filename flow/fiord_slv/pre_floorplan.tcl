@@ -1,0 +1,17 @@
+# Top die and scan flops
+
+# Size the die from the partition's abstract: a 3 x 3 grid of tiles with channels, and the keep-out strip on the west
+set master [[ord::get_db] findMaster fiord_subnet]
+if { $master == "NULL" } {
+  utl::error FLW 941 "floorplan: no abstract of fiord_subnet is loaded"
+}
+set dbu [[ord::get_db] getDbuPerMicron]
+set tile_width [expr { double([$master getWidth]) / $dbu }]
+set tile_height [expr { double([$master getHeight]) / $dbu }]
+set width [expr { $::env(FIORD_KEEP_OUT) + 3 * $tile_width + 2 * $::env(FIORD_CHANNEL) }]
+set height [expr { 3 * $tile_height + 2 * $::env(FIORD_CHANNEL) }]
+set ::env(DIE_AREA) "0 0 $width $height"
+set ::env(CORE_AREA) "0 0 $width $height"
+puts [format "floorplan: die %.1f x %.1f um, aspect %.2f" $width $height [expr { $width / $height }]]
+
+source $::env(FIORD_FLOW)/scripts/scan_replace.tcl

@@ -1,0 +1,361 @@
+// Schur intake of Z and e words
+
+module schur_intake (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_enable,
+  input  logic                  clear,
+  input  logic                  active,
+  input  logic [7:0]            link_enable,
+  input  logic [7:0][6:0]       link_from,
+  input  logic [7:0][6:0]       link_to,
+  input  logic [7:0][31:0]      link_resistance,
+  input  logic [7:0]            z_valid,
+  output logic [7:0]            z_ready,
+  input  logic [7:0][1:0]       z_kind,
+  input  logic [7:0][5:0]       z_index,
+  input  logic [7:0][31:0]      z_data,
+  output logic [5:0]            read_address,
+  input  logic [31:0]           read_data,
+  output logic [2:0]            rhs_address,
+  input  logic [31:0]           rhs_data,
+  output logic                  write_enable,
+  output logic [5:0]            write_address,
+  output logic [31:0]           write_data,
+  output logic                  z_final,
+  output logic                  e_final
+);
+
+  localparam logic [5:0] RHS_BASE = 6'd36;
+  localparam int ENTRIES = 44;
+
+  // expected word counts from the link map
+  logic [6:0] z_total;
+  logic [4:0] e_total;
+  logic [6:0] z_expected;
+  logic [4:0] e_expected;
+
+  always_comb begin
+    z_total = '0;
+    e_total = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (link_enable[k]) begin
+        z_total = z_total + 7'd2;
+        e_total = e_total + 5'd2;
+      end
+      for (int l = k + 1; l < 8; l++) begin
+        if (link_enable[k] && link_enable[l]) begin
+          z_total = z_total + 7'(link_from[k][6:4] == link_from[l][6:4]);
+          z_total = z_total + 7'(link_from[k][6:4] == link_to[l][6:4]);
+          z_total = z_total + 7'(link_to[k][6:4] == link_from[l][6:4]);
+          z_total = z_total + 7'(link_to[k][6:4] == link_to[l][6:4]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      z_expected <= '0;
+      e_expected <= '0;
+    end else if (clear) begin
+      z_expected <= z_total;
+      e_expected <= e_total;
+    end
+  end
+
+  // entry address of each arriving word
+  logic [7:0][5:0] arrival_address;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      if (z_kind[s] == fiord_pkg::UP_E) begin
+        arrival_address[s] = RHS_BASE + 6'(z_index[s][2:0]);
+      end else begin
+        arrival_address[s] = row_base(z_index[s][5:3]) + 6'(z_index[s][2:0]) - 6'(z_index[s][5:3]);
+      end
+    end
+  end
+
+  // stream buffers
+  logic [7:0] full;
+  logic [7:0] grant;
+  logic [7:0] take;
+  logic [7:0][5:0] buffer_address;
+  logic [7:0][31:0] buffer_data;
+
+  assign z_ready = {8{active}} & (~full | grant);
+  assign take = z_valid & z_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full <= '0;
+    end else begin
+      full <= take | (full & ~grant);
+    end
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_buffer
+    logic gated_clk;
+
+    fiord_clock_gate u_gate (
+      .clk(clk),
+      .enable(take[s] || !rst_n),
+      .test_enable(test_enable),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        buffer_address[s] <= '0;
+        buffer_data[s] <= '0;
+      end else begin
+        buffer_address[s] <= arrival_address[s];
+        buffer_data[s] <= z_data[s];
+      end
+    end
+  end
+
+  // entry stage
+  logic entry_valid;
+  logic entry_first;
+  logic [5:0] entry_address;
+  logic [31:0] entry_data;
+  logic entry_advance;
+  logic entry_free;
+
+  // sum stage
+  logic sum_valid;
+  logic sum_first;
+  logic [5:0] sum_address;
+  logic [31:0] sum_data;
+  logic [31:0] sum_operand;
+
+  // adder pipeline tags
+  logic [3:0] tag_valid;
+  logic [3:0] tag_resistance;
+  logic [3:0][5:0] tag_address;
+  logic lands_final;
+  logic lands_sum;
+
+  assign lands_final = tag_valid[2] && !tag_resistance[2];
+  assign lands_sum = tag_valid[2] && tag_resistance[2];
+
+  // A first term is written from the sum stage, so it waits while a result lands there.
+  // A second term waits while a diagonal sum returns to the adder for its resistance.
+  assign entry_advance = entry_valid && (entry_first ? !lands_final : !lands_sum);
+  assign entry_free = !entry_valid || entry_advance;
+
+  // round-robin grant among full buffers
+  logic [2:0] last_grant;
+  logic [2:0] grant_index;
+  logic grant_any;
+
+  always_comb begin
+    grant = '0;
+    grant_index = '0;
+    grant_any = 1'b0;
+    for (int offset = 1; offset <= 8; offset++) begin
+      if (!grant_any && full[3'(last_grant + 3'(offset))] && entry_free) begin
+        grant_any = 1'b1;
+        grant_index = 3'(last_grant + 3'(offset));
+      end
+    end
+    if (grant_any) begin
+      grant[grant_index] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_grant <= '0;
+    end else if (grant_any) begin
+      last_grant <= grant_index;
+    end
+  end
+
+  // first-term flags, one per entry
+  logic [ENTRIES-1:0] seen;
+  logic [5:0] granted_address;
+
+  assign granted_address = buffer_address[grant_index];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen <= '0;
+    end else if (clear) begin
+      seen <= '0;
+    end else if (grant_any) begin
+      seen[granted_address] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+      entry_first <= 1'b0;
+      entry_address <= '0;
+      entry_data <= '0;
+    end else begin
+      if (entry_free) begin
+        entry_valid <= grant_any;
+      end
+      if (grant_any) begin
+        entry_first <= !seen[granted_address];
+        entry_address <= granted_address;
+        entry_data <= buffer_data[grant_index];
+      end
+    end
+  end
+
+  // read the first term, or take it from the sum stage that writes it now
+  logic entry_rhs;
+  logic [31:0] stored_term;
+
+  assign entry_rhs = entry_address >= RHS_BASE;
+  assign read_address = entry_address;
+  assign rhs_address = 3'(entry_address - RHS_BASE);
+  assign stored_term = entry_rhs ? rhs_data : read_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+      sum_first <= 1'b0;
+      sum_address <= '0;
+      sum_data <= '0;
+      sum_operand <= '0;
+    end else begin
+      sum_valid <= entry_advance;
+      if (entry_advance) begin
+        sum_first <= entry_first;
+        sum_address <= entry_address;
+        sum_data <= entry_data;
+        if (sum_valid && sum_first && sum_address == entry_address) begin
+          sum_operand <= sum_data;
+        end else begin
+          sum_operand <= stored_term;
+        end
+      end
+    end
+  end
+
+  // intake adder: add(a, b) = fma(a, 1, b)
+  logic adder_in_valid;
+  logic [31:0] adder_a;
+  logic [31:0] adder_c;
+  logic adder_out_valid;
+  logic [31:0] adder_result;
+  logic recirculate;
+  logic [2:0] resistance_index;
+
+  assign recirculate = tag_valid[3] && tag_resistance[3];
+  assign resistance_index = diagonal_link(tag_address[3]);
+  assign adder_in_valid = recirculate || (sum_valid && !sum_first);
+  assign adder_a = recirculate ? adder_result : sum_data;
+  assign adder_c = recirculate ? link_resistance[resistance_index] : sum_operand;
+
+  fiord_fma u_adder (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(adder_in_valid),
+    .a(adder_a),
+    .b(fiord_pkg::FP_ONE),
+    .c(adder_c),
+    .out_valid(adder_out_valid),
+    .result(adder_result)
+  );
+
+  // diagonal sums go round once more for the resistance
+  logic sum_diagonal;
+
+  assign sum_diagonal = is_diagonal(sum_address);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+      tag_resistance <= '0;
+      tag_address <= '0;
+    end else begin
+      tag_valid <= {tag_valid[2:0], adder_in_valid};
+      tag_resistance <= {tag_resistance[2:0], !recirculate && sum_diagonal};
+      tag_address <= {tag_address[2:0], recirculate ? tag_address[3] : sum_address};
+    end
+  end
+
+  // write a first term or a final sum
+  assign write_enable = (sum_valid && sum_first) || (tag_valid[3] && !tag_resistance[3]);
+  assign write_address = (sum_valid && sum_first) ? sum_address : tag_address[3];
+  assign write_data = (sum_valid && sum_first) ? sum_data : adder_result;
+
+  // count words and watch for the last write
+  logic [6:0] z_count;
+  logic [4:0] e_count;
+  logic z_pending;
+  logic e_pending;
+
+  always_comb begin
+    z_pending = (entry_valid && entry_address < RHS_BASE) || (sum_valid && sum_address < RHS_BASE);
+    e_pending = (entry_valid && entry_address >= RHS_BASE) || (sum_valid && sum_address >= RHS_BASE);
+    for (int t = 0; t < 4; t++) begin
+      z_pending = z_pending || (tag_valid[t] && tag_address[t] < RHS_BASE);
+      e_pending = e_pending || (tag_valid[t] && tag_address[t] >= RHS_BASE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      z_count <= '0;
+      e_count <= '0;
+      z_final <= 1'b0;
+      e_final <= 1'b0;
+    end else if (clear) begin
+      z_count <= '0;
+      e_count <= '0;
+      z_final <= 1'b0;
+      e_final <= 1'b0;
+    end else begin
+      if (grant_any && granted_address < RHS_BASE) begin
+        z_count <= z_count + 7'd1;
+      end
+      if (grant_any && granted_address >= RHS_BASE) begin
+        e_count <= e_count + 5'd1;
+      end
+      z_final <= active && z_count == z_expected && !z_pending;
+      e_final <= active && e_count == e_expected && !e_pending;
+    end
+  end
+
+  function automatic logic [5:0] row_base(input logic [2:0] row);
+    case (row)
+      3'd0: row_base = 6'd0;
+      3'd1: row_base = 6'd8;
+      3'd2: row_base = 6'd15;
+      3'd3: row_base = 6'd21;
+      3'd4: row_base = 6'd26;
+      3'd5: row_base = 6'd30;
+      3'd6: row_base = 6'd33;
+      default: row_base = 6'd35;
+    endcase
+  endfunction
+
+  function automatic logic is_diagonal(input logic [5:0] address);
+    case (address)
+      6'd0, 6'd8, 6'd15, 6'd21, 6'd26, 6'd30, 6'd33, 6'd35: is_diagonal = 1'b1;
+      default: is_diagonal = 1'b0;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] diagonal_link(input logic [5:0] address);
+    case (address)
+      6'd8: diagonal_link = 3'd1;
+      6'd15: diagonal_link = 3'd2;
+      6'd21: diagonal_link = 3'd3;
+      6'd26: diagonal_link = 3'd4;
+      6'd30: diagonal_link = 3'd5;
+      6'd33: diagonal_link = 3'd6;
+      6'd35: diagonal_link = 3'd7;
+      default: diagonal_link = 3'd0;
+    endcase
+  endfunction
+
+endmodule

@@ -1,0 +1,86 @@
+// Update conditioning, drift estimate and step flags
+
+module subnet_conditioning (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic limits_write,
+  input  logic [63:0] limits_data,
+  input  logic commit,
+  input  logic step_begin,
+  input  logic check,
+  input  logic [31:0] delta_g,
+  input  logic [31:0] alpha,
+  input  logic [31:0] den,
+  input  logic non_finite,
+  output logic singular,
+  output logic [3:0] flags
+);
+
+  logic [7:0] loss_limit;
+  logic [31:0] drift_limit;
+  logic [31:0] drift;
+  logic [9:0] term;
+  logic [9:0] loss;
+  logic [4:0] shift;
+  logic [32:0] drift_sum;
+  logic [31:0] drift_next;
+  logic [3:0] events;
+
+  // the drift flag follows the estimate against the current limit
+  assign flags = {events[3], drift > drift_limit, events[1:0]};
+
+  // zero, infinite or NaN denominator
+  assign singular = den[30:23] == 8'd0 || den[30:23] == 8'd255;
+
+  // count the cancelled bits in biased exponents
+  always_comb begin
+    logic [9:0] product_exponent;
+    product_exponent = 10'(delta_g[30:23]) + 10'(alpha[30:23]);
+    if (delta_g[30:23] == 8'd0 || alpha[30:23] == 8'd0 || product_exponent <= 10'd254) begin
+      term = 10'd127;
+    end else begin
+      term = product_exponent - 10'd127;
+    end
+    if (term > 10'(den[30:23])) begin
+      loss = term - 10'(den[30:23]);
+    end else begin
+      loss = '0;
+    end
+    shift = (loss >= 10'd16) ? 5'd31 : 5'(2 * loss);
+    drift_sum = 33'(drift) + (33'd1 << shift);
+    drift_next = drift_sum[32] ? 32'hFFFF_FFFF : drift_sum[31:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loss_limit <= '0;
+      drift_limit <= 32'h0002_8F5C;
+      drift <= '0;
+      events <= '0;
+    end else begin
+      if (limits_write) begin
+        loss_limit <= limits_data[7:0];
+        drift_limit <= limits_data[63:32];
+      end
+      if (commit) begin
+        drift <= '0;
+      end else if (check && !singular) begin
+        drift <= drift_next;
+      end
+      if (step_begin) begin
+        events <= '0;
+      end else begin
+        if (check && singular) begin
+          events[0] <= 1'b1;
+        end
+        if (check && !singular && loss > 10'(loss_limit)) begin
+          events[1] <= 1'b1;
+        end
+        if (non_finite) begin
+          events[3] <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,64 @@
+// APB slave
+
+module top_apb_slave (
+  input  logic pclk,
+  input  logic rst_n,
+  input  logic async_rst_n,
+
+  input  logic apb_psel,
+  input  logic apb_penable,
+  input  logic apb_pwrite,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0] apb_paddr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic apb_pready,
+  output logic apb_pslverr,
+
+  output logic access_request,
+  output logic [15:2] access_address,
+  output logic access_write,
+  output logic [31:0] access_wdata,
+  input  logic access_done,
+  input  logic [31:0] access_rdata,
+  input  logic access_error
+);
+
+  logic ready_q;
+
+  // Start an access in its access phase
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      access_request <= 1'b0;
+    end else if (access_done) begin
+      access_request <= 1'b0;
+    end else if (apb_psel && apb_penable && !ready_q) begin
+      access_request <= 1'b1;
+    end
+  end
+
+  // The bus holds address and data for the whole transfer
+  assign access_address = apb_paddr[15:2];
+  assign access_write = apb_pwrite;
+  assign access_wdata = apb_pwdata;
+
+  // End the transfer for one cycle
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      apb_prdata <= '0;
+      apb_pslverr <= 1'b0;
+    end else begin
+      ready_q <= access_done;
+      if (access_done) begin
+        apb_prdata <= access_rdata;
+        apb_pslverr <= access_error;
+      end
+    end
+  end
+
+  // Hold pready low from the instant the APB reset asserts
+  assign apb_pready = ready_q & async_rst_n;
+
+endmodule
