@@ -65,7 +65,7 @@ synth-subnet: kit
 	  cp $(SUBNET_RESULTS)/1_2_yosys.v $(SUBNET_OUT)/synth/1_synth.v && \
 	  cp $(ORFS_WORK)/reports/asap7/fiord_subnet/base/synth_stat.txt $(SUBNET_OUT)/synth/synth_stat.txt)
 
-# Partition floorplan, scan and placement, then the placed timing report
+# Partition floorplan, scan and placement, then the placed timing report and an abstract for the top
 place-subnet: synth-subnet
 	$(call stage,place-subnet,$(SUBNET_PLACE_INPUTS),\
 	  $(SUBNET_ORFS) clean_floorplan clean_place && \
@@ -73,15 +73,19 @@ place-subnet: synth-subnet
 	  cp $(SUBNET_RESULTS)/3_place.odb $(SUBNET_OUT)/placed.odb && \
 	  cp $(SUBNET_RESULTS)/3_place.sdc $(SUBNET_OUT)/placed.sdc && \
 	  $(SUBNET_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_6_report \
-	    FIORD_REPORT=$(CURDIR)/$(SUBNET_OUT)/placed_report.txt FIORD_IMAGE=$(CURDIR)/$(SUBNET_OUT)/placed.png)
+	    FIORD_REPORT=$(CURDIR)/$(SUBNET_OUT)/placed_report.txt FIORD_IMAGE=$(CURDIR)/$(SUBNET_OUT)/placed.png && \
+	  $(SUBNET_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place && \
+	  cp $(SUBNET_RESULTS)/fiord_subnet.lef $(SUBNET_RESULTS)/fiord_subnet_typ.lib $(SUBNET_OUT)/)
 
-# Top synthesis, with the partition as a black box
+# Top synthesis, with the partition as a black box. Yosys-slang gives the black box the partition's
+# genvar as a parameter, which no netlist reader accepts, so the copy drops it.
 synth-top: kit
 	$(call stage,synth-top,$(TOP_SYNTH_INPUTS),\
 	  $(TOP_ORFS) clean_synth && \
 	  $(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v && \
 	  mkdir -p $(TOP_OUT)/synth && \
-	  cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_OUT)/synth/1_synth.v && \
+	  perl -0pe 's/\bfiord_subnet\s+#\((?:[^()]++|\([^()]*\))*\)/fiord_subnet/g' \
+	    $(TOP_RESULTS)/1_2_yosys.v > $(TOP_OUT)/synth/1_synth.v && \
 	  cp $(ORFS_WORK)/reports/asap7/fiord_slv/base/synth_stat.txt $(TOP_OUT)/synth/synth_stat.txt)
 
 # Floorplan and scan targets on the placed partition and on both levels' settings,

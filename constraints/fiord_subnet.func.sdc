@@ -26,8 +26,8 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Port budgets
-# Give the top 750 ps of each port path, because every port is registered at its pin here and again in the
-# centre tile, and the top needs about 300 ps of that for its flop, its route of up to 150 um and their skew
+# Give the top 750 ps of each port path. Every port is registered at its pin here and again in the centre tile,
+# the top's register and a route of up to 150 um take about 270 ps, and the rest covers the skew between the levels.
 set core [at_mean_arrival clk]
 
 # Distributor, link broadcast, step start, result ready and reset, all registered at the pin

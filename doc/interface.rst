@@ -113,7 +113,9 @@ Top-level ports
      - 216, 216
      - ``clk``
      - Scan chains: 24 for each partition copy (partition ``s`` owns bits
-       ``24*s`` to ``24*s+23``) and 24 for the top (bits 192 to 215)
+       ``24*s`` to ``24*s+23``) and 24 for the top (bits 192 to 215). Bit 215
+       is the APB slave's chain and is clocked by ``pclk``; every other chain
+       is clocked by ``clk``
 
 Streams
 -------

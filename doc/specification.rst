@@ -65,9 +65,11 @@ The solver uses three short forms:
 Reciprocal
 ~~~~~~~~~~
 
-``recip(x)`` is defined by the integer steps below. It is within one unit in the
-last place of ``1/x``, and correctly rounded for most inputs (the error figure
-is given under the reference model below).
+``recip(x)`` is defined by the integer steps below. Over all 2²³ − 1 fractions
+that are not zero, its result is never more than one unit in the last place from
+the correctly rounded ``1/x``, its largest error against the exact ``1/x`` is
+0.519 units in the last place, and 99.19% of the results are correctly rounded
+(exhaustive run of the reciprocal's unit test).
 
 - A subnormal input is read as zero. ``recip(±0) = ±∞``, ``recip(±∞) = ±0``, and
   a NaN gives 0x7FC0_0000.
@@ -85,7 +87,9 @@ is given under the reference model below).
 - If ``Y2 ≥ 2²⁹`` the significand is ``Y2[29:6]``, the round bit ``Y2[5]`` and
   the sticky bits ``Y2[4:0]``, else ``Y2[28:5]``, ``Y2[4]``, ``Y2[3:0]`` and the
   exponent is one lower. It is rounded to nearest even. A carry out of the
-  significand raises the exponent by one.
+  significand raises the exponent by one. Over all fractions ``Y2`` is at least
+  2²⁹ and no carry occurs, so the hardware leaves out both branches, and ``D1``
+  is always positive.
 - The biased result exponent is ``253 − E`` (one less after the shift, one more
   after a carry). If it is 0 or less, the result is zero of the input's sign.
 
@@ -230,7 +234,28 @@ In ``shift`` mode ``scan_en`` and ``test_mode`` are 1, every clock gate is open
 and both clock pins run at 100 MHz. Every flop except the reset and data
 synchronizers is a scan flop. A chain holds at most 250 flops, stays inside one
 partition or inside the top and never mixes clock domains. The top's chains hold
-only ``clk`` flops, and the APB slave's ``pclk`` flops form chains of their own.
+only ``clk`` flops, except chain 215, which holds the APB slave's ``pclk`` flops.
+
+Partition budgets
+-----------------
+
+Every partition port is registered next to its pin, and the top registers the
+other end in the centre tile, so each path between the levels is one hop from
+register to register over a top route of under 150 µm. At the slow corner with
+the 5% derate such a hop takes about 310 ps: about 90 ps from the clock to the
+launching register's output, two BUFx4 stages of about 70 ps each over 75 µm,
+about 30 ps of wire and 30 ps of setup. The partition's constraints therefore give
+the top 750 ps of the 1,250 ps period as input and output delay, counted from the
+mean clock arrival at the partition's registers. That leaves the partition 470 ps
+after the setup uncertainty, of which a port needs about 100 ps (input buffer and
+setup) or 160 ps (clock to output and output buffer), so the port registers stay
+at their pins. The top's register and route take about 270 ps on a partition
+input and 210 ps on an output, which leaves about 480 ps for the clock skew
+between the partition's registers and the centre tile's. The flat timing of both
+levels checks the real figure. The minimum delays are 0, so the partition meets
+hold at its own pins whatever the top's route. In ``shift`` every partition port
+gets 3.5 ns: the 3 ns that the tester takes at the die edge and 500 ps for the
+route to the partition's scan pins.
 
 Cell list
 ---------

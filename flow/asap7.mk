@@ -31,6 +31,10 @@ override DONT_USE_CELLS = $(FIORD_DONT_USE) DFFHQx4* DFFLQx4* SDF* ICG*
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export SYNTH_HDL_FRONTEND = slang
+
+# Keep every array in flops: SRAMs come only through their wrapper, and slang's inferred memories
+# with continuous writes are left unmapped by yosys
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 export SYNTH_SCRIPT = $(FIORD_ROOT)/flow/scripts/synth.tcl
 
 # Routing and estimates

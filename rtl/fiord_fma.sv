@@ -66,9 +66,9 @@ module fiord_fma (
   assign product_exponent = $signed({2'b00, a[30:23]}) + $signed({2'b00, b[30:23]}) - 10'sd100;
   assign difference = product_exponent - $signed({2'b00, c[30:23]});
 
-  // When the addend is so large that the product stays below a quarter of
-  // its last place, both are summed unshifted: the rounding still returns the
-  // addend, and the exponent is taken from it. A zero product goes the same way.
+  // When the product stays below a quarter of the addend's last place, the
+  // addend is not shifted and the exponent is taken from it. The rounding then
+  // returns the addend exactly. A zero product goes the same way.
   assign addend_dominant = product_zero | ((difference < 0) & ~zero_c);
   assign shift = addend_dominant ? 7'd0
                : (difference > 10'sd97) ? 7'd97

@@ -13,7 +13,7 @@ module fiord_recip (
   logic [22:0] fraction_in;
   logic power_of_two;
   logic [7:0] exponent_out;
-  logic [8:0] head;
+  logic [8:0] sign_exponent;
   logic use_fraction;
   logic nan;
 
@@ -26,13 +26,13 @@ module fiord_recip (
   always_comb begin
     use_fraction = 1'b0;
     if (nan) begin
-      head = 9'h0FF;
+      sign_exponent = 9'h0FF;
     end else if (exponent_in == 8'd0) begin
-      head = {x[31], 8'hFF};
+      sign_exponent = {x[31], 8'hFF};
     end else if (exponent_in >= (power_of_two ? 8'd254 : 8'd253)) begin
-      head = {x[31], 8'd0};
+      sign_exponent = {x[31], 8'd0};
     end else begin
-      head = {x[31], exponent_out};
+      sign_exponent = {x[31], exponent_out};
       use_fraction = !power_of_two;
     end
   end
@@ -193,7 +193,7 @@ module fiord_recip (
 
   // Register the first stage
   logic valid_1;
-  logic [8:0] head_1;
+  logic [8:0] sign_exponent_1;
   logic use_fraction_1;
   logic nan_1;
   logic [22:0] fraction_1;
@@ -204,7 +204,7 @@ module fiord_recip (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_1 <= 1'b0;
-      head_1 <= '0;
+      sign_exponent_1 <= '0;
       use_fraction_1 <= 1'b0;
       nan_1 <= 1'b0;
       fraction_1 <= '0;
@@ -213,7 +213,7 @@ module fiord_recip (
       carry_1 <= '0;
     end else begin
       valid_1 <= in_valid;
-      head_1 <= head;
+      sign_exponent_1 <= sign_exponent;
       use_fraction_1 <= use_fraction;
       nan_1 <= nan;
       fraction_1 <= fraction_in;
@@ -248,7 +248,7 @@ module fiord_recip (
 
   // Register the second stage
   logic valid_2;
-  logic [8:0] head_2;
+  logic [8:0] sign_exponent_2;
   logic use_fraction_2;
   logic nan_2;
   logic [22:0] fraction_2;
@@ -258,7 +258,7 @@ module fiord_recip (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_2 <= 1'b0;
-      head_2 <= '0;
+      sign_exponent_2 <= '0;
       use_fraction_2 <= 1'b0;
       nan_2 <= 1'b0;
       fraction_2 <= '0;
@@ -266,7 +266,7 @@ module fiord_recip (
       carry_2 <= '0;
     end else begin
       valid_2 <= valid_1;
-      head_2 <= head_1;
+      sign_exponent_2 <= sign_exponent_1;
       use_fraction_2 <= use_fraction_1;
       nan_2 <= nan_1;
       fraction_2 <= fraction_1;
@@ -298,7 +298,7 @@ module fiord_recip (
 
   // Register the third stage
   logic valid_3;
-  logic [8:0] head_3;
+  logic [8:0] sign_exponent_3;
   logic use_fraction_3;
   logic nan_3;
   logic [25:0] estimate_3;
@@ -308,7 +308,7 @@ module fiord_recip (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_3 <= 1'b0;
-      head_3 <= '0;
+      sign_exponent_3 <= '0;
       use_fraction_3 <= 1'b0;
       nan_3 <= 1'b0;
       estimate_3 <= '0;
@@ -316,7 +316,7 @@ module fiord_recip (
       carry_3 <= '0;
     end else begin
       valid_3 <= valid_2;
-      head_3 <= head_2;
+      sign_exponent_3 <= sign_exponent_2;
       use_fraction_3 <= use_fraction_2;
       nan_3 <= nan_2;
       estimate_3 <= estimate_1;
@@ -355,7 +355,7 @@ module fiord_recip (
 
   // Register the fourth stage
   logic valid_4;
-  logic [8:0] head_4;
+  logic [8:0] sign_exponent_4;
   logic use_fraction_4;
   logic nan_4;
   logic [62:0] sum_4;
@@ -364,14 +364,14 @@ module fiord_recip (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_4 <= 1'b0;
-      head_4 <= '0;
+      sign_exponent_4 <= '0;
       use_fraction_4 <= 1'b0;
       nan_4 <= 1'b0;
       sum_4 <= '0;
       carry_4 <= '0;
     end else begin
       valid_4 <= valid_3;
-      head_4 <= head_3;
+      sign_exponent_4 <= sign_exponent_3;
       use_fraction_4 <= use_fraction_3;
       nan_4 <= nan_3;
       sum_4 <= fourth_sum;
@@ -395,7 +395,7 @@ module fiord_recip (
 
   // Register the fifth stage
   logic valid_5;
-  logic [8:0] head_5;
+  logic [8:0] sign_exponent_5;
   logic use_fraction_5;
   logic nan_5;
   logic [22:0] fraction_5;
@@ -403,13 +403,13 @@ module fiord_recip (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_5 <= 1'b0;
-      head_5 <= '0;
+      sign_exponent_5 <= '0;
       use_fraction_5 <= 1'b0;
       nan_5 <= 1'b0;
       fraction_5 <= '0;
     end else begin
       valid_5 <= valid_4;
-      head_5 <= head_4;
+      sign_exponent_5 <= sign_exponent_4;
       use_fraction_5 <= use_fraction_4;
       nan_5 <= nan_4;
       fraction_5 <= fraction;
@@ -423,7 +423,7 @@ module fiord_recip (
       result <= '0;
     end else begin
       out_valid <= valid_5;
-      result <= {head_5, nan_5 ? 23'h40_0000 : fraction_5 & {23{use_fraction_5}}};
+      result <= {sign_exponent_5, nan_5 ? 23'h40_0000 : fraction_5 & {23{use_fraction_5}}};
     end
   end
 

@@ -31,6 +31,7 @@ module fiord_slv
 
   input  logic scan_en,
   input  logic test_mode,
+  // The top's own chain inputs stay open until scan insertion stitches them
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SCAN_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */

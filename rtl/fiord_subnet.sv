@@ -50,13 +50,17 @@ module fiord_subnet
   logic toggle;
   logic check;
   logic block_open;
-  logic block_bank;
+  logic [1:0] block_bank;
   logic [2:0] block_row;
   logic [2:0] block_col;
   logic up_reserve;
   lane_op_t [1:0] x_slots;
-  beat_op_t x_beat;
   logic x_valid;
+  logic [2:0] x_capture;
+  logic x_capture_half;
+  logic x_recip;
+  logic x_voltage;
+  logic [2:0] x_voltage_word;
   lane_result_t [LANES-1:0] results;
   logic [63:0] read_word;
   logic host_write;
@@ -66,11 +70,11 @@ module fiord_subnet
   logic sweep_write;
   logic [6:0] sweep_addr;
   logic [63:0] sweep_data;
-  logic [1:0] bank_free;
+  logic [3:0] bank_free;
   logic sweep_done;
   logic up_space;
-  logic [31:0] alpha;
-  logic [31:0] den;
+  logic [7:0] alpha_exponent;
+  logic [7:0] den_exponent;
   logic singular;
   logic [3:0] flags;
   logic voltage_push;
@@ -203,8 +207,12 @@ module fiord_subnet
     .block_col(block_col),
     .up_reserve(up_reserve),
     .x_slots(x_slots),
-    .x_beat(x_beat),
-    .x_valid(x_valid)
+    .x_valid(x_valid),
+    .x_capture(x_capture),
+    .x_capture_half(x_capture_half),
+    .x_recip(x_recip),
+    .x_voltage(x_voltage),
+    .x_voltage_word(x_voltage_word)
   );
 
   assign host_write = dn_valid_q && dn_kind_q == DN_INV_WRITE && !running;
@@ -233,8 +241,10 @@ module fiord_subnet
     .rst_n(rst_n),
     .beat_phase(beat_phase),
     .slots(x_slots),
-    .beat(x_beat),
     .beat_valid(x_valid),
+    .capture(x_capture),
+    .capture_half(x_capture_half),
+    .recip(x_recip),
     .read_word(read_word),
     .ground(event_active[40]),
     .delta_g(event_active[31:0]),
@@ -244,8 +254,8 @@ module fiord_subnet
     .v_entries(v_entries),
     .j_entries(j_entries),
     .results(results),
-    .alpha(alpha),
-    .den(den)
+    .alpha_exponent(alpha_exponent),
+    .den_exponent(den_exponent)
   );
 
   // write lane results into the banks
@@ -296,21 +306,22 @@ module fiord_subnet
   );
 
   // voltage words leave from the operand stage
-  assign voltage_push = x_valid && !beat_phase && x_beat.voltage;
-  assign voltage_word = {v_entries[{x_beat.voltage_word, 1'b1}], v_entries[{x_beat.voltage_word, 1'b0}]};
+  assign voltage_push = x_valid && !beat_phase && x_voltage;
+  assign voltage_word = {v_entries[{x_voltage_word, 1'b1}], v_entries[{x_voltage_word, 1'b0}]};
   assign non_finite = voltage_push && (voltage_word[62:55] == 8'hFF || voltage_word[30:23] == 8'hFF);
 
   subnet_conditioning u_conditioning (
     .clk(clk),
     .rst_n(rst_n),
     .limits_write(dn_valid_q && dn_kind_q == DN_LIMITS),
-    .limits_data(dn_data_q),
+    .loss_limit_data(dn_data_q[7:0]),
+    .drift_limit_data(dn_data_q[63:32]),
     .commit(dn_valid_q && dn_kind_q == DN_COMMIT),
     .step_begin(step_start_q && !running),
     .check(check),
-    .delta_g(event_active[31:0]),
-    .alpha(alpha),
-    .den(den),
+    .delta_g_exponent(event_active[30:23]),
+    .alpha_exponent(alpha_exponent),
+    .den_exponent(den_exponent),
     .non_finite(non_finite),
     .singular(singular),
     .flags(flags)
@@ -323,7 +334,7 @@ module fiord_subnet
     .results(results),
     .direct_push(voltage_push || host_read_done),
     .direct_kind(host_read_done ? UP_READ : UP_VOLTAGE),
-    .direct_index(host_read_done ? 6'd0 : {3'd0, x_beat.voltage_word}),
+    .direct_index(host_read_done ? 6'd0 : {3'd0, x_voltage_word}),
     .direct_data(host_read_done ? host_read_word : voltage_word),
     .flags(flags),
     .can_reserve(up_space),

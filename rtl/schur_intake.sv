@@ -97,6 +97,8 @@ module schur_intake (
 
   for (genvar s = 0; s < 8; s++) begin : g_buffer
     logic gated_clk;
+    logic [5:0] address;
+    logic [31:0] data;
 
     fiord_clock_gate u_gate (
       .clk(clk),
@@ -107,13 +109,16 @@ module schur_intake (
 
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
-        buffer_address[s] <= '0;
-        buffer_data[s] <= '0;
+        address <= '0;
+        data <= '0;
       end else begin
-        buffer_address[s] <= arrival_address[s];
-        buffer_data[s] <= z_data[s];
+        address <= arrival_address[s];
+        data <= z_data[s];
       end
     end
+
+    assign buffer_address[s] = address;
+    assign buffer_data[s] = data;
   end
 
   // entry stage
@@ -324,6 +329,9 @@ module schur_intake (
       e_final <= active && e_count == e_expected && !e_pending;
     end
   end
+
+  adder_latency : assert property (@(posedge clk) disable iff (!rst_n)
+    adder_out_valid == tag_valid[3]);
 
   function automatic logic [5:0] row_base(input logic [2:0] row);
     case (row)

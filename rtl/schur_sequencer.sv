@@ -333,7 +333,7 @@ module schur_sequencer (
   // A pivot whose fused multiply-add took no operand from a lane result just produced
   // waited only for the previous reciprocal, so it must follow within 12 cycles.
   pivot_spacing : assert property (@(posedge clk) disable iff (!rst_n)
-    recip_go && pivot_count != 4'd0 && !pivot_waited |-> pivot_age <= 8'd12);
+    !(recip_go && pivot_count != 4'd0 && !pivot_waited) || pivot_age <= 8'd12);
 
   lane_latency : assert property (@(posedge clk) disable iff (!rst_n)
     lane_out_valid == tag_valid[3]);

@@ -56,6 +56,7 @@ module schur_store (
     logic gated_clk;
     logic [31:0] initial_value;
     logic [31:0] next_value;
+    logic [31:0] stored;
 
     // decode the writers
     assign lane_hit = lane_write && lane_address == 6'(w);
@@ -88,11 +89,13 @@ module schur_store (
 
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
-        word[w] <= '0;
+        stored <= '0;
       end else begin
-        word[w] <= next_value;
+        stored <= next_value;
       end
     end
+
+    assign word[w] = stored;
   end
 
   // read port a: matrix and temporaries

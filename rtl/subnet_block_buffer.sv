@@ -8,23 +8,23 @@ module subnet_block_buffer
   input  logic rst_n,
   input  logic clear,
   input  logic open,
-  input  logic open_bank,
+  input  logic [1:0] open_bank,
   input  logic [2:0] open_row,
   input  logic [2:0] open_col,
   input  lane_result_t [LANES-1:0] results,
-  output logic [1:0] bank_free,
+  output logic [3:0] bank_free,
   output logic sweep_done,
   output logic write,
   output logic [6:0] write_addr,
   output logic [63:0] write_data
 );
 
-  logic [1:0] busy;
-  logic [1:0][2:0] filled;
-  logic [1:0][2:0] block_row;
-  logic [1:0][2:0] block_col;
-  logic [1:0][3:0][31:0] entry;
-  logic write_bank;
+  logic [3:0] busy;
+  logic [3:0][2:0] filled;
+  logic [3:0][2:0] block_row;
+  logic [3:0][2:0] block_col;
+  logic [3:0][3:0][31:0] entry;
+  logic [1:0] write_bank;
   logic [1:0] write_step;
   logic [5:0] blocks_written;
   logic diagonal;
@@ -84,27 +84,27 @@ module subnet_block_buffer
       block_row <= '0;
       block_col <= '0;
       entry <= '0;
-      write_bank <= 1'b0;
+      write_bank <= '0;
       write_step <= '0;
       blocks_written <= '0;
     end else if (clear) begin
       busy <= '0;
       filled <= '0;
-      write_bank <= 1'b0;
+      write_bank <= '0;
       write_step <= '0;
       blocks_written <= '0;
     end else begin
       // collect the entries of a block
-      for (int b = 0; b < 2; b++) begin
+      for (int b = 0; b < 4; b++) begin
         logic [2:0] arrivals;
         arrivals = '0;
         for (int l = 0; l < LANES; l++) begin
-          if (results[l].valid && results[l].dst == DST_BLOCK && results[l].dst_idx[2] == 1'(b)) begin
+          if (results[l].valid && results[l].dst == DST_BLOCK && results[l].dst_idx[3:2] == 2'(b)) begin
             entry[b][results[l].dst_idx[1:0]] <= results[l].value;
             arrivals = arrivals + 1'b1;
           end
         end
-        if (open && open_bank == 1'(b)) begin
+        if (open && open_bank == 2'(b)) begin
           busy[b] <= 1'b1;
           filled[b] <= '0;
           block_row[b] <= open_row;
@@ -118,7 +118,7 @@ module subnet_block_buffer
       if (bank_full) begin
         if (last_write) begin
           busy[write_bank] <= 1'b0;
-          write_bank <= !write_bank;
+          write_bank <= write_bank + 1'b1;
           write_step <= '0;
           blocks_written <= blocks_written + 1'b1;
         end else begin

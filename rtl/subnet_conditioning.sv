@@ -4,13 +4,14 @@ module subnet_conditioning (
   input  logic clk,
   input  logic rst_n,
   input  logic limits_write,
-  input  logic [63:0] limits_data,
+  input  logic [7:0] loss_limit_data,
+  input  logic [31:0] drift_limit_data,
   input  logic commit,
   input  logic step_begin,
   input  logic check,
-  input  logic [31:0] delta_g,
-  input  logic [31:0] alpha,
-  input  logic [31:0] den,
+  input  logic [7:0] delta_g_exponent,
+  input  logic [7:0] alpha_exponent,
+  input  logic [7:0] den_exponent,
   input  logic non_finite,
   output logic singular,
   output logic [3:0] flags
@@ -24,25 +25,25 @@ module subnet_conditioning (
   logic [4:0] shift;
   logic [32:0] drift_sum;
   logic [31:0] drift_next;
-  logic [3:0] events;
+  logic [2:0] events;
 
   // the drift flag follows the estimate against the current limit
-  assign flags = {events[3], drift > drift_limit, events[1:0]};
+  assign flags = {events[2], drift > drift_limit, events[1:0]};
 
   // zero, infinite or NaN denominator
-  assign singular = den[30:23] == 8'd0 || den[30:23] == 8'd255;
+  assign singular = den_exponent == 8'd0 || den_exponent == 8'd255;
 
   // count the cancelled bits in biased exponents
   always_comb begin
     logic [9:0] product_exponent;
-    product_exponent = 10'(delta_g[30:23]) + 10'(alpha[30:23]);
-    if (delta_g[30:23] == 8'd0 || alpha[30:23] == 8'd0 || product_exponent <= 10'd254) begin
+    product_exponent = 10'(delta_g_exponent) + 10'(alpha_exponent);
+    if (delta_g_exponent == 8'd0 || alpha_exponent == 8'd0 || product_exponent <= 10'd254) begin
       term = 10'd127;
     end else begin
       term = product_exponent - 10'd127;
     end
-    if (term > 10'(den[30:23])) begin
-      loss = term - 10'(den[30:23]);
+    if (term > 10'(den_exponent)) begin
+      loss = term - 10'(den_exponent);
     end else begin
       loss = '0;
     end
@@ -59,8 +60,8 @@ module subnet_conditioning (
       events <= '0;
     end else begin
       if (limits_write) begin
-        loss_limit <= limits_data[7:0];
-        drift_limit <= limits_data[63:32];
+        loss_limit <= loss_limit_data;
+        drift_limit <= drift_limit_data;
       end
       if (commit) begin
         drift <= '0;
@@ -77,7 +78,7 @@ module subnet_conditioning (
           events[1] <= 1'b1;
         end
         if (non_finite) begin
-          events[3] <= 1'b1;
+          events[2] <= 1'b1;
         end
       end
     end

@@ -8,8 +8,10 @@ module subnet_lanes
   input  logic rst_n,
   input  logic beat_phase,
   input  lane_op_t [1:0] slots,
-  input  beat_op_t beat,
   input  logic beat_valid,
+  input  logic [2:0] capture,
+  input  logic capture_half,
+  input  logic recip,
   input  logic [63:0] read_word,
   input  logic ground,
   input  logic [31:0] delta_g,
@@ -19,8 +21,8 @@ module subnet_lanes
   input  logic [15:0][31:0] v_entries,
   input  logic [15:0][31:0] j_entries,
   output lane_result_t [LANES-1:0] results,
-  output logic [31:0] alpha,
-  output logic [31:0] den
+  output logic [7:0] alpha_exponent,
+  output logic [7:0] den_exponent
 );
 
   logic [31:0] h_pp;
@@ -29,6 +31,8 @@ module subnet_lanes
   logic [63:0] hold;
   logic [31:0] t_value;
   logic [31:0] alpha_sum;
+  logic [31:0] alpha;
+  logic [31:0] den;
   logic [31:0] r_value;
   logic [31:0] beta;
   logic [31:0] cj;
@@ -38,6 +42,8 @@ module subnet_lanes
   logic [31:0] recip_out;
 
   assign alpha = ground ? h_pp : alpha_sum;
+  assign alpha_exponent = alpha[30:23];
+  assign den_exponent = den[30:23];
 
   function automatic logic [31:0] half(input logic [63:0] word, input logic upper);
     return upper ? word[63:32] : word[31:0];
@@ -51,10 +57,10 @@ module subnet_lanes
       h_qq <= '0;
       hold <= '0;
     end else if (beat_valid && !beat_phase) begin
-      case (beat.capture)
-        CAP_HPP: h_pp <= half(read_word, beat.capture_half);
-        CAP_HPQ: h_pq <= half(read_word, beat.capture_half);
-        CAP_HQQ: h_qq <= half(read_word, beat.capture_half);
+      case (capture)
+        CAP_HPP: h_pp <= half(read_word, capture_half);
+        CAP_HPQ: h_pq <= half(read_word, capture_half);
+        CAP_HQQ: h_qq <= half(read_word, capture_half);
         CAP_HOLD: hold <= read_word;
         default: ;
       endcase
@@ -67,8 +73,8 @@ module subnet_lanes
       recip_valid <= 1'b0;
       recip_in <= '0;
     end else begin
-      recip_valid <= beat_valid && !beat_phase && beat.recip;
-      if (beat_valid && !beat_phase && beat.recip) begin
+      recip_valid <= beat_valid && !beat_phase && recip;
+      if (beat_valid && !beat_phase && recip) begin
         recip_in <= den;
       end
     end

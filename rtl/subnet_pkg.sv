@@ -31,8 +31,7 @@ package subnet_pkg;
   localparam logic [3:0] C_ZERO = 4'd7;
   localparam logic [3:0] C_ONE = 4'd8;
 
-  // result destinations
-  localparam logic [3:0] DST_NONE = 4'd0;
+  // result destinations, zero for none
   localparam logic [3:0] DST_T = 4'd1;
   localparam logic [3:0] DST_ALPHA = 4'd2;
   localparam logic [3:0] DST_DEN = 4'd3;
@@ -73,8 +72,6 @@ package subnet_pkg;
 
   // actions of one beat outside the lanes
   typedef struct packed {
-    logic read;
-    logic [6:0] read_addr;
     logic [2:0] capture;
     logic capture_half;
     logic [3:0] queue_idx;

@@ -21,7 +21,7 @@ module subnet_sequencer
   input  logic [2:0] current_link,
   input  logic [31:0] current_value,
   input  logic singular,
-  input  logic [1:0] bank_free,
+  input  logic [3:0] bank_free,
   input  logic sweep_done,
   input  logic up_space,
   input  logic step_done,
@@ -34,13 +34,17 @@ module subnet_sequencer
   output logic toggle,
   output logic check,
   output logic block_open,
-  output logic block_bank,
+  output logic [1:0] block_bank,
   output logic [2:0] block_row,
   output logic [2:0] block_col,
   output logic up_reserve,
   output lane_op_t [1:0] x_slots,
-  output beat_op_t x_beat,
-  output logic x_valid
+  output logic x_valid,
+  output logic [2:0] x_capture,
+  output logic x_capture_half,
+  output logic x_recip,
+  output logic x_voltage,
+  output logic [2:0] x_voltage_word
 );
 
   // scalar chain states
@@ -55,11 +59,7 @@ module subnet_sequencer
 
   // milestones that wait for the last result to be written
   localparam int M_D = 0;
-  localparam int M_BOUNDARY_W = 1;
-  localparam int M_W = 2;
-  localparam int M_BOUNDARY_V = 3;
-  localparam int M_V = 4;
-  localparam int M_CORRECTION = 5;
+  localparam int M_CORRECTION = 1;
 
   logic advance;
 
@@ -70,9 +70,18 @@ module subnet_sequencer
   logic [15:0] c_ready;
   logic [7:0][31:0] currents;
   logic [7:0] arrived;
-  logic [5:0] settle_done;
-  logic [5:0] settle_ready;
-  logic [5:0][2:0] settle_count;
+  logic [1:0] settle_done;
+  logic [1:0] settle_ready;
+  logic [1:0][2:0] settle_count;
+  logic [15:0] w_done;
+  logic [15:0] w_ok;
+  logic [15:0] v0_issued;
+  logic [15:0] v0_ok;
+  logic [15:0][2:0] v0_timer;
+  logic [15:0] wq_settled;
+  logic [15:0] bq_settled;
+  logic rows_wait;
+  logic cs_turn;
 
   // engine state
   logic [1:0] setup_count;
@@ -95,12 +104,8 @@ module subnet_sequencer
   logic [2:0] cs_col;
   logic [2:0] cs_block;
   logic cs_half;
-  logic cs_parity;
+  logic [1:0] cs_bank;
   logic cs_done;
-  logic [3:0] v0b_row;
-  logic v0b_done;
-  logic [3:0] v0_row;
-  logic v0_done;
   logic [2:0] e_position;
   logic e_done;
   logic corr_started;
@@ -114,7 +119,10 @@ module subnet_sequencer
   // descriptor of this beat
   lane_op_t [1:0] d_slots;
   beat_op_t d_beat;
+  logic d_read;
+  logic [6:0] d_read_addr;
   logic d_valid;
+  beat_op_t x_beat;
 
   // grants of this beat
   logic g_setup;
@@ -134,18 +142,15 @@ module subnet_sequencer
   logic g_bq_odd;
   logic g_wq_even;
   logic g_wq_odd;
-  logic [1:0] g_v0b;
   logic [1:0] g_v0;
   logic g_e;
   logic g_volt;
   logic g_wq_reserve;
   logic g_bq_reserve;
-  logic [3:0] v0b_next [2];
   logic [3:0] v0_next [2];
 
   // word queues
   logic wq_space;
-  logic wq_empty;
   logic wq_even_ready;
   logic [3:0] wq_even_idx;
   logic [2:0] wq_even_col;
@@ -155,7 +160,6 @@ module subnet_sequencer
   logic [2:0] wq_odd_col;
   logic [31:0] wq_odd_value;
   logic bq_space;
-  logic bq_empty;
   logic bq_even_ready;
   logic [3:0] bq_even_idx;
   logic [2:0] bq_even_col;
@@ -253,19 +257,22 @@ module subnet_sequencer
     logic reader;
     logic reserved;
     logic [3:0] row;
-    logic [3:0] col_node;
     logic [4:0] found;
-    logic [3:0] link_a;
-    logic [3:0] link_b;
+    logic [2:0] link_a;
+    logic [2:0] link_b;
     logic [3:0] node_a;
     logic [3:0] node_b;
     logic [3:0] corr_node;
     logic cs_push;
     logic cs_order;
     logic [2:0] cs_ops;
+    logic [15:0] v0_candidates;
+    logic cs_ready;
 
     d_slots = '0;
     d_beat = '0;
+    d_read = 1'b0;
+    d_read_addr = '0;
     free = 2;
     reader = 1'b0;
     reserved = 1'b0;
@@ -286,14 +293,11 @@ module subnet_sequencer
     g_bq_odd = 1'b0;
     g_wq_even = 1'b0;
     g_wq_odd = 1'b0;
-    g_v0b = '0;
     g_v0 = '0;
     g_e = 1'b0;
     g_volt = 1'b0;
     g_wq_reserve = 1'b0;
     g_bq_reserve = 1'b0;
-    v0b_next[0] = '0;
-    v0b_next[1] = '0;
     v0_next[0] = '0;
     v0_next[1] = '0;
 
@@ -343,76 +347,87 @@ module subnet_sequencer
       if (event_valid && setup_count != (ground ? 2'd1 : 2'd3)) begin
         reader = 1'b1;
         g_setup = 1'b1;
-        d_beat.read = 1'b1;
+        d_read = 1'b1;
         case (setup_count)
           2'd0: begin
-            d_beat.read_addr = {node_p, node_p[3:1]};
+            d_read_addr = {node_p, node_p[3:1]};
             d_beat.capture = CAP_HPP;
             d_beat.capture_half = node_p[0];
           end
           2'd1: begin
-            d_beat.read_addr = {node_p, node_q[3:1]};
+            d_read_addr = {node_p, node_q[3:1]};
             d_beat.capture = CAP_HPQ;
             d_beat.capture_half = node_q[0];
           end
           default: begin
-            d_beat.read_addr = {node_q, node_q[3:1]};
+            d_read_addr = {node_q, node_q[3:1]};
             d_beat.capture = CAP_HQQ;
             d_beat.capture_half = node_q[0];
           end
         endcase
       end
 
-      // rows p and q give c
-      if (!reader && event_valid && rows_count < (ground ? 5'd8 : 5'd16)) begin
+      // rows p and q give c, every other beat when bulk reads wait
+      if (!reader && event_valid && rows_count < (ground ? 5'd8 : 5'd16) && (!rows_wait || !((!bw_done && bq_space) || (!cw_done && wq_space)))) begin
         if (ground) begin
           if (free == 2) begin
             reader = 1'b1;
             g_rows = 1'b1;
-            d_beat.read = 1'b1;
-            d_beat.read_addr = {node_p, rows_count[2:0]};
+            d_read = 1'b1;
+            d_read_addr = {node_p, rows_count[2:0]};
             for (int h = 0; h < 2; h++) begin
-              d_slots[h] = make_op(A_IMM, '0, 1'b0, B_ONE, '0, C_RD, 4'(h), FP_NEG_ZERO, DST_C, {1'b0, rows_count[2:0], 1'(h)}, '0, 1'b0);
+              d_slots[h] = make_op(A_IMM, '0, 1'b0, B_ONE, '0, C_RD, 4'(h), FP_NEG_ZERO, DST_C, {2'b0, rows_count[2:0], 1'(h)}, '0, 1'b0);
             end
             free = 0;
           end
         end else if (!rows_count[0]) begin
           reader = 1'b1;
           g_rows = 1'b1;
-          d_beat.read = 1'b1;
-          d_beat.read_addr = {node_p, rows_count[3:1]};
+          d_read = 1'b1;
+          d_read_addr = {node_p, rows_count[3:1]};
           d_beat.capture = CAP_HOLD;
         end else if (free == 2) begin
           reader = 1'b1;
           g_rows = 1'b1;
-          d_beat.read = 1'b1;
-          d_beat.read_addr = {node_q, rows_count[3:1]};
+          d_read = 1'b1;
+          d_read_addr = {node_q, rows_count[3:1]};
           for (int h = 0; h < 2; h++) begin
-            d_slots[h] = make_op(A_IMM, '0, 1'b0, B_RD, 4'(h), C_HOLD, 4'(h), FP_MINUS_ONE, DST_C, {1'b0, rows_count[3:1], 1'(h)}, '0, 1'b0);
+            d_slots[h] = make_op(A_IMM, '0, 1'b0, B_RD, 4'(h), C_HOLD, 4'(h), FP_MINUS_ONE, DST_C, {2'b0, rows_count[3:1], 1'(h)}, '0, 1'b0);
           end
           free = 0;
         end
       end
 
       // link pairs for the link matrix
-      link_a = {1'b0, link_list[z_first]};
-      link_b = {1'b0, link_list[z_second]};
-      node_a = (link_node[link_a[2:0]] < link_node[link_b[2:0]]) ? link_node[link_a[2:0]] : link_node[link_b[2:0]];
-      node_b = (link_node[link_a[2:0]] < link_node[link_b[2:0]]) ? link_node[link_b[2:0]] : link_node[link_a[2:0]];
+      link_a = link_list[z_first];
+      link_b = link_list[z_second];
+      node_a = (link_node[link_a] < link_node[link_b]) ? link_node[link_a] : link_node[link_b];
+      node_b = (link_node[link_a] < link_node[link_b]) ? link_node[link_b] : link_node[link_a];
       if (!reader && !z_done && decided && (!applied || settle_ready[M_D]) && up_space && free > 0) begin
         reader = 1'b1;
         reserved = 1'b1;
         g_z = 1'b1;
-        d_beat.read = 1'b1;
-        d_beat.read_addr = {node_a, node_b[3:1]};
+        d_read = 1'b1;
+        d_read_addr = {node_a, node_b[3:1]};
         if (applied) begin
           d_slots[2-free] = make_op(A_D, node_a, 1'b1, B_C, node_b, C_RD, {3'b0, node_b[0]}, '0, DST_UP,
-                                    {link_a[2:0], link_b[2:0]}, UP_Z, link_negative[link_a[2:0]] ^ link_negative[link_b[2:0]]);
+                                    {link_a, link_b}, UP_Z, link_negative[link_a] ^ link_negative[link_b]);
         end else begin
           d_slots[2-free] = make_op(A_IMM, '0, 1'b0, B_ONE, '0, C_RD, {3'b0, node_b[0]}, FP_NEG_ZERO, DST_UP,
-                                    {link_a[2:0], link_b[2:0]}, UP_Z, link_negative[link_a[2:0]] ^ link_negative[link_b[2:0]]);
+                                    {link_a, link_b}, UP_Z, link_negative[link_a] ^ link_negative[link_b]);
         end
         free--;
+      end
+
+      // d from beta
+      for (int s = 0; s < 2; s++) begin
+        logic [4:0] index;
+        index = d_count + 5'(s);
+        if (beta_ready && applied && index < 16 && c_ready[index[3:0]] && free > 0 && (s == 0 || g_d[0])) begin
+          d_slots[2-free] = make_op(A_BETA, '0, 1'b0, B_C, index[3:0], C_ZERO, '0, '0, DST_D, {2'b0, index[3:0]}, '0, 1'b0);
+          free--;
+          g_d[s] = 1'b1;
+        end
       end
 
       // boundary rows of w
@@ -428,39 +443,32 @@ module subnet_sequencer
         g_bq_even = 1'b1;
       end
 
-      // d from beta
-      for (int s = 0; s < 2; s++) begin
-        logic [4:0] index;
-        index = d_count + 5'(s);
-        if (beta_ready && applied && index < 16 && c_ready[index[3:0]] && free > 0 && (s == 0 || g_d[0])) begin
-          d_slots[2-free] = make_op(A_BETA, '0, 1'b0, B_C, index[3:0], C_ZERO, '0, '0, DST_D, {2'b0, index[3:0]}, '0, 1'b0);
-          free--;
-          g_d[s] = 1'b1;
-        end
+      // v0 of each row once its w is final, boundary rows first
+      v0_candidates = w_ok & ~v0_issued;
+      if ((v0_candidates & boundary) != 0) begin
+        v0_candidates = v0_candidates & boundary;
       end
-
-      // v0 of the boundary rows
-      found = first_from(boundary, int'(v0b_row));
-      v0b_next[0] = found[3:0];
+      found = first_from(v0_candidates, 0);
+      v0_next[0] = found[3:0];
       for (int s = 0; s < 2; s++) begin
         if (s == 1) begin
-          found = first_from(boundary, int'(v0b_next[0]) + 1);
-          v0b_next[1] = found[3:0];
+          found = first_from(v0_candidates, int'(v0_next[0]) + 1);
+          v0_next[1] = found[3:0];
         end
-        if (!v0b_done && found[4] && settle_ready[M_BOUNDARY_W] && decided && (!applied || (cj_count == 16 && cj_timer == 0 && settle_ready[M_D]))
-            && free > 0 && (s == 0 || g_v0b[0])) begin
+        if (found[4] && decided && (!applied || (cj_count == 16 && cj_timer == 0 && settle_ready[M_D]))
+            && free > 0 && (s == 0 || g_v0[0])) begin
           if (applied) begin
             d_slots[2-free] = make_op(A_D, found[3:0], 1'b1, B_CJ, '0, C_W, found[3:0], '0, DST_V, {2'b0, found[3:0]}, '0, 1'b0);
           end else begin
             d_slots[2-free] = make_op(A_IMM, '0, 1'b0, B_ONE, '0, C_W, found[3:0], FP_NEG_ZERO, DST_V, {2'b0, found[3:0]}, '0, 1'b0);
           end
           free--;
-          g_v0b[s] = 1'b1;
+          g_v0[s] = 1'b1;
         end
       end
 
       // e of each member link
-      if (!e_done && settle_ready[M_BOUNDARY_V] && !reserved && up_space && free > 0) begin
+      if (!e_done && (v0_ok & boundary) == boundary && !reserved && up_space && free > 0) begin
         d_slots[2-free] = make_op(A_IMM, '0, 1'b0, B_ONE, '0, C_V, link_node[link_list[e_position]], FP_NEG_ZERO, DST_UP,
                                   {3'b0, link_list[e_position]}, UP_E, link_negative[link_list[e_position]]);
         free--;
@@ -473,8 +481,8 @@ module subnet_sequencer
         reader = 1'b1;
         g_bw = 1'b1;
         g_bq_reserve = 1'b1;
-        d_beat.read = 1'b1;
-        d_beat.read_addr = {bw_row, bw_col};
+        d_read = 1'b1;
+        d_read_addr = {bw_row, bw_col};
         d_beat.capture = CAP_BQUEUE;
         d_beat.queue_idx = bw_row;
         d_beat.queue_col = bw_col;
@@ -482,11 +490,11 @@ module subnet_sequencer
 
       // corrections by the link currents
       corr_node = link_node[corr_link];
-      if (!reader && corr_started && !corr_done && arrived[corr_link] && free == 2) begin
+      if (!reader && corr_started && !corr_done && arrived[corr_link] && v0_ok[{corr_col, 1'b0}] && v0_ok[{corr_col, 1'b1}] && free == 2) begin
         reader = 1'b1;
         g_corr = 1'b1;
-        d_beat.read = 1'b1;
-        d_beat.read_addr = {corr_node, corr_col};
+        d_read = 1'b1;
+        d_read_addr = {corr_node, corr_col};
         for (int h = 0; h < 2; h++) begin
           d_slots[h] = make_op(A_IMM, '0, 1'b0, B_RD, 4'(h), C_V, {corr_col, 1'(h)},
                                {currents[corr_link][31] ^ !link_negative[corr_link], currents[corr_link][30:0]},
@@ -500,15 +508,16 @@ module subnet_sequencer
       cs_push = interior[row];
       cs_order = cw_done || cs_block == 0 || cw_col > cs_block - 3'd1 || (cw_col == cs_block - 3'd1 && cw_row > row);
       cs_ops = !applied ? 3'd0 : (cs_half && cs_block == cs_col) ? 3'd1 : 3'd2;
+      cs_ready = !cs_done && decided && (!applied || settle_ready[M_D]) && (!cs_push || (wq_space && cs_order))
+                 && (!applied || cs_half || bank_free[cs_bank]) && 32'(cs_ops) <= free;
       if (!reader && !cs_done && decided && !applied && !cs_push) begin
         g_cs_skip = 1'b1;
-      end else if (!reader && !cs_done && decided && (!applied || settle_ready[M_D]) && (!cs_push || (wq_space && cs_order))
-                   && (!applied || cs_half || bank_free[cs_parity]) && 32'(cs_ops) <= free) begin
+      end else if (!reader && cs_ready && (cs_turn || cw_done || !wq_space)) begin
         reader = 1'b1;
         g_cs = 1'b1;
         g_wq_reserve = cs_push;
-        d_beat.read = 1'b1;
-        d_beat.read_addr = {row, cs_col};
+        d_read = 1'b1;
+        d_read_addr = {row, cs_col};
         d_beat.capture = cs_push ? CAP_WQUEUE : CAP_NONE;
         d_beat.queue_idx = row;
         d_beat.queue_col = cs_col;
@@ -516,23 +525,11 @@ module subnet_sequencer
           for (int h = 0; h < 2; h++) begin
             if (!(cs_half && cs_block == cs_col && h == 0)) begin
               d_slots[2-free] = make_op(A_D, row, 1'b1, B_C, {cs_col, 1'(h)}, C_RD, 4'(h), '0, DST_BLOCK,
-                                        {3'b0, cs_parity, cs_half, 1'(h)}, '0, 1'b0);
+                                        {2'b0, cs_bank, cs_half, 1'(h)}, '0, 1'b0);
               free--;
             end
           end
         end
-      end
-
-      // lower words of the interior rows
-      if (!reader && !cw_done && wq_space) begin
-        reader = 1'b1;
-        g_cw = 1'b1;
-        g_wq_reserve = 1'b1;
-        d_beat.read = 1'b1;
-        d_beat.read_addr = {cw_row, cw_col};
-        d_beat.capture = CAP_WQUEUE;
-        d_beat.queue_idx = cw_row;
-        d_beat.queue_col = cw_col;
       end
 
       // interior rows of w
@@ -548,28 +545,20 @@ module subnet_sequencer
         g_wq_even = 1'b1;
       end
 
-      // v0 of the interior rows
-      found = first_from(interior, int'(v0_row));
-      v0_next[0] = found[3:0];
-      for (int s = 0; s < 2; s++) begin
-        if (s == 1) begin
-          found = first_from(interior, int'(v0_next[0]) + 1);
-          v0_next[1] = found[3:0];
-        end
-        if (!v0_done && found[4] && settle_ready[M_W] && decided && (!applied || (cj_count == 16 && cj_timer == 0 && settle_ready[M_D]))
-            && free > 0 && (s == 0 || g_v0[0])) begin
-          if (applied) begin
-            d_slots[2-free] = make_op(A_D, found[3:0], 1'b1, B_CJ, '0, C_W, found[3:0], '0, DST_V, {2'b0, found[3:0]}, '0, 1'b0);
-          end else begin
-            d_slots[2-free] = make_op(A_IMM, '0, 1'b0, B_ONE, '0, C_W, found[3:0], FP_NEG_ZERO, DST_V, {2'b0, found[3:0]}, '0, 1'b0);
-          end
-          free--;
-          g_v0[s] = 1'b1;
-        end
+      // lower words of the interior rows
+      if (!reader && !cw_done && wq_space && !(cs_turn && cs_ready)) begin
+        reader = 1'b1;
+        g_cw = 1'b1;
+        g_wq_reserve = 1'b1;
+        d_read = 1'b1;
+        d_read_addr = {cw_row, cw_col};
+        d_beat.capture = CAP_WQUEUE;
+        d_beat.queue_idx = cw_row;
+        d_beat.queue_col = cw_col;
       end
 
       // voltage words
-      if (!volt_done && settle_ready[M_CORRECTION] && !reserved && up_space) begin
+      if (!volt_done && settle_ready[M_CORRECTION] && v0_ok == 16'hFFFF && !reserved && up_space) begin
         reserved = 1'b1;
         g_volt = 1'b1;
         d_beat.voltage = 1'b1;
@@ -580,10 +569,16 @@ module subnet_sequencer
     d_valid = running;
   end
 
+  assign x_capture = x_beat.capture;
+  assign x_capture_half = x_beat.capture_half;
+  assign x_recip = x_beat.recip;
+  assign x_voltage = x_beat.voltage;
+  assign x_voltage_word = x_beat.voltage_word;
+
   assign up_reserve = advance && (g_z || g_e || g_volt);
   assign check = advance && g_check;
   assign block_open = advance && g_cs && applied && !cs_half;
-  assign block_bank = cs_parity;
+  assign block_bank = cs_bank;
   assign block_row = cs_block;
   assign block_col = cs_col;
   assign toggle = advance && running && applied && !swapped && sweep_done && z_done && bw_done && cw_done && cs_done
@@ -604,11 +599,11 @@ module subnet_sequencer
     .even_grant(g_wq_even),
     .odd_grant(g_wq_odd),
     .space(wq_space),
-    .empty(wq_empty),
     .even_ready(wq_even_ready),
     .even_idx(wq_even_idx),
     .even_col(wq_even_col),
     .even_value(wq_even_value),
+    .settled(wq_settled),
     .odd_ready(wq_odd_ready),
     .odd_idx(wq_odd_idx),
     .odd_col(wq_odd_col),
@@ -629,11 +624,11 @@ module subnet_sequencer
     .even_grant(g_bq_even),
     .odd_grant(g_bq_odd),
     .space(bq_space),
-    .empty(bq_empty),
     .even_ready(bq_even_ready),
     .even_idx(bq_even_idx),
     .even_col(bq_even_col),
     .even_value(bq_even_value),
+    .settled(bq_settled),
     .odd_ready(bq_odd_ready),
     .odd_idx(bq_odd_idx),
     .odd_col(bq_odd_col),
@@ -642,14 +637,16 @@ module subnet_sequencer
 
   // milestone conditions
   assign settle_done[M_D] = d_count == 16;
-  assign settle_done[M_BOUNDARY_W] = bw_done && bq_empty;
-  assign settle_done[M_W] = cs_done && cw_done && wq_empty;
-  assign settle_done[M_BOUNDARY_V] = v0b_done;
-  assign settle_done[M_V] = v0_done;
   assign settle_done[M_CORRECTION] = corr_done;
 
-  for (genvar m = 0; m < 6; m++) begin : g_settle
+  for (genvar m = 0; m < 2; m++) begin : g_settle
     assign settle_ready[m] = settle_count[m] == 3'd6;
+  end
+
+  // rows whose sums and v0 are readable
+  for (genvar i = 0; i < 16; i++) begin : g_row_state
+    assign w_ok[i] = w_done[i] && (boundary[i] ? bq_settled[i] : wq_settled[i]);
+    assign v0_ok[i] = v0_issued[i] && v0_timer[i] == 0;
   end
 
   // step and engine state
@@ -685,12 +682,13 @@ module subnet_sequencer
       cs_col <= '0;
       cs_block <= '0;
       cs_half <= 1'b0;
-      cs_parity <= 1'b0;
+      cs_bank <= '0;
       cs_done <= 1'b0;
-      v0b_row <= '0;
-      v0b_done <= 1'b0;
-      v0_row <= '0;
-      v0_done <= 1'b0;
+      w_done <= '0;
+      v0_issued <= '0;
+      v0_timer <= '0;
+      rows_wait <= 1'b0;
+      cs_turn <= 1'b0;
       e_position <= '0;
       e_done <= 1'b0;
       corr_started <= 1'b0;
@@ -729,12 +727,13 @@ module subnet_sequencer
       cs_col <= '0;
       cs_block <= '0;
       cs_half <= 1'b0;
-      cs_parity <= 1'b0;
+      cs_bank <= '0;
       cs_done <= 1'b0;
-      v0b_row <= '0;
-      v0b_done <= boundary == 0;
-      v0_row <= '0;
-      v0_done <= interior == 0;
+      w_done <= '0;
+      v0_issued <= '0;
+      v0_timer <= '0;
+      rows_wait <= 1'b0;
+      cs_turn <= 1'b0;
       e_position <= '0;
       e_done <= link_count == 0;
       corr_started <= 1'b0;
@@ -764,7 +763,7 @@ module subnet_sequencer
       end
 
       if (advance && running) begin
-        for (int m = 0; m < 6; m++) begin
+        for (int m = 0; m < 2; m++) begin
           if (settle_done[m] && settle_count[m] != 3'd6) begin
             settle_count[m] <= settle_count[m] + 1'b1;
           end
@@ -866,7 +865,7 @@ module subnet_sequencer
             cs_half <= 1'b1;
           end else begin
             cs_half <= 1'b0;
-            cs_parity <= !cs_parity;
+            cs_bank <= cs_bank + 1'b1;
             if (cs_block != cs_col) begin
               cs_block <= cs_block + 1'b1;
             end else if (cs_col != 3'd7) begin
@@ -878,24 +877,29 @@ module subnet_sequencer
           end
         end
 
-        // next v0 rows
-        if (g_v0b[1]) begin
-          v0b_row <= v0b_next[1] + 1'b1;
-          found = first_from(boundary, int'(v0b_next[1]) + 1);
-          v0b_done <= !found[4];
-        end else if (g_v0b[0]) begin
-          v0b_row <= v0b_next[0] + 1'b1;
-          found = first_from(boundary, int'(v0b_next[0]) + 1);
-          v0b_done <= !found[4];
+        // rows whose last w term is issued
+        if (g_wq_odd && wq_odd_col == 3'd7) begin
+          w_done[wq_odd_idx] <= 1'b1;
         end
-        if (g_v0[1]) begin
-          v0_row <= v0_next[1] + 1'b1;
-          found = first_from(interior, int'(v0_next[1]) + 1);
-          v0_done <= !found[4];
-        end else if (g_v0[0]) begin
-          v0_row <= v0_next[0] + 1'b1;
-          found = first_from(interior, int'(v0_next[0]) + 1);
-          v0_done <= !found[4];
+        if (g_bq_odd && bq_odd_col == 3'd7) begin
+          w_done[bq_odd_idx] <= 1'b1;
+        end
+
+        // v0 issue and settle per row
+        for (int i = 0; i < 16; i++) begin
+          if ((g_v0[0] && v0_next[0] == 4'(i)) || (g_v0[1] && v0_next[1] == 4'(i))) begin
+            v0_issued[i] <= 1'b1;
+            v0_timer[i] <= 3'd5;
+          end else if (v0_timer[i] != 0) begin
+            v0_timer[i] <= v0_timer[i] - 1'b1;
+          end
+        end
+
+        rows_wait <= g_rows;
+        if (g_cs) begin
+          cs_turn <= 1'b0;
+        end else if (g_cw) begin
+          cs_turn <= 1'b1;
         end
 
         if (g_e) begin
@@ -904,7 +908,7 @@ module subnet_sequencer
         end
 
         // corrections from link 7 down to link 0
-        if (!corr_started && settle_ready[M_V] && settle_ready[M_BOUNDARY_V] && e_done && (!applied || swapped)) begin
+        if (!corr_started && e_done && (!applied || swapped) && (!event_valid || decided)) begin
           corr_started <= 1'b1;
           below = member_below(member, 7);
           corr_link <= below[2:0];
@@ -939,6 +943,8 @@ module subnet_sequencer
     beat_op_t r_beat;
     logic a_valid;
     logic r_valid;
+    logic a_read;
+    logic [6:0] a_read_addr;
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         a_slots <= '0;
@@ -950,7 +956,11 @@ module subnet_sequencer
         a_valid <= 1'b0;
         r_valid <= 1'b0;
         x_valid <= 1'b0;
+        a_read <= 1'b0;
+        a_read_addr <= '0;
       end else begin
+        a_read <= d_valid && d_read;
+        a_read_addr <= d_read_addr;
         a_slots <= d_slots;
         a_beat <= d_beat;
         a_valid <= d_valid;
@@ -962,12 +972,14 @@ module subnet_sequencer
         x_valid <= r_valid;
       end
     end
-    assign read = a_valid && a_beat.read;
-    assign read_addr = a_beat.read_addr;
+    assign read = a_read;
+    assign read_addr = a_read_addr;
   end else begin : g_pipe_one
     lane_op_t [1:0] a_slots;
     beat_op_t a_beat;
     logic a_valid;
+    logic a_read;
+    logic [6:0] a_read_addr;
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         a_slots <= '0;
@@ -976,7 +988,11 @@ module subnet_sequencer
         x_beat <= '0;
         a_valid <= 1'b0;
         x_valid <= 1'b0;
+        a_read <= 1'b0;
+        a_read_addr <= '0;
       end else if (advance) begin
+        a_read <= d_valid && d_read;
+        a_read_addr <= d_read_addr;
         a_slots <= d_slots;
         a_beat <= d_beat;
         a_valid <= d_valid;
@@ -985,8 +1001,8 @@ module subnet_sequencer
         x_valid <= a_valid;
       end
     end
-    assign read = a_valid && a_beat.read && !beat_phase;
-    assign read_addr = a_beat.read_addr;
+    assign read = a_read && !beat_phase;
+    assign read_addr = a_read_addr;
   end
 
 endmodule

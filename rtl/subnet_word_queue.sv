@@ -14,11 +14,11 @@ module subnet_word_queue #(
   input  logic even_grant,
   input  logic odd_grant,
   output logic space,
-  output logic empty,
   output logic even_ready,
   output logic [3:0] even_idx,
   output logic [2:0] even_col,
   output logic [31:0] even_value,
+  output logic [15:0] settled,
   output logic odd_ready,
   output logic [3:0] odd_idx,
   output logic [2:0] odd_col,
@@ -43,8 +43,11 @@ module subnet_word_queue #(
   logic [POS_BITS-1:0] even_pos;
   logic [POS_BITS-1:0] odd_pos;
 
+  for (genvar i = 0; i < 16; i++) begin : g_settled
+    assign settled[i] = timer[i] == 0;
+  end
+
   assign space = 32'(count) + 32'(inflight) < DEPTH;
-  assign empty = count == 0 && inflight == 0;
 
   // pick the oldest entry ready for each half
   always_comb begin

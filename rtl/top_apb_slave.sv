@@ -8,6 +8,7 @@ module top_apb_slave (
   input  logic apb_psel,
   input  logic apb_penable,
   input  logic apb_pwrite,
+  // Byte offsets within a register are ignored
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] apb_paddr,
   /* verilator lint_on UNUSEDSIGNAL */

@@ -283,9 +283,9 @@ module top_regfile
   assign flag_set[0] = overrun;
   assign flag_set[1] = missing_frame;
   assign flag_set[2] = frame_length_q;
-  assign flag_set[5] = schur_done & schur_pivot;
   assign flag_set[3] = |singular;
   assign flag_set[4] = |cancellation;
+  assign flag_set[5] = schur_done & schur_pivot;
   assign flag_set[6] = (schur_done & schur_non_finite) | (|non_finite);
   assign flag_set[7] = |drift;
 

@@ -50,8 +50,8 @@ module top_subnet_port (
   logic accept;
   logic [1:0] count_q;
   logic [1:0] count_next;
-  logic [1:0] read_q;
-  logic [1:0] write_q;
+  logic read_q;
+  logic write_q;
   logic buffered;
   logic bypass;
   logic push;
@@ -121,8 +121,8 @@ module top_subnet_port (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q <= '0;
-      read_q <= '0;
-      write_q <= '0;
+      read_q <= 1'b0;
+      write_q <= 1'b0;
       for (int e = 0; e < DEPTH; e++) begin
         entry_kind_q[e] <= '0;
         entry_index_q[e] <= '0;
@@ -134,10 +134,10 @@ module top_subnet_port (
         entry_kind_q[write_q] <= in_kind_q;
         entry_index_q[write_q] <= in_index_q;
         entry_data_q[write_q] <= in_data_q;
-        write_q <= (write_q == 2'(DEPTH - 1)) ? 2'd0 : write_q + 2'd1;
+        write_q <= ~write_q;
       end
       if (pull) begin
-        read_q <= (read_q == 2'(DEPTH - 1)) ? 2'd0 : read_q + 2'd1;
+        read_q <= ~read_q;
       end
     end
   end

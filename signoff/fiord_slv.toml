@@ -23,3 +23,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+# The APB slave's own scan chain runs on pclk, so it takes the APB budget
+[[timing.port]]
+name = ["scan_in[215]", "scan_out[215]"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# The other scan pins are idle in func and take the stream budgets
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.56]

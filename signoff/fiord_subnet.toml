@@ -23,3 +23,22 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+# Partition port budgets, derived in the specification (Partition budgets):
+# the top's register and route take 750 ps of the period
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Shift: the tester's 3 ns at the die edge plus 500 ps of top route
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

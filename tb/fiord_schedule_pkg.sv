@@ -150,7 +150,6 @@ package fiord_schedule_pkg;
 
   // link ends of one partition
   int link_node [SUBNETS][LINKS];
-  int link_sign [SUBNETS][LINKS];
 
   function automatic int new_op(int kind, int unit, int subnet, int row, int col, int rank, int result);
     int id;
@@ -257,29 +256,6 @@ package fiord_schedule_pkg;
     endcase
   endfunction
 
-  function automatic string unit_name(int unit);
-    string name;
-    if (unit < SCHUR_LANE) begin
-      case (unit % SUBNET_UNITS)
-        LANE: name = "lanes";
-        RECIPROCAL: name = "reciprocal";
-        CURRENT_PORT: name = "current-copy port";
-        OTHER_PORT: name = "other-macro port";
-        default: name = "up_ port";
-      endcase
-      return $sformatf("subnet %0d %s", unit / SUBNET_UNITS, name);
-    end
-    case (unit)
-      SCHUR_LANE: return "Schur lane";
-      SCHUR_RECIP: return "Schur reciprocal";
-      INTAKE: return "Schur intake";
-      ADDER: return "intake adder";
-      LINK_PORT: return "link_ broadcast";
-      OUTPUT_PORT: return "output stream";
-      default: return "none";
-    endcase
-  endfunction
-
   // Schur entries, filled by the partitions' intake words
   int entry_op [LINKS][LINKS];
   int rhs_op [LINKS];
@@ -343,13 +319,10 @@ package fiord_schedule_pkg;
     for (int i = 0; i < 16; i++) boundary[i] = 0;
     for (int k = 0; k < LINKS; k++) begin
       link_node[s][k] = -1;
-      link_sign[s][k] = 0;
       if (links[k].enable && subnet_of(links[k].from_node) == s) begin
         link_node[s][k] = int'(links[k].from_node[3:0]);
-        link_sign[s][k] = 1;
       end else if (links[k].enable && subnet_of(links[k].to_node) == s) begin
         link_node[s][k] = int'(links[k].to_node[3:0]);
-        link_sign[s][k] = -1;
       end
       if (link_node[s][k] >= 0) begin
         members.push_back(k);
@@ -1064,6 +1037,13 @@ package fiord_schedule_pkg;
     return last;
   endfunction
 
+  function automatic int kind_count(int kind);
+    int count;
+    count = 0;
+    for (int i = 0; i < op_total; i++) if (op_kind[i] == kind) count++;
+    return count;
+  endfunction
+
   function automatic void print_utilisation();
     int window;
     window = last_cycle + 1;
@@ -1102,6 +1082,8 @@ package fiord_schedule_pkg;
       $display("  Schur lane: %0d operations in cycles %0d to %0d, %.1f%% of that span, %.1f%% of the step",
                unit_busy[SCHUR_LANE], first, last, 100.0 * unit_busy[SCHUR_LANE] / (last - first + 1),
                100.0 * unit_busy[SCHUR_LANE] / window);
+      $display("  Schur lane work: %0d factor, %0d forward, %0d scale, %0d backward operations",
+               kind_count(OP_FACTOR), kind_count(OP_FORWARD), kind_count(OP_SCALE), kind_count(OP_BACKWARD));
       $display("  Schur intake: %0d words, intake adder %0d additions, output stream %0d words",
                unit_busy[INTAKE], unit_busy[ADDER], unit_busy[OUTPUT_PORT]);
     end
@@ -1141,6 +1123,17 @@ package fiord_schedule_pkg;
     $display("  link currents 7 to 0 broadcast at%s", currents);
   endfunction
 
+  function automatic string place(int id);
+    if (op_subnet[id] < 0 || op_unit[id] == INTAKE) return "top";
+    return $sformatf("subnet %0d", op_subnet[id]);
+  endfunction
+
+  function automatic string reason(int id);
+    if (op_issue[id] <= op_ready[id]) return "on its input";
+    if (op_issue[id] > 0 && unit_user[op_unit[id]][op_issue[id] - 1] >= 0) return "after a busy unit";
+    return "after a full read buffer or an order";
+  endfunction
+
   // Walk back from the last output word. A wait for a busy unit continues at the operation that
   // held the unit in the cycle before, any other wait at the input that arrived last.
   function automatic void print_critical_path();
@@ -1164,17 +1157,15 @@ package fiord_schedule_pkg;
       first = 0;
       for (int x = 1; x <= trail.size(); x++) begin
         if (x == trail.size() || op_kind[trail[x]] != op_kind[trail[first]] ||
-            op_subnet[trail[x]] != op_subnet[trail[first]]) begin
+            place(trail[x]) != place(trail[first])) begin
           int a;
           int b;
-          int waited;
           a = trail[first];
           b = trail[x - 1];
-          waited = 0;
-          for (int y = first; y < x; y++) waited += op_issue[trail[y]] - op_ready[trail[y]];
-          $display("  %5d to %5d  %-24s %-10s x%-3d waited %0d", op_issue[a], op_issue[b] + op_result[b],
-                   kind_name(op_kind[a]), (op_subnet[a] < 0) ? "top" : $sformatf("subnet %0d", op_subnet[a]),
-                   x - first, waited);
+          $display("  %5d to %5d  %-24s %-10s %-8s %s", op_issue[a], op_issue[b] + op_result[b],
+                   kind_name(op_kind[a]), place(a),
+                   (x - first > 1) ? $sformatf("x%0d", x - first) : $sformatf("[%0d,%0d]", op_row[a], op_col[a]),
+                   reason(a));
           first = x;
         end
       end

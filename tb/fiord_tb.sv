@@ -91,6 +91,7 @@ module fiord_tb;
   string test_name = "workload";
   real period_ns = 1.25;
   real pclk_period_ns = 10.0;
+  real apb_period_ns = 10.0;
   int seed_value = 1;
   int step_count = 6;
   real watchdog_us = 3000.0;
@@ -196,7 +197,8 @@ module fiord_tb;
   end
 
   initial begin
-    void'($value$plusargs("pclk_ns=%f", pclk_period_ns));
+    void'($value$plusargs("pclk_ns=%f", apb_period_ns));
+    pclk_period_ns = apb_period_ns;
     #(3.37);
     forever begin
       #(pclk_period_ns / 2.0);
@@ -457,7 +459,10 @@ module fiord_tb;
       @(posedge pclk);
       apb_penable <= 1'b1;
       edges = 1;
-      forever begin
+      if (!presetn) begin
+        apb_response_abandoned = 1'b1;
+      end
+      while (!apb_response_abandoned) begin
         @(posedge pclk);
         edges++;
         if (!presetn) begin
@@ -562,13 +567,22 @@ module fiord_tb;
     end
   endtask
 
+  // Run pclk at twice the core period during bulk inverse transfers. The
+  // crossing is a handshake, and the 10 ns clock would make every run spend
+  // most of its time loading inverses.
+  task automatic bulk_pclk(input bit fast);
+    pclk_period_ns = fast ? 2.0 * period_ns : apb_period_ns;
+  endtask
+
   task automatic load_inverse(input int s);
     logic [15:0] address;
+    bulk_pclk(1'b1);
     for (int w = 0; w < 128; w++) begin
       address = ADDR_INVERSE + 16'(16'h400 * s + 8 * w);
       apb_write(address, model.inverse[s][w/8][2*(w%8)]);
       apb_write(address + 16'h4, model.inverse[s][w/8][2*(w%8)+1]);
     end
+    bulk_pclk(1'b0);
   endtask
 
   task automatic commit(input logic [7:0] mask);
@@ -583,6 +597,7 @@ module fiord_tb;
     logic [15:0] address;
     int mismatches;
     mismatches = 0;
+    bulk_pclk(1'b1);
     for (int w = 0; w < word_count; w++) begin
       address = ADDR_INVERSE + 16'(16'h400 * s + 8 * w);
       for (int h = 0; h < 2; h++) begin
@@ -594,6 +609,7 @@ module fiord_tb;
         end
       end
     end
+    bulk_pclk(1'b0);
     note($sformatf("read back %0d words of inverse %0d", word_count, s));
   endtask
 
@@ -654,8 +670,8 @@ module fiord_tb;
         "star": model.link_nodes[k] = link_word(1'b1, k, random_node((k % 7) + 1));
         "chain": model.link_nodes[k] = k < 7 ? link_word(1'b1, random_node(k), random_node(k + 1))
                                              : link_word(1'b0, 0, 0);
-        // links 1 and 3 share node 3, links 1 and 4 share 37, links 1, 3 and 4 all join
-        // subnetworks 0 and 2 or 5 and 2, the others are disabled with junk in their fields
+        // Links 1 and 3 join subnetworks 0 and 2 in opposite directions and share node 3,
+        // link 4 shares node 37 with link 1, and the disabled links carry junk node numbers.
         "partial": model.link_nodes[k] = k == 1 ? link_word(1'b1, 3, 16*2 + 5) :
                                          k == 3 ? link_word(1'b1, 16*2 + 9, 3) :
                                          k == 4 ? link_word(1'b1, 16*5 + 1, 16*2 + 5) :
@@ -834,6 +850,7 @@ module fiord_tb;
     $display("ASSUME drift is flagged by an applied update that leaves the estimate above DRIFT_LIMIT");
     $display("ASSUME reserved register bits are not compared, and refused inverse reads return any data");
     $display("ASSUME an access after a reset drives its setup phase at the first pclk edge after the release");
+    $display("ASSUME the APB crossing works with pclk at twice the core period, used for bulk inverse transfers");
   endtask
 
   // Tests
@@ -1153,7 +1170,9 @@ module fiord_tb;
     strobe(STROBE_START, "step after the short frame");
     wait_done(4);
     clear_status();
-    send_words(make_frame(), FRAME_WORDS + 5, FRAME_WORDS + 4);
+    // the tail after the 72nd word is itself 72 words long, so a frame check that
+    // restarts at the 73rd word instead of discarding would stage it
+    send_words(make_frame(), 2 * FRAME_WORDS, 2 * FRAME_WORDS - 1);
     wait_source_empty();
     check_status("after a long frame", 1'b1);
     send_frame(make_frame());
@@ -1178,12 +1197,12 @@ module fiord_tb;
     if (expected.singular !== 8'h42) begin
       fail("the model does not flag the singular updates");
     end
+    write_ctrl(1'b0, 8'd16);
     commit(8'hFF);
     clear_status();
     check_status("after the commit", 1'b1);
 
     // a negative pivot, then a NaN pivot
-    write_ctrl(1'b0, 8'd16);
     model.link_r[3] = 32'hC2C8_0000;
     apb_write(ADDR_LINK + 16'h1C, model.link_r[3]);
     write_ctrl(1'b1, 8'd16);
@@ -1355,12 +1374,42 @@ module fiord_tb;
     plan_switches(0.2, 2.0);
     configure("ring", 8'd16);
 
+    // presetn alone in mid-traffic
+    send_frame(make_frame());
+    wait_staged();
+    strobe(STROBE_START, "step before presetn");
+    send_frame(make_frame());
+    wait_cycles(40 + traffic_random(100));
+    assert_apb_reset();
+    #(20.0);
+    presetn = 1'b1;
+    @(posedge pclk);
+    apb_expect(ADDR_CTRL, {16'h0, 8'd16, 7'h0, 1'b1}, CTRL_MASK, "first access after presetn");
+    wait_done(steps_done + 1);
+    wait_staged();
+    strobe(STROBE_START, "step after presetn");
+    wait_done(steps_done + 1);
+
+    // presetn in each pclk cycle of an access into the core
+    write_ctrl(1'b0, 8'd16);
+    write_drift_limit(32'h0000_7777);
+    apb_read(ADDR_DRIFT_LIMIT, data);
+    edges_per_access = last_access_edges;
+    note($sformatf("a register read takes %0d pclk edges", edges_per_access));
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset <= edges_per_access + 1; offset++) begin
+        apb_reset_in_access(kind, offset, 32'h0000_7777);
+      end
+    end
+    note("presetn swept over every cycle of three kinds of access");
+
     // rst_n alone in mid-traffic, with a write in flight
+    write_ctrl(1'b1, 8'd16);
     send_frame(make_frame());
     wait_staged();
     strobe(STROBE_START, "step before the core reset");
     send_frame(make_frame());
-    wait_cycles(60 + traffic_random(150));
+    wait_cycles(10 + traffic_random(40));
     fork
       begin
         apb_access(1'b1, ADDR_DRIFT_LIMIT, 32'h0000_5555, data, error, abandoned);
@@ -1390,47 +1439,13 @@ module fiord_tb;
     check_status("frame offered from the first cycle after rst_n", 1'b1);
     apb_write_refused(ADDR_CTRL, 32'h0000_1001, "run with every inverse invalid");
 
-    // reload, then presetn alone in mid-traffic
-    configure("ring", 8'd16);
-    strobe(STROBE_START, "step on the frame sent after rst_n");
-    send_frame(make_frame());
-    wait_cycles(40 + traffic_random(100));
-    assert_apb_reset();
-    #(20.0);
-    presetn = 1'b1;
-    @(posedge pclk);
-    apb_expect(ADDR_CTRL, {16'h0, 8'd16, 7'h0, 1'b1}, CTRL_MASK, "first access after presetn");
-    wait_done(steps_done + 1);
-    wait_staged();
-    strobe(STROBE_START, "step after presetn");
-    wait_done(steps_done + 1);
-
-    // presetn in each pclk cycle of an access into the core
-    write_ctrl(1'b0, 8'd16);
-    write_drift_limit(32'h0000_7777);
-    apb_read(ADDR_DRIFT_LIMIT, data);
-    edges_per_access = last_access_edges;
-    note($sformatf("a register read takes %0d pclk edges", edges_per_access));
-    for (int kind = 0; kind < 3; kind++) begin
-      for (int offset = 0; offset <= edges_per_access + 1; offset++) begin
-        apb_reset_in_access(kind, offset, 32'h0000_7777);
-      end
-    end
-    note("presetn swept over every cycle of three kinds of access");
-
     // both resets at their minimum lengths, alone and together, from random points
     for (int trial = 0; trial < 4; trial++) begin
       core_reset = trial != 1;
       apb_reset = trial != 0;
       write_drift_limit(32'h0000_4444 + 32'(trial));
-      if (trial == 0) begin
-        write_ctrl(1'b1, 8'd16);
-        send_frame(make_frame());
-        wait_staged();
-        strobe(STROBE_START, "step before the minimum resets");
-      end
-      send_words(make_frame(), 10 + traffic_random(50), -1);
-      wait_cycles(20 + traffic_random(120));
+      send_words(make_frame(), 10 + traffic_random(20), -1);
+      wait_cycles(5 + traffic_random(20));
       offset_ns = real'(traffic_random(40)) - 10.0;
       fork
         begin
@@ -1440,8 +1455,13 @@ module fiord_tb;
           if (core_reset) begin
             #(2.0 + real'(traffic_random(20)));
             assert_core_reset();
-            pending_frame = make_frame();
-            restart_source(pending_frame);
+            source_queue.delete();
+            if (trial == 3) begin
+              send_frame(make_frame());
+            end else begin
+              send_words(make_frame(), 10 + traffic_random(20), -1);
+            end
+            source_restart = 1'b1;
             #(40.0);
             rst_n = 1'b1;
           end
@@ -1463,12 +1483,12 @@ module fiord_tb;
                  32'hFFFF_FFFF, $sformatf("first access after reset trial %0d", trial));
       if (core_reset) begin
         check_core_registers_reset($sformatf("reset trial %0d", trial));
-        wait_staged();
       end
       note($sformatf("reset trial %0d: rst_n %0d, presetn %0d", trial, core_reset, apb_reset));
     end
 
     // the solver comes back with the frame sent after the last reset
+    wait_staged();
     configure("ring", 8'd16);
     strobe(STROBE_START, "step after the minimum resets");
     wait_done(steps_done + 1);

@@ -20,6 +20,9 @@ override LIB_FILES = $(FIORD_CELL_LIBS) $(ADDITIONAL_LIBS)
 
 # Synthesis
 export SYNTH_HIERARCHICAL = 1
+
+# Allow the Schur program table (256 x 29 ROM), which yosys counts as a memory
+export SYNTH_MEMORY_MAX_BITS = 8192
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Floorplan, sized from the partition's abstract

@@ -322,7 +322,7 @@ void next_vector(uint32_t &a, uint32_t &b, uint32_t &c) {
     return;
   }
 
-  switch (generator() % 12) {
+  switch (generator() % 13) {
     case 0: {
       // Raw bit patterns
       a = random_bits();
@@ -342,9 +342,10 @@ void next_vector(uint32_t &a, uint32_t &b, uint32_t &c) {
       break;
     }
     case 2: {
-      // Cancellation against the rounded product
-      a = random_normal(80, 170);
-      b = random_normal(80, 170);
+      // Cancellation against the rounded product, exact for short fractions
+      bool exact = generator() % 2;
+      a = exact ? make_float(random_range(0, 1), (int)random_range(80, 170), short_fraction()) : random_normal(80, 170);
+      b = exact ? make_float(random_range(0, 1), (int)random_range(80, 170), short_fraction()) : random_normal(80, 170);
       float x;
       float y;
       std::memcpy(&x, &a, 4);
@@ -356,7 +357,9 @@ void next_vector(uint32_t &a, uint32_t &b, uint32_t &c) {
         bits = random_normal(1, 254);
       }
       bits ^= 0x80000000u;
-      bits += (uint32_t)((int)random_range(0, 8) - 4);
+      if (generator() % 2) {
+        bits += (uint32_t)((int)random_range(0, 8) - 4);
+      }
       c = bits;
       break;
     }
@@ -448,6 +451,20 @@ void next_vector(uint32_t &a, uint32_t &b, uint32_t &c) {
       int exponent_c = product - 24 - (int)random_range(0, 2);
       exponent_c = exponent_c < 1 ? 1 : exponent_c > 254 ? 254 : exponent_c;
       c = make_float(random_range(0, 1), exponent_c, generator() % 2 ? 0 : short_fraction());
+      break;
+    }
+    case 11: {
+      // Product on a tie point with the addend far below it
+      uint32_t u = (random_bits() & 0xFFF) | 1;
+      uint32_t v = (random_bits() & 0xFFF) | 1;
+      int exponent_a = (int)random_range(60, 190);
+      int exponent_b = (int)random_range(60, 190);
+      a = make_float(random_range(0, 1), exponent_a, u << 11);
+      b = make_float(random_range(0, 1), exponent_b, v << 11);
+      int product = exponent_a + exponent_b - 127;
+      int exponent_c = product - (int)random_range(25, 120);
+      c = exponent_c < 1 ? make_float(random_range(0, 1), 0, 0)
+                         : make_float(random_range(0, 1), exponent_c, random_bits());
       break;
     }
     default: {

@@ -9,7 +9,6 @@ module drift_check;
   localparam int MAX_CLOSED = 4;
 
   int events_total;
-  real largest_g;
   logic [31:0] seed;
 
   f32_t h [N][N];

@@ -11,6 +11,21 @@ module schedule_main;
   int misses;
   int pivot_misses;
 
+  // cases to count
+  string case_headings [$];
+  string case_names [$];
+  link_map_t case_maps [$];
+  int case_lanes [$];
+  bit case_details [$];
+
+  function automatic void add_case(string heading, string name, link_map_t links, int lanes, bit detail);
+    case_headings.push_back(heading);
+    case_names.push_back(name);
+    case_maps.push_back(links);
+    case_lanes.push_back(lanes);
+    case_details.push_back(detail);
+  endfunction
+
   function automatic int budget(int lanes);
     return (lanes == 1) ? BUDGET_ONE_LANE : BUDGET_TWO_LANES;
   endfunction
@@ -21,7 +36,7 @@ module schedule_main;
     return $sformatf("within %0d, margin %0d", budget(lanes), budget(lanes) - cycles);
   endfunction
 
-  // Count one case and print its line; with detail, print its phases, units and critical path.
+  // Count one case and print its line, then its details on request.
   function automatic void report(string name, link_map_t links, event_set_t events, int lanes, bit detail);
     step_count_t count;
     count = count_step(links, events, lanes);
@@ -38,7 +53,7 @@ module schedule_main;
     print_utilisation();
     print_schur();
     $display("");
-    $display("  critical path (first cycle, end, operations, cycles lost waiting for a unit or an order)");
+    $display("  critical path: first issue, last result, operations, and what the first of them waited for");
     print_critical_path();
     $display("");
   endfunction
@@ -60,22 +75,24 @@ module schedule_main;
     $display("Read buffer %0d words per macro port; events p = 1, q = 3 in every subnetwork", READ_BUFFER);
     $display("");
 
-    // ring and star maps in detail
-    $display("== Ring map: link k from subnet k node 8 to subnet k+1 node 0 ==");
-    report("ring", ring_map(), events, 2, 1);
-    $display("== Star map: links 0 to 7 from subnet 0 nodes 0, 2, .. 14 ==");
-    report("star (nb = 8)", hub_map(8), events, 2, 1);
+    // list the cases
+    add_case("== Ring map: link k from subnet k node 8 to subnet k+1 node 0 ==", "ring", ring_map(), 2, 1);
+    add_case("== Star map: links 0 to 7 from subnet 0 nodes 0, 2, .. 14 ==", "star (nb = 8)", hub_map(8), 2, 1);
+    for (int nb = 2; nb <= 8; nb++)
+      add_case((nb == 2) ? "== nb boundary nodes in subnet 0, the other links chain subnets 1 to 7 ==" : "",
+               $sformatf("hub nb = %0d", nb), hub_map(nb), 2, 0);
+    add_case("== One FMA lane per partition ==", "ring", ring_map(), 1, 1);
+    add_case("", "star (nb = 8)", hub_map(8), 1, 1);
+    for (int nb = 2; nb <= 7; nb++) add_case("", $sformatf("hub nb = %0d", nb), hub_map(nb), 1, 0);
 
-    // boundary nodes in one subnetwork
-    $display("== nb boundary nodes in subnet 0, the other links chain subnets 1 to 7 ==");
-    for (int nb = 2; nb <= 8; nb++) report($sformatf("hub nb = %0d", nb), hub_map(nb), events, 2, 0);
-    $display("");
-
-    // one lane per partition
-    $display("== One FMA lane per partition ==");
-    report("ring", ring_map(), events, 1, 1);
-    report("star (nb = 8)", hub_map(8), events, 1, 1);
-    for (int nb = 2; nb <= 7; nb++) report($sformatf("hub nb = %0d", nb), hub_map(nb), events, 1, 0);
+    // count them
+    foreach (case_names[n]) begin
+      if (case_headings[n] != "") begin
+        if (n > 0) $display("");
+        $display("%s", case_headings[n]);
+      end
+      report(case_names[n], case_maps[n], events, case_lanes[n], case_details[n]);
+    end
     $display("");
 
     if (misses > 0 || pivot_misses > 0) begin

@@ -21,7 +21,8 @@ done
 
 echo "building in $build"
 mkdir -p "$build"
-verilator --binary --timing --assert -j "$threads" -Wno-fatal \
+verilator --binary --timing --assert -j "$threads" -Wno-fatal --unroll-count 4 \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
   --top-module schur_tb -Mdir "$build" -y "$root/rtl" \
   "$root/rtl/fiord_pkg.sv" \
   "$root/models/ICGx1_ASAP7_75t_R.sv" \

@@ -8,6 +8,7 @@ package schur_golden_pkg;
 
   // exact a*b + c on a 600-bit grid of weight 2^-300, rounded once
   function automatic f32_t fma(f32_t a, f32_t b, f32_t c);
+    /* verilator no_inline_task */
     logic sign_a;
     logic sign_b;
     logic sign_c;
@@ -120,6 +121,7 @@ package schur_golden_pkg;
 
   // reciprocal by the seed table and two integer iterations
   function automatic f32_t recip(f32_t x);
+    /* verilator no_inline_task */
     logic sign;
     int e;
     longint f;
@@ -178,6 +180,7 @@ package schur_golden_pkg;
 
   function automatic void solve_links(input matrix_t a_in, input vector_t b_in, output vector_t current,
                                 output logic pivot_flag, output logic non_finite_flag);
+    /* verilator no_inline_task */
     matrix_t a;
     matrix_t l;
     vector_t r;

@@ -95,6 +95,7 @@ module schur_tb;
   endfunction
 
   function automatic real uniform(real low, real high);
+    /* verilator no_inline_task */
     return low + (high - low) * real'(next_random() % 32'd1000000) / 1000000.0;
   endfunction
 
@@ -142,6 +143,7 @@ module schur_tb;
 
   // random symmetric positive definite boundary view of every subnetwork
   function automatic void make_views(real scale);
+    /* verilator no_inline_task */
     real basis [16][16];
     for (int s = 0; s < 8; s++) begin
       for (int i = 0; i < 16; i++) begin
@@ -162,6 +164,7 @@ module schur_tb;
 
   // words each partition sends: Z for every pair of its links, e for every link
   function automatic void make_words(output matrix_t entries, output vector_t rhs);
+    /* verilator no_inline_task */
     int count [8][8];
     logic [31:0] first [8][8];
     int rhs_count [8];
@@ -228,6 +231,7 @@ module schur_tb;
 
   // shuffle each stream; with e_delay, e words go last and are held back
   function automatic void arrange_streams(logic e_last);
+    /* verilator no_inline_task */
     for (int s = 0; s < 8; s++) begin
       stream_word_t zs [$];
       stream_word_t es [$];

@@ -7,9 +7,10 @@ package subnet_ref_pkg;
   // fused multiply-add with one rounding, evaluated on exact integers
   function automatic logic [31:0] fp_fma(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
     logic sa, sb, sc, sp, sign;
-    int ea, eb, ec, msb, shift, exponent;
+    /* verilator no_inline_task */
+    int ea, eb, ec, msb, shift, exponent, product_exponent, addend_exponent, distance, base;
     logic a_zero, b_zero, c_zero, a_inf, b_inf, c_inf;
-    logic [639:0] product, addend, sum, remainder, halfway;
+    logic [191:0] product, addend, sum, remainder, halfway;
     logic [47:0] mantissa_product;
     logic [24:0] significand;
     sa = a[31];
@@ -47,10 +48,37 @@ package subnet_ref_pkg;
       return c;
     end
 
-    // align both terms to a weight of 2^-298
+    // align both terms exactly; a far smaller term only decides the rounding, as a sticky unit
     mantissa_product = {1'b1, a[22:0]} * {1'b1, b[22:0]};
-    product = 640'(mantissa_product) << (ea + eb - 2);
-    addend = c_zero ? '0 : 640'({1'b1, c[22:0]}) << (ec + 148);
+    product_exponent = ea + eb - 300;
+    addend_exponent = ec - 150;
+    if (c_zero) begin
+      product = 192'(mantissa_product);
+      addend = '0;
+      base = product_exponent;
+    end else if (product_exponent >= addend_exponent) begin
+      distance = product_exponent - addend_exponent;
+      if (distance > 100) begin
+        product = 192'(mantissa_product) << 60;
+        addend = 192'd1;
+        base = product_exponent - 60;
+      end else begin
+        product = 192'(mantissa_product) << distance;
+        addend = 192'({1'b1, c[22:0]});
+        base = addend_exponent;
+      end
+    end else begin
+      distance = addend_exponent - product_exponent;
+      if (distance > 100) begin
+        addend = 192'({1'b1, c[22:0]}) << 60;
+        product = 192'd1;
+        base = addend_exponent - 60;
+      end else begin
+        addend = 192'({1'b1, c[22:0]}) << distance;
+        product = 192'(mantissa_product);
+        base = product_exponent;
+      end
+    end
     if (sp == sc) begin
       sum = product + addend;
       sign = sp;
@@ -65,7 +93,7 @@ package subnet_ref_pkg;
       return 32'd0;
     end
     msb = 0;
-    for (int i = 0; i < 640; i++) begin
+    for (int i = 0; i < 192; i++) begin
       if (sum[i]) begin
         msb = i;
       end
@@ -75,8 +103,8 @@ package subnet_ref_pkg;
     if (msb > 23) begin
       shift = msb - 23;
       significand = 25'(sum >> shift);
-      remainder = sum & ((640'd1 << shift) - 1);
-      halfway = 640'd1 << (shift - 1);
+      remainder = sum & ((192'd1 << shift) - 1);
+      halfway = 192'd1 << (shift - 1);
       if (remainder > halfway || (remainder == halfway && significand[0])) begin
         significand = significand + 1;
       end
@@ -87,7 +115,7 @@ package subnet_ref_pkg;
     end else begin
       significand = 25'(sum << (23 - msb));
     end
-    exponent = msb - 171;
+    exponent = msb + base + 127;
     if (exponent < 1) begin
       return {sign, 31'd0};
     end
@@ -99,6 +127,7 @@ package subnet_ref_pkg;
 
   // reciprocal by the seed table and two integer iterations
   function automatic logic [31:0] fp_recip(input logic [31:0] x);
+    /* verilator no_inline_task */
     logic sign;
     int e, exponent;
     longint m, t, y, d0, y1, d1, y2;

@@ -51,7 +51,9 @@ module tb_top;
   end
 
   int errors = 0;
-  bit check_data;
+  bit check_halved = 0;
+  bit check_step = 0;
+  int checked_steps = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -83,21 +85,16 @@ module tb_top;
   logic [6:0] link_from [LINKS];
   logic [6:0] link_to [LINKS];
 
-  // Build the expected words of a step from the stand-in partitions' rule
+  // Halve a normal binary32 value exactly
+  function automatic logic [31:0] halve(input logic [31:0] value);
+    return {value[31], value[30:23] - 8'd1, value[22:0]};
+  endfunction
+
+  // Expect v = 0.5 j, which holds with the inverse 0.5 I, no enabled link and no switch event
   task automatic plan_step();
-    for (int s = 0; s < SUBNETS; s++) begin
-      logic [31:0] mix;
-      mix = '0;
-      for (int k = 0; k < LINKS; k++) begin
-        if (link_enabled[k] && (link_from[k][6:4] == 3'(s) || link_to[k][6:4] == 3'(s))) begin
-          mix ^= 32'hA500_0000 | (32'(steps_started) << 8) | 32'(k);
-        end
-      end
-      for (int m = 0; m < 8; m++) begin
-        expected[8 * s + m] = staged_frame[8 + 8 * s + m] ^ {staged_frame[s][31:0], staged_frame[s][31:0]} ^ {mix, mix};
-      end
-    end
+    check_step = check_halved;
     for (int i = 0; i < OUTPUT_WORDS; i++) begin
+      expected[i] = {halve(staged_frame[FRAME_EVENT_WORDS + i][63:32]), halve(staged_frame[FRAME_EVENT_WORDS + i][31:0])};
       seen[i] = 0;
     end
     words_out = 0;
@@ -163,7 +160,7 @@ module tb_top;
             fail($sformatf("index %0d twice in one step", out_index));
           end
           seen[out_index] = 1;
-          if (check_data && out_data != expected[out_index]) begin
+          if (check_step && out_data != expected[out_index]) begin
             fail($sformatf("index %0d data %h, expected %h", out_index, out_data, expected[out_index]));
           end
           words_out++;
@@ -174,6 +171,7 @@ module tb_top;
           end
           if (words_out == OUTPUT_WORDS) begin
             model_busy = 0;
+            checked_steps += check_step ? 1 : 0;
             steps_finished++;
             measured_cycles = edge_count - step_start_edge;
           end
@@ -210,24 +208,28 @@ module tb_top;
     end
   end
 
+  // Keep injections finite and below one, so results stay normal
   function automatic logic [31:0] small_value();
     return {1'($urandom), 8'(118 + $urandom_range(8)), 23'($urandom)};
   endfunction
 
-  task automatic queue_frame(input int length, input bit last_on_final, input logic [3:0] flags);
+  logic [63:0] event_word [SUBNETS];
+  bit poison_injection = 0;
+
+  task automatic clear_events();
+    for (int s = 0; s < SUBNETS; s++) begin
+      event_word[s] = {1'b0, 31'($urandom), small_value()};
+    end
+    poison_injection = 0;
+  endtask
+
+  task automatic queue_frame(input int length, input bit last_on_final);
     for (int i = 0; i < length; i++) begin
       logic [63:0] word;
       logic last;
-      word = {$urandom, $urandom};
-      if (i < SUBNETS) begin
-        word[62:59] = flags;
-      end
-      // keep the real partitions' inverses and results finite: no switch events, injections below one
-      if (!check_data) begin
-        word = {small_value(), small_value()};
-        if (i < SUBNETS) begin
-          word[63] = 1'b0;
-        end
+      word = (i < SUBNETS) ? event_word[i] : {small_value(), small_value()};
+      if (poison_injection && i == SUBNETS + 3) begin
+        word[31:0] = FP_QNAN;
       end
       last = last_on_final ? (i == length - 1) : 1'b0;
       send_queue.push_back({last, word});
@@ -364,7 +366,7 @@ module tb_top;
     gap_percent = gap;
     ready_percent = ready;
     for (int i = 0; i < count; i++) begin
-      queue_frame(FRAME_WORDS, 1, 4'b0);
+      queue_frame(FRAME_WORDS, 1);
       wait_sent();
       wait_clk(2);
       strobe();
@@ -398,7 +400,7 @@ module tb_top;
     bit error;
     fork
       begin
-        apb_access(0, window(2, 9, 1), 32'b0, rdata, error);
+        apb_access(0, window(2, 25, 1), 32'b0, rdata, error);
       end
       begin
         #(delay_ps);
@@ -408,15 +410,57 @@ module tb_top;
       end
     join
     // abandoned access: a new one starts in the first pclk cycle after presetn rises
-    apb_check(16'h0104 + 16'(8 * 3), 32'h4040_0000, 32'hFFFF_FFFF, 0);
-    apb_check(window(2, 9, 1), 32'h1234_5678, 32'hFFFF_FFFF, 0);
+    apb_check(DRIFT_LIMIT, 32'h0002_8F5C, '1, 0);
+    apb_check(window(2, 25, 1), 32'h3F00_0000, '1, 0);
+  endtask
+
+  // Load the inverse 0.5 I into every partition
+  task automatic load_half_identity();
+    for (int s = 0; s < SUBNETS; s++) begin
+      for (int w = 0; w < 128; w++) begin
+        bit diagonal_low;
+        bit diagonal_high;
+        diagonal_low = (w % 8) == (w / 8) / 2 && (w / 8) % 2 == 0;
+        diagonal_high = (w % 8) == (w / 8) / 2 && (w / 8) % 2 == 1;
+        apb_write(window(s, w, 0), diagonal_low ? 32'h3F00_0000 : 32'h0, 0);
+        apb_write(window(s, w, 1), diagonal_high ? 32'h3F00_0000 : 32'h0, 0);
+      end
+    end
+  endtask
+
+  task automatic disable_links();
+    for (int k = 0; k < LINKS; k++) begin
+      set_link(k, 0, 0, 0);
+    end
+  endtask
+
+  // Stop the solver, change something, and run again
+  task automatic stop();
+    apb_write(CTRL, 32'h0000_0500, 0);
+    model_run = 0;
+  endtask
+
+  task automatic go();
+    apb_write(CTRL, 32'h0000_0501, 0);
+    model_run = 1;
+  endtask
+
+  // Run one step whose result raises status flags
+  task automatic flag_step(input logic [31:0] status, input logic [31:0] mask);
+    queue_frame(FRAME_WORDS, 1);
+    wait_sent();
+    wait_clk(2);
+    strobe();
+    wait_idle();
+    apb_check(STATUS, status, mask, 0);
+    apb_write(STATUS, 32'hFF, 0);
+    clear_events();
   endtask
 
   // ---------------------------------------------------------------- sequence
   initial begin
     logic [31:0] value;
-    check_data = $test$plusargs("check_data");
-    $display("top bench: data checks %s", check_data ? "on" : "off");
+    clear_events();
 
     // resets
     #7300;
@@ -470,6 +514,13 @@ module tb_top;
     apb_check(16'h0100 + 8 * 3, {1'b1, 16'b0, 7'(64 + 8), 1'b0, 7'(48 + 3)}, '1, 0);
     apb_write(16'h0104 + 8 * 3, 32'h4040_0000, 0);
     apb_check(16'h0104 + 8 * 3, 32'h4040_0000, '1, 0);
+    disable_links();
+
+    $display("test: load the inverse 0.5 I into every partition");
+    load_half_identity();
+    apb_check(window(5, 8 * 7 + 3, 1), 32'h3F00_0000, '1, 0);
+    apb_check(window(5, 8 * 7 + 3, 0), 32'h0, '1, 0);
+    check_halved = 1;
 
     $display("test: run refused while an inverse is not valid");
     apb_write(CTRL, 32'h0000_0501, 1);
@@ -493,6 +544,7 @@ module tb_top;
     apb_check(16'h0104 + 8 * 3, 32'h4040_0000, '1, 0);
     apb_write(DRIFT_LIMIT, 32'h0000_1234, 0);
     apb_check(DRIFT_LIMIT, 32'h0000_1234, '1, 0);
+    apb_write(DRIFT_LIMIT, 32'h0002_8F5C, 0);
 
     $display("test: steps with back-to-back frames");
     run_steps(3, 0, 100);
@@ -507,7 +559,7 @@ module tb_top;
     $display("test: strobe without a frame, then with a partial frame");
     strobe();
     wait_clk(10);
-    queue_frame(30, 0, 4'b0);
+    queue_frame(30, 0);
     wait_sent();
     strobe();
     wait_clk(10);
@@ -528,7 +580,7 @@ module tb_top;
     $display("test: strobe while run is clear");
     apb_write(CTRL, 32'h0000_0500, 0);
     model_run = 0;
-    queue_frame(FRAME_WORDS, 1, 4'b0);
+    queue_frame(FRAME_WORDS, 1);
     wait_sent();
     strobe();
     wait_clk(50);
@@ -541,7 +593,7 @@ module tb_top;
 
     $display("test: clearing run lets the step finish, and the solver is stopped only then");
     ready_percent = 3;
-    queue_frame(FRAME_WORDS, 1, 4'b0);
+    queue_frame(FRAME_WORDS, 1);
     wait_sent();
     strobe();
     apb_write(CTRL, 32'h0000_0500, 0);
@@ -555,16 +607,16 @@ module tb_top;
     wait_idle();
     check_cycles();
     apb_check(STATUS, 32'h0000_0000, 32'h0000_0100, 0);
-    apb_check(window(2, 9, 1), 32'h1234_5678, '1, 0);
+    apb_check(window(2, 25, 1), 32'h3F00_0000, '1, 0);
     apb_write(CTRL, 32'h0000_0501, 0);
     model_run = 1;
 
     $display("test: overrun keeps the staged frame");
     ready_percent = 30;
-    queue_frame(FRAME_WORDS, 1, 4'b0);
+    queue_frame(FRAME_WORDS, 1);
     wait_sent();
     strobe();
-    queue_frame(FRAME_WORDS, 1, 4'b0);
+    queue_frame(FRAME_WORDS, 1);
     wait_sent();
     wait_clk(5);
     strobe();
@@ -577,10 +629,10 @@ module tb_top;
     $display("test: strobe on the edge that takes the last word, then on the next edge");
     for (int mode = 0; mode < 2; mode++) begin
       int started_before;
-      queue_frame(FRAME_WORDS, 1, 4'b0);
+      queue_frame(FRAME_WORDS, 1);
       wait_sent();
       strobe();
-      queue_frame(FRAME_WORDS, 1, 4'b0);
+      queue_frame(FRAME_WORDS, 1);
       wait_sent();
       started_before = steps_started;
       // raise the strobe for the edge that takes the last word, or for the edge after it
@@ -605,7 +657,7 @@ module tb_top;
     check_cycles();
 
     $display("test: strobe on the edge that takes the 72nd word");
-    queue_frame(FRAME_WORDS, 1, 4'b0);
+    queue_frame(FRAME_WORDS, 1);
     while (send_queue.size() > 1 || !(in_valid && in_last && in_ready)) begin
       wait_clk(1);
     end
@@ -616,23 +668,23 @@ module tb_top;
     wait_idle();
 
     $display("test: frames of the wrong length");
-    queue_frame(40, 1, 4'b0);
-    queue_frame(FRAME_WORDS, 1, 4'b0);
+    queue_frame(40, 1);
+    queue_frame(FRAME_WORDS, 1);
     wait_sent();
     wait_clk(2);
     strobe();
     wait_idle();
     check_flags(8'h04);
     // a frame without in_last discards everything up to the next in_last, even a whole frame's worth
-    queue_frame(2 * FRAME_WORDS, 0, 4'b0);
+    queue_frame(2 * FRAME_WORDS, 0);
     send_queue[send_queue.size() - 1][64] = 1'b1;
     wait_sent();
     wait_clk(2);
     strobe();
     wait_clk(5);
     check_flags(8'h06);
-    queue_frame(1, 1, 4'b0);
-    queue_frame(FRAME_WORDS, 1, 4'b0);
+    queue_frame(1, 1);
+    queue_frame(FRAME_WORDS, 1);
     wait_sent();
     wait_clk(2);
     strobe();
@@ -640,92 +692,85 @@ module tb_top;
     check_flags(8'h04);
     if (expect_length != 3) fail($sformatf("bench saw %0d wrong-length frames", expect_length));
 
-`ifdef STANDIN
-    $display("test: partition and Schur flags set STATUS and reload");
-    queue_frame(FRAME_WORDS, 1, 4'b0101);
-    wait_sent();
-    wait_clk(2);
-    strobe();
-    wait_idle();
-    apb_check(STATUS, 32'h00FF_0088, 32'h00FF_00FF, 0);
-    apb_write(STATUS, 32'hFF, 0);
-    apb_write(CTRL, 32'h0000_0500, 0);
-    model_run = 0;
-    apb_write(INV_VALID, 32'h0F, 0);
-    apb_check(STATUS, 32'h00F0_0000, 32'h00FF_00FF, 0);
-    apb_write(INV_VALID, 32'hFF, 0);
-    apb_check(STATUS, 32'h0000_0000, 32'h00FF_00FF, 0);
-    apb_write(16'h0104 + 8 * 7, 32'hFFFF_FFFF, 0);
-    apb_write(CTRL, 32'h0000_0501, 0);
-    model_run = 1;
-    run_steps(1, 0, 100);
-    check_flags(8'h20);
-    apb_write(CTRL, 32'h0000_0500, 0);
-    apb_write(16'h0104 + 8 * 7, 32'h3F80_0000, 0);
-    apb_write(CTRL, 32'h0000_0501, 0);
-    if (dut.u_subnet_7.commits != 2 || dut.u_subnet_1.commits != 4) fail("commit commands");
-    if (dut.u_subnet_3.limits_word != {32'h0000_1234, 24'b0, 8'h05}) fail("limits command");
-
-    $display("test: output rate with partitions that never pause");
-    for (int s = 0; s < SUBNETS; s++) begin
-      case (s)
-        0: dut.u_subnet_0.hold_percent = 0;
-        1: dut.u_subnet_1.hold_percent = 0;
-        2: dut.u_subnet_2.hold_percent = 0;
-        3: dut.u_subnet_3.hold_percent = 0;
-        4: dut.u_subnet_4.hold_percent = 0;
-        5: dut.u_subnet_5.hold_percent = 0;
-        6: dut.u_subnet_6.hold_percent = 0;
-        default: dut.u_subnet_7.hold_percent = 0;
-      endcase
-    end
+    $display("test: output rate");
     first_word_edge = 0;
     run_steps(1, 0, 100);
     $display("  64 words left in %0d cycles", last_word_edge - first_word_edge + 1);
-    if (last_word_edge - first_word_edge + 1 != OUTPUT_WORDS) fail("output stream paused with out_ready high");
-`endif
+    if (checked_steps == 0) fail("no step had its data checked");
+    $display("  %0d steps checked against v = 0.5 j", checked_steps);
+    check_halved = 0;
 
-    $display("test: partly populated link map and no links");
-    apb_write(CTRL, 32'h0000_0500, 0);
-    model_run = 0;
-    for (int k = 0; k < LINKS; k++) begin
-      set_link(k, 0, 0, 0);
-    end
-    apb_write(CTRL, 32'h0000_0501, 0);
-    model_run = 1;
-    run_steps(1, 0, 100);
-    apb_write(CTRL, 32'h0000_0500, 0);
-    model_run = 0;
+    $display("test: ring link map");
+    stop();
+    set_ring();
+    go();
+    run_steps(2, 0, 100);
+    check_cycles();
+    check_flags(8'h00);
+
+    $display("test: partly populated link map");
+    stop();
+    disable_links();
     set_link(2, 5, 100, 1);
     set_link(6, 101, 37, 1);
     set_link(7, 3, 36, 1);
-    apb_write(CTRL, 32'h0000_0501, 0);
-    model_run = 1;
+    go();
     run_steps(2, 20, 80);
     check_cycles();
+    check_flags(8'h00);
 
-    $display("test: presetn in each cycle of a slow inverse read");
-    apb_write(CTRL, 32'h0000_0500, 0);
-    model_run = 0;
+    $display("test: pivot flag from a negative link resistance");
+    stop();
+    set_ring();
+    apb_write(16'h0104, 32'hC000_0000, 0);
+    go();
+    flag_step(32'h0000_0020, 32'h00FF_0020);
+    stop();
+    apb_write(16'h0104, FP_ONE, 0);
+    go();
+
+    $display("test: non-finite flag from a NaN injection");
+    poison_injection = 1;
+    flag_step(32'h0000_0040, 32'h0000_0040);
+
+    $display("test: singular update sets reload");
+    event_word[3] = {1'b1, 22'b0, 1'b1, 4'd0, 4'd0, 32'hC000_0000};
+    flag_step(32'h0008_0008, 32'h00FF_0018);
+    stop();
+    apb_write(INV_VALID, 32'h08, 1'b0);
+    apb_check(STATUS, 32'h0, 32'h00FF_0000, 0);
+    apb_write(INV_VALID, 32'hFF, 1'b0);
+    apb_write(DRIFT_LIMIT, 32'h0, 0);
+    go();
+
+    $display("test: drift flag with a zero limit");
+    event_word[5] = {1'b1, 22'b0, 1'b1, 4'd0, 4'd1, FP_ONE};
+    flag_step(32'h0020_0080, 32'h00FF_0098);
+    stop();
+    apb_write(INV_VALID, 32'hFF, 1'b0);
+    apb_write(DRIFT_LIMIT, 32'h0002_8F5C, 0);
+    apb_write(CTRL, 32'h0000_0001, 0);
+    model_run = 1;
+
+    $display("test: cancellation flag with a zero loss limit");
+    event_word[6] = {1'b1, 22'b0, 1'b1, 4'd0, 4'd2, 32'hBFC0_0000};
+    flag_step(32'h0040_0010, 32'h00FF_0098);
+    stop();
+    apb_write(INV_VALID, 32'hFF, 1'b0);
+    apb_check(STATUS, 32'h0, 32'h00FF_00FF, 0);
+
+    $display("test: presetn in each cycle of an inverse read");
     for (int d = 0; d < 12; d++) begin
       presetn_during_read(11000 + d * 3700);
     end
-`ifdef STANDIN
-    // a read slower than the APB reset and wake-up leaves a late acknowledge with the old tag
-    dut.u_subnet_2.read_delay = 120;
-    for (int d = 0; d < 12; d++) begin
-      presetn_during_read(11000 + d * 3700);
-    end
-    dut.u_subnet_2.read_delay = 6;
-`endif
 
     $display("test: rst_n during an APB access and in mid-traffic");
     apb_write(CTRL, 32'h0000_0501, 0);
     model_run = 1;
-    queue_frame(FRAME_WORDS, 1, 4'b0);
+    queue_frame(FRAME_WORDS, 1);
     wait_sent();
     strobe();
-    queue_frame(50, 0, 4'b0);
+    queue_frame(50, 0);
     wait_clk(150);
     fork
       begin
