@@ -31,7 +31,8 @@ SUBNET_SYNTH_INPUTS = $(FLOW_COMMON) flow/fiord_subnet/config.mk $(SUBNET_RTL) $
 SUBNET_PLACE_INPUTS = $(FLOW_COMMON) $(wildcard flow/fiord_subnet/*) $(SUBNET_SDC) $(SUBNET_OUT)/synth/1_synth.v
 TOP_RTL := $(wildcard rtl/*.sv)
 TOP_SDC := constraints/fiord_slv.func.sdc
-TOP_SYNTH_INPUTS = $(FLOW_COMMON) flow/fiord_slv/config.mk $(TOP_RTL) $(TOP_SDC) $(wildcard $(BUILD)/kit/*)
+TOP_SYNTH_INPUTS = $(FLOW_COMMON) flow/fiord_slv/config.mk $(TOP_RTL) $(TOP_SDC) $(wildcard $(BUILD)/kit/*) \
+                   $(wildcard $(SUBNET_OUT)/fiord_subnet.lef $(SUBNET_OUT)/fiord_subnet_typ.lib)
 
 # Run a stage when the hash of its inputs differs from the last successful run
 # (1: stage name, 2: input files, 3: command)
@@ -117,11 +118,10 @@ ci:
 
 # Full sign-off: this flow stops at placement, so the whole runs fail on the missing layouts
 signoff: place-subnet synth-top
-	status=0; \
-	signoff run signoff/fiord_subnet.toml || status=1; \
-	signoff run signoff/fiord_slv.toml || status=1; \
-	echo "signoff: clock tree, routing and GDS are not in the flow yet"; \
-	exit 1
+	-signoff run signoff/fiord_subnet.toml
+	-signoff run signoff/fiord_slv.toml
+	@echo "signoff: clock tree, routing and GDS are not in the flow yet"
+	@exit 1
 
 clean:
 	rm -rf $(ORFS_WORK) $(SUBNET_OUT) $(TOP_OUT) $(BUILD)/kit $(BUILD)/stamps

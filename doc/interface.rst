@@ -213,6 +213,10 @@ staged and not yet used by a step, so at most one frame waits.
      - The step starts on that frame, and the stage is free again in the next
        cycle.
 
+``step_strobe`` is sampled as a level in every cycle, so a strobe held high for
+two cycles starts a step and then sets ``STATUS.overrun``. A strobe sampled at
+the edge that takes the 72nd word finds no complete frame yet.
+
 A frame with the wrong length is discarded and sets ``STATUS.frame_length``. That
 is a frame whose ``in_last`` comes on a word other than the 72nd (the frame ends
 there), or a 72nd word without ``in_last`` (the words that follow, up to and
@@ -237,7 +241,9 @@ APB registers
 Every register is 32 bits wide, and ``apb_paddr[1:0]`` is ignored. Every access
 takes several ``pclk`` cycles, because every register lives in the core clock
 domain. An access to an address that is not listed below ends with
-``apb_pslverr``, reads 0 and has no effect.
+``apb_pslverr``, reads 0 and has no effect. Writes to read-only registers and
+bits are ignored and end without error. A flag that is raised in the cycle of
+its clearing write stays set.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -342,10 +348,11 @@ Status conditions
    * - ``pivot``
      - A link-system pivot is zero, negative or NaN
    * - ``non_finite``
-     - A link current or an output voltage is infinite or NaN
+     - The current of an enabled link, or an output voltage, is infinite or NaN
    * - ``drift``
-     - A subnetwork's drift estimate exceeds ``DRIFT_LIMIT``. Its ``reload`` bit
-       is set
+     - An applied update leaves a subnetwork's drift estimate above
+       ``DRIFT_LIMIT``. Its ``reload`` bit is set. A stiff close and open pair
+       sets it at the reset limit too
 
 Clocks, resets and requests that meet
 -------------------------------------
@@ -371,7 +378,10 @@ reset. An access can start in the first ``pclk`` cycle after ``presetn`` rises.
    * - APB access while ``rst_n`` is low, or ``rst_n`` falls during an access
      - The access ends with ``apb_pslverr`` and has no effect. A write that was
        already carried out in the core before the reset keeps no effect, since
-       the reset clears it
+       the reset clears it. The APB half sees the core reset through a
+       two-stage synchronizer, so an access that ends within two ``pclk``
+       cycles of the fall of ``rst_n`` may still end without ``apb_pslverr``,
+       and its effect is then cleared by the reset
    * - ``presetn`` falls during an access
      - The access is abandoned. A register write that had reached the core
        may or may not take effect, so you must repeat it. Its late completion
@@ -385,9 +395,12 @@ reset. An access can start in the first ``pclk`` cycle after ``presetn`` rises.
    * - ``out_ready`` low
      - The output stream waits. The step ends later and ``CYCLES`` counts
        the wait. Input staging goes on
-   * - ``CTRL`` write during a step
-     - ``loss_limit`` applies from the next step. Clearing ``run`` lets the
-       running step finish
+   * - ``CTRL`` or ``DRIFT_LIMIT`` write during a step
+     - ``loss_limit`` and the drift limit apply from the next step. Clearing
+       ``run`` lets the running step finish
+   * - APB access in the first ``pclk`` cycles after ``rst_n`` rises
+     - May still end with ``apb_pslverr`` until the release has passed the
+       two-stage synchronizer into the ``pclk`` domain
 
 Partition ports
 ---------------

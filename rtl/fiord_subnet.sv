@@ -80,6 +80,7 @@ module fiord_subnet
   logic voltage_push;
   logic [63:0] voltage_word;
   logic non_finite;
+  logic [1:0] direct_kind;
 
   logic [7:0] member;
   logic [7:0][3:0] link_node;
@@ -94,6 +95,11 @@ module fiord_subnet
   logic [15:0][31:0] v_entries;
   logic [15:0][31:0] j_entries;
   logic [3:0][LANES-1:0] bank_write;
+
+  logic injection_write;
+  logic link_write;
+  logic limits_write;
+  logic commit;
 
   assign test_enable = scan_en | test_mode;
 
@@ -142,6 +148,14 @@ module fiord_subnet
     end
   end
 
+  // decode the commands
+  assign injection_write = dn_valid_q && dn_kind_q == DN_INJECTION;
+  assign link_write = dn_valid_q && dn_kind_q == DN_LINK && !running;
+  assign limits_write = dn_valid_q && dn_kind_q == DN_LIMITS;
+  assign commit = dn_valid_q && dn_kind_q == DN_COMMIT;
+  assign host_write = dn_valid_q && dn_kind_q == DN_INV_WRITE && !running;
+  assign host_read = dn_valid_q && dn_kind_q == DN_INV_READ && !running;
+
   // the sequencer starts in the same cycle as the activation
   assign event_valid = step_start_q ? event_valid_staged : event_valid_active;
   assign event_ground = step_start_q ? event_staged[40] : event_active[40];
@@ -150,7 +164,7 @@ module fiord_subnet
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(test_enable),
-    .stage_write(dn_valid_q && dn_kind_q == DN_INJECTION),
+    .stage_write(injection_write),
     .stage_word(dn_addr_q[2:0]),
     .stage_data(dn_data_q),
     .activate(step_start_q),
@@ -160,7 +174,7 @@ module fiord_subnet
   subnet_link_table u_links (
     .clk(clk),
     .rst_n(rst_n),
-    .write(dn_valid_q && dn_kind_q == DN_LINK && !running),
+    .write(link_write),
     .link(dn_addr_q[2:0]),
     .data(dn_data_q[5:0]),
     .member(member),
@@ -215,9 +229,6 @@ module fiord_subnet
     .x_voltage_word(x_voltage_word)
   );
 
-  assign host_write = dn_valid_q && dn_kind_q == DN_INV_WRITE && !running;
-  assign host_read = dn_valid_q && dn_kind_q == DN_INV_READ && !running;
-
   subnet_store u_store (
     .clk(clk),
     .rst_n(rst_n),
@@ -270,6 +281,8 @@ module fiord_subnet
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [15:0][31:0] entries;
+    logic second_write;
+    assign second_write = (LANES == 2) && bank_write[b][LANES-1];
     subnet_regfile u_bank (
       .clk(clk),
       .rst_n(rst_n),
@@ -277,7 +290,7 @@ module fiord_subnet
       .write_0(bank_write[b][0]),
       .index_0(results[0].dst_idx[3:0]),
       .data_0(results[0].value),
-      .write_1(bank_write[b][LANES-1] && LANES == 2),
+      .write_1(second_write),
       .index_1(results[LANES-1].dst_idx[3:0]),
       .data_1(results[LANES-1].value),
       .entries(entries)
@@ -313,10 +326,10 @@ module fiord_subnet
   subnet_conditioning u_conditioning (
     .clk(clk),
     .rst_n(rst_n),
-    .limits_write(dn_valid_q && dn_kind_q == DN_LIMITS),
+    .limits_write(limits_write),
     .loss_limit_data(dn_data_q[7:0]),
     .drift_limit_data(dn_data_q[63:32]),
-    .commit(dn_valid_q && dn_kind_q == DN_COMMIT),
+    .commit(commit),
     .step_begin(step_start_q && !running),
     .check(check),
     .delta_g_exponent(event_active[30:23]),
@@ -327,13 +340,15 @@ module fiord_subnet
     .flags(flags)
   );
 
+  assign direct_kind = host_read_done ? UP_READ : UP_VOLTAGE;
+
   subnet_up_port u_up (
     .clk(clk),
     .rst_n(rst_n),
     .reserve(up_reserve || host_read),
     .results(results),
     .direct_push(voltage_push || host_read_done),
-    .direct_kind(host_read_done ? UP_READ : UP_VOLTAGE),
+    .direct_kind(direct_kind),
     .direct_index(host_read_done ? 6'd0 : {3'd0, x_voltage_word}),
     .direct_data(host_read_done ? host_read_word : voltage_word),
     .flags(flags),

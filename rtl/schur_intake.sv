@@ -29,7 +29,7 @@ module schur_intake (
   localparam logic [5:0] RHS_BASE = 6'd36;
   localparam int ENTRIES = 44;
 
-  // expected word counts from the link map
+  // count the expected words from the link map
   logic [6:0] z_total;
   logic [4:0] e_total;
   logic [6:0] z_expected;
@@ -64,7 +64,7 @@ module schur_intake (
     end
   end
 
-  // entry address of each arriving word
+  // find the entry of each arriving word
   logic [7:0][5:0] arrival_address;
 
   always_comb begin
@@ -77,7 +77,7 @@ module schur_intake (
     end
   end
 
-  // stream buffers
+  // hold one word per stream
   logic [7:0] full;
   logic [7:0] grant;
   logic [7:0] take;
@@ -151,7 +151,7 @@ module schur_intake (
   assign entry_advance = entry_valid && (entry_first ? !lands_final : !lands_sum);
   assign entry_free = !entry_valid || entry_advance;
 
-  // round-robin grant among full buffers
+  // grant one full buffer, round robin
   logic [2:0] last_grant;
   logic [2:0] grant_index;
   logic grant_any;
@@ -179,7 +179,7 @@ module schur_intake (
     end
   end
 
-  // first-term flags, one per entry
+  // flag the entries that hold a first term
   logic [ENTRIES-1:0] seen;
   logic [5:0] granted_address;
 
@@ -270,7 +270,7 @@ module schur_intake (
     .result(adder_result)
   );
 
-  // diagonal sums go round once more for the resistance
+  // send diagonal sums round once more for the resistance
   logic sum_diagonal;
 
   assign sum_diagonal = is_diagonal(sum_address);

@@ -35,7 +35,7 @@ module schur_sequencer (
   localparam logic [5:0] ISSUE_RECIP = 6'd59;
   localparam logic [5:0] MINUS_ZERO = 6'd60;
 
-  // fetch
+  // fetch the program step
   logic [7:0] pc;
   logic [28:0] word;
   logic finished;
@@ -68,7 +68,7 @@ module schur_sequencer (
     end
   end
 
-  // read stage
+  // read the operands
   logic read_valid;
   logic [5:0] read_code_a;
   logic [5:0] read_code_b;
@@ -104,7 +104,7 @@ module schur_sequencer (
   assign select_b = read_code_b;
   assign select_c = read_code_c;
 
-  // operand registers and issue selects
+  // load the operand registers
   logic lane_out_valid;
   logic [31:0] lane_result;
   logic recip_out_valid;
@@ -167,7 +167,7 @@ module schur_sequencer (
     end
   end
 
-  // issue to the lane with forwarding
+  // forward results to the lane inputs
   logic [31:0] lane_a;
   logic [31:0] lane_b;
   logic [31:0] lane_c;
@@ -196,7 +196,7 @@ module schur_sequencer (
     .result(lane_result)
   );
 
-  // destinations of the operations in the lane
+  // track destinations through the lane
   logic [3:0] tag_valid;
   logic [3:0] tag_pivot;
   logic [3:0] tag_broadcast;
@@ -223,7 +223,7 @@ module schur_sequencer (
   assign lane_address = tag_destination[3];
   assign lane_data = lane_result;
 
-  // pivot reciprocal
+  // start the pivot reciprocals
   logic launched;
   logic recip_go;
   logic [31:0] recip_x;
@@ -270,7 +270,7 @@ module schur_sequencer (
   assign recip_write = recip_out_valid;
   assign recip_data = recip_result;
 
-  // link current broadcast
+  // broadcast the link currents
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_valid <= 1'b0;
@@ -287,7 +287,7 @@ module schur_sequencer (
     end
   end
 
-  // step flags
+  // raise the step flags
   logic pivot_bad;
   logic current_bad;
 
@@ -311,7 +311,7 @@ module schur_sequencer (
     end
   end
 
-  // pivot spacing check
+  // count cycles between pivots
   logic [7:0] pivot_age;
   logic [3:0] pivot_count;
 

@@ -26,8 +26,8 @@ module schur_store (
   output logic [31:0]           first_pivot
 );
 
-  // A[k,l] (k <= l) row by row at 0 to 35, b[k] at 36 to 43, lane temporaries at 44 to 51
-  localparam int WORDS = 52;
+  // A[k,l] (k <= l) row by row at 0 to 35, b[k] at 36 to 43, lane temporaries at 44 to 48
+  localparam int WORDS = 49;
   localparam int RHS_BASE = 36;
   localparam int TEMP_BASE = 44;
 
@@ -46,6 +46,14 @@ module schur_store (
       diagonal_index[k * 8 - k * (k - 1) / 2] = 3'(k);
     end
   end
+
+  // Share one write bus per region. The intake writes the matrix only before the lane
+  // starts and b only before the lane's wait step, so the two never meet in a region.
+  logic [31:0] matrix_bus;
+  logic [31:0] rhs_bus;
+
+  assign matrix_bus = lane_write ? lane_data : intake_data;
+  assign rhs_bus = intake_write ? intake_data : lane_data;
 
   for (genvar w = 0; w < WORDS; w++) begin : g_word
     logic lane_hit;
@@ -73,10 +81,12 @@ module schur_store (
         next_value = initial_value;
       end else if (recip_hit) begin
         next_value = recip_data;
-      end else if (lane_hit) begin
-        next_value = lane_data;
+      end else if (w < RHS_BASE) begin
+        next_value = matrix_bus;
+      end else if (w < TEMP_BASE) begin
+        next_value = rhs_bus;
       end else begin
-        next_value = intake_data;
+        next_value = lane_data;
       end
     end
 
@@ -98,7 +108,7 @@ module schur_store (
     assign word[w] = stored;
   end
 
-  // read port a: matrix and temporaries
+  // read port a over the matrix and temporaries
   always_comb begin
     read_a = '0;
     for (int w = 0; w < WORDS; w++) begin
@@ -108,7 +118,7 @@ module schur_store (
     end
   end
 
-  // read ports b and c: matrix and right-hand side
+  // read ports b and c over the matrix and right-hand side
   always_comb begin
     read_b = '0;
     read_c = '0;
@@ -118,7 +128,7 @@ module schur_store (
     end
   end
 
-  // right-hand side port of the intake
+  // read b for the intake
   assign read_rhs = word[RHS_BASE + 32'(select_rhs)];
 
   assign first_pivot = word[0];

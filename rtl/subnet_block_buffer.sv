@@ -23,7 +23,7 @@ module subnet_block_buffer
   logic [3:0][2:0] filled;
   logic [3:0][2:0] block_row;
   logic [3:0][2:0] block_col;
-  logic [3:0][3:0][31:0] entry;
+  logic [31:0] entry [4][4];
   logic [1:0] write_bank;
   logic [1:0] write_step;
   logic [5:0] blocks_written;
@@ -40,7 +40,11 @@ module subnet_block_buffer
 
   assign row = block_row[write_bank];
   assign col = block_col[write_bank];
-  assign h = entry[write_bank];
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      h[k] = entry[write_bank][k];
+    end
+  end
   assign diagonal = row == col;
   assign needed = diagonal ? 3'd3 : 3'd4;
   assign bank_full = busy[write_bank] && filled[write_bank] == needed;
@@ -83,7 +87,11 @@ module subnet_block_buffer
       filled <= '0;
       block_row <= '0;
       block_col <= '0;
-      entry <= '0;
+      for (int b = 0; b < 4; b++) begin
+        for (int k = 0; k < 4; k++) begin
+          entry[b][k] <= '0;
+        end
+      end
       write_bank <= '0;
       write_step <= '0;
       blocks_written <= '0;
@@ -100,7 +108,11 @@ module subnet_block_buffer
         arrivals = '0;
         for (int l = 0; l < LANES; l++) begin
           if (results[l].valid && results[l].dst == DST_BLOCK && results[l].dst_idx[3:2] == 2'(b)) begin
-            entry[b][results[l].dst_idx[1:0]] <= results[l].value;
+            for (int k = 0; k < 4; k++) begin
+              if (results[l].dst_idx[1:0] == 2'(k)) begin
+                entry[b][k] <= results[l].value;
+              end
+            end
             arrivals = arrivals + 1'b1;
           end
         end

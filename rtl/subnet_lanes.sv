@@ -98,7 +98,8 @@ module subnet_lanes
     logic [31:0] issue_a;
     logic [31:0] issue_b;
     logic [31:0] issue_c;
-    lane_result_t tag [5];
+    lane_result_t [4:0] tag;
+    lane_result_t issue_tag;
     logic fma_valid;
     logic [31:0] fma_result;
 
@@ -138,6 +139,15 @@ module subnet_lanes
       endcase
     end
 
+    // the sign change of the result travels in the value field
+    always_comb begin
+      issue_tag.valid = beat_valid && op.valid;
+      issue_tag.dst = op.dst;
+      issue_tag.dst_idx = op.dst_idx;
+      issue_tag.dst_kind = op.dst_kind;
+      issue_tag.value = {op.dst_neg, 31'b0};
+    end
+
     // register the operands next to the lane
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -151,11 +161,7 @@ module subnet_lanes
         issue_a <= a_mux;
         issue_b <= b_mux;
         issue_c <= c_mux;
-        tag[0].valid <= beat_valid && op.valid;
-        tag[0].dst <= op.dst;
-        tag[0].dst_idx <= op.dst_idx;
-        tag[0].dst_kind <= op.dst_kind;
-        tag[0].value <= {op.dst_neg, 31'b0};
+        tag[0] <= issue_tag;
       end
     end
 
@@ -182,9 +188,11 @@ module subnet_lanes
     end
 
     always_comb begin
-      results[l] = tag[4];
-      results[l].valid = tag[4].valid && fma_valid;
-      results[l].value = fma_result ^ tag[4].value;
+      lane_result_t result;
+      result = tag[4];
+      result.valid = tag[4].valid && fma_valid;
+      result.value = fma_result ^ tag[4].value;
+      results[l] = result;
     end
   end
 

@@ -26,20 +26,34 @@ module subnet_link_table (
     end
   end
 
-  // list the member links in index order and mark their nodes
-  always_comb begin
+  // list the member links in index order
+  function automatic logic [27:0] member_list(input logic [7:0] links);
     logic [3:0] position;
+    logic [7:0][2:0] ordered;
     position = '0;
-    list = '0;
-    boundary = '0;
+    ordered = '0;
     for (int k = 0; k < 8; k++) begin
-      if (member[k]) begin
-        list[position[2:0]] = 3'(k);
+      if (links[k]) begin
+        ordered[position[2:0]] = 3'(k);
         position = position + 1'b1;
-        boundary[node[k]] = 1'b1;
       end
     end
-    list_count = position;
-  end
+    return {ordered, position};
+  endfunction
+
+  // mark the nodes that carry a member link
+  function automatic logic [15:0] member_nodes(input logic [7:0] links, input logic [7:0][3:0] nodes);
+    logic [15:0] marked;
+    marked = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (links[k]) begin
+        marked[nodes[k]] = 1'b1;
+      end
+    end
+    return marked;
+  endfunction
+
+  assign {list, list_count} = member_list(member);
+  assign boundary = member_nodes(member, node);
 
 endmodule

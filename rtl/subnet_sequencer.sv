@@ -150,6 +150,8 @@ module subnet_sequencer
   logic [3:0] v0_next [2];
 
   // word queues
+  logic wq_push;
+  logic bq_push;
   logic wq_space;
   logic wq_even_ready;
   logic [3:0] wq_even_idx;
@@ -263,6 +265,7 @@ module subnet_sequencer
     logic [3:0] node_a;
     logic [3:0] node_b;
     logic [3:0] corr_node;
+    logic [31:0] corr_current;
     logic cs_push;
     logic cs_order;
     logic [2:0] cs_ops;
@@ -490,6 +493,7 @@ module subnet_sequencer
 
       // corrections by the link currents
       corr_node = link_node[corr_link];
+      corr_current = currents[corr_link];
       if (!reader && corr_started && !corr_done && arrived[corr_link] && v0_ok[{corr_col, 1'b0}] && v0_ok[{corr_col, 1'b1}] && free == 2) begin
         reader = 1'b1;
         g_corr = 1'b1;
@@ -497,7 +501,7 @@ module subnet_sequencer
         d_read_addr = {corr_node, corr_col};
         for (int h = 0; h < 2; h++) begin
           d_slots[h] = make_op(A_IMM, '0, 1'b0, B_RD, 4'(h), C_V, {corr_col, 1'(h)},
-                               {currents[corr_link][31] ^ !link_negative[corr_link], currents[corr_link][30:0]},
+                               {corr_current[31] ^ !link_negative[corr_link], corr_current[30:0]},
                                DST_V, {2'b0, corr_col, 1'(h)}, '0, 1'b0);
         end
         free = 0;
@@ -585,6 +589,9 @@ module subnet_sequencer
                   && rows_count == (ground ? 5'd8 : 5'd16);
 
   // word queues of the two w sums
+  assign wq_push = x_valid && !beat_phase && x_beat.capture == CAP_WQUEUE;
+  assign bq_push = x_valid && !beat_phase && x_beat.capture == CAP_BQUEUE;
+
   subnet_word_queue #(
     .DEPTH(8)
   ) u_interior_queue (
@@ -592,7 +599,7 @@ module subnet_sequencer
     .rst_n(rst_n),
     .advance(advance),
     .reserve(g_wq_reserve),
-    .push(x_valid && !beat_phase && x_beat.capture == CAP_WQUEUE),
+    .push(wq_push),
     .push_idx(x_beat.queue_idx),
     .push_col(x_beat.queue_col),
     .push_word(read_word),
@@ -617,7 +624,7 @@ module subnet_sequencer
     .rst_n(rst_n),
     .advance(advance),
     .reserve(g_bq_reserve),
-    .push(x_valid && !beat_phase && x_beat.capture == CAP_BQUEUE),
+    .push(bq_push),
     .push_idx(x_beat.queue_idx),
     .push_col(x_beat.queue_col),
     .push_word(read_word),

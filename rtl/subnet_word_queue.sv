@@ -36,7 +36,7 @@ module subnet_word_queue #(
     logic [63:0] word;
   } entry_t;
 
-  entry_t entries [DEPTH];
+  entry_t [DEPTH-1:0] entries;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] inflight;
   logic [15:0][2:0] timer;
@@ -58,8 +58,8 @@ module subnet_word_queue #(
     odd_pos = '0;
     for (int e = DEPTH - 1; e >= 0; e--) begin
       older_same = 1'b0;
-      for (int o = 0; o < e; o++) begin
-        if (entries[o].valid && entries[o].idx == entries[e].idx) begin
+      for (int o = 0; o < DEPTH; o++) begin
+        if (o < e && entries[o].valid && entries[o].idx == entries[e].idx) begin
           older_same = 1'b1;
         end
       end

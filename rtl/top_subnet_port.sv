@@ -102,7 +102,7 @@ module top_subnet_port (
     end
   end
 
-  // Take a word that was on the pins together with up_ready
+  // Take a word that was on the pins together with up_ready, since the partition reads up_ready at its pin
   assign accept = in_valid_q & ready_d1;
 
   // Present the oldest word, or the new one when nothing waits

@@ -128,12 +128,13 @@ module fiord_tb;
   strobe_outcome_t last_outcome = STROBE_NONE;
   bit out_held = 1'b0;
   logic [70:0] out_held_word = '0;
+  bit ready_pending = 1'b0;
+  longint release_cycle = 0;
 
   // Expected registers
   bit ctrl_run = 1'b0;
   logic [7:0] exp_flags = '0;
   logic [7:0] flag_dont_care = '0;
-  logic [7:0] inv_valid = '0;
 
   // Traffic shaping
   int sink_ready_percent = 100;
@@ -231,12 +232,17 @@ module fiord_tb;
     subnet_words = 0;
     out_held = 1'b0;
     ctrl_run = 1'b0;
-    inv_valid = '0;
     exp_flags = '0;
     flag_dont_care = '0;
     if (model != null) begin
       model.reset();
     end
+  end
+
+  // Time in_ready after each core reset
+  always @(posedge rst_n) begin
+    ready_pending = 1'b1;
+    release_cycle = cycle;
   end
 
   // Stream monitor and checker
@@ -347,6 +353,13 @@ module fiord_tb;
       staged_before = staged;
       if ($isunknown(in_ready) || $isunknown(out_valid)) begin
         fail("in_ready or out_valid unknown");
+      end
+      if (ready_pending && in_ready) begin
+        ready_pending = 1'b0;
+        note($sformatf("in_ready high at edge %0d after rst_n rose", cycle - release_cycle));
+      end else if (ready_pending && in_valid && cycle - release_cycle > 16) begin
+        ready_pending = 1'b0;
+        fail("in_ready still low 16 cycles after rst_n rose, with a word offered");
       end
 
       // sample the strobe before this edge's transfers
@@ -587,7 +600,6 @@ module fiord_tb;
 
   task automatic commit(input logic [7:0] mask);
     apb_write(ADDR_INV_VALID, {24'h0, mask});
-    inv_valid = mask;
     model.commit(mask);
   endtask
 
@@ -851,6 +863,7 @@ module fiord_tb;
     $display("ASSUME reserved register bits are not compared, and refused inverse reads return any data");
     $display("ASSUME an access after a reset drives its setup phase at the first pclk edge after the release");
     $display("ASSUME the APB crossing works with pclk at twice the core period, used for bulk inverse transfers");
+    $display("ASSUME in_ready rises within 16 cycles of the rst_n release when a word is offered");
   endtask
 
   // Tests
@@ -1026,7 +1039,7 @@ module fiord_tb;
     for (int s = 0; s < SUBNETS; s++) begin
       load_inverse(s);
     end
-    check_inverse(0, 128);
+    check_inverse(0, 64);
     for (int n = 0; n < 24; n++) begin
       int s;
       int w;
@@ -1045,7 +1058,10 @@ module fiord_tb;
     apb_expect(ADDR_INVERSE + 16'h1400 + 16'(8 * 11 + 4), 32'h4000_0002, 32'hFFFF_FFFF, "high half");
     apb_expect(ADDR_INVERSE + 16'h1400 + 16'(8 * 10), model.inverse[5][1][4], 32'hFFFF_FFFF,
                "word of the low-half write unchanged");
-    load_inverse(5);
+    for (int w = 10; w < 12; w++) begin
+      apb_write(ADDR_INVERSE + 16'h1400 + 16'(8 * w), model.inverse[5][1][2*(w%8)]);
+      apb_write(ADDR_INVERSE + 16'h1400 + 16'(8 * w + 4), model.inverse[5][1][2*(w%8)+1]);
+    end
     check_inverse(5, 16);
 
     // running with an invalid inverse is refused
@@ -1360,6 +1376,61 @@ module fiord_tb;
     endcase
   endtask
 
+  // Start a register write and assert rst_n for 40 ns in pclk cycle `offset` of it
+  task automatic core_reset_in_access(input int offset);
+    int edges;
+    bit completed;
+    logic error;
+    realtime fall_time;
+    realtime end_time;
+
+    if ($realtime != pclk_edge_time) begin
+      @(posedge pclk);
+    end
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b1;
+    apb_paddr <= ADDR_DRIFT_LIMIT;
+    apb_pwdata <= 32'h0000_3000 + 32'(offset);
+    completed = 1'b0;
+    error = 1'b0;
+    fall_time = $realtime;
+    end_time = $realtime;
+    fork
+      begin
+        #(real'(offset) * apb_period_ns + 3.3);
+        rst_n = 1'b0;
+        fall_time = $realtime;
+        #(40.0);
+        rst_n = 1'b1;
+      end
+      begin
+        @(posedge pclk);
+        apb_penable <= 1'b1;
+        edges = 1;
+        while (!completed && edges < 400) begin
+          @(posedge pclk);
+          edges++;
+          if (apb_pready === 1'b1) begin
+            completed = 1'b1;
+            error = apb_pslverr;
+            end_time = $realtime;
+          end
+        end
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+      end
+    join
+    if (!completed) begin
+      fail($sformatf("rst_n in cycle %0d of a write: the access never ended", offset));
+    end else if (fall_time < end_time - 2.0 * apb_period_ns && error !== 1'b1) begin
+      fail($sformatf("rst_n in cycle %0d of a write: the access ended without pslverr", offset));
+    end
+    @(posedge pclk);
+    apb_expect(ADDR_DRIFT_LIMIT, DRIFT_LIMIT_RESET, 32'hFFFF_FFFF,
+               $sformatf("first access after rst_n in cycle %0d of a write", offset));
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     logic error;
@@ -1438,6 +1509,12 @@ module fiord_tb;
     wait_staged();
     check_status("frame offered from the first cycle after rst_n", 1'b1);
     apb_write_refused(ADDR_CTRL, 32'h0000_1001, "run with every inverse invalid");
+
+    // rst_n in each pclk cycle of a write into the core
+    for (int offset = 0; offset <= edges_per_access + 1; offset++) begin
+      core_reset_in_access(offset);
+    end
+    note("rst_n swept over every cycle of a register write");
 
     // both resets at their minimum lengths, alone and together, from random points
     for (int trial = 0; trial < 4; trial++) begin

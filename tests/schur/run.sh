@@ -19,6 +19,9 @@ for unit in fiord_fma fiord_recip; do
   fi
 done
 
+echo "checking the program table against the schedule"
+python3 "$root/tests/schur/schur_schedule.py" --check "$root/rtl/schur_program.sv"
+
 echo "building in $build"
 mkdir -p "$build"
 verilator --binary --timing --assert -j "$threads" -Wno-fatal --unroll-count 4 \

@@ -95,7 +95,6 @@ module schur_tb;
   endfunction
 
   function automatic real uniform(real low, real high);
-    /* verilator no_inline_task */
     return low + (high - low) * real'(next_random() % 32'd1000000) / 1000000.0;
   endfunction
 
@@ -143,7 +142,6 @@ module schur_tb;
 
   // random symmetric positive definite boundary view of every subnetwork
   function automatic void make_views(real scale);
-    /* verilator no_inline_task */
     real basis [16][16];
     for (int s = 0; s < 8; s++) begin
       for (int i = 0; i < 16; i++) begin
@@ -164,7 +162,6 @@ module schur_tb;
 
   // words each partition sends: Z for every pair of its links, e for every link
   function automatic void make_words(output matrix_t entries, output vector_t rhs);
-    /* verilator no_inline_task */
     int count [8][8];
     logic [31:0] first [8][8];
     int rhs_count [8];
@@ -231,7 +228,6 @@ module schur_tb;
 
   // shuffle each stream; with e_delay, e words go last and are held back
   function automatic void arrange_streams(logic e_last);
-    /* verilator no_inline_task */
     for (int s = 0; s < 8; s++) begin
       stream_word_t zs [$];
       stream_word_t es [$];
@@ -340,13 +336,15 @@ module schur_tb;
     end
     runs++;
     failures += errors;
+    if (last_z_cycle < 0) last_z_cycle = start_cycle;
     $display("%-34s %s  last Z +%0d, launch +%0d, first current +%0d, last +%0d after last Z, done at %0d",
              name, errors == 0 ? "pass" : "FAIL", last_z_cycle - start_cycle, launch_cycle - start_cycle,
              broadcast_cycle[7] - last_z_cycle, broadcast_cycle[0] - last_z_cycle, done_cycle - start_cycle);
-    $display("    pivot spacing %0d %0d %0d %0d %0d %0d %0d, last pivot +%0d after launch, currents (hex) %h %h %h %h",
+    $display("    pivot spacing %0d %0d %0d %0d %0d %0d %0d, last pivot +%0d after launch, flags %b %b, currents %h %h %h %h",
              pivot_start[1] - pivot_start[0], pivot_start[2] - pivot_start[1], pivot_start[3] - pivot_start[2],
              pivot_start[4] - pivot_start[3], pivot_start[5] - pivot_start[4], pivot_start[6] - pivot_start[5],
-             pivot_start[7] - pivot_start[6], pivot_start[7] - launch_cycle, seen[7], seen[6], seen[1], seen[0]);
+             pivot_start[7] - pivot_start[6], pivot_start[7] - launch_cycle, flag_pivot, flag_non_finite,
+             seen[7], seen[6], seen[1], seen[0]);
   endtask
 
   // same system under several arrival orders; the currents must not change
@@ -445,6 +443,10 @@ module schur_tb;
     for (int k = 0; k < 8; k++) set_link(k, k, 3, (k + 1) % 8, 12, uniform(0.05, 0.5));
     link_resistance[4] = to_f32(-50.0);
     run_orders("negative", 1);
+    if (!flag_pivot) begin
+      $display("  error: the negative pivot raised no flag");
+      failures++;
+    end
 
     $display("%0d runs, %0d errors", runs, failures);
     if (failures != 0) $fatal(1, "schur bench FAILED");

@@ -184,8 +184,10 @@ module tb_subnet;
   endtask
 
   // reference step, in the order of the specification
-  task automatic model_step(input logic valid, input logic ground, input int p, input int q, input logic [31:0] dg,
-                            input logic [31:0] j [16], input logic [31:0] currents [8]);
+  logic [31:0] j [16];
+  logic [31:0] currents [8];
+
+  task automatic model_step(input logic valid, input logic ground, input int p, input int q, input logic [31:0] dg);
     logic [31:0] alpha, t, den, r, beta, cj;
     logic [31:0] c [16];
     logic [31:0] d [16];
@@ -196,7 +198,11 @@ module tb_subnet;
     int loss, term, shift;
     applied = 0;
     expect_flags = '0;
-    hn = h;
+    for (int i = 0; i < 16; i++) begin
+      for (int k = 0; k < 16; k++) begin
+        hn[i][k] = h[i][k];
+      end
+    end
     if (valid) begin
       if (ground) begin
         alpha = h[p][p];
@@ -271,15 +277,17 @@ module tb_subnet;
       if (v[i][30:23] == 255) expect_flags[3] = 1;
     end
     if (drift > drift_limit) expect_flags[2] = 1;
-    h = hn;
+    for (int i = 0; i < 16; i++) begin
+      for (int k = 0; k < 16; k++) begin
+        h[i][k] = hn[i][k];
+      end
+    end
   endtask
 
   // run one step on the partition and check every word
   task automatic run_step(input string name, input logic [3:0] must_flags, input logic valid, input logic ground, input int p, input int q,
                           input logic [31:0] dg, input bit infinite_current, input int current_delay,
                           output int cycles, output int e_cycle);
-    logic [31:0] j [16];
-    logic [31:0] currents [8];
     int start_cycle, pairs, links, step_errors;
     for (int i = 0; i < 16; i++) begin
       j[i] = f((($urandom % 2001) - 1000.0) / 100.0);
@@ -299,7 +307,7 @@ module tb_subnet;
     for (int m = 0; m < 8; m++) begin
       command(DN_INJECTION, 7'(m), {j[2*m+1], j[2*m]});
     end
-    model_step(valid, ground, p, q, dg, j, currents);
+    model_step(valid, ground, p, q, dg);
     if (expect_flags !== must_flags) begin
       $display("ERROR %s reference flags %b, the case needs %b", name, expect_flags, must_flags);
       errors++;
@@ -431,7 +439,7 @@ module tb_subnet;
     check_readback("star end");
 
     $display("shared node links and output backpressure");
-    set_links(8'b0001_0011, 32'h0000_5_00_7_3, 8'b0001_0001);
+    set_links(8'b0001_0011, 32'h0003_0073, 8'b0001_0001);
     random_ready = 1;
     run_step("shared update", 4'b0000, 1, 0, 7, 3, f(0.9), 0, 3, cycles, e_cycle);
     run_step("shared ground", 4'b0000, 1, 1, 0, 0, f(2.5), 0, 0, cycles, e_cycle);

@@ -51,7 +51,7 @@ module tb_top;
   end
 
   int errors = 0;
-  bit check_halved = 0;
+  bit check_values = 0;
   bit check_step = 0;
   int checked_steps = 0;
 
@@ -90,11 +90,75 @@ module tb_top;
     return {value[31], value[30:23] - 8'd1, value[22:0]};
   endfunction
 
-  // Expect v = 0.5 j, which holds with the inverse 0.5 I, no enabled link and no switch event
+  // Convert between binary32 and real by hand, since the simulator keeps shortreal in double precision
+  function automatic real to_real(input logic [31:0] bits);
+    real magnitude;
+    magnitude = 1.0 + real'(bits[22:0]) / 8388608.0;
+    for (int e = int'(bits[30:23]); e > 127; e--) begin
+      magnitude = magnitude * 2.0;
+    end
+    for (int e = int'(bits[30:23]); e < 127; e++) begin
+      magnitude = magnitude / 2.0;
+    end
+    return bits[31] ? -magnitude : magnitude;
+  endfunction
+
+  // Round a normal value to binary32, to nearest even
+  function automatic logic [31:0] to_bits(input real value);
+    real magnitude;
+    real scaled;
+    longint whole;
+    int exponent;
+    magnitude = value < 0.0 ? -value : value;
+    exponent = 0;
+    while (magnitude >= 2.0) begin
+      magnitude = magnitude / 2.0;
+      exponent++;
+    end
+    while (magnitude < 1.0) begin
+      magnitude = magnitude * 2.0;
+      exponent--;
+    end
+    scaled = magnitude * 8388608.0;
+    whole = longint'($rtoi(scaled));
+    if (scaled - real'(whole) > 0.5 || (scaled - real'(whole) == 0.5 && whole[0])) begin
+      whole++;
+    end
+    if (whole == 64'd16777216) begin
+      whole = 64'd8388608;
+      exponent++;
+    end
+    return {value < 0.0, 8'(exponent + 127), whole[22:0]};
+  endfunction
+
+  function automatic logic [31:0] injection(input int node);
+    logic [63:0] word;
+    word = staged_frame[FRAME_EVENT_WORDS + node / 2];
+    return (node % 2) ? word[63:32] : word[31:0];
+  endfunction
+
+  // Expect the solution for the inverse 0.5 I, unit link resistances on distinct nodes and no switch event.
+  // Then v0 = 0.5 j, A = 2 I, b[k] = 0.5 j[from] - 0.5 j[to], i[k] = b[k] / 2, and each link corrects its two nodes.
   task automatic plan_step();
-    check_step = check_halved;
+    logic [31:0] voltage [OUTPUT_WORDS * 2];
+    check_step = check_values;
+    for (int n = 0; n < 2 * OUTPUT_WORDS; n++) begin
+      voltage[n] = halve(injection(n));
+    end
+    for (int k = LINKS - 1; k >= 0; k--) begin
+      if (link_enabled[k]) begin
+        real from_value;
+        real to_value;
+        real current;
+        from_value = 0.5 * to_real(injection(link_from[k]));
+        to_value = 0.5 * to_real(injection(link_to[k]));
+        current = 0.5 * to_real(to_bits(from_value - to_value));
+        voltage[link_from[k]] = to_bits(to_real(voltage[link_from[k]]) - 0.5 * current);
+        voltage[link_to[k]] = to_bits(to_real(voltage[link_to[k]]) + 0.5 * current);
+      end
+    end
     for (int i = 0; i < OUTPUT_WORDS; i++) begin
-      expected[i] = {halve(staged_frame[FRAME_EVENT_WORDS + i][63:32]), halve(staged_frame[FRAME_EVENT_WORDS + i][31:0])};
+      expected[i] = {voltage[2 * i + 1], voltage[2 * i]};
       seen[i] = 0;
     end
     words_out = 0;
@@ -520,7 +584,7 @@ module tb_top;
     load_half_identity();
     apb_check(window(5, 8 * 7 + 3, 1), 32'h3F00_0000, '1, 0);
     apb_check(window(5, 8 * 7 + 3, 0), 32'h0, '1, 0);
-    check_halved = 1;
+    check_values = 1;
 
     $display("test: run refused while an inverse is not valid");
     apb_write(CTRL, 32'h0000_0501, 1);
@@ -697,8 +761,6 @@ module tb_top;
     run_steps(1, 0, 100);
     $display("  64 words left in %0d cycles", last_word_edge - first_word_edge + 1);
     if (checked_steps == 0) fail("no step had its data checked");
-    $display("  %0d steps checked against v = 0.5 j", checked_steps);
-    check_halved = 0;
 
     $display("test: ring link map");
     stop();
@@ -718,6 +780,9 @@ module tb_top;
     run_steps(2, 20, 80);
     check_cycles();
     check_flags(8'h00);
+
+    $display("  %0d steps checked against the expected voltages", checked_steps);
+    check_values = 0;
 
     $display("test: pivot flag from a negative link resistance");
     stop();
