@@ -135,6 +135,7 @@ module fiord_slv
   logic apb_done;
   logic [31:0] apb_rdata;
   logic apb_error;
+  logic apb_core_ready;
   logic req;
   logic req_tag;
   logic [15:2] req_address;
@@ -559,7 +560,8 @@ module fiord_slv
     .access_wdata(apb_wdata),
     .access_done(apb_done),
     .access_rdata(apb_rdata),
-    .access_error(apb_error)
+    .access_error(apb_error),
+    .core_ready(apb_core_ready)
   );
 
   top_cross_apb u_cross_apb (
@@ -572,6 +574,7 @@ module fiord_slv
     .access_done(apb_done),
     .access_rdata(apb_rdata),
     .access_error(apb_error),
+    .core_ready(apb_core_ready),
     .req(req),
     .req_tag(req_tag),
     .req_address(req_address),

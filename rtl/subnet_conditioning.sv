@@ -25,10 +25,9 @@ module subnet_conditioning (
   logic [4:0] shift;
   logic [32:0] drift_sum;
   logic [31:0] drift_next;
-  logic [2:0] events;
+  logic [3:0] events;
 
-  // the drift flag follows the estimate against the current limit
-  assign flags = {events[2], drift > drift_limit, events[1:0]};
+  assign flags = events;
 
   // zero, infinite or NaN denominator
   assign singular = den_exponent == 8'd0 || den_exponent == 8'd255;
@@ -77,8 +76,11 @@ module subnet_conditioning (
         if (check && !singular && loss > 10'(loss_limit)) begin
           events[1] <= 1'b1;
         end
-        if (non_finite) begin
+        if (check && !singular && drift_next > drift_limit) begin
           events[2] <= 1'b1;
+        end
+        if (non_finite) begin
+          events[3] <= 1'b1;
         end
       end
     end

@@ -57,7 +57,8 @@ module subnet_sequencer
   localparam logic [2:0] SC_BETA = 3'd6;
   localparam logic [2:0] SC_WAIT = 3'd7;
 
-  // milestones that wait for the last result to be written
+  // A lane result is readable at the operand stage six beats after its
+  // descriptor, so dependent work waits on timers loaded with 5.
   localparam int M_D = 0;
   localparam int M_CORRECTION = 1;
 
@@ -271,11 +272,26 @@ module subnet_sequencer
     logic [2:0] cs_ops;
     logic [15:0] v0_candidates;
     logic cs_ready;
+    logic [4:0] index;
 
     d_slots = '0;
     d_beat = '0;
     d_read = 1'b0;
     d_read_addr = '0;
+    row = '0;
+    found = '0;
+    link_a = '0;
+    link_b = '0;
+    node_a = '0;
+    node_b = '0;
+    corr_node = '0;
+    corr_current = '0;
+    cs_push = 1'b0;
+    cs_order = 1'b0;
+    v0_candidates = '0;
+    cs_ready = 1'b0;
+    cs_ops = '0;
+    index = '0;
     free = 2;
     reader = 1'b0;
     reserved = 1'b0;
@@ -371,6 +387,8 @@ module subnet_sequencer
       end
 
       // rows p and q give c, every other beat when bulk reads wait
+      // Plain copies run as fma(-0, 1, x), which returns zero, normal and
+      // infinite x unchanged and keeps a single write path into the banks.
       if (!reader && event_valid && rows_count < (ground ? 5'd8 : 5'd16) && (!rows_wait || !((!bw_done && bq_space) || (!cw_done && wq_space)))) begin
         if (ground) begin
           if (free == 2) begin
@@ -424,7 +442,6 @@ module subnet_sequencer
 
       // d from beta
       for (int s = 0; s < 2; s++) begin
-        logic [4:0] index;
         index = d_count + 5'(s);
         if (beta_ready && applied && index < 16 && c_ready[index[3:0]] && free > 0 && (s == 0 || g_d[0])) begin
           d_slots[2-free] = make_op(A_BETA, '0, 1'b0, B_C, index[3:0], C_ZERO, '0, '0, DST_D, {2'b0, index[3:0]}, '0, 1'b0);

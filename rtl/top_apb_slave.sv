@@ -23,10 +23,9 @@ module top_apb_slave (
   output logic [31:0] access_wdata,
   input  logic access_done,
   input  logic [31:0] access_rdata,
-  input  logic access_error
+  input  logic access_error,
+  input  logic core_ready
 );
-
-  logic ready_q;
 
   // Start an access in its access phase
   always_ff @(posedge pclk) begin
@@ -34,7 +33,7 @@ module top_apb_slave (
       access_request <= 1'b0;
     end else if (access_done) begin
       access_request <= 1'b0;
-    end else if (apb_psel && apb_penable && !ready_q) begin
+    end else if (apb_psel && apb_penable) begin
       access_request <= 1'b1;
     end
   end
@@ -44,22 +43,11 @@ module top_apb_slave (
   assign access_write = apb_pwrite;
   assign access_wdata = apb_pwdata;
 
-  // End the transfer for one cycle
-  always_ff @(posedge pclk) begin
-    if (!rst_n) begin
-      ready_q <= 1'b0;
-      apb_prdata <= '0;
-      apb_pslverr <= 1'b0;
-    end else begin
-      ready_q <= access_done;
-      if (access_done) begin
-        apb_prdata <= access_rdata;
-        apb_pslverr <= access_error;
-      end
-    end
-  end
-
-  // Hold pready low from the instant the APB reset asserts
-  assign apb_pready = ready_q & async_rst_n;
+  // End the transfer in the cycle of the done pulse. The error takes the core
+  // reset as late as the synchronizer allows, so a reset two cycles before the
+  // end always turns the access into an error.
+  assign apb_pready = access_done & async_rst_n;
+  assign apb_prdata = access_rdata;
+  assign apb_pslverr = access_error | !core_ready;
 
 endmodule

@@ -11,6 +11,7 @@ module top_cross_apb (
   output logic access_done,
   output logic [31:0] access_rdata,
   output logic access_error,
+  output logic core_ready,
 
   output logic req,
   output logic req_tag,
@@ -52,6 +53,7 @@ module top_cross_apb (
   // The tag is returned as data, stable whenever the synchronized acknowledge is seen
   assign tag_match = ack_tag == tag_q;
   assign req_tag = tag_q;
+  assign core_ready = core_ready_s;
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin

@@ -160,7 +160,7 @@ foreach port [$block getBTerms] {
   }
 }
 verdict "pins placed" [expr { [llength $unplaced] == 0 }] "[llength $unplaced] unplaced [lrange $unplaced 0 4]"
-verdict "pin edges" [expr { [llength $misplaced] == 0 }] \
+verdict "pin edges" [expr { $counted > 0 && [llength $misplaced] == 0 }] \
   "$counted ports judged, [llength $misplaced] on a wrong edge [lrange $misplaced 0 4]"
 
 # Check that each macro's pin edge faces the core centre
@@ -223,12 +223,15 @@ if { [llength $keep_out] == 4 } {
   verdict "keep-out routing" [expr { [llength $open_layers] == 0 }] "layers not blocked: $open_layers"
   set intruders 0
   foreach inst [$block getInsts] {
+    if { ![$inst isPlaced] } {
+      continue
+    }
     set box [$inst getBBox]
     if { [$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0 } {
       incr intruders
     }
   }
-  verdict "keep-out cells" [expr { $intruders == 0 }] "$intruders instances inside"
+  verdict "keep-out cells" [expr { $intruders == 0 }] "$intruders placed instances inside"
 }
 
 # Check supply wires against the layer targets
@@ -346,7 +349,7 @@ while { [$block findBTerm "scan_in\[$chains\]"] != "NULL" } {
 }
 verdict "scan chains stitched" [expr { $chains > 0 && [llength $chain_faults] == 0 }] \
   "$chains chains [lrange $chain_faults 0 3]"
-verdict "scan chain length" [expr { $chains > 0 && $longest <= [dict get $target chain_length] }] \
+verdict "scan chain length" [expr { $on_chains > 0 && $longest <= [dict get $target chain_length] }] \
   "longest $longest flops, limit [dict get $target chain_length]"
 verdict "scan coverage" [expr { $on_chains == $scan_flops }] \
   "$on_chains of $scan_flops scan flops on chains of this level"

@@ -45,3 +45,25 @@ foreach name {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block $layer $x0 $y0 [expr { $x0 + $keep_out }] [expr { $y0 + $keep_out }]
 }
 puts "floorplan: keep-out of $::env(FIORD_KEEP_OUT) um at the south-west corner"
+
+# Shorten the rows that cross the keep-out, because tap insertion fills whole rows and ignores blockages
+set x_end [expr { $x0 + $keep_out }]
+set y_end [expr { $y0 + $keep_out }]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMin] >= $y_end || [$box xMin] >= $x_end } {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set skipped [expr { ($x_end - [$box xMin] + $site_width - 1) / $site_width }]
+  set remaining [expr { [$row getSiteCount] - $skipped }]
+  set name [$row getName]
+  set origin_y [lindex [$row getOrigin] 1]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if { $remaining > 0 } {
+    odb::dbRow_create $block $name $site [expr { [$box xMin] + $skipped * $site_width }] $origin_y \
+      $orient HORIZONTAL $remaining $site_width
+  }
+}

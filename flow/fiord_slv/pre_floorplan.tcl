@@ -10,6 +10,18 @@ set tile_width [expr { double([$master getWidth]) / $dbu }]
 set tile_height [expr { double([$master getHeight]) / $dbu }]
 set width [expr { $::env(FIORD_KEEP_OUT) + 3 * $tile_width + 2 * $::env(FIORD_CHANNEL) }]
 set height [expr { 3 * $tile_height + 2 * $::env(FIORD_CHANNEL) }]
+
+# Round both up to whole sites and rows, so that the rows still reach the top tiles
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if { $site != "NULL" } {
+    break
+  }
+}
+set site_width [expr { double([$site getWidth]) / $dbu }]
+set row_height [expr { double([$site getHeight]) / $dbu }]
+set width [expr { ceil($width / $site_width + 1) * $site_width }]
+set height [expr { ceil($height / $row_height + 1) * $row_height }]
 set ::env(DIE_AREA) "0 0 $width $height"
 set ::env(CORE_AREA) "0 0 $width $height"
 puts [format "floorplan: die %.1f x %.1f um, aspect %.2f" $width $height [expr { $width / $height }]]

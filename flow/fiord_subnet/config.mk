@@ -26,6 +26,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN = 1.08
+
+# Swap in the scan flops before the core is sized, so that the 54% counts their larger area
 export PRE_FLOORPLAN_TCL = $(FIORD_FLOW)/scripts/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FIORD_FLOW)/fiord_subnet/macro_place.tcl
 export MACRO_ROWS_HALO_X = 2.16

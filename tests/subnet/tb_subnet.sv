@@ -223,6 +223,7 @@ module tb_subnet;
         shift = (2 * loss > 31) ? 31 : 2 * loss;
         drift = drift + (longint'(1) << shift);
         if (drift > 64'hFFFF_FFFF) drift = 64'hFFFF_FFFF;
+        if (drift > drift_limit) expect_flags[2] = 1;
         r = fp_recip(den);
         beta = fp_fma(dg, r, MINUS_ZERO);
         for (int i = 0; i < 16; i++) begin
@@ -276,7 +277,6 @@ module tb_subnet;
       expect_v[i] = v[i];
       if (v[i][30:23] == 255) expect_flags[3] = 1;
     end
-    if (drift > drift_limit) expect_flags[2] = 1;
     for (int i = 0; i < 16; i++) begin
       for (int k = 0; k < 16; k++) begin
         h[i][k] = hn[i][k];
@@ -395,7 +395,7 @@ module tb_subnet;
   endtask
 
   initial begin
-    int cycles, e_cycle, ring_cycles, ring_e, star_cycles, star_e;
+    int cycles, e_cycle, ring_cycles, ring_e, star_cycles, star_e, late_cycles, late_e;
     drift = 0;
     loss_limit = 0;
     drift_limit = 64'h0002_8F5C;
@@ -423,7 +423,8 @@ module tb_subnet;
       dg_cancel = fp_fma(fp_recip(alpha_now), f(-(1.0 - 1.0 / 1024.0)), MINUS_ZERO);
       run_step("ring cancellation", 4'b0110, 1, 0, 6, 10, dg_cancel, 0, 0, cycles, e_cycle);
     end
-    run_step("ring singular infinite", 4'b0101, 1, 0, 2, 4, 32'h7F80_0000, 0, 0, cycles, e_cycle);
+    run_step("ring late currents", 4'b0100, 1, 0, 9, 14, f(0.6), 0, 150, late_cycles, late_e);
+    run_step("ring singular infinite", 4'b0001, 1, 0, 2, 4, 32'h7F80_0000, 0, 0, cycles, e_cycle);
     run_step("ring infinite current", 4'b1100, 1, 0, 0, 15, f(0.75), 1, 0, cycles, e_cycle);
     check_readback("ring end");
 
@@ -449,6 +450,7 @@ module tb_subnet;
     check_readback("shared end");
 
     $display("FIGURE ring_cycles %0d (e words in at %0d, currents from the next cycle)", ring_cycles, ring_e);
+    $display("FIGURE ring_late_cycles %0d (currents from cycle %0d)", late_cycles, late_e + 150);
     $display("FIGURE star_cycles %0d (e words in at %0d, currents from the next cycle)", star_cycles, star_e);
     if (errors == 0) begin
       $display("PASS");
