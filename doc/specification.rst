@@ -122,7 +122,9 @@ Solve in a subnetwork
    ``v0[i] = w[i]``.
 #. For every pair ``k ≤ l`` of ``L``: ``Z[k,l] = s_k·s_l·H'[a,b]`` with
    ``a = min(n_k, n_l)`` and ``b = max(n_k, n_l)``. ``H'[a,b]`` is the value of
-   step 7 of the update, formed by the same operation.
+   step 7 of the update, formed by the same operation. Without an applied
+   update the entry still passes through a lane as ``fma(−0, 1, H[a,b])``, so a
+   subnormal entry gives a zero and a NaN gives 0x7FC0_0000.
 #. For every ``k`` of ``L``: ``e[k] = s_k·v0[n_k]``.
 #. After the link currents arrive, for each ``k`` of ``L`` from the highest
    to the lowest: ``v[i] = fma(−s_k·i_k, H'[i, n_k], v[i])`` for every node i,

@@ -334,6 +334,7 @@ package fiord_model_pkg;
     int q;
     logic ground;
     logic applied;
+    f32_t projected;
     int loss;
     int gain;
     longint drift_sum;
@@ -464,8 +465,8 @@ package fiord_model_pkg;
             if (holds[s][l]) begin
               first = node[s][k] < node[s][l] ? int'(node[s][k]) : int'(node[s][l]);
               second = node[s][k] < node[s][l] ? int'(node[s][l]) : int'(node[s][k]);
-              z[s][k][l] = (to_end[s][k] ^ to_end[s][l]) ? negate(h_new[s][first][second])
-                                                          : h_new[s][first][second];
+              projected = applied ? h_new[s][first][second] : fma(FP_NEG_ZERO, FP_ONE, h[first][second]);
+              z[s][k][l] = (to_end[s][k] ^ to_end[s][l]) ? negate(projected) : projected;
             end
           end
         end
