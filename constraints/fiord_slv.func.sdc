@@ -30,12 +30,12 @@ source /opt/signoff/sdc.tcl
 
 # Split the scan ports by clock
 # The last top chain holds the APB slave's pclk flops, so its two ports are timed on pclk
-set pclk_chains {215}
+set pclk_chains {359}
 set core_scan_inputs {}
 set core_scan_outputs {}
 set apb_scan_inputs {}
 set apb_scan_outputs {}
-for {set chain 0} {$chain < 216} {incr chain} {
+for {set chain 0} {$chain < 360} {incr chain} {
     if {$chain in $pclk_chains} {
         lappend apb_scan_inputs scan_in[$chain]
         lappend apb_scan_outputs scan_out[$chain]

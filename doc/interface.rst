@@ -110,11 +110,11 @@ Top-level ports
      - Scan shift enable and test mode, both 0 in functional use
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 216, 216
+     - 360, 360
      - ``clk``
-     - Scan chains: 24 for each partition copy (partition ``s`` owns bits
-       ``24*s`` to ``24*s+23``) and 24 for the top (bits 192 to 215). Bit 215
-       is the APB slave's chain and is clocked by ``pclk``; every other chain
+     - Scan chains: 40 for each partition copy (partition ``s`` owns bits
+       ``40*s`` to ``40*s+39``) and 40 for the top (bits 320 to 359). Bit 359
+       is the APB slave's chain and is clocked by ``pclk``. Every other chain
        is clocked by ``clk``
 
 Streams
@@ -425,7 +425,7 @@ is registered next to its pin. Its reset is synchronous.
      - Scan shift enable and test mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 24, 24
+     - 40, 40
      - Scan chains
    * - ``dn_valid``
      - in

@@ -223,8 +223,9 @@ have no hold check.
 
 ``rst_n`` is asserted asynchronously and released through a two-stage reset
 synchronizer on ``clk``. A pipeline of two registers then carries a synchronous
-reset to each partition, so every partition leaves reset in the same cycle,
-four cycles after ``rst_n`` rises. The minimum length of 40 ns covers the
+reset to each partition, where it is registered at the pin like every other
+input, so every partition leaves reset in the same cycle, five cycles after
+``rst_n`` rises. The minimum length of 40 ns covers the
 synchronizer, the pipeline and the two ``pclk`` cycles that the APB half needs
 to see the core reset and end an access with an error. ``presetn`` is released
 through its own synchronizer on ``pclk``. Its minimum length of 20 ns covers two
@@ -236,7 +237,7 @@ In ``shift`` mode ``scan_en`` and ``test_mode`` are 1, every clock gate is open
 and both clock pins run at 100 MHz. Every flop except the reset and data
 synchronizers is a scan flop. A chain holds at most 250 flops, stays inside one
 partition or inside the top and never mixes clock domains. The top's chains hold
-only ``clk`` flops, except chain 215, which holds the APB slave's ``pclk`` flops.
+only ``clk`` flops, except chain 359, which holds the APB slave's ``pclk`` flops.
 
 Partition budgets
 -----------------

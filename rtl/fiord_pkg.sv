@@ -9,8 +9,8 @@ package fiord_pkg;
   localparam int LINKS = 8;
 
   // scan chains at each level
-  localparam int SUBNET_SCAN_CHAINS = 24;
-  localparam int TOP_SCAN_CHAINS = 24;
+  localparam int SUBNET_SCAN_CHAINS = 40;
+  localparam int TOP_SCAN_CHAINS = 40;
   localparam int SCAN_CHAINS = SUBNETS * SUBNET_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // frame layout

@@ -28,6 +28,7 @@ module fiord_subnet
 );
 
   logic test_enable;
+  logic reset_n;
   logic dn_valid_q;
   logic [2:0] dn_kind_q;
   logic [6:0] dn_addr_q;
@@ -107,8 +108,13 @@ module fiord_subnet
   assign scan_out = '0;
 
   // register the inputs at the pins
+  // Register the reset at its pin like every other input
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       dn_valid_q <= 1'b0;
       dn_kind_q <= '0;
       dn_addr_q <= '0;
@@ -131,7 +137,7 @@ module fiord_subnet
 
   // stage the event and make it active at step start
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       event_staged <= '0;
       event_valid_staged <= 1'b0;
       event_active <= '0;
@@ -162,7 +168,7 @@ module fiord_subnet
 
   subnet_injections u_injections (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_enable(test_enable),
     .stage_write(injection_write),
     .stage_word(dn_addr_q[2:0]),
@@ -173,7 +179,7 @@ module fiord_subnet
 
   subnet_link_table u_links (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .write(link_write),
     .link(dn_addr_q[2:0]),
     .data(dn_data_q[5:0]),
@@ -187,7 +193,7 @@ module fiord_subnet
 
   subnet_sequencer u_sequencer (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .step_begin(step_start_q && !running),
     .event_valid(event_valid),
     .ground(event_ground),
@@ -231,7 +237,7 @@ module fiord_subnet
 
   subnet_store u_store (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .read(read),
     .read_addr(read_addr),
     .host_write(host_write),
@@ -249,7 +255,7 @@ module fiord_subnet
 
   subnet_lanes u_lanes (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .beat_phase(beat_phase),
     .slots(x_slots),
     .beat_valid(x_valid),
@@ -285,7 +291,7 @@ module fiord_subnet
     assign second_write = (LANES == 2) && bank_write[b][LANES-1];
     subnet_regfile u_bank (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(reset_n),
       .test_enable(test_enable),
       .write_0(bank_write[b][0]),
       .index_0(results[0].dst_idx[3:0]),
@@ -304,7 +310,7 @@ module fiord_subnet
 
   subnet_block_buffer u_blocks (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .clear(step_start_q && !running),
     .open(block_open),
     .open_bank(block_bank),
@@ -325,7 +331,7 @@ module fiord_subnet
 
   subnet_conditioning u_conditioning (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .limits_write(limits_write),
     .loss_limit_data(dn_data_q[7:0]),
     .drift_limit_data(dn_data_q[63:32]),
@@ -344,7 +350,7 @@ module fiord_subnet
 
   subnet_up_port u_up (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .reserve(up_reserve || host_read),
     .results(results),
     .direct_push(voltage_push || host_read_done),

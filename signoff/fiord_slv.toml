@@ -26,7 +26,7 @@ reason = "scan flops are swapped in and chains stitched after the floorplan"
 
 # The APB slave's own scan chain runs on pclk, so it takes the APB budget
 [[timing.port]]
-name = ["scan_in[215]", "scan_out[215]"]
+name = ["scan_in[359]", "scan_out[359]"]
 modes = ["func"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
@@ -37,3 +37,9 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.56]
+
+# The hardened partition, by the abstract and timing view that its own flow writes
+[[macro]]
+name = "fiord_subnet"
+lef = "build/fiord_subnet/fiord_subnet.lef"
+lib = { typical = "build/fiord_subnet/fiord_subnet_typ.lib" }
