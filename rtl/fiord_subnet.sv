@@ -36,6 +36,7 @@ module fiord_subnet
   logic link_valid_q;
   logic [2:0] link_index_q;
   logic [31:0] link_data_q;
+  logic up_ready_q;
   logic [40:0] event_staged;
   logic [40:0] event_active;
   logic event_valid_staged;
@@ -117,6 +118,7 @@ module fiord_subnet
       link_valid_q <= 1'b0;
       link_index_q <= '0;
       link_data_q <= '0;
+      up_ready_q <= 1'b0;
     end else begin
       dn_valid_q <= dn_valid;
       dn_kind_q <= dn_kind;
@@ -126,6 +128,7 @@ module fiord_subnet
       link_valid_q <= link_valid;
       link_index_q <= link_index;
       link_data_q <= link_data;
+      up_ready_q <= up_ready;
     end
   end
 
@@ -353,8 +356,8 @@ module fiord_subnet
     .direct_data(host_read_done ? host_read_word : voltage_word),
     .flags(flags),
     .can_reserve(up_space),
+    .may_send(up_ready_q),
     .up_valid(up_valid),
-    .up_ready(up_ready),
     .up_kind(up_kind),
     .up_index(up_index),
     .up_data(up_data),

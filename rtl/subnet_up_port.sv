@@ -16,8 +16,8 @@ module subnet_up_port
   input  logic [63:0] direct_data,
   input  logic [3:0] flags,
   output logic can_reserve,
+  input  logic may_send,
   output logic up_valid,
-  input  logic up_ready,
   output logic [1:0] up_kind,
   output logic [5:0] up_index,
   output logic [63:0] up_data,
@@ -36,7 +36,7 @@ module subnet_up_port
   logic push;
   logic [71:0] push_entry;
   logic pop;
-  logic [3:0] voltages_taken;
+  logic [3:0] voltages_sent;
   logic last_voltage;
 
   // take a result from a lane or a direct word
@@ -52,8 +52,8 @@ module subnet_up_port
   end
 
   assign can_reserve = 32'(count) + 32'(reserved) < DEPTH;
-  assign pop = count != 0 && (!up_valid || up_ready);
-  assign last_voltage = up_valid && up_ready && up_kind == UP_VOLTAGE && voltages_taken == 4'd7;
+  assign pop = count != 0 && may_send;
+  assign last_voltage = up_valid && up_kind == UP_VOLTAGE && voltages_sent == 4'd7;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,7 +66,7 @@ module subnet_up_port
       up_kind <= '0;
       up_index <= '0;
       up_data <= '0;
-      voltages_taken <= '0;
+      voltages_sent <= '0;
       step_done <= 1'b0;
       step_flags <= '0;
     end else begin
@@ -80,17 +80,15 @@ module subnet_up_port
       count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
       reserved <= reserved + COUNT_BITS'(reserve) - COUNT_BITS'(push);
 
-      // present the oldest word at the port
+      // send the oldest word for one cycle
+      up_valid <= pop;
       if (pop) begin
-        up_valid <= 1'b1;
         {up_kind, up_index, up_data} <= slots[head];
-      end else if (up_ready) begin
-        up_valid <= 1'b0;
       end
 
-      // end the step when the last voltage word is taken
-      if (up_valid && up_ready && up_kind == UP_VOLTAGE) begin
-        voltages_taken <= last_voltage ? 4'd0 : voltages_taken + 1'b1;
+      // end the step when the last voltage word is sent
+      if (up_valid && up_kind == UP_VOLTAGE) begin
+        voltages_sent <= last_voltage ? 4'd0 : voltages_sent + 1'b1;
       end
       step_done <= last_voltage;
       if (last_voltage) begin

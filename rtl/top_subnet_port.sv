@@ -39,19 +39,20 @@ module top_subnet_port (
   output logic [3:0] flags
 );
 
-  // Room for the word in the input register and the one allowed behind it
-  localparam int DEPTH = 2;
+  // A word reaches the input register three cycles after its grant, so four entries keep one word a cycle moving
+  localparam int DEPTH = 4;
 
   logic in_valid_q;
   logic [1:0] in_kind_q;
   logic [5:0] in_index_q;
   logic [63:0] in_data_q;
   logic ready_d1;
-  logic accept;
-  logic [1:0] count_q;
-  logic [1:0] count_next;
-  logic read_q;
-  logic write_q;
+  logic ready_d2;
+  logic [2:0] count_q;
+  logic [2:0] count_next;
+  logic [2:0] granted;
+  logic [1:0] read_q;
+  logic [1:0] write_q;
   logic buffered;
   logic bypass;
   logic push;
@@ -102,27 +103,24 @@ module top_subnet_port (
     end
   end
 
-  // Take a word that was on the pins together with up_ready, since the partition reads up_ready at its pin
-  assign accept = in_valid_q & ready_d1;
-
   // Present the oldest word, or the new one when nothing waits
-  assign buffered = count_q != 2'd0;
-  assign head_valid = buffered | accept;
+  assign buffered = count_q != 3'd0;
+  assign head_valid = buffered | in_valid_q;
   assign head_kind = buffered ? entry_kind_q[read_q] : in_kind_q;
   assign head_index = buffered ? entry_index_q[read_q] : in_index_q;
   assign head_data = buffered ? entry_data_q[read_q] : in_data_q;
 
-  assign bypass = ~buffered & accept & head_pop;
-  assign push = accept & ~bypass;
+  assign bypass = ~buffered & in_valid_q & head_pop;
+  assign push = in_valid_q & ~bypass;
   assign pull = buffered & head_pop;
-  assign count_next = count_q + {1'b0, push} - {1'b0, pull};
+  assign count_next = count_q + {2'b0, push} - {2'b0, pull};
 
   // Keep the words that the consumer has not taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q <= '0;
-      read_q <= 1'b0;
-      write_q <= 1'b0;
+      read_q <= '0;
+      write_q <= '0;
       for (int e = 0; e < DEPTH; e++) begin
         entry_kind_q[e] <= '0;
         entry_index_q[e] <= '0;
@@ -134,25 +132,30 @@ module top_subnet_port (
         entry_kind_q[write_q] <= in_kind_q;
         entry_index_q[write_q] <= in_index_q;
         entry_data_q[write_q] <= in_data_q;
-        write_q <= ~write_q;
+        write_q <= write_q + 2'd1;
       end
       if (pull) begin
-        read_q <= ~read_q;
+        read_q <= read_q + 2'd1;
       end
     end
   end
 
-  // Allow a word only when every word already allowed still fits
+  // Count the grants whose words have not reached the input register
+  assign granted = {2'b0, up_ready} + {2'b0, ready_d1} + {2'b0, ready_d2};
+
+  // Grant a word only when it fits behind every word already granted
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       up_ready <= 1'b0;
       ready_d1 <= 1'b0;
+      ready_d2 <= 1'b0;
     end else begin
-      up_ready <= ({1'b0, count_next} + {2'b0, up_ready}) < 3'(DEPTH);
+      up_ready <= count_next + granted < 3'(DEPTH);
       ready_d1 <= up_ready;
+      ready_d2 <= ready_d1;
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !push || count_q != 2'(DEPTH) || pull);
+  assert property (@(posedge clk) disable iff (!rst_n) !push || count_q != 3'(DEPTH) || pull);
 
 endmodule

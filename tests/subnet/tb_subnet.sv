@@ -81,6 +81,7 @@ module tb_subnet;
   int last_voltage_cycle;
   int last_e_cycle;
   bit random_ready = 0;
+  logic [1:0] ready_seen = '0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -89,9 +90,18 @@ module tb_subnet;
     end
   end
 
+  // check that every word was granted two cycles earlier
+  always @(posedge clk) begin
+    ready_seen <= {ready_seen[0], up_ready};
+    if (up_valid && !ready_seen[1]) begin
+      $display("ERROR word of kind %0d sent at cycle %0d without up_ready two cycles before", up_kind, cycle);
+      errors++;
+    end
+  end
+
   // collect results at the port
   always @(posedge clk) begin
-    if (up_valid && up_ready) begin
+    if (up_valid) begin
       case (up_kind)
         UP_Z: begin
           if (got_z_seen[up_index[5:3]][up_index[2:0]]) begin
