@@ -463,7 +463,7 @@ is registered next to its pin. Its reset is synchronous.
    * - ``up_valid``, ``up_ready``
      - out, in
      - 1, 1
-     - Result handshake
+     - Result word valid, and the top's grant for one word (below)
    * - ``up_kind``
      - out
      - 2
@@ -479,7 +479,7 @@ is registered next to its pin. Its reset is synchronous.
    * - ``step_done``
      - out
      - 1
-     - One-cycle pulse after the last voltage word is taken
+     - One-cycle pulse after the last voltage word is sent
    * - ``step_flags``
      - out
      - 4
@@ -555,3 +555,34 @@ one Z word for each pair k ≤ l of ``L`` and one e word for each k of ``L``, th
 waits for the link currents of ``L``, and then sends its eight voltage words and
 pulses ``step_done``. The order of its Z and e words is free. The top broadcasts
 the link currents in the order k = 7 down to 0, each once, on ``link_valid``.
+
+Result handshake
+~~~~~~~~~~~~~~~~
+
+``up_ready`` grants the partition one word. It is not a handshake on the word
+itself, because the partition registers ``up_ready`` at its pin like every other
+input. The partition may raise ``up_valid`` in a cycle only if ``up_ready`` was
+high two cycles before, and every cycle with ``up_valid`` high carries one word
+that the top must take. A grant that the partition does not use is lost.
+
+.. list-table:: One granted word
+   :header-rows: 1
+
+   * - Cycle
+     - At the pins and in the registers
+   * - t
+     - ``up_ready`` high, driven from the top's register
+   * - t+1
+     - The grant is in the partition's pin register, which takes a word from
+       its queue
+   * - t+2
+     - ``up_valid`` high with the word
+   * - t+3
+     - The word is in the top's input register
+
+Words therefore follow a low ``up_ready``. If ``up_ready`` is low from cycle t
+on, a word may still appear in cycles t and t+1, and none from t+2 until
+``up_ready`` is high again. The top decides ``up_ready`` one cycle ahead, so when
+it lowers it up to three granted words are still on their way to its input
+register. It grants a word only if its receive buffer has room for that word
+and for every word granted before it. Four entries let one word a cycle flow.
