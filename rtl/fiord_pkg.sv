@@ -3,7 +3,7 @@
 package fiord_pkg;
 
   // sizing
-  localparam int LANES = 2;
+  localparam int LANES = 1;
   localparam int SUBNETS = 8;
   localparam int NODES_PER_SUBNET = 16;
   localparam int LINKS = 8;
