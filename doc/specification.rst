@@ -193,6 +193,107 @@ subnetwork's ``INV_VALID`` bit) and by reset. When it exceeds ``DRIFT_LIMIT``
 the partition flags drift and the host must reload the inverse. The estimate
 grows linearly and is an upper bound for errors that do not cancel.
 
+Step schedule
+-------------
+
+A step starts at the edge that samples ``step_strobe``. The strobe is registered
+at the west pin and in the centre tile, and ``step_start`` reaches the partitions'
+pins three cycles after the sampling edge. Each partition then runs its update
+and solve, sends its Z and e words to the Schur unit, waits for the link
+currents, applies its corrections and sends its eight voltage words, which reach
+``out_valid`` three cycles after they leave the partition.
+
+Partition
+~~~~~~~~~
+
+The partition works in beats. With two lanes a beat is one cycle, and with one
+lane it is two cycles, in which the lane takes the beat's two operation slots in
+turn. A beat carries at most one read of the current copy and two lane
+operations, and it is composed three cycles before its operands are selected
+(composition, SRAM address, SRAM data, operand select). A result can be read six
+beats after its beat. Every dependent operation waits on a timer or a ready bit,
+so there are no fixed phase boundaries. Within a beat the operations are chosen
+in this order of priority:
+
+#. the scalar chain (t, α, ``den``, reciprocal, singular check, β),
+#. the ``cj`` chain,
+#. reads of the pivot entries, of rows p and q and of the Z pairs,
+#. the d operations,
+#. the w operations of the boundary rows,
+#. v0 of each row once its w is final, boundary rows first,
+#. the e operations,
+#. bulk reads (boundary rows, corrections, then upper and lower words in turn),
+#. the w operations of the other rows.
+
+The boundary rows have their own w chains, read row by row, so e leaves early.
+The other rows take their lower-triangle words from a column-major read stream,
+and each upper-triangle word is read once and feeds both the sweep of its 2 × 2
+block and the w chain of its row. Four staging banks write each block and its
+transpose into the other macro, one word a cycle (128 writes), and the pointer
+toggles after the last write. The corrections start after the toggle, or at once
+when no update was applied, link by link from k = 7 down to 0, with 8 reads and
+16 operations a link.
+
+Schur unit
+~~~~~~~~~~
+
+The Schur lane runs a fixed program of 234 steps, 225 operations and 9 idle
+steps, one issue a cycle. The program is a list schedule of the operations of
+the link system: the operations that the earliest pending pivot needs go first,
+then those on the longest path to the last link current. It starts when every
+expected Z word has been added, the resistance on the diagonal included, and it
+holds at its forward-substitution step until every e word has been added. A
+lane result can be used four cycles after its operation issues, through the
+issue multiplexer, and a pivot's reciprocal starts five cycles after its fused
+multiply-add issues. ``r_k`` replaces ``A[k,k]``, ``l[i,k]`` replaces ``A[k,i]``
+once every other reader has issued, and y, z and x reuse b.
+
+A pivot whose operands are all final follows its predecessor's reciprocal within
+12 cycles (11 in this program), and an assertion in the Schur unit checks that
+interval whenever the pivot's fused multiply-add takes no operand from a result
+that has just been computed. Most pivots cannot be that early on one lane: the
+factorization has 161 lane operations, of which about 148 must issue before the
+last pivot's reciprocal, so the later pivots wait for their own entries'
+updates. The pivots start 1, 12, 23, 36, 51, 78, 114 and 160 cycles after the
+program starts, and the link currents leave 204 (k = 7) to 241 (k = 0) cycles
+after it starts (unit test of the Schur unit).
+
+Cycle counts
+~~~~~~~~~~~~
+
+The step is counted from the sampling edge to the edge that takes the last output
+word, with ``out_ready`` held high. The reference model's schedule package counts
+it from the scheduled operations, the port cycles and the dependencies on the
+planned resources, as an ideal list schedule. The bench measures it on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link map
+     - Model, two lanes
+     - Model, one lane
+     - RTL, two lanes
+     - RTL, one lane
+   * - Ring (one event per subnetwork)
+     - 347
+     - 568
+     - 397
+     - 632
+   * - Star (eight boundary nodes in subnetwork 0)
+     - 367
+     - 638
+     - 415
+     - 732
+
+The first synthesis of the partition on the restricted view gave 97,353 cells
+with two lanes and 79,448 with one, against the 26,000 planned, so ``LANES`` is
+1, the count nearer the plan. The step is then within the 800-cycle (1 MS/s)
+step that one lane allows, and it misses the 400-cycle goal of two lanes. With
+two lanes the RTL misses 400 cycles on the star map by 15. The model shows where
+the plan's phase estimates are missed: the Schur lane carries 225 operations
+rather than about 183, so the link currents leave near cycles 265 to 305 rather
+than 165 to 240.
+
 Clocks, resets and modes
 ------------------------
 

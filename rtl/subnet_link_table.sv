@@ -53,7 +53,17 @@ module subnet_link_table (
     return marked;
   endfunction
 
-  assign {list, list_count} = member_list(member);
-  assign boundary = member_nodes(member, node);
+  // Register the decoded lists. The table only changes while no step runs, so
+  // the extra cycle is never seen, and the decode leaves the sequencer's paths.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list <= '0;
+      list_count <= '0;
+      boundary <= '0;
+    end else begin
+      {list, list_count} <= member_list(member);
+      boundary <= member_nodes(member, node);
+    end
+  end
 
 endmodule
