@@ -109,7 +109,7 @@ check: place-subnet
 
 # Continuous integration
 ci:
-	signoff run signoff/fiord_slv.toml --only lock,design,bench
+	signoff run signoff/fiord_slv.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 	$(MAKE) --no-print-directory place-subnet
 	signoff run signoff/fiord_subnet.toml --early $(SUBNET_OUT)/placed.odb
 	$(MAKE) --no-print-directory synth-top

@@ -2,15 +2,19 @@ Runs
 ====
 
 Each row is a run that decided something. Slacks are at the slow corner (SS,
-0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, from the project's own
-placed report, and rest on the typical-only SRAM timing view with a 10% derate,
-so they are estimates. Hold, overflow and DRC are not measured before routing.
+0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, from the flow's placed
+report (``flow/scripts/report_placed.tcl``) on the functional constraints, with
+scan flops and clock gates in the netlist. They rest on the SRAM's typical-only
+timing view with a 10% derate, so they are estimates. Hold, overflow and DRC are
+not measured before routing.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Commit
      - Level
+     - Lanes
      - Stage reached
      - WNS (ps)
      - TNS (ns)
@@ -18,32 +22,59 @@ so they are estimates. Hold, overflow and DRC are not measured before routing.
      - Overflow
      - DRC
      - Cells
-     - Area (µm²)
-     - Record
+     - Cell area (µm²)
    * - P1
+     - after 0301df4 [#wt]_
      - ``fiord_subnet``
+     - 2
      - placement
      - −35.3
-     - −5.4
+     - −5.40
      - not run
      - not run
      - not run
      - 93,721
      - 11,408
-     - :doc:`partition-first-placement`
    * - P2
+     - after f0cbee2 [#wt]_
      - ``fiord_subnet``
+     - 2
      - placement
      - −48.7
-     - −7.9
+     - −7.90
      - not run
      - not run
      - not run
      - 93,486
      - 11,395
-     - :doc:`partition-first-placement`
+   * - P3
+     - 348b219
+     - ``fiord_subnet``
+     - 1
+     - placement
+     - −64.4
+     - −28.22
+     - not run
+     - not run
+     - not run
+     - 77,787
+     - 9,740
+   * - P4
+     - 8dea0f2
+     - ``fiord_subnet``
+     - 1
+     - placement
+     - −33.8
+     - −0.86
+     - not run
+     - not run
+     - not run
+     - 78,096
+     - 9,787
    * - T1
+     - after f0cbee2 [#wt]_
      - ``fiord_slv``
+     - 2
      - synthesis
      - not run
      - not run
@@ -51,5 +82,10 @@ so they are estimates. Hold, overflow and DRC are not measured before routing.
      - not run
      - not run
      - 71,385
-     -
-     - :doc:`first-synthesis`
+     - 10,500
+
+.. [#wt] Run on the working tree while the RTL was still being written, so the
+   commit named is the last one before the run.
+
+Records: ``first-synthesis.rst`` (P1, P2, T1 and the lane count) and
+``partition-placement.rst`` (P3 and P4).

@@ -1,0 +1,98 @@
+# Fiord-SLV
+
+Fiord-SLV is the switched-network solver of a power-electronics hardware-in-the-loop
+processor. Once per model step it applies one switch event in each of eight 16-node
+subnetworks, takes 128 node current injections on a 64-bit stream and returns the 128
+node voltages, with the subnetworks joined by up to eight link branches. All arithmetic is
+IEEE-754 binary32. It is built on ASAP7 under a restricted cell list at 800 MHz, as eight
+hardened partitions (`fiord_subnet`, two `fakeram7_128x64` each) around a top
+(`fiord_slv`) that holds the stream interface, the Schur unit for the link system and the
+APB register file.
+
+![Placed partition](runs/fiord_subnet-placed.png)
+
+The picture is the placed partition of run P4 (one lane): cells coloured by unit, the two SRAMs at
+the north-east corner with their pin edges facing the logic.
+
+**State: not signed off.** The RTL, the reference model and the testbench are complete
+and every bench run passes bit-exactly. The flow reaches placement of the partition and
+synthesis of the top. Clock tree, routing, GDS and the whole sign-off runs are open.
+
+## Targets and measured results
+
+Each figure names its run and commit (runs/runs.rst has the table and the records).
+Timing before routing rests on the SRAM's typical-only timing view with a 10% derate,
+so it is an estimate.
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Solve cycles, every link map | 400 (two lanes), 800 (one lane) | 632 ring, 732 star (one lane) | bench at 348b219 | open: misses 400, see below |
+| Partition size | 26,000 planned, 52,000 ceiling | 81,865 cells after synthesis, 78,096 placed | P4, 8dea0f2 | open |
+| Top size | 19,000 planned, 38,000 ceiling | 71,385 cells after synthesis (two lanes) | T1, after f0cbee2 | open |
+| Partition placed timing, SS, 5% OCV, 30 ps | WNS no worse than −62 ps | −33.8 ps, TNS −0.86 ns | P4, 8dea0f2 | met (placement only) |
+| Partition utilization | 54% | 52.8% on a 143.3 µm die | P4, 8dea0f2 | met |
+| Banned masters | 0 | 0 in the synthesized partition and top | audit, P4 and T1 | met |
+| SLVT share | at most 28% | 0.0% in the placed partition | P4, 8dea0f2 | met |
+| Scan chains | at most 250 flops | 40 chains, 8,213 flops (at most 206 a chain) | P4, 8dea0f2 | met |
+| Lines and branches covered | 90% | passed | coverage at 7851465 | met |
+| Mutants caught | 26 of 30, 14 of 20 | 23 of 30, control passed (two-lane RTL) | mutants at 7851465 | open |
+| Core clock | 800 MHz | not routed yet | | open |
+| Static IR drop | 1.0% partition, 1.5% top | no grid analysis yet | | open |
+| Top outline | aspect at most 1.2 | about 494 × 454 µm from the P4 tile, 1.09 | top floorplan script | planned |
+
+`LANES` (FMA lanes per partition) is 1. The first synthesis on the restricted view gave
+97,353 partition cells with two lanes and 79,448 with one, against the 26,000 planned,
+and one lane is the nearer. The requirement accepts an 800-cycle (1 MS/s) step with one
+lane, which the design meets. The locked 400-cycle goal binds two lanes, with which the
+RTL measured 397 (ring) and 415 (star), so that goal stays open either way.
+
+## Using the repository
+
+You need the tools of this machine: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD,
+Yosys (with `read_slang`), OpenSTA, Verilator, Icarus Verilog, KLayout, ImageMagick,
+tclsh with tcllib, and the sign-off command `signoff`, which is the project's sign-off.
+Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the lock, design, bench, coverage and mutant checks of the top, the partition's
+flow through placement, `signoff run --early` on the placed partition and on the
+synthesized top, and the floorplan and scan check, which is also shown to fail on a bad
+settings file. Other targets:
+
+| Target | Does |
+|---|---|
+| `make kit` | writes the restricted cell view into `build/kit` |
+| `make synth-subnet`, `make place-subnet` | partition synthesis, then floorplan, scan and placement |
+| `make synth-top` | top synthesis with the partition as a black box |
+| `make check` | floorplan and scan targets on the placed partition and the settings |
+| `make signoff` | runs what exists and fails, since routing and GDS are not in the flow yet |
+
+`build/` holds every result. Each stage is redone when the content of its inputs
+changes.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `models/` | simulation models of the SRAM macro and the clock-gate cell |
+| `tb/` | the reference model, the schedule model and the top testbench |
+| `tests/` | unit benches of the arithmetic, the partition, the Schur unit and the top, the cell-list and audit tests, the model checks, and `cases/` |
+| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `flow/` | ORFS configuration and the flow's own Tcl hooks |
+| `scripts/` | cell list, audit, floorplan check, the reciprocal table generator |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `doc/` | specification, interface, design review |
+| `runs/` | the run table, run records and the layout picture |
+
+## Open items
+
+The full list with figures is `signoff/pending`. In short: the step length against the
+two-lane goal, the cell counts of both levels against their ceilings, three mutants short
+of the bar, and everything from the clock tree onwards (routing, GDS, the whole sign-off
+runs at both levels, flat timing, power and IR drop). The top is synthesized and its
+floorplan script places the partitions on the 3 × 3 grid with the keep-out, but it is not
+placed yet.
