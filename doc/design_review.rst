@@ -90,8 +90,11 @@ cover is in the README.
        writes.
      - serious
      - Product form for the diagonal and the first off-diagonal, FMA result
-       forwarded to its own operand multiplexer.
-     - Assertion in the Schur unit, schedule model
+       forwarded to its own operand multiplexer. On one lane only a pivot whose
+       operands are final can follow in 12 cycles, since the other updates of
+       the factorization share the lane.
+     - Assertion ``pivot_spacing`` in the Schur unit (the case without
+       contention), Schur unit test, schedule model
    * - R1
      - Rounding errors of ordinary switching add up over many events while
        every single update stays under the cancellation limit (a +30/−30 pair

@@ -376,12 +376,12 @@ reset. An access can start in the first ``pclk`` cycle after ``presetn`` rises.
    * - Case
      - Outcome
    * - APB access while ``rst_n`` is low, or ``rst_n`` falls during an access
-     - The access ends with ``apb_pslverr`` and has no effect. A write that was
+     - The access ends with ``apb_pslverr``, has no effect and, when it starts
+       while ``rst_n`` is low, reads 0. A write that was
        already carried out in the core before the reset keeps no effect, since
-       the reset clears it. The APB half sees the core reset through a
-       two-stage synchronizer, so an access that ends within two ``pclk``
-       cycles of the fall of ``rst_n`` may still end without ``apb_pslverr``,
-       and its effect is then cleared by the reset
+       the reset clears it. The APB half sees the fall of ``rst_n`` at once, so only an access that
+       ends less than one ``pclk`` cycle after the fall may still end without
+       ``apb_pslverr``, and its effect is then cleared by the reset
    * - ``presetn`` falls during an access
      - The access is abandoned. A register write that had reached the core
        may or may not take effect, so you must repeat it. Its late completion
@@ -398,9 +398,10 @@ reset. An access can start in the first ``pclk`` cycle after ``presetn`` rises.
    * - ``CTRL`` or ``DRIFT_LIMIT`` write during a step
      - ``loss_limit`` and the drift limit apply from the next step. Clearing
        ``run`` lets the running step finish
-   * - APB access in the first ``pclk`` cycles after ``rst_n`` rises
-     - May still end with ``apb_pslverr`` until the release has passed the
-       two-stage synchronizer into the ``pclk`` domain
+   * - APB access that starts at the first ``pclk`` edge after ``rst_n``
+       rises
+     - Carried out as usual. The release reaches the APB half through a
+       two-stage reset synchronizer on ``pclk`` before the access needs it
 
 Partition ports
 ---------------

@@ -326,9 +326,12 @@ have no hold check.
 synchronizer on ``clk``. A pipeline of two registers then carries a synchronous
 reset to each partition, where it is registered at the pin like every other
 input, so every partition leaves reset in the same cycle, five cycles after
-``rst_n`` rises. The minimum length of 40 ns covers the
-synchronizer, the pipeline and the two ``pclk`` cycles that the APB half needs
-to see the core reset and end an access with an error. ``presetn`` is released
+``rst_n`` rises. The APB half follows ``rst_n`` through a reset synchronizer
+of its own on ``pclk``, which sees the fall at once and the release two ``pclk``
+edges later. The minimum length of 40 ns covers the core synchronizer, the
+pipeline and the four-phase handshake, whose acknowledge the reset clears, and
+it spans at least three ``pclk`` edges, so the APB half ends an access in
+flight with an error. ``presetn`` is released
 through its own synchronizer on ``pclk``. Its minimum length of 20 ns covers two
 ``pclk`` cycles, and the core half of the crossing sees the low request long
 before the APB half raises a new one. A reset of one domain alone leaves the

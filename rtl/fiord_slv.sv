@@ -584,7 +584,7 @@ module fiord_slv
     .ack_tag(ack_tag),
     .ack_rdata(ack_rdata),
     .ack_error(ack_error),
-    .core_async_rst_n(core_async_rst_n)
+    .core_async_rst_n(rst_n)
   );
 
   top_cross_core u_cross_core (

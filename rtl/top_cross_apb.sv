@@ -40,14 +40,23 @@ module top_cross_apb (
   logic core_ready_s;
   logic tag_match;
 
-  // Synchronize the acknowledge and the core reset state
+  // Synchronize the acknowledge
   fiord_sync #(
-    .WIDTH(2)
+    .WIDTH(1)
   ) u_sync (
     .clk(pclk),
     .rst_n(rst_n),
-    .async_in({ack, core_async_rst_n}),
-    .sync_out({ack_s, core_ready_s})
+    .async_in(ack),
+    .sync_out(ack_s)
+  );
+
+  // Follow the core reset pin with its own reset synchronizer. Its fall is seen
+  // at once, and its release two pclk edges after the pin rises, so an access
+  // in the first pclk cycle after the core reset ends is not refused.
+  fiord_reset_sync u_core_state (
+    .clk(pclk),
+    .async_rst_n(core_async_rst_n),
+    .sync_rst_n(core_ready_s)
   );
 
   // The tag is returned as data, stable whenever the synchronized acknowledge is seen

@@ -683,8 +683,10 @@ module fiord_tb;
         "chain": model.link_nodes[k] = k < 7 ? link_word(1'b1, random_node(k), random_node(k + 1))
                                              : link_word(1'b0, 0, 0);
         // Links 1 and 3 join subnetworks 0 and 2 in opposite directions and share node 3,
-        // link 4 shares node 37 with link 1, and the disabled links carry junk node numbers.
-        "partial": model.link_nodes[k] = k == 1 ? link_word(1'b1, 3, 16*2 + 5) :
+        // link 4 shares node 37 with link 1, link 0 gives subnetwork 7 a low link number
+        // beside link 6, and the disabled links carry junk node numbers.
+        "partial": model.link_nodes[k] = k == 0 ? link_word(1'b1, 16*7 + 4, 16*3 + 8) :
+                                         k == 1 ? link_word(1'b1, 3, 16*2 + 5) :
                                          k == 3 ? link_word(1'b1, 16*2 + 9, 3) :
                                          k == 4 ? link_word(1'b1, 16*5 + 1, 16*2 + 5) :
                                          k == 6 ? link_word(1'b1, 16*7 + 15, 16*6) :
@@ -1501,6 +1503,7 @@ module fiord_tb;
     restart_source(pending_frame);
     apb_write_refused(ADDR_DRIFT_LIMIT, 32'h0000_1234, "write while rst_n is low");
     apb_write_refused(ADDR_CTRL, 32'h0000_0001, "CTRL write while rst_n is low");
+    apb_read_refused(ADDR_CYCLES, "read while rst_n is low", 1'b1);
     #(20.0);
     release_core_reset();
     @(posedge pclk);
