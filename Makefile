@@ -6,6 +6,8 @@ SHELL := /bin/bash
 
 BUILD := build
 THREADS ?= 6
+# Sign-off runs share the bench runs over these cores; their figures do not depend on it
+SIGNOFF_JOBS ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 export TMPDIR ?= /tmp
@@ -109,7 +111,8 @@ check: place-subnet
 
 # Continuous integration
 ci:
-	signoff run signoff/fiord_slv.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	signoff run signoff/fiord_slv.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
+	signoff run signoff/fiord_subnet.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory place-subnet
 	signoff run signoff/fiord_subnet.toml --early $(SUBNET_OUT)/placed.odb
 	$(MAKE) --no-print-directory synth-top

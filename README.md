@@ -57,8 +57,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the lock, design, bench, coverage and mutant checks of the top, the partition's
-flow through placement, `signoff run --early` on the placed partition and on the
+It runs the lock, design, bench, coverage and mutant checks of the top, the lock,
+design, bench and mutant checks of the partition (tested where it stands, through the
+top's bench), the partition's flow through placement, `signoff run --early` on the placed partition and on the
 synthesized top, and the floorplan and scan check, which is also shown to fail on a bad
 settings file. Other targets:
 
