@@ -381,6 +381,43 @@ Synthesis, the adder map, the clock tree, repair, tie and filler cells all take
 their cells from this view. An audit of every netlist and routed database
 reports the banned masters (there must be none) and the SLVT share.
 
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition's first synthesis with one lane on the restricted view gave 81,865
+cells (9,787 µm² of cells once placed) and two SRAMs of 361 µm² each. At the
+target of 54% (cells, taps and SRAMs over the core) that needs a square core of
+about 141 µm, and the placed partition is 143.3 µm square (core 141.1 × 140.9 µm)
+at 52.8%. The planned 90 µm tile would hold only a third of the logic. The two
+SRAMs stand unrotated at the north-east corner, so their pin edges (M4, on the
+macros' left side) face west into the logic, where the lanes and the sequencer
+place themselves. The functional pins (``dn_``, ``up_``, ``link_``, ``step_``,
+``clk``, ``rst_n``) form an L along the south and west edges near the south-west
+corner, and the scan pins lie on the north and east edges. Signals route on M1 to
+M6. The grid has M1 and M2 rails, M5 and M6 straps and a denser M5 grid over the
+SRAMs, and VDD and VSS leave as M6 straps.
+
+Top
+~~~
+
+The top is a 3 × 3 grid of partition tiles with 12 µm channels, and a 40 µm strip
+along the west edge. With the 143.3 µm tile the die is about 494 × 454 µm, an
+aspect of 1.09, against the planned 340 × 300 µm. The eight partitions stand
+around the centre tile, which holds the Schur unit, the collector, the
+distributor, the step sequencer and the APB register file (about 9,500 µm² of
+cells after synthesis, 46% of the tile). Their orientations turn each partition's
+pin corner toward the centre (R0 at north-east, north and east, MY at north-west
+and west, MX at south and south-east, R180 at south-west) and their scan edges
+toward the die edge. The strip holds the 40 × 40 µm process-monitor keep-out at
+the south-west corner, blocked for placement and for routing on M1 to M7, and
+above it the stream pipeline registers next to the west pins. The APB pins are
+on the north edge. The top routes signals on M1 to M7 and keeps M8 and M9 for
+power. The floorplan script builds this from the partition's abstract. The top
+has not been placed yet.
+
 Power
 -----
 

@@ -82,7 +82,19 @@ not measured before routing.
      - not run
      - not run
      - 71,385
-     - 10,500
+     - not read
+   * - T2
+     - ff4f6cf
+     - ``fiord_slv``
+     - 1
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 78,959
+     - 9,460
 
 .. [#wt] Run on the working tree while the RTL was still being written, so the
    commit named is the last one before the run.

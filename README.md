@@ -28,7 +28,7 @@ so it is an estimate.
 |---|---|---|---|---|
 | Solve cycles, every link map | 400 (two lanes), 800 (one lane) | 632 ring, 732 star (one lane) | bench at 348b219 | open: misses 400, see below |
 | Partition size | 26,000 planned, 52,000 ceiling | 81,865 cells after synthesis, 78,096 placed | P4, 8dea0f2 | open |
-| Top size | 19,000 planned, 38,000 ceiling | 71,385 cells after synthesis (two lanes) | T1, after f0cbee2 | open |
+| Top size | 19,000 planned, 38,000 ceiling | 78,959 own cells after synthesis | T2, ff4f6cf | open |
 | Partition placed timing, SS, 5% OCV, 30 ps | WNS no worse than −62 ps | −33.8 ps, TNS −0.86 ns | P4, 8dea0f2 | met (placement only) |
 | Partition utilization | 54% | 52.8% on a 143.3 µm die | P4, 8dea0f2 | met |
 | Banned masters | 0 | 0 in the synthesized partition and top | audit, P4 and T1 | met |
@@ -38,7 +38,7 @@ so it is an estimate.
 | Mutants caught | 26 of 30, 14 of 20 | 23 of 30, control passed (two-lane RTL) | mutants at 7851465 | open |
 | Core clock | 800 MHz | not routed yet | | open |
 | Static IR drop | 1.0% partition, 1.5% top | no grid analysis yet | | open |
-| Top outline | aspect at most 1.2 | about 494 × 454 µm from the P4 tile, 1.09 | top floorplan script | planned |
+| Top outline | aspect at most 1.2 | about 494 × 454 µm from the P4 tile, 1.09 | top floorplan script | planned, not placed |
 
 `LANES` (FMA lanes per partition) is 1. The first synthesis on the restricted view gave
 97,353 partition cells with two lanes and 79,448 with one, against the 26,000 planned,
