@@ -22,45 +22,51 @@ module schur_intake (
   output logic                  write_enable,
   output logic [5:0]            write_address,
   output logic [31:0]           write_data,
-  output logic                  z_final,
+  output logic                  read_busy,
+  output logic [35:0]           entry_final,
   output logic                  e_final
 );
 
   localparam logic [5:0] RHS_BASE = 6'd36;
   localparam int ENTRIES = 44;
 
-  // count the expected words from the link map
-  logic [6:0] z_total;
+  // count the expected e words from the link map
   logic [4:0] e_total;
-  logic [6:0] z_expected;
   logic [4:0] e_expected;
 
   always_comb begin
-    z_total = '0;
     e_total = '0;
     for (int k = 0; k < 8; k++) begin
       if (link_enable[k]) begin
-        z_total = z_total + 7'd2;
         e_total = e_total + 5'd2;
-      end
-      for (int l = k + 1; l < 8; l++) begin
-        if (link_enable[k] && link_enable[l]) begin
-          z_total = z_total + 7'(link_from[k][6:4] == link_from[l][6:4]);
-          z_total = z_total + 7'(link_from[k][6:4] == link_to[l][6:4]);
-          z_total = z_total + 7'(link_to[k][6:4] == link_from[l][6:4]);
-          z_total = z_total + 7'(link_to[k][6:4] == link_to[l][6:4]);
-        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      z_expected <= '0;
       e_expected <= '0;
     end else if (clear) begin
-      z_expected <= z_total;
       e_expected <= e_total;
+    end
+  end
+
+  // count the terms of each matrix entry, at most two
+  logic [35:0] single_term;
+  logic [35:0] no_term;
+
+  always_comb begin
+    single_term = '0;
+    no_term = '0;
+    for (int k = 0; k < 8; k++) begin
+      no_term[row_base(3'(k))] = !link_enable[k];
+      for (int l = k + 1; l < 8; l++) begin
+        logic [2:0] shared;
+        shared = 3'(link_from[k][6:4] == link_from[l][6:4]) + 3'(link_from[k][6:4] == link_to[l][6:4])
+                 + 3'(link_to[k][6:4] == link_from[l][6:4]) + 3'(link_to[k][6:4] == link_to[l][6:4]);
+        no_term[row_base(3'(k)) + 6'(l - k)] = !(link_enable[k] && link_enable[l]) || shared == 3'd0;
+        single_term[row_base(3'(k)) + 6'(l - k)] = link_enable[k] && link_enable[l] && shared == 3'd1;
+      end
     end
   end
 
@@ -292,40 +298,51 @@ module schur_intake (
   assign write_address = (sum_valid && sum_first) ? sum_address : tag_address[3];
   assign write_data = (sum_valid && sum_first) ? sum_data : adder_result;
 
-  // count words and watch for the last write
-  logic [6:0] z_count;
+  // The intake's first-term read has port c in this cycle, and the lane waits.
+  assign read_busy = entry_advance && !entry_first && !entry_rhs;
+
+  // mark each matrix entry whose last term or resistance is written
+  logic [35:0] single;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      single <= '0;
+      entry_final <= '0;
+    end else if (clear) begin
+      single <= single_term;
+      entry_final <= no_term;
+    end else begin
+      if (sum_valid && sum_first && sum_address < RHS_BASE && single[sum_address]) begin
+        entry_final[sum_address] <= 1'b1;
+      end
+      if (tag_valid[3] && !tag_resistance[3] && tag_address[3] < RHS_BASE) begin
+        entry_final[tag_address[3]] <= 1'b1;
+      end
+    end
+  end
+
+  // count e words and watch for the last write
   logic [4:0] e_count;
-  logic z_pending;
   logic e_pending;
 
   always_comb begin
-    z_pending = (entry_valid && entry_address < RHS_BASE) || (sum_valid && sum_address < RHS_BASE);
     e_pending = (entry_valid && entry_address >= RHS_BASE) || (sum_valid && sum_address >= RHS_BASE);
     for (int t = 0; t < 4; t++) begin
-      z_pending = z_pending || (tag_valid[t] && tag_address[t] < RHS_BASE);
       e_pending = e_pending || (tag_valid[t] && tag_address[t] >= RHS_BASE);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      z_count <= '0;
       e_count <= '0;
-      z_final <= 1'b0;
       e_final <= 1'b0;
     end else if (clear) begin
-      z_count <= '0;
       e_count <= '0;
-      z_final <= 1'b0;
       e_final <= 1'b0;
     end else begin
-      if (grant_any && granted_address < RHS_BASE) begin
-        z_count <= z_count + 7'd1;
-      end
       if (grant_any && granted_address >= RHS_BASE) begin
         e_count <= e_count + 5'd1;
       end
-      z_final <= active && z_count == z_expected && !z_pending;
       e_final <= active && e_count == e_expected && !e_pending;
     end
   end

@@ -6,7 +6,9 @@ module schur_sequencer (
   input  logic                  clear,
   input  logic                  launch,
   input  logic                  e_final,
-  output logic                  running,
+  input  logic                  read_busy,
+  input  logic [35:0]           entry_final,
+  input  logic                  test_enable,
   output logic [5:0]            select_a,
   output logic [5:0]            select_b,
   output logic [5:0]            select_c,
@@ -35,6 +37,35 @@ module schur_sequencer (
   localparam logic [5:0] ISSUE_RECIP = 6'd59;
   localparam logic [5:0] MINUS_ZERO = 6'd60;
 
+  // The whole lane stands still while an operand entry is not final or the intake holds
+  // port c, so every forwarding distance of the program stays as it was scheduled.
+  logic running;
+  logic read_valid;
+  logic [5:0] read_code_a;
+  logic [5:0] read_code_b;
+  logic [5:0] read_code_c;
+  logic operand_waits;
+  logic hold;
+  logic lane_clk;
+
+  always_comb begin
+    operand_waits = 1'b0;
+    for (int w = 0; w < 36; w++) begin
+      if (!entry_final[w] && (read_code_a == 6'(w) || read_code_b == 6'(w) || read_code_c == 6'(w))) begin
+        operand_waits = 1'b1;
+      end
+    end
+  end
+
+  assign hold = read_valid && (operand_waits || (read_busy && read_code_c < RHS_BASE + 6'd8));
+
+  fiord_clock_gate u_gate (
+    .clk(clk),
+    .enable(!hold || clear || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(lane_clk)
+  );
+
   // fetch the program step
   logic [7:0] pc;
   logic [28:0] word;
@@ -51,7 +82,7 @@ module schur_sequencer (
   // forward substitution reads b from there on.
   assign fetch = running && !finished && !(word[27] && !e_final);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       running <= 1'b0;
       pc <= '0;
@@ -69,16 +100,12 @@ module schur_sequencer (
   end
 
   // read the operands
-  logic read_valid;
-  logic [5:0] read_code_a;
-  logic [5:0] read_code_b;
-  logic [5:0] read_code_c;
   logic read_negate;
   logic [5:0] read_destination;
   logic read_pivot;
   logic read_broadcast;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       read_code_a <= '0;
@@ -123,7 +150,7 @@ module schur_sequencer (
   logic issue_broadcast;
   logic issue_waited;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
       operand_a <= '0;
@@ -186,7 +213,7 @@ module schur_sequencer (
   end
 
   fiord_fma u_lane (
-    .clk(clk),
+    .clk(lane_clk),
     .rst_n(rst_n),
     .in_valid(issue_valid),
     .a(lane_a),
@@ -203,7 +230,7 @@ module schur_sequencer (
   logic [3:0] tag_waited;
   logic [3:0][5:0] tag_destination;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       tag_valid <= '0;
       tag_pivot <= '0;
@@ -229,7 +256,7 @@ module schur_sequencer (
   logic [31:0] recip_x;
   logic pivot_waited;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       launched <= 1'b0;
       recip_go <= 1'b0;
@@ -249,7 +276,7 @@ module schur_sequencer (
   end
 
   fiord_recip u_recip (
-    .clk(clk),
+    .clk(lane_clk),
     .rst_n(rst_n),
     .in_valid(recip_go),
     .x(recip_x),
@@ -257,7 +284,7 @@ module schur_sequencer (
     .result(recip_result)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       recip_index <= '0;
     end else if (clear) begin
@@ -271,7 +298,7 @@ module schur_sequencer (
   assign recip_data = recip_result;
 
   // broadcast the link currents
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       link_valid <= 1'b0;
       link_index <= '0;
@@ -294,7 +321,7 @@ module schur_sequencer (
   assign pivot_bad = recip_x[31] || recip_x[30:23] == 8'd0 || (recip_x[30:23] == 8'hFF && recip_x[22:0] != '0);
   assign current_bad = lane_result[30:23] == 8'hFF;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       flag_pivot <= 1'b0;
       flag_non_finite <= 1'b0;
@@ -315,7 +342,7 @@ module schur_sequencer (
   logic [7:0] pivot_age;
   logic [3:0] pivot_count;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       pivot_age <= '0;
       pivot_count <= '0;
@@ -332,10 +359,10 @@ module schur_sequencer (
 
   // A pivot whose fused multiply-add took no operand from a lane result just produced
   // waited only for the previous reciprocal, so it must follow within 12 cycles.
-  pivot_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+  pivot_spacing : assert property (@(posedge lane_clk) disable iff (!rst_n)
     !(recip_go && pivot_count != 4'd0 && !pivot_waited) || pivot_age <= 8'd12);
 
-  lane_latency : assert property (@(posedge clk) disable iff (!rst_n)
+  lane_latency : assert property (@(posedge lane_clk) disable iff (!rst_n)
     lane_out_valid == tag_valid[3]);
 
 endmodule

@@ -47,14 +47,6 @@ module schur_store (
     end
   end
 
-  // Share one write bus per region. The intake writes the matrix only before the lane
-  // starts and b only before the lane's wait step, so the two never meet in a region.
-  logic [31:0] matrix_bus;
-  logic [31:0] rhs_bus;
-
-  assign matrix_bus = lane_write ? lane_data : intake_data;
-  assign rhs_bus = intake_write ? intake_data : lane_data;
-
   for (genvar w = 0; w < WORDS; w++) begin : g_word
     logic lane_hit;
     logic intake_hit;
@@ -81,10 +73,8 @@ module schur_store (
         next_value = initial_value;
       end else if (recip_hit) begin
         next_value = recip_data;
-      end else if (w < RHS_BASE) begin
-        next_value = matrix_bus;
-      end else if (w < TEMP_BASE) begin
-        next_value = rhs_bus;
+      end else if (intake_hit) begin
+        next_value = intake_data;
       end else begin
         next_value = lane_data;
       end

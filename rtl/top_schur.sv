@@ -26,11 +26,12 @@ module top_schur (
   logic active;
   logic launched;
   logic launch;
-  logic running;
-  logic z_final;
   logic e_final;
+  logic read_busy;
+  logic [35:0] entry_final;
 
-  assign launch = active && z_final && !launched;
+  // launch once the first pivot is final
+  assign launch = active && entry_final[0] && !launched;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -70,7 +71,7 @@ module top_schur (
   logic [2:0] recip_index;
   logic [31:0] recip_data;
 
-  // Port c serves the intake until the factorization starts, because every Z word is added by then.
+  // Port c serves the intake first, because the intake cannot wait.
   schur_store u_store (
     .clk(clk),
     .rst_n(rst_n),
@@ -88,7 +89,7 @@ module top_schur (
     .recip_data(recip_data),
     .select_a(select_a),
     .select_b(select_b),
-    .select_c(running ? lane_select_c : intake_select_c),
+    .select_c(read_busy ? intake_select_c : lane_select_c),
     .select_rhs(select_rhs),
     .read_a(read_a),
     .read_b(read_b),
@@ -119,7 +120,8 @@ module top_schur (
     .write_enable(intake_write),
     .write_address(intake_address),
     .write_data(intake_data),
-    .z_final(z_final),
+    .read_busy(read_busy),
+    .entry_final(entry_final),
     .e_final(e_final)
   );
 
@@ -129,7 +131,9 @@ module top_schur (
     .clear(start),
     .launch(launch),
     .e_final(e_final),
-    .running(running),
+    .read_busy(read_busy),
+    .entry_final(entry_final),
+    .test_enable(test_enable),
     .select_a(select_a),
     .select_b(select_b),
     .select_c(lane_select_c),
