@@ -59,9 +59,6 @@ module subnet_sequencer
 
   // A lane result is readable at the operand stage six beats after its
   // descriptor, so dependent work waits on timers loaded with 5.
-  localparam int M_D = 0;
-  localparam int M_CORRECTION = 1;
-
   logic advance;
 
   // step state
@@ -71,9 +68,8 @@ module subnet_sequencer
   logic [15:0] c_ready;
   logic [7:0][31:0] currents;
   logic [7:0] arrived;
-  logic [1:0] settle_done;
-  logic [1:0] settle_ready;
-  logic [1:0][2:0] settle_count;
+  logic d_settled;
+  logic [2:0] d_settle_count;
   logic [15:0] w_done;
   logic [15:0] w_ok;
   logic [15:0] v0_issued;
@@ -113,6 +109,8 @@ module subnet_sequencer
   logic [2:0] corr_link;
   logic [2:0] corr_col;
   logic corr_done;
+  logic corr_last;
+  logic [7:0][2:0] corr_timer;
   logic [2:0] volt_word;
   logic volt_done;
   logic swapped;
@@ -424,7 +422,7 @@ module subnet_sequencer
       link_b = link_list[z_second];
       node_a = (link_node[link_a] < link_node[link_b]) ? link_node[link_a] : link_node[link_b];
       node_b = (link_node[link_a] < link_node[link_b]) ? link_node[link_b] : link_node[link_a];
-      if (!reader && !z_done && decided && (!applied || settle_ready[M_D]) && up_space && free > 0) begin
+      if (!reader && !z_done && decided && (!applied || d_settled) && up_space && free > 0) begin
         reader = 1'b1;
         reserved = 1'b1;
         g_z = 1'b1;
@@ -475,7 +473,7 @@ module subnet_sequencer
           found = first_from(v0_candidates, int'(v0_next[0]) + 1);
           v0_next[1] = found[3:0];
         end
-        if (found[4] && decided && (!applied || (cj_count == 16 && cj_timer == 0 && settle_ready[M_D]))
+        if (found[4] && decided && (!applied || (cj_count == 16 && cj_timer == 0 && d_settled))
             && free > 0 && (s == 0 || g_v0[0])) begin
           if (applied) begin
             d_slots[2-free] = make_op(A_D, found[3:0], 1'b1, B_CJ, '0, C_W, found[3:0], '0, DST_V, {2'b0, found[3:0]}, '0, 1'b0);
@@ -529,7 +527,7 @@ module subnet_sequencer
       cs_push = interior[row];
       cs_order = cw_done || cs_block == 0 || cw_col > cs_block - 3'd1 || (cw_col == cs_block - 3'd1 && cw_row > row);
       cs_ops = !applied ? 3'd0 : (cs_half && cs_block == cs_col) ? 3'd1 : 3'd2;
-      cs_ready = !cs_done && decided && (!applied || settle_ready[M_D]) && (!cs_push || (wq_space && cs_order))
+      cs_ready = !cs_done && decided && (!applied || d_settled) && (!cs_push || (wq_space && cs_order))
                  && (!applied || cs_half || bank_free[cs_bank]) && 32'(cs_ops) <= free;
       if (!reader && !cs_done && decided && !applied && !cs_push) begin
         g_cs_skip = 1'b1;
@@ -579,7 +577,9 @@ module subnet_sequencer
       end
 
       // voltage words
-      if (!volt_done && settle_ready[M_CORRECTION] && v0_ok == 16'hFFFF && !reserved && up_space) begin
+      // Each word leaves once its last correction is readable, while later words are still corrected.
+      if (!volt_done && (corr_done || (corr_last && corr_col > volt_word)) && corr_timer[volt_word] == 0
+          && v0_ok == 16'hFFFF && !reserved && up_space) begin
         reserved = 1'b1;
         g_volt = 1'b1;
         d_beat.voltage = 1'b1;
@@ -660,12 +660,8 @@ module subnet_sequencer
   );
 
   // milestone conditions
-  assign settle_done[M_D] = d_count == 16;
-  assign settle_done[M_CORRECTION] = corr_done;
-
-  for (genvar m = 0; m < 2; m++) begin : g_settle
-    assign settle_ready[m] = settle_count[m] == 3'd6;
-  end
+  assign d_settled = d_settle_count == 3'd6;
+  assign corr_last = (member & ~(8'hFF << corr_link)) == 8'd0;
 
   // rows whose sums and v0 are readable
   for (genvar i = 0; i < 16; i++) begin : g_row_state
@@ -685,7 +681,7 @@ module subnet_sequencer
       c_ready <= '0;
       currents <= '0;
       arrived <= '0;
-      settle_count <= '0;
+      d_settle_count <= '0;
       setup_count <= '0;
       rows_count <= '0;
       scalar_state <= SC_IDLE;
@@ -719,6 +715,7 @@ module subnet_sequencer
       corr_link <= '0;
       corr_col <= '0;
       corr_done <= 1'b0;
+      corr_timer <= '0;
       volt_word <= '0;
       volt_done <= 1'b0;
       swapped <= 1'b0;
@@ -728,7 +725,7 @@ module subnet_sequencer
       applied <= 1'b0;
       c_ready <= '0;
       arrived <= '0;
-      settle_count <= '0;
+      d_settle_count <= '0;
       setup_count <= '0;
       rows_count <= '0;
       scalar_state <= !event_valid ? SC_IDLE : ground ? SC_DEN : SC_T;
@@ -764,6 +761,7 @@ module subnet_sequencer
       corr_link <= '0;
       corr_col <= '0;
       corr_done <= 1'b0;
+      corr_timer <= '0;
       volt_word <= '0;
       volt_done <= 1'b0;
       swapped <= 1'b0;
@@ -787,10 +785,8 @@ module subnet_sequencer
       end
 
       if (advance && running) begin
-        for (int m = 0; m < 2; m++) begin
-          if (settle_done[m] && settle_count[m] != 3'd6) begin
-            settle_count[m] <= settle_count[m] + 1'b1;
-          end
+        if (d_count == 16 && !d_settled) begin
+          d_settle_count <= d_settle_count + 1'b1;
         end
 
         if (g_setup) begin
@@ -937,6 +933,13 @@ module subnet_sequencer
           below = member_below(member, 7);
           corr_link <= below[2:0];
           corr_done <= !below[3];
+        end
+        for (int m = 0; m < 8; m++) begin
+          if (g_corr && corr_col == 3'(m)) begin
+            corr_timer[m] <= 3'd5;
+          end else if (corr_timer[m] != 0) begin
+            corr_timer[m] <= corr_timer[m] - 1'b1;
+          end
         end
         if (g_corr) begin
           corr_col <= corr_col + 1'b1;
