@@ -77,8 +77,12 @@ module subnet_sequencer
   logic [15:0][2:0] v0_timer;
   logic [15:0] wq_settled;
   logic [15:0] bq_settled;
-  logic rows_wait;
   logic cs_turn;
+  logic rows_wait;
+  logic [7:0] rows_read;
+  logic [2:0] rows_word;
+  logic [7:0] boundary_words;
+  logic [2:0] rows_next;
 
   // engine state
   logic [1:0] setup_count;
@@ -86,7 +90,9 @@ module subnet_sequencer
   logic [2:0] scalar_state;
   logic [2:0] scalar_timer;
   logic beta_ready;
-  logic [4:0] d_count;
+  logic [15:0] d_issued;
+  logic [2:0] boundary_d_timer;
+  logic boundary_d_settled;
   logic [4:0] cj_count;
   logic [2:0] cj_timer;
   logic [2:0] z_first;
@@ -147,6 +153,7 @@ module subnet_sequencer
   logic g_wq_reserve;
   logic g_bq_reserve;
   logic [3:0] v0_next [2];
+  logic [3:0] d_next [2];
 
   // word queues
   logic wq_push;
@@ -198,6 +205,18 @@ module subnet_sequencer
     return found;
   endfunction
 
+  // first set bit of an eight-bit mask
+  function automatic logic [3:0] first_word(input logic [7:0] mask);
+    logic [3:0] found;
+    found = '0;
+    for (int m = 7; m >= 0; m--) begin
+      if (mask[m]) begin
+        found = {1'b1, 3'(m)};
+      end
+    end
+    return found;
+  endfunction
+
   // highest member link at or below a link
   function automatic logic [3:0] member_below(input logic [7:0] links, input int from);
     logic [3:0] found;
@@ -235,6 +254,10 @@ module subnet_sequencer
 
   assign interior = ~boundary;
 
+  for (genvar m = 0; m < 8; m++) begin : g_word_boundary
+    assign boundary_words[m] = boundary[2 * m] || boundary[2 * m + 1];
+  end
+
   // beats of one or two cycles
   if (LANES == 2) begin : g_two_lanes
     assign beat_phase = 1'b0;
@@ -269,8 +292,9 @@ module subnet_sequencer
     logic cs_order;
     logic [2:0] cs_ops;
     logic [15:0] v0_candidates;
+    logic [15:0] d_candidates;
+    logic [3:0] word;
     logic cs_ready;
-    logic [4:0] index;
 
     d_slots = '0;
     d_beat = '0;
@@ -287,9 +311,11 @@ module subnet_sequencer
     cs_push = 1'b0;
     cs_order = 1'b0;
     v0_candidates = '0;
+    d_candidates = '0;
+    word = '0;
+    rows_next = '0;
     cs_ready = 1'b0;
     cs_ops = '0;
-    index = '0;
     free = 2;
     reader = 1'b0;
     reserved = 1'b0;
@@ -317,6 +343,8 @@ module subnet_sequencer
     g_bq_reserve = 1'b0;
     v0_next[0] = '0;
     v0_next[1] = '0;
+    d_next[0] = '0;
+    d_next[1] = '0;
 
     if (running) begin
       // scalar chain of the update
@@ -384,18 +412,26 @@ module subnet_sequencer
         endcase
       end
 
-      // rows p and q give c, every other beat when bulk reads wait
+      // rows p and q give c, every other beat when bulk reads wait, words of boundary nodes first
       // Plain copies run as fma(-0, 1, x), which returns zero, normal and
       // infinite x unchanged and keeps a single write path into the banks.
+      word = first_word(boundary_words & ~rows_read);
+      if (!word[3]) begin
+        word = first_word(~rows_read);
+      end
+      if (!ground && rows_count[0]) begin
+        word = {1'b1, rows_word};
+      end
+      rows_next = word[2:0];
       if (!reader && event_valid && rows_count < (ground ? 5'd8 : 5'd16) && (!rows_wait || !((!bw_done && bq_space) || (!cw_done && wq_space)))) begin
         if (ground) begin
           if (free == 2) begin
             reader = 1'b1;
             g_rows = 1'b1;
             d_read = 1'b1;
-            d_read_addr = {node_p, rows_count[2:0]};
+            d_read_addr = {node_p, word[2:0]};
             for (int h = 0; h < 2; h++) begin
-              d_slots[h] = make_op(A_IMM, '0, 1'b0, B_ONE, '0, C_RD, 4'(h), FP_NEG_ZERO, DST_C, {2'b0, rows_count[2:0], 1'(h)}, '0, 1'b0);
+              d_slots[h] = make_op(A_IMM, '0, 1'b0, B_ONE, '0, C_RD, 4'(h), FP_NEG_ZERO, DST_C, {2'b0, word[2:0], 1'(h)}, '0, 1'b0);
             end
             free = 0;
           end
@@ -403,15 +439,15 @@ module subnet_sequencer
           reader = 1'b1;
           g_rows = 1'b1;
           d_read = 1'b1;
-          d_read_addr = {node_p, rows_count[3:1]};
+          d_read_addr = {node_p, word[2:0]};
           d_beat.capture = CAP_HOLD;
         end else if (free == 2) begin
           reader = 1'b1;
           g_rows = 1'b1;
           d_read = 1'b1;
-          d_read_addr = {node_q, rows_count[3:1]};
+          d_read_addr = {node_q, word[2:0]};
           for (int h = 0; h < 2; h++) begin
-            d_slots[h] = make_op(A_IMM, '0, 1'b0, B_RD, 4'(h), C_HOLD, 4'(h), FP_MINUS_ONE, DST_C, {2'b0, rows_count[3:1], 1'(h)}, '0, 1'b0);
+            d_slots[h] = make_op(A_IMM, '0, 1'b0, B_RD, 4'(h), C_HOLD, 4'(h), FP_MINUS_ONE, DST_C, {2'b0, word[2:0], 1'(h)}, '0, 1'b0);
           end
           free = 0;
         end
@@ -422,7 +458,7 @@ module subnet_sequencer
       link_b = link_list[z_second];
       node_a = (link_node[link_a] < link_node[link_b]) ? link_node[link_a] : link_node[link_b];
       node_b = (link_node[link_a] < link_node[link_b]) ? link_node[link_b] : link_node[link_a];
-      if (!reader && !z_done && decided && (!applied || d_settled) && up_space && free > 0) begin
+      if (!reader && !z_done && decided && (!applied || boundary_d_settled) && up_space && free > 0) begin
         reader = 1'b1;
         reserved = 1'b1;
         g_z = 1'b1;
@@ -438,14 +474,17 @@ module subnet_sequencer
         free--;
       end
 
-      // d from beta
+      // d from beta, boundary nodes first so that Z can start
+      d_candidates = c_ready & ~d_issued;
       for (int s = 0; s < 2; s++) begin
-        index = d_count + 5'(s);
-        if (beta_ready && applied && index < 16 && c_ready[index[3:0]] && free > 0 && (s == 0 || g_d[0])) begin
-          d_slots[2-free] = make_op(A_BETA, '0, 1'b0, B_C, index[3:0], C_ZERO, '0, '0, DST_D, {2'b0, index[3:0]}, '0, 1'b0);
+        found = first_from(((d_candidates & boundary) != 0) ? d_candidates & boundary : d_candidates, 0);
+        d_next[s] = found[3:0];
+        if (beta_ready && applied && found[4] && free > 0 && (s == 0 || g_d[0])) begin
+          d_slots[2-free] = make_op(A_BETA, '0, 1'b0, B_C, found[3:0], C_ZERO, '0, '0, DST_D, {2'b0, found[3:0]}, '0, 1'b0);
           free--;
           g_d[s] = 1'b1;
         end
+        d_candidates[found[3:0]] = 1'b0;
       end
 
       // boundary rows of w
@@ -661,6 +700,7 @@ module subnet_sequencer
 
   // milestone conditions
   assign d_settled = d_settle_count == 3'd6;
+  assign boundary_d_settled = (boundary & ~d_issued) == 16'd0 && boundary_d_timer == 0;
   assign corr_last = (member & ~(8'hFF << corr_link)) == 8'd0;
 
   // rows whose sums and v0 are readable
@@ -687,7 +727,8 @@ module subnet_sequencer
       scalar_state <= SC_IDLE;
       scalar_timer <= '0;
       beta_ready <= 1'b0;
-      d_count <= '0;
+      d_issued <= '0;
+      boundary_d_timer <= '0;
       cj_count <= '0;
       cj_timer <= '0;
       z_first <= '0;
@@ -707,8 +748,10 @@ module subnet_sequencer
       w_done <= '0;
       v0_issued <= '0;
       v0_timer <= '0;
-      rows_wait <= 1'b0;
       cs_turn <= 1'b0;
+      rows_wait <= 1'b0;
+      rows_read <= '0;
+      rows_word <= '0;
       e_position <= '0;
       e_done <= 1'b0;
       corr_started <= 1'b0;
@@ -731,7 +774,8 @@ module subnet_sequencer
       scalar_state <= !event_valid ? SC_IDLE : ground ? SC_DEN : SC_T;
       scalar_timer <= '0;
       beta_ready <= 1'b0;
-      d_count <= '0;
+      d_issued <= '0;
+      boundary_d_timer <= '0;
       cj_count <= '0;
       cj_timer <= '0;
       z_first <= '0;
@@ -753,8 +797,10 @@ module subnet_sequencer
       w_done <= '0;
       v0_issued <= '0;
       v0_timer <= '0;
-      rows_wait <= 1'b0;
       cs_turn <= 1'b0;
+      rows_wait <= 1'b0;
+      rows_read <= '0;
+      rows_word <= '0;
       e_position <= '0;
       e_done <= link_count == 0;
       corr_started <= 1'b0;
@@ -785,7 +831,7 @@ module subnet_sequencer
       end
 
       if (advance && running) begin
-        if (d_count == 16 && !d_settled) begin
+        if (d_issued == 16'hFFFF && !d_settled) begin
           d_settle_count <= d_settle_count + 1'b1;
         end
 
@@ -794,6 +840,8 @@ module subnet_sequencer
         end
         if (g_rows) begin
           rows_count <= rows_count + 1'b1;
+          rows_read[rows_next] <= 1'b1;
+          rows_word <= rows_next;
         end
 
         // scalar chain
@@ -836,7 +884,16 @@ module subnet_sequencer
           scalar_state <= SC_IDLE;
         end
 
-        d_count <= d_count + 5'(g_d[0]) + 5'(g_d[1]);
+        for (int i = 0; i < 16; i++) begin
+          if ((g_d[0] && d_next[0] == 4'(i)) || (g_d[1] && d_next[1] == 4'(i))) begin
+            d_issued[i] <= 1'b1;
+          end
+        end
+        if ((g_d[0] && boundary[d_next[0]]) || (g_d[1] && boundary[d_next[1]])) begin
+          boundary_d_timer <= 3'd5;
+        end else if (boundary_d_timer != 0) begin
+          boundary_d_timer <= boundary_d_timer - 1'b1;
+        end
 
         if (g_cj) begin
           cj_count <= cj_count + 1'b1;
