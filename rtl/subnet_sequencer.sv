@@ -487,19 +487,6 @@ module subnet_sequencer
         d_candidates[found[3:0]] = 1'b0;
       end
 
-      // boundary rows of w
-      if (free > 0 && bq_odd_ready) begin
-        d_slots[2-free] = make_op(A_J, {bq_odd_col, 1'b1}, 1'b0, B_IMM, '0, C_W, bq_odd_idx, bq_odd_value, DST_W, {2'b0, bq_odd_idx}, '0, 1'b0);
-        free--;
-        g_bq_odd = 1'b1;
-      end
-      if (free > 0 && bq_even_ready) begin
-        d_slots[2-free] = make_op(A_J, {bq_even_col, 1'b0}, 1'b0, B_IMM, '0, (bq_even_col == 0) ? C_ZERO : C_W, bq_even_idx, bq_even_value,
-                                  DST_W, {2'b0, bq_even_idx}, '0, 1'b0);
-        free--;
-        g_bq_even = 1'b1;
-      end
-
       // v0 of each row once its w is final, boundary rows first
       v0_candidates = w_ok & ~v0_issued;
       if ((v0_candidates & boundary) != 0) begin
@@ -588,6 +575,19 @@ module subnet_sequencer
             end
           end
         end
+      end
+
+      // Boundary rows of w take the slots the sweep leaves, since a block half needs both lanes in one beat.
+      if (free > 0 && bq_odd_ready) begin
+        d_slots[2-free] = make_op(A_J, {bq_odd_col, 1'b1}, 1'b0, B_IMM, '0, C_W, bq_odd_idx, bq_odd_value, DST_W, {2'b0, bq_odd_idx}, '0, 1'b0);
+        free--;
+        g_bq_odd = 1'b1;
+      end
+      if (free > 0 && bq_even_ready) begin
+        d_slots[2-free] = make_op(A_J, {bq_even_col, 1'b0}, 1'b0, B_IMM, '0, (bq_even_col == 0) ? C_ZERO : C_W, bq_even_idx, bq_even_value,
+                                  DST_W, {2'b0, bq_even_idx}, '0, 1'b0);
+        free--;
+        g_bq_even = 1'b1;
       end
 
       // interior rows of w
