@@ -279,7 +279,8 @@ module schur_tb;
       end
       if (done) done_cycle = cycle;
       if (u_schur.launch) launch_cycle = cycle;
-      if (u_schur.u_sequencer.recip_go && pivot_count < 8) begin
+      // a held lane keeps recip_go up until its next clock edge, so count it once
+      if (u_schur.u_sequencer.recip_go && !u_schur.u_sequencer.hold && pivot_count < 8) begin
         pivot_start[pivot_count] = cycle;
         pivot_count++;
       end
