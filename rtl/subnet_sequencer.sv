@@ -57,6 +57,11 @@ module subnet_sequencer
   localparam logic [2:0] SC_BETA = 3'd6;
   localparam logic [2:0] SC_WAIT = 3'd7;
 
+  // link pair phases
+  localparam logic [1:0] Z_FIRST_ROW = 2'd0;
+  localparam logic [1:0] Z_DIAGONAL = 2'd1;
+  localparam logic [1:0] Z_REST = 2'd2;
+
   // A lane result is readable at the operand stage six beats after its
   // descriptor, so dependent work waits on timers loaded with 5.
   logic advance;
@@ -97,6 +102,7 @@ module subnet_sequencer
   logic [2:0] cj_timer;
   logic [2:0] z_first;
   logic [2:0] z_second;
+  logic [1:0] z_phase;
   logic z_done;
   logic [3:0] bw_row;
   logic [2:0] bw_col;
@@ -733,6 +739,7 @@ module subnet_sequencer
       cj_timer <= '0;
       z_first <= '0;
       z_second <= '0;
+      z_phase <= Z_FIRST_ROW;
       z_done <= 1'b0;
       bw_row <= '0;
       bw_col <= '0;
@@ -780,6 +787,7 @@ module subnet_sequencer
       cj_timer <= '0;
       z_first <= '0;
       z_second <= '0;
+      z_phase <= Z_FIRST_ROW;
       z_done <= link_count == 0;
       found = first_from(boundary, 0);
       bw_row <= found[3:0];
@@ -902,13 +910,34 @@ module subnet_sequencer
           cj_timer <= cj_timer - 1'b1;
         end
 
-        // next link pair
+        // Send the first row, then the diagonal, then the other pairs, in the order of the pivots' first reads.
         if (g_z) begin
-          if (32'(z_second) + 1 < 32'(link_count)) begin
+          if (z_phase == Z_FIRST_ROW) begin
+            if (32'(z_second) + 1 < 32'(link_count)) begin
+              z_second <= z_second + 1'b1;
+            end else if (link_count > 4'd1) begin
+              z_phase <= Z_DIAGONAL;
+              z_first <= 3'd1;
+              z_second <= 3'd1;
+            end else begin
+              z_done <= 1'b1;
+            end
+          end else if (z_phase == Z_DIAGONAL) begin
+            if (32'(z_first) + 1 < 32'(link_count)) begin
+              z_first <= z_first + 1'b1;
+              z_second <= z_second + 1'b1;
+            end else if (link_count > 4'd2) begin
+              z_phase <= Z_REST;
+              z_first <= 3'd1;
+              z_second <= 3'd2;
+            end else begin
+              z_done <= 1'b1;
+            end
+          end else if (32'(z_second) + 1 < 32'(link_count)) begin
             z_second <= z_second + 1'b1;
-          end else if (32'(z_first) + 1 < 32'(link_count)) begin
+          end else if (32'(z_first) + 2 < 32'(link_count)) begin
             z_first <= z_first + 1'b1;
-            z_second <= z_first + 1'b1;
+            z_second <= z_first + 3'd2;
           end else begin
             z_done <= 1'b1;
           end
