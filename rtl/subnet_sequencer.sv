@@ -57,11 +57,13 @@ module subnet_sequencer
   localparam logic [2:0] SC_BETA = 3'd6;
   localparam logic [2:0] SC_WAIT = 3'd7;
 
+  // link pair phases
+  localparam logic [1:0] Z_FIRST_ROW = 2'd0;
+  localparam logic [1:0] Z_DIAGONAL = 2'd1;
+  localparam logic [1:0] Z_REST = 2'd2;
+
   // A lane result is readable at the operand stage six beats after its
   // descriptor, so dependent work waits on timers loaded with 5.
-  localparam int M_D = 0;
-  localparam int M_CORRECTION = 1;
-
   logic advance;
 
   // step state
@@ -71,9 +73,8 @@ module subnet_sequencer
   logic [15:0] c_ready;
   logic [7:0][31:0] currents;
   logic [7:0] arrived;
-  logic [1:0] settle_done;
-  logic [1:0] settle_ready;
-  logic [1:0][2:0] settle_count;
+  logic d_settled;
+  logic [2:0] d_settle_count;
   logic [15:0] w_done;
   logic [15:0] w_ok;
   logic [15:0] v0_issued;
@@ -81,8 +82,12 @@ module subnet_sequencer
   logic [15:0][2:0] v0_timer;
   logic [15:0] wq_settled;
   logic [15:0] bq_settled;
-  logic rows_wait;
   logic cs_turn;
+  logic rows_wait;
+  logic [7:0] rows_read;
+  logic [2:0] rows_word;
+  logic [7:0] boundary_words;
+  logic [2:0] rows_next;
 
   // engine state
   logic [1:0] setup_count;
@@ -90,11 +95,14 @@ module subnet_sequencer
   logic [2:0] scalar_state;
   logic [2:0] scalar_timer;
   logic beta_ready;
-  logic [4:0] d_count;
+  logic [15:0] d_issued;
+  logic [2:0] boundary_d_timer;
+  logic boundary_d_settled;
   logic [4:0] cj_count;
   logic [2:0] cj_timer;
   logic [2:0] z_first;
   logic [2:0] z_second;
+  logic [1:0] z_phase;
   logic z_done;
   logic [3:0] bw_row;
   logic [2:0] bw_col;
@@ -113,6 +121,8 @@ module subnet_sequencer
   logic [2:0] corr_link;
   logic [2:0] corr_col;
   logic corr_done;
+  logic corr_last;
+  logic [7:0][2:0] corr_timer;
   logic [2:0] volt_word;
   logic volt_done;
   logic swapped;
@@ -149,6 +159,7 @@ module subnet_sequencer
   logic g_wq_reserve;
   logic g_bq_reserve;
   logic [3:0] v0_next [2];
+  logic [3:0] d_next [2];
 
   // word queues
   logic wq_push;
@@ -200,6 +211,18 @@ module subnet_sequencer
     return found;
   endfunction
 
+  // first set bit of an eight-bit mask
+  function automatic logic [3:0] first_word(input logic [7:0] mask);
+    logic [3:0] found;
+    found = '0;
+    for (int m = 7; m >= 0; m--) begin
+      if (mask[m]) begin
+        found = {1'b1, 3'(m)};
+      end
+    end
+    return found;
+  endfunction
+
   // highest member link at or below a link
   function automatic logic [3:0] member_below(input logic [7:0] links, input int from);
     logic [3:0] found;
@@ -237,6 +260,10 @@ module subnet_sequencer
 
   assign interior = ~boundary;
 
+  for (genvar m = 0; m < 8; m++) begin : g_word_boundary
+    assign boundary_words[m] = boundary[2 * m] || boundary[2 * m + 1];
+  end
+
   // beats of one or two cycles
   if (LANES == 2) begin : g_two_lanes
     assign beat_phase = 1'b0;
@@ -271,8 +298,9 @@ module subnet_sequencer
     logic cs_order;
     logic [2:0] cs_ops;
     logic [15:0] v0_candidates;
+    logic [15:0] d_candidates;
+    logic [3:0] word;
     logic cs_ready;
-    logic [4:0] index;
 
     d_slots = '0;
     d_beat = '0;
@@ -289,9 +317,11 @@ module subnet_sequencer
     cs_push = 1'b0;
     cs_order = 1'b0;
     v0_candidates = '0;
+    d_candidates = '0;
+    word = '0;
+    rows_next = '0;
     cs_ready = 1'b0;
     cs_ops = '0;
-    index = '0;
     free = 2;
     reader = 1'b0;
     reserved = 1'b0;
@@ -319,6 +349,8 @@ module subnet_sequencer
     g_bq_reserve = 1'b0;
     v0_next[0] = '0;
     v0_next[1] = '0;
+    d_next[0] = '0;
+    d_next[1] = '0;
 
     if (running) begin
       // scalar chain of the update
@@ -386,18 +418,26 @@ module subnet_sequencer
         endcase
       end
 
-      // rows p and q give c, every other beat when bulk reads wait
+      // rows p and q give c, every other beat when bulk reads wait, words of boundary nodes first
       // Plain copies run as fma(-0, 1, x), which returns zero, normal and
       // infinite x unchanged and keeps a single write path into the banks.
+      word = first_word(boundary_words & ~rows_read);
+      if (!word[3]) begin
+        word = first_word(~rows_read);
+      end
+      if (!ground && rows_count[0]) begin
+        word = {1'b1, rows_word};
+      end
+      rows_next = word[2:0];
       if (!reader && event_valid && rows_count < (ground ? 5'd8 : 5'd16) && (!rows_wait || !((!bw_done && bq_space) || (!cw_done && wq_space)))) begin
         if (ground) begin
           if (free == 2) begin
             reader = 1'b1;
             g_rows = 1'b1;
             d_read = 1'b1;
-            d_read_addr = {node_p, rows_count[2:0]};
+            d_read_addr = {node_p, word[2:0]};
             for (int h = 0; h < 2; h++) begin
-              d_slots[h] = make_op(A_IMM, '0, 1'b0, B_ONE, '0, C_RD, 4'(h), FP_NEG_ZERO, DST_C, {2'b0, rows_count[2:0], 1'(h)}, '0, 1'b0);
+              d_slots[h] = make_op(A_IMM, '0, 1'b0, B_ONE, '0, C_RD, 4'(h), FP_NEG_ZERO, DST_C, {2'b0, word[2:0], 1'(h)}, '0, 1'b0);
             end
             free = 0;
           end
@@ -405,15 +445,15 @@ module subnet_sequencer
           reader = 1'b1;
           g_rows = 1'b1;
           d_read = 1'b1;
-          d_read_addr = {node_p, rows_count[3:1]};
+          d_read_addr = {node_p, word[2:0]};
           d_beat.capture = CAP_HOLD;
         end else if (free == 2) begin
           reader = 1'b1;
           g_rows = 1'b1;
           d_read = 1'b1;
-          d_read_addr = {node_q, rows_count[3:1]};
+          d_read_addr = {node_q, word[2:0]};
           for (int h = 0; h < 2; h++) begin
-            d_slots[h] = make_op(A_IMM, '0, 1'b0, B_RD, 4'(h), C_HOLD, 4'(h), FP_MINUS_ONE, DST_C, {2'b0, rows_count[3:1], 1'(h)}, '0, 1'b0);
+            d_slots[h] = make_op(A_IMM, '0, 1'b0, B_RD, 4'(h), C_HOLD, 4'(h), FP_MINUS_ONE, DST_C, {2'b0, word[2:0], 1'(h)}, '0, 1'b0);
           end
           free = 0;
         end
@@ -424,7 +464,7 @@ module subnet_sequencer
       link_b = link_list[z_second];
       node_a = (link_node[link_a] < link_node[link_b]) ? link_node[link_a] : link_node[link_b];
       node_b = (link_node[link_a] < link_node[link_b]) ? link_node[link_b] : link_node[link_a];
-      if (!reader && !z_done && decided && (!applied || settle_ready[M_D]) && up_space && free > 0) begin
+      if (!reader && !z_done && decided && (!applied || boundary_d_settled) && up_space && free > 0) begin
         reader = 1'b1;
         reserved = 1'b1;
         g_z = 1'b1;
@@ -440,27 +480,17 @@ module subnet_sequencer
         free--;
       end
 
-      // d from beta
+      // d from beta, boundary nodes first so that Z can start
+      d_candidates = c_ready & ~d_issued;
       for (int s = 0; s < 2; s++) begin
-        index = d_count + 5'(s);
-        if (beta_ready && applied && index < 16 && c_ready[index[3:0]] && free > 0 && (s == 0 || g_d[0])) begin
-          d_slots[2-free] = make_op(A_BETA, '0, 1'b0, B_C, index[3:0], C_ZERO, '0, '0, DST_D, {2'b0, index[3:0]}, '0, 1'b0);
+        found = first_from(((d_candidates & boundary) != 0) ? d_candidates & boundary : d_candidates, 0);
+        d_next[s] = found[3:0];
+        if (beta_ready && applied && found[4] && free > 0 && (s == 0 || g_d[0])) begin
+          d_slots[2-free] = make_op(A_BETA, '0, 1'b0, B_C, found[3:0], C_ZERO, '0, '0, DST_D, {2'b0, found[3:0]}, '0, 1'b0);
           free--;
           g_d[s] = 1'b1;
         end
-      end
-
-      // boundary rows of w
-      if (free > 0 && bq_odd_ready) begin
-        d_slots[2-free] = make_op(A_J, {bq_odd_col, 1'b1}, 1'b0, B_IMM, '0, C_W, bq_odd_idx, bq_odd_value, DST_W, {2'b0, bq_odd_idx}, '0, 1'b0);
-        free--;
-        g_bq_odd = 1'b1;
-      end
-      if (free > 0 && bq_even_ready) begin
-        d_slots[2-free] = make_op(A_J, {bq_even_col, 1'b0}, 1'b0, B_IMM, '0, (bq_even_col == 0) ? C_ZERO : C_W, bq_even_idx, bq_even_value,
-                                  DST_W, {2'b0, bq_even_idx}, '0, 1'b0);
-        free--;
-        g_bq_even = 1'b1;
+        d_candidates[found[3:0]] = 1'b0;
       end
 
       // v0 of each row once its w is final, boundary rows first
@@ -475,7 +505,7 @@ module subnet_sequencer
           found = first_from(v0_candidates, int'(v0_next[0]) + 1);
           v0_next[1] = found[3:0];
         end
-        if (found[4] && decided && (!applied || (cj_count == 16 && cj_timer == 0 && settle_ready[M_D]))
+        if (found[4] && decided && (!applied || (cj_count == 16 && cj_timer == 0 && d_settled))
             && free > 0 && (s == 0 || g_v0[0])) begin
           if (applied) begin
             d_slots[2-free] = make_op(A_D, found[3:0], 1'b1, B_CJ, '0, C_W, found[3:0], '0, DST_V, {2'b0, found[3:0]}, '0, 1'b0);
@@ -529,7 +559,7 @@ module subnet_sequencer
       cs_push = interior[row];
       cs_order = cw_done || cs_block == 0 || cw_col > cs_block - 3'd1 || (cw_col == cs_block - 3'd1 && cw_row > row);
       cs_ops = !applied ? 3'd0 : (cs_half && cs_block == cs_col) ? 3'd1 : 3'd2;
-      cs_ready = !cs_done && decided && (!applied || settle_ready[M_D]) && (!cs_push || (wq_space && cs_order))
+      cs_ready = !cs_done && decided && (!applied || d_settled) && (!cs_push || (wq_space && cs_order))
                  && (!applied || cs_half || bank_free[cs_bank]) && 32'(cs_ops) <= free;
       if (!reader && !cs_done && decided && !applied && !cs_push) begin
         g_cs_skip = 1'b1;
@@ -551,6 +581,19 @@ module subnet_sequencer
             end
           end
         end
+      end
+
+      // Boundary rows of w take the slots the sweep leaves, since a block half needs both lanes in one beat.
+      if (free > 0 && bq_odd_ready) begin
+        d_slots[2-free] = make_op(A_J, {bq_odd_col, 1'b1}, 1'b0, B_IMM, '0, C_W, bq_odd_idx, bq_odd_value, DST_W, {2'b0, bq_odd_idx}, '0, 1'b0);
+        free--;
+        g_bq_odd = 1'b1;
+      end
+      if (free > 0 && bq_even_ready) begin
+        d_slots[2-free] = make_op(A_J, {bq_even_col, 1'b0}, 1'b0, B_IMM, '0, (bq_even_col == 0) ? C_ZERO : C_W, bq_even_idx, bq_even_value,
+                                  DST_W, {2'b0, bq_even_idx}, '0, 1'b0);
+        free--;
+        g_bq_even = 1'b1;
       end
 
       // interior rows of w
@@ -579,7 +622,9 @@ module subnet_sequencer
       end
 
       // voltage words
-      if (!volt_done && settle_ready[M_CORRECTION] && v0_ok == 16'hFFFF && !reserved && up_space) begin
+      // Each word leaves once its last correction is readable, while later words are still corrected.
+      if (!volt_done && (corr_done || (corr_last && corr_col > volt_word)) && corr_timer[volt_word] == 0
+          && v0_ok == 16'hFFFF && !reserved && up_space) begin
         reserved = 1'b1;
         g_volt = 1'b1;
         d_beat.voltage = 1'b1;
@@ -660,12 +705,9 @@ module subnet_sequencer
   );
 
   // milestone conditions
-  assign settle_done[M_D] = d_count == 16;
-  assign settle_done[M_CORRECTION] = corr_done;
-
-  for (genvar m = 0; m < 2; m++) begin : g_settle
-    assign settle_ready[m] = settle_count[m] == 3'd6;
-  end
+  assign d_settled = d_settle_count == 3'd6;
+  assign boundary_d_settled = (boundary & ~d_issued) == 16'd0 && boundary_d_timer == 0;
+  assign corr_last = (member & ~(8'hFF << corr_link)) == 8'd0;
 
   // rows whose sums and v0 are readable
   for (genvar i = 0; i < 16; i++) begin : g_row_state
@@ -685,17 +727,19 @@ module subnet_sequencer
       c_ready <= '0;
       currents <= '0;
       arrived <= '0;
-      settle_count <= '0;
+      d_settle_count <= '0;
       setup_count <= '0;
       rows_count <= '0;
       scalar_state <= SC_IDLE;
       scalar_timer <= '0;
       beta_ready <= 1'b0;
-      d_count <= '0;
+      d_issued <= '0;
+      boundary_d_timer <= '0;
       cj_count <= '0;
       cj_timer <= '0;
       z_first <= '0;
       z_second <= '0;
+      z_phase <= Z_FIRST_ROW;
       z_done <= 1'b0;
       bw_row <= '0;
       bw_col <= '0;
@@ -711,14 +755,17 @@ module subnet_sequencer
       w_done <= '0;
       v0_issued <= '0;
       v0_timer <= '0;
-      rows_wait <= 1'b0;
       cs_turn <= 1'b0;
+      rows_wait <= 1'b0;
+      rows_read <= '0;
+      rows_word <= '0;
       e_position <= '0;
       e_done <= 1'b0;
       corr_started <= 1'b0;
       corr_link <= '0;
       corr_col <= '0;
       corr_done <= 1'b0;
+      corr_timer <= '0;
       volt_word <= '0;
       volt_done <= 1'b0;
       swapped <= 1'b0;
@@ -728,17 +775,19 @@ module subnet_sequencer
       applied <= 1'b0;
       c_ready <= '0;
       arrived <= '0;
-      settle_count <= '0;
+      d_settle_count <= '0;
       setup_count <= '0;
       rows_count <= '0;
       scalar_state <= !event_valid ? SC_IDLE : ground ? SC_DEN : SC_T;
       scalar_timer <= '0;
       beta_ready <= 1'b0;
-      d_count <= '0;
+      d_issued <= '0;
+      boundary_d_timer <= '0;
       cj_count <= '0;
       cj_timer <= '0;
       z_first <= '0;
       z_second <= '0;
+      z_phase <= Z_FIRST_ROW;
       z_done <= link_count == 0;
       found = first_from(boundary, 0);
       bw_row <= found[3:0];
@@ -756,14 +805,17 @@ module subnet_sequencer
       w_done <= '0;
       v0_issued <= '0;
       v0_timer <= '0;
-      rows_wait <= 1'b0;
       cs_turn <= 1'b0;
+      rows_wait <= 1'b0;
+      rows_read <= '0;
+      rows_word <= '0;
       e_position <= '0;
       e_done <= link_count == 0;
       corr_started <= 1'b0;
       corr_link <= '0;
       corr_col <= '0;
       corr_done <= 1'b0;
+      corr_timer <= '0;
       volt_word <= '0;
       volt_done <= 1'b0;
       swapped <= 1'b0;
@@ -787,10 +839,8 @@ module subnet_sequencer
       end
 
       if (advance && running) begin
-        for (int m = 0; m < 2; m++) begin
-          if (settle_done[m] && settle_count[m] != 3'd6) begin
-            settle_count[m] <= settle_count[m] + 1'b1;
-          end
+        if (d_issued == 16'hFFFF && !d_settled) begin
+          d_settle_count <= d_settle_count + 1'b1;
         end
 
         if (g_setup) begin
@@ -798,6 +848,8 @@ module subnet_sequencer
         end
         if (g_rows) begin
           rows_count <= rows_count + 1'b1;
+          rows_read[rows_next] <= 1'b1;
+          rows_word <= rows_next;
         end
 
         // scalar chain
@@ -840,7 +892,16 @@ module subnet_sequencer
           scalar_state <= SC_IDLE;
         end
 
-        d_count <= d_count + 5'(g_d[0]) + 5'(g_d[1]);
+        for (int i = 0; i < 16; i++) begin
+          if ((g_d[0] && d_next[0] == 4'(i)) || (g_d[1] && d_next[1] == 4'(i))) begin
+            d_issued[i] <= 1'b1;
+          end
+        end
+        if ((g_d[0] && boundary[d_next[0]]) || (g_d[1] && boundary[d_next[1]])) begin
+          boundary_d_timer <= 3'd5;
+        end else if (boundary_d_timer != 0) begin
+          boundary_d_timer <= boundary_d_timer - 1'b1;
+        end
 
         if (g_cj) begin
           cj_count <= cj_count + 1'b1;
@@ -849,13 +910,34 @@ module subnet_sequencer
           cj_timer <= cj_timer - 1'b1;
         end
 
-        // next link pair
+        // Send the first row, then the diagonal, then the other pairs, in the order of the pivots' first reads.
         if (g_z) begin
-          if (32'(z_second) + 1 < 32'(link_count)) begin
+          if (z_phase == Z_FIRST_ROW) begin
+            if (32'(z_second) + 1 < 32'(link_count)) begin
+              z_second <= z_second + 1'b1;
+            end else if (link_count > 4'd1) begin
+              z_phase <= Z_DIAGONAL;
+              z_first <= 3'd1;
+              z_second <= 3'd1;
+            end else begin
+              z_done <= 1'b1;
+            end
+          end else if (z_phase == Z_DIAGONAL) begin
+            if (32'(z_first) + 1 < 32'(link_count)) begin
+              z_first <= z_first + 1'b1;
+              z_second <= z_second + 1'b1;
+            end else if (link_count > 4'd2) begin
+              z_phase <= Z_REST;
+              z_first <= 3'd1;
+              z_second <= 3'd2;
+            end else begin
+              z_done <= 1'b1;
+            end
+          end else if (32'(z_second) + 1 < 32'(link_count)) begin
             z_second <= z_second + 1'b1;
-          end else if (32'(z_first) + 1 < 32'(link_count)) begin
+          end else if (32'(z_first) + 2 < 32'(link_count)) begin
             z_first <= z_first + 1'b1;
-            z_second <= z_first + 1'b1;
+            z_second <= z_first + 3'd2;
           end else begin
             z_done <= 1'b1;
           end
@@ -937,6 +1019,13 @@ module subnet_sequencer
           below = member_below(member, 7);
           corr_link <= below[2:0];
           corr_done <= !below[3];
+        end
+        for (int m = 0; m < 8; m++) begin
+          if (g_corr && corr_col == 3'(m)) begin
+            corr_timer[m] <= 3'd5;
+          end else if (corr_timer[m] != 0) begin
+            corr_timer[m] <= corr_timer[m] - 1'b1;
+          end
         end
         if (g_corr) begin
           corr_col <= corr_col + 1'b1;
