@@ -35,9 +35,9 @@ cover is in the README.
      - The star map (eight boundary nodes in one subnetwork) ran to about 471
        cycles and no sign-off figure saw it.
      - serious
-     - Z formed from the old copy before the sweep, factoring starts when every
-       Z is in, the star map has its own run, and the goal binds the largest
-       count over all runs.
+     - Z formed from the old copy before the sweep, factoring starts as soon as
+       the first pivot is final and waits entry by entry, the star map has its
+       own run, and the goal binds the largest count over all runs.
      - Schedule model (star), bench run ``star``
    * - L1
      - The hub map exceeded 400 cycles on two lanes and 800 on one.
@@ -78,7 +78,7 @@ cover is in the README.
      - The worst legal link map missed 400 cycles by about 45.
      - serious
      - Accumulation moved to an adder at the Schur intake, Z sent before the
-       boundary w, factoring not waiting for e.
+       boundary w, factoring not waiting for e or for every Z.
      - Schedule model (nb from 2 to 8), bench run ``star``
    * - B2
      - The ring estimate had no real margin.

@@ -225,14 +225,21 @@ in this order of priority:
 #. bulk reads (boundary rows, corrections, then upper and lower words in turn),
 #. the w operations of the other rows.
 
-The boundary rows have their own w chains, read row by row, so e leaves early.
+Rows p and q are read with the words that hold boundary nodes first, c and d
+are formed for the boundary nodes first, and the Z words wait only for those d
+values. A partition with more than two links sends its Z words as the first
+link's row, then the diagonal, then the rest, which is the order in which the
+Schur unit's first pivots need them. The sweep takes lane slots ahead of the
+boundary rows' w operations. The boundary rows have their own w chains, read row
+by row, so e leaves early.
 The other rows take their lower-triangle words from a column-major read stream,
 and each upper-triangle word is read once and feeds both the sweep of its 2 × 2
 block and the w chain of its row. Four staging banks write each block and its
 transpose into the other macro, one word a cycle (128 writes), and the pointer
 toggles after the last write. The corrections start after the toggle, or at once
 when no update was applied, link by link from k = 7 down to 0, with 8 reads and
-16 operations a link.
+16 operations a link. Each voltage word leaves as soon as its own last
+correction can be read.
 
 Schur unit
 ~~~~~~~~~~
@@ -240,16 +247,19 @@ Schur unit
 The Schur lane runs a fixed program of 234 steps, 225 operations and 9 idle
 steps, one issue a cycle. The program is a list schedule of the operations of
 the link system: the operations that the earliest pending pivot needs go first,
-then those on the longest path to the last link current. It starts when every
-expected Z word has been added, the resistance on the diagonal included, and it
-holds at its forward-substitution step until every e word has been added. A
+then those on the longest path to the last link current. It starts as soon as ``A[0,0]`` is final, the resistance included. While the
+next operation needs an entry whose Z words have not all been added, or while the
+intake uses the store's third read port, a clock gate stops the whole lane
+(sequencer, fused multiply-add and reciprocal), so the program and its forwarding
+distances stay as scheduled. It holds at its forward-substitution step until
+every e word has been added. A
 lane result can be used four cycles after its operation issues, through the
 issue multiplexer, and a pivot's reciprocal starts five cycles after its fused
 multiply-add issues. ``r_k`` replaces ``A[k,k]``, ``l[i,k]`` replaces ``A[k,i]``
 once every other reader has issued, and y, z and x reuse b.
 
 A pivot whose operands are all final follows its predecessor's reciprocal within
-12 cycles (11 in this program), and an assertion in the Schur unit checks that
+12 cycles of the lane's clock (11 in this program), and an assertion in the Schur unit checks that
 interval whenever the pivot's fused multiply-add takes no operand from a result
 that has just been computed. Most pivots cannot be that early on one lane: the
 factorization has 161 lane operations, of which about 148 must issue before the
@@ -277,22 +287,22 @@ planned resources, as an ideal list schedule. The bench measures it on the RTL.
    * - Ring (one event per subnetwork)
      - 347
      - 568
-     - 397
-     - 632
+     - 371
+     - 620
    * - Star (eight boundary nodes in subnetwork 0)
      - 367
      - 638
-     - 415
-     - 732
+     - 367
+     - 722
 
-The first synthesis of the partition on the restricted view gave 97,353 cells
-with two lanes and 79,448 with one, against the 26,000 planned, so ``LANES`` is
-1, the count nearer the plan. The step is then within the 800-cycle (1 MS/s)
-step that one lane allows, and it misses the 400-cycle goal of two lanes. With
-two lanes the RTL misses 400 cycles on the star map by 15. The model shows where
-the plan's phase estimates are missed: the Schur lane carries 225 operations
-rather than about 183, so the link currents leave near cycles 265 to 305 rather
-than 165 to 240.
+The RTL figures are from the bench's default seed. The first synthesis of the
+partition on the restricted view gave 97,353 cells with two lanes and 79,448 with
+one, against the 26,000 planned, so ``LANES`` is 1, the count nearer the plan.
+The step is then within the 800-cycle (1 MS/s) step that one lane allows, and it
+misses the 400-cycle goal, which two lanes meet. The model shows where the plan's
+phase estimates are missed: the Schur lane carries 225 operations rather than
+about 183, so the link currents leave near cycles 265 to 305 rather than 165 to
+240.
 
 Clocks, resets and modes
 ------------------------

@@ -20,7 +20,7 @@ for unit in fiord_fma fiord_recip; do
 done
 
 echo "checking the program table against the schedule"
-python3 "$root/tests/schur/schur_schedule.py" --check "$root/rtl/schur_program.sv"
+python3 "$root/scripts/schur_schedule.py" --check "$root/rtl/schur_program.sv"
 
 echo "building in $build"
 mkdir -p "$build"

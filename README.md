@@ -26,7 +26,7 @@ so it is an estimate.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Solve cycles, every link map | 400 (two lanes), 800 (one lane) | 632 ring, 732 star (one lane) | bench at 348b219 | open: misses 400, see below |
+| Solve cycles, every link map | 400 (two lanes), 800 (one lane) | 620 ring, 722 star (one lane); 371 and 367 with two lanes | bench at 6bbb3e4 | open: one lane misses 400, see below |
 | Partition size | 26,000 planned, 52,000 ceiling | 81,865 cells after synthesis, 78,096 placed | P4, 8dea0f2 | open |
 | Top size | 19,000 planned, 38,000 ceiling | 78,959 own cells after synthesis | T2, ff4f6cf | open |
 | Partition placed timing, SS, 5% OCV, 30 ps | WNS no worse than −62 ps | −33.8 ps, TNS −0.86 ns | P4, 8dea0f2 | met (placement only) |
@@ -35,7 +35,7 @@ so it is an estimate.
 | SLVT share | at most 28% | 0.0% in the placed partition | P4, 8dea0f2 | met |
 | Scan chains | at most 250 flops | 40 chains, 8,213 flops (at most 206 a chain) | P4, 8dea0f2 | met |
 | Lines and branches covered | 90% | passed | coverage at 7851465 | met |
-| Mutants caught | 26 of 30, 14 of 20 | 23 of 30, control passed (two-lane RTL) | mutants at 7851465 | open |
+| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 16 of 20; partition passed | mutants at 96d439e and 983aacd | met |
 | Core clock | 800 MHz | not routed yet | | open |
 | Static IR drop | 1.0% partition, 1.5% top | no grid analysis yet | | open |
 | Top outline | aspect at most 1.2 | about 494 × 454 µm from the P4 tile, 1.09 | top floorplan script | planned, not placed |
@@ -44,7 +44,8 @@ so it is an estimate.
 97,353 partition cells with two lanes and 79,448 with one, against the 26,000 planned,
 and one lane is the nearer. The requirement accepts an 800-cycle (1 MS/s) step with one
 lane, which the design meets. The locked 400-cycle goal binds two lanes, with which the
-RTL measured 397 (ring) and 415 (star), so that goal stays open either way.
+same RTL measures 371 (ring) and 367 (star), so the goal stays open while one lane is
+chosen.
 
 ## Using the repository
 
@@ -91,9 +92,9 @@ changes.
 
 ## Open items
 
-The full list with figures is `signoff/pending`. In short: the step length against the
-two-lane goal, the cell counts of both levels against their ceilings, three mutants short
-of the bar, and everything from the clock tree onwards (routing, GDS, the whole sign-off
+The full list with figures is `signoff/pending`. In short: the step length of one lane
+against the two-lane goal, the cell counts of both levels against their ceilings, and
+everything from the clock tree onwards (routing, GDS, the whole sign-off
 runs at both levels, flat timing, power and IR drop). The top is synthesized and its
 floorplan script places the partitions on the 3 × 3 grid with the keep-out, but it is not
 placed yet.
