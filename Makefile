@@ -53,7 +53,7 @@ define stage
 	fi
 endef
 
-.PHONY: kit synth-subnet place-subnet synth-top check ci signoff clean
+.PHONY: kit synth-subnet place-subnet synth-top audit check ci signoff clean
 
 # Restricted cell view
 kit:
@@ -109,6 +109,12 @@ check: place-subnet
 	  grep "FAIL" $(SUBNET_OUT)/check_bad_case.log; echo "check: bad settings case failed as it must"; \
 	fi
 
+# Cell-list audit of every netlist and database the flow has written
+audit: place-subnet synth-top
+	tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit --top fiord_subnet $(SUBNET_OUT)/synth/1_synth.v
+	tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit $(SUBNET_OUT)/placed.odb
+	tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit --top fiord_slv $(TOP_OUT)/synth/1_synth.v
+
 # Continuous integration
 ci:
 	signoff run signoff/fiord_slv.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
@@ -117,6 +123,7 @@ ci:
 	signoff run signoff/fiord_subnet.toml --early $(SUBNET_OUT)/placed.odb
 	$(MAKE) --no-print-directory synth-top
 	signoff run signoff/fiord_slv.toml --early $(TOP_OUT)/synth/1_synth.v
+	$(MAKE) --no-print-directory audit
 	$(MAKE) --no-print-directory check
 
 # Full sign-off: this flow stops at placement, so the whole runs fail on the missing layouts

@@ -105,6 +105,8 @@ proc verilog_modules {path} {
         if {![regexp "^($identifier)" $statement -> first]} continue
         if {$first eq "module"} {
             if {![regexp "^module\\s+($identifier)" $statement -> module]} { fail "$path: unreadable module header" }
+            # Match escaped module names as instances name their masters, without the backslash
+            set module [string trimleft $module \\]
             dict set modules $module {}
             continue
         }

@@ -38,6 +38,7 @@ puts "audit test: netlists"
 expect 0 $root/tests/cases/audit_clean.v
 expect 1 $root/tests/cases/audit_banned.v
 expect 1 $root/tests/cases/audit_slvt.v
+expect 1 $root/tests/cases/audit_escaped_banned.v
 
 # Audit databases made from the same netlists
 puts "audit test: databases"

@@ -31,11 +31,11 @@ so it is an estimate.
 | Top size | 19,000 planned, 38,000 ceiling | 78,959 own cells after synthesis | T2, ff4f6cf | open |
 | Partition placed timing, SS, 5% OCV, 30 ps | WNS no worse than −62 ps | −33.8 ps, TNS −0.86 ns | P4, 8dea0f2 | met (placement only) |
 | Partition utilization | 54% | 52.8% on a 143.3 µm die | P4, 8dea0f2 | met |
-| Banned masters | 0 | 0 in the synthesized partition and top | audit, P4 and T1 | met |
+| Banned masters | 0 | 0 in the synthesized partition and top and the placed partition | `make audit`, P4 and T2 | met |
 | SLVT share | at most 28% | 0.0% in the placed partition | P4, 8dea0f2 | met |
 | Scan chains | at most 250 flops | 40 chains, 8,213 flops (at most 206 a chain) | P4, 8dea0f2 | met |
 | Lines and branches covered | 90% | passed | coverage at 7851465 | met |
-| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 16 of 20; partition passed | mutants at 96d439e and 983aacd | met |
+| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 16 of 20; partition passed | CI at 983aacd (top), 8257dd2 (partition) | met |
 | Core clock | 800 MHz | not routed yet | | open |
 | Static IR drop | 1.0% partition, 1.5% top | no grid analysis yet | | open |
 | Top outline | aspect at most 1.2 | about 494 × 454 µm from the P4 tile, 1.09 | top floorplan script | planned, not placed |
@@ -61,14 +61,16 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the lock, design, bench, coverage and mutant checks of the top, the lock,
 design, bench and mutant checks of the partition (tested where it stands, through the
 top's bench), the partition's flow through placement, `signoff run --early` on the placed partition and on the
-synthesized top, and the floorplan and scan check, which is also shown to fail on a bad
-settings file. Other targets:
+synthesized top, the cell-list audit, and the floorplan and scan check, which is also
+shown to fail on a bad settings file. The top is not placed yet, so the check judges only
+its settings. Other targets:
 
 | Target | Does |
 |---|---|
 | `make kit` | writes the restricted cell view into `build/kit` |
 | `make synth-subnet`, `make place-subnet` | partition synthesis, then floorplan, scan and placement |
 | `make synth-top` | top synthesis with the partition as a black box |
+| `make audit` | cell-list audit of both synthesized netlists and the placed partition |
 | `make check` | floorplan and scan targets on the placed partition and the settings |
 | `make signoff` | runs what exists and fails, since routing and GDS are not in the flow yet |
 
