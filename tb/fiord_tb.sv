@@ -1257,6 +1257,32 @@ module fiord_tb;
     clear_status();
     run_steps(1);
     check_status("after a clean step", 1'b1);
+
+    // an overflow in one odd node alone, so only the high half of one output word is infinite
+    write_ctrl(1'b0, 8'd16);
+    set_link_map("none");
+    write_link_map();
+    for (int i = 0; i < NODES_PER_SUBNET; i++) begin
+      for (int j = 0; j < NODES_PER_SUBNET; j++) begin
+        model.inverse[5][i][j] = i != j ? FP_POS_ZERO : i == 7 ? 32'h7180_0000 : FP_ONE;
+      end
+    end
+    load_inverse(5);
+    commit(8'hFF);
+    write_ctrl(1'b1, 8'd16);
+    frame = make_frame();
+    frame[5] = '0;
+    frame[FRAME_EVENT_WORDS + 43][63:32] = 32'h7180_0000;
+    send_frame(frame);
+    wait_staged();
+    strobe(STROBE_START, "overflow in node 87 alone");
+    wait_done(steps_done + 1);
+    wait_cycles(4);
+    check_status("after an overflow in node 87 alone", 1'b1);
+    if (!expected.non_finite_enabled) begin
+      fail("the model does not flag the overflow in node 87");
+    end
+    clear_status();
   endtask
 
   // Resets
