@@ -95,9 +95,33 @@ not measured before routing.
      - not run
      - 78,959
      - 9,460
+   * - P5
+     - 61fd388
+     - ``fiord_subnet``
+     - 1
+     - placement
+     - −49.2
+     - −23.81
+     - not run
+     - not run
+     - not run
+     - 79,402
+     - 9,916
+   * - T3
+     - 61fd388
+     - ``fiord_slv``
+     - 1
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 83,546
+     - not read
 
 .. [#wt] Run on the working tree while the RTL was still being written, so the
    commit named is the last one before the run.
 
-Records: ``first-synthesis.rst`` (P1, P2, T1 and the lane count) and
-``partition-placement.rst`` (P3 and P4).
+Records: ``first-synthesis.rst`` (P1, P2, T1 and the lane count),
+``partition-placement.rst`` (P3 and P4) and ``shorter-step.rst`` (P5 and T3).

@@ -11,7 +11,7 @@ APB register file.
 
 ![Placed partition](runs/fiord_subnet-placed.png)
 
-The picture is the placed partition of run P4 (one lane): cells coloured by unit, the two SRAMs at
+The picture is the placed partition of run P5 (one lane): cells coloured by unit, the two SRAMs at
 the north-east corner with their pin edges facing the logic.
 
 **State: not signed off.** The RTL, the reference model and the testbench are complete
@@ -27,18 +27,18 @@ so it is an estimate.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Solve cycles, every link map | 400 (two lanes), 800 (one lane) | 620 ring, 722 star (one lane); 371 and 367 with two lanes | bench at 6bbb3e4 | open: one lane misses 400, see below |
-| Partition size | 26,000 planned, 52,000 ceiling | 81,865 cells after synthesis, 78,096 placed | P4, 8dea0f2 | open |
-| Top size | 19,000 planned, 38,000 ceiling | 78,959 own cells after synthesis | T2, ff4f6cf | open |
-| Partition placed timing, SS, 5% OCV, 30 ps | WNS no worse than −62 ps | −33.8 ps, TNS −0.86 ns | P4, 8dea0f2 | met (placement only) |
-| Partition utilization | 54% | 52.8% on a 143.3 µm die | P4, 8dea0f2 | met |
-| Banned masters | 0 | 0 in the synthesized partition and top and the placed partition | `make audit`, P4 and T2 | met |
-| SLVT share | at most 28% | 0.0% in the placed partition | P4, 8dea0f2 | met |
-| Scan chains | at most 250 flops | 40 chains, 8,213 flops (at most 206 a chain) | P4, 8dea0f2 | met |
+| Partition size | 26,000 planned, 52,000 ceiling | 82,749 cells after synthesis, 79,402 placed | P5, 61fd388 | open |
+| Top size | 19,000 planned, 38,000 ceiling | 83,546 own cells after synthesis | T3, 61fd388 | open |
+| Partition placed timing, SS, 5% OCV, 30 ps | WNS no worse than −62 ps | −49.2 ps, TNS −23.8 ns | P5, 61fd388 | met (placement only) |
+| Partition utilization | 54% | 53.1% on a 143.9 µm die | P5, 61fd388 | met |
+| Banned masters | 0 | 0 in the synthesized partition and top and the placed partition | `make audit`, P5 and T3 | met |
+| SLVT share | at most 28% | 0.3% in the placed partition | P5, 61fd388 | met |
+| Scan chains | at most 250 flops | 40 chains, 8,261 flops (at most 207 a chain) | P5, 61fd388 | met |
 | Lines and branches covered | 90% | passed | coverage at 7851465 | met |
 | Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 16 of 20; partition passed | CI at 983aacd (top), 8257dd2 (partition) | met |
 | Core clock | 800 MHz | not routed yet | | open |
 | Static IR drop | 1.0% partition, 1.5% top | no grid analysis yet | | open |
-| Top outline | aspect at most 1.2 | about 494 × 454 µm from the P4 tile, 1.09 | top floorplan script | planned, not placed |
+| Top outline | aspect at most 1.2 | about 496 × 456 µm from the P5 tile, 1.09 | top floorplan script | planned, not placed |
 
 `LANES` (FMA lanes per partition) is 1. The first synthesis on the restricted view gave
 97,353 partition cells with two lanes and 79,448 with one, against the 26,000 planned,
