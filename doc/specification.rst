@@ -397,11 +397,11 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition's first synthesis with one lane on the restricted view gave 81,865
-cells (9,787 µm² of cells once placed) and two SRAMs of 361 µm² each. At the
-target of 54% (cells, taps and SRAMs over the core) that needs a square core of
-about 141 µm, and the placed partition is 143.3 µm square (core 141.1 × 140.9 µm)
-at 52.8%. The planned 90 µm tile would hold only a third of the logic. The two
+The partition's synthesis with one lane on the restricted view gives 82,749
+cells (9,916 µm² of cells once placed, run P5) and two SRAMs of 361 µm² each. At
+the target of 54% (cells, taps and SRAMs over the core) that needs a square core
+of about 141 µm, and the placed partition is 143.9 µm square (core 141.7 ×
+141.5 µm) at 53.1%. The planned 90 µm tile would hold only a third of the logic. The two
 SRAMs stand unrotated at the north-east corner, so their pin edges (M4, on the
 macros' left side) face west into the logic, where the lanes and the sequencer
 place themselves. The functional pins (``dn_``, ``up_``, ``link_``, ``step_``,
@@ -414,7 +414,7 @@ Top
 ~~~
 
 The top is a 3 × 3 grid of partition tiles with 12 µm channels, and a 40 µm strip
-along the west edge. With the 143.3 µm tile the die is about 494 × 454 µm, an
+along the west edge. With the 143.9 µm tile the die is about 496 × 456 µm, an
 aspect of 1.09, against the planned 340 × 300 µm. The eight partitions stand
 around the centre tile, which holds the Schur unit, the collector, the
 distributor, the step sequencer and the APB register file (about 9,500 µm² of
