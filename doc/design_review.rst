@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 reading it and working concrete cases through it. A second reading added the
 cases R1 to R3. Each row gives the failing case, its severity, the fix that the
-specification now carries, and the test or run that covers it. The state of each
-cover is in the README.
+specification now carries, and the test or run that covers it. The bench runs and
+the mutant runs are part of CI. The schedule model, the drift run and the unit
+benches are run by hand (``tests/model``, ``tests/schur``, ``tests/subnet``,
+``tests/top``), and their figures are in the specification and in runs/.
 
 .. list-table::
    :header-rows: 1
