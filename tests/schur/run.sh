@@ -2,7 +2,7 @@
 # Build and run the Schur unit bench
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${SCHUR_BUILD:-/tmp/schur_bench.$$}
+build=${SCHUR_BUILD:-$root/build/tests/schur}
 threads=${SCHUR_THREADS:-2}
 
 # take the arithmetic units from rtl/, or from SCHUR_STANDIN when it is set

@@ -3,7 +3,7 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-build=${BUILD_DIR:-/var/cache/fiord/work/partition/tb_subnet}
+build=${BUILD_DIR:-$root/build/tests/subnet}
 units=${UNITS_DIR:-$root/rtl}
 mkdir -p "$build"
 echo "building the bench in $build"

@@ -34,8 +34,8 @@ so it is an estimate.
 | Banned masters | 0 | 0 in the synthesized partition and top and the placed partition | `make audit`, P5 and T3 | met |
 | SLVT share | at most 28% | 0.3% in the placed partition | P5, 61fd388 | met |
 | Scan chains | at most 250 flops | 40 chains, 8,261 flops (at most 207 a chain) | P5, 61fd388 | met |
-| Lines and branches covered | 90% | passed | coverage at 7851465 | met |
-| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 16 of 20; partition passed | CI at 983aacd (top), 8257dd2 (partition) | met |
+| Lines and branches covered | 90% | passed at the top; partition branches 88.7% | CI at 61fd388; partition run at 8257dd2 | top met, partition from RTL freeze |
+| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 16 of 20, partition 26 of 30 and 17 of 20 | CI at 61fd388 | met |
 | Core clock | 800 MHz | not routed yet | | open |
 | Static IR drop | 1.0% partition, 1.5% top | no grid analysis yet | | open |
 | Top outline | aspect at most 1.2 | about 496 × 456 µm from the P5 tile, 1.09 | top floorplan script | planned, not placed |
