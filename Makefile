@@ -53,7 +53,7 @@ define stage
 	fi
 endef
 
-.PHONY: kit synth-subnet place-subnet synth-top audit check ci signoff clean
+.PHONY: kit synth-subnet place-subnet synth-top floorplan-top audit check ci signoff clean
 
 # Restricted cell view
 kit:
@@ -108,6 +108,14 @@ check: place-subnet
 	else \
 	  grep "FAIL" $(SUBNET_OUT)/check_bad_case.log; echo "check: bad settings case failed as it must"; \
 	fi
+
+# Top floorplan through tap cells, with its picture; the top grid and placement are not in the flow yet
+floorplan-top: place-subnet synth-top
+	$(TOP_ORFS) synth
+	$(TOP_ORFS) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
+	cp $(TOP_RESULTS)/2_3_floorplan_tapcell.odb $(TOP_OUT)/floorplan.odb
+	echo 'read_db $(TOP_OUT)/floorplan.odb; source flow/scripts/layout_image.tcl' > $(TOP_OUT)/floorplan_image.tcl
+	FIORD_IMAGE=$(CURDIR)/$(TOP_OUT)/floorplan.png $(OPENROAD) $(TOP_OUT)/floorplan_image.tcl
 
 # Cell-list audit of every netlist and database the flow has written
 audit: place-subnet synth-top

@@ -124,4 +124,5 @@ not measured before routing.
    commit named is the last one before the run.
 
 Records: ``first-synthesis.rst`` (P1, P2, T1 and the lane count),
-``partition-placement.rst`` (P3 and P4) and ``shorter-step.rst`` (P5 and T3).
+``partition-placement.rst`` (P3 and P4), ``shorter-step.rst`` (P5 and T3) and
+``top-floorplan.rst`` (the top's floorplan on T3, through tap cells).

@@ -38,7 +38,7 @@ so it is an estimate.
 | Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 16 of 20, partition 26 of 30 and 17 of 20 | CI at 61fd388 | met |
 | Core clock | 800 MHz | not routed yet | | open |
 | Static IR drop | 1.0% partition, 1.5% top | no grid analysis yet | | open |
-| Top outline | aspect at most 1.2 | about 496 × 456 µm from the P5 tile, 1.09 | top floorplan script | planned, not placed |
+| Top outline | aspect at most 1.2 | 495.8 × 456.0 µm, aspect 1.09 | `make floorplan-top` on T3 | met in floorplan, not placed |
 
 `LANES` (FMA lanes per partition) is 1. The first synthesis on the restricted view gave
 97,353 partition cells with two lanes and 79,448 with one, against the 26,000 planned,
@@ -70,6 +70,7 @@ its settings. Other targets:
 | `make kit` | writes the restricted cell view into `build/kit` |
 | `make synth-subnet`, `make place-subnet` | partition synthesis, then floorplan, scan and placement |
 | `make synth-top` | top synthesis with the partition as a black box |
+| `make floorplan-top` | top floorplan through tap cells, with its picture |
 | `make audit` | cell-list audit of both synthesized netlists and the placed partition |
 | `make check` | floorplan and scan targets on the placed partition and the settings |
 | `make signoff` | runs what exists and fails, since routing and GDS are not in the flow yet |
@@ -98,5 +99,5 @@ The full list with figures is `signoff/pending`. In short: the step length of on
 against the two-lane goal, the cell counts of both levels against their ceilings, and
 everything from the clock tree onwards (routing, GDS, the whole sign-off
 runs at both levels, flat timing, power and IR drop). The top is synthesized and its
-floorplan script places the partitions on the 3 × 3 grid with the keep-out, but it is not
-placed yet.
+floorplan places the partitions on the 3 × 3 grid with the keep-out
+(runs/fiord_slv-floorplan.png), but it has no grid and is not placed yet.
