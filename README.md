@@ -88,7 +88,7 @@ changes.
 | `tests/` | unit benches of the arithmetic, the partition, the Schur unit and the top, the cell-list and audit tests, the model checks, and `cases/` |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | ORFS configuration and the flow's own Tcl hooks |
-| `scripts/` | cell list, audit, floorplan check, the reciprocal table generator |
+| `scripts/` | cell list, audit, floorplan check, and the generators of the reciprocal seed table and the Schur lane program |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, design review |
 | `runs/` | the run table, run records and the layout picture |
