@@ -102,3 +102,10 @@ everything from the clock tree onwards (routing, GDS, the whole sign-off
 runs at both levels, flat timing, power and IR drop). The top is synthesized and its
 floorplan places the partitions on the 3 × 3 grid with the keep-out
 (runs/fiord_slv-floorplan.png), but it has no grid and is not placed yet.
+
+Both mutant runs pass their bars, and these survivors of the last CI draw have no test
+yet: boundary-mask bits of the partition's link table, which change only the schedule;
+the reset value of `loss_limit`, which every step start overwrites; bit 27 of the drift
+estimate, which only a very long run of stiff switching reaches; one leading-zero bit of
+the Schur lane's normalizer; the read data of one error branch of the APB crossing; and
+a few timers of the partition's sequencer and word queues.
