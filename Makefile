@@ -6,6 +6,8 @@ SHELL := /bin/bash
 
 BUILD := build
 THREADS ?= 6
+# The flow's work area under build/orfs
+VARIANT ?= main
 # Sign-off runs share the bench runs over these cores; their figures do not depend on it
 SIGNOFF_JOBS ?= 12
 FLOW_HOME ?= /opt/orfs/flow
@@ -15,27 +17,49 @@ export PYTHON_EXE ?= python3
 
 # ORFS calls, one work area for both levels
 ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base NUM_CORES=$(THREADS)
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(THREADS)
 SUBNET_ORFS := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fiord_subnet/config.mk
 TOP_ORFS := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fiord_slv/config.mk
-SUBNET_RESULTS := $(ORFS_WORK)/results/asap7/fiord_subnet/base
-TOP_RESULTS := $(ORFS_WORK)/results/asap7/fiord_slv/base
+SUBNET_RESULTS := $(ORFS_WORK)/results/asap7/fiord_subnet/$(VARIANT)
+TOP_RESULTS := $(ORFS_WORK)/results/asap7/fiord_slv/$(VARIANT)
 SUBNET_OUT := $(BUILD)/fiord_subnet
 TOP_OUT := $(BUILD)/fiord_slv
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 
 # Stage inputs, hashed by content
 KIT_INPUTS := scripts/cell_list.tcl
-FLOW_COMMON := flow/asap7.mk $(wildcard flow/scripts/*.tcl)
+FLOW_BASE := flow/asap7.mk
+SYNTH_SCRIPTS := flow/scripts/synth.tcl
+PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_replace.tcl scan_stitch.tcl report_placed.tcl layout_image.tcl write_views.tcl)
+ROUTE_SCRIPTS := $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl)
 SUBNET_RTL := rtl/fiord_pkg.sv $(filter-out rtl/fiord_pkg.sv rtl/fiord_slv.sv,$(wildcard rtl/fiord_*.sv)) $(wildcard rtl/subnet_*.sv)
-SUBNET_SDC := constraints/fiord_subnet.func.sdc
-SUBNET_SYNTH_INPUTS = $(FLOW_COMMON) flow/fiord_subnet/config.mk $(SUBNET_RTL) $(SUBNET_SDC) $(wildcard $(BUILD)/kit/*)
-SUBNET_PLACE_INPUTS = $(FLOW_COMMON) $(wildcard flow/fiord_subnet/*) $(SUBNET_SDC) $(SUBNET_OUT)/synth/1_synth.v
-TOP_RTL := $(wildcard rtl/*.sv)
-TOP_SDC := constraints/fiord_slv.func.sdc
-TOP_SYNTH_INPUTS = $(FLOW_COMMON) flow/fiord_slv/config.mk $(TOP_RTL) $(TOP_SDC) $(wildcard $(BUILD)/kit/*) \
-                   $(wildcard $(SUBNET_OUT)/fiord_subnet.lef $(SUBNET_OUT)/fiord_subnet_typ.lib)
+SUBNET_SDC := constraints/fiord_subnet.func.sdc constraints/fiord_subnet.flow.sdc
+SUBNET_SYNTH_INPUTS = $(FLOW_BASE) $(SYNTH_SCRIPTS) flow/fiord_subnet/config.mk $(SUBNET_RTL) $(SUBNET_SDC) $(wildcard $(BUILD)/kit/*)
+SUBNET_PLACE_INPUTS = $(FLOW_BASE) $(PLACE_SCRIPTS) $(wildcard flow/fiord_subnet/*) $(SUBNET_SDC) $(SUBNET_OUT)/synth/1_synth.v
+SUBNET_ROUTE_INPUTS = $(FLOW_BASE) $(ROUTE_SCRIPTS) flow/fiord_subnet/config.mk $(SUBNET_SDC) $(BUILD)/stamps/place-subnet
+SUBNET_VIEW_INPUTS = flow/scripts/write_views.tcl $(SUBNET_SDC) $(BUILD)/stamps/route-subnet
+# The partition enters top synthesis as a black box through its Liberty view, so neither its RTL nor
+# its views are inputs of that stage
+TOP_RTL := $(filter-out rtl/fiord_subnet.sv $(wildcard rtl/subnet_*.sv),$(wildcard rtl/*.sv))
+TOP_SDC := constraints/fiord_slv.func.sdc constraints/fiord_slv.flow.sdc
+TOP_SYNTH_INPUTS = $(FLOW_BASE) $(SYNTH_SCRIPTS) flow/fiord_slv/config.mk $(TOP_RTL) $(TOP_SDC) $(wildcard $(BUILD)/kit/*)
+TOP_VIEWS = $(addprefix $(SUBNET_OUT)/views/,fiord_subnet.lef fiord_subnet_slow.lib fiord_subnet_fast.lib)
+TOP_PLACE_INPUTS = $(FLOW_BASE) $(PLACE_SCRIPTS) $(wildcard flow/fiord_slv/*) $(TOP_SDC) $(TOP_OUT)/synth/1_synth.v $(TOP_VIEWS)
+TOP_ROUTE_INPUTS = $(FLOW_BASE) $(ROUTE_SCRIPTS) flow/fiord_slv/config.mk $(TOP_SDC) $(BUILD)/stamps/place-top \
+                   $(SUBNET_OUT)/final/6_final.gds
 
+# Views of the partition, one corner a session (1: database, 2: SPEF or empty, 3: folder)
+define views
+	  for corner in slow fast typical; do \
+	    $(SUBNET_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	      FIORD_VIEW_ODB=$(CURDIR)/$(1) FIORD_VIEW_SPEF=$(if $(2),$(CURDIR)/$(2)) FIORD_VIEW_CORNER=$$corner \
+	      FIORD_VIEW_SDC=$(CURDIR)/constraints/fiord_subnet.func.sdc FIORD_VIEW_OUT=$(CURDIR)/$(3) \
+	      FIORD_VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) > $(3).$$corner.log 2>&1 \
+	      || { tail -20 $(3).$$corner.log; exit 1; }; \
+	    grep -E "^views:|^worst slack" $(3).$$corner.log; \
+	    grep -q "^views: wrote" $(3).$$corner.log || { echo "views: $$corner view not written"; exit 1; }; \
+	  done
+endef
 # Run a stage when the hash of its inputs differs from the last successful run
 # (1: stage name, 2: input files, 3: command)
 define stage
@@ -53,7 +77,8 @@ define stage
 	fi
 endef
 
-.PHONY: kit synth-subnet place-subnet synth-top floorplan-top audit check ci signoff clean
+.PHONY: kit synth-subnet place-subnet route-subnet views-subnet synth-top floorplan-top place-top route-top \
+        audit check ci signoff clean
 
 # Restricted cell view
 kit:
@@ -66,7 +91,7 @@ synth-subnet: kit
 	  $(SUBNET_ORFS) synth && \
 	  mkdir -p $(SUBNET_OUT)/synth && \
 	  cp $(SUBNET_RESULTS)/1_2_yosys.v $(SUBNET_OUT)/synth/1_synth.v && \
-	  cp $(ORFS_WORK)/reports/asap7/fiord_subnet/base/synth_stat.txt $(SUBNET_OUT)/synth/synth_stat.txt)
+	  cp $(ORFS_WORK)/reports/asap7/fiord_subnet/$(VARIANT)/synth_stat.txt $(SUBNET_OUT)/synth/synth_stat.txt)
 
 # Partition floorplan, scan and placement, then the placed timing report and an abstract for the top
 place-subnet: synth-subnet
@@ -77,8 +102,21 @@ place-subnet: synth-subnet
 	  cp $(SUBNET_RESULTS)/3_place.sdc $(SUBNET_OUT)/placed.sdc && \
 	  $(SUBNET_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_6_report \
 	    FIORD_REPORT=$(CURDIR)/$(SUBNET_OUT)/placed_report.txt FIORD_IMAGE=$(CURDIR)/$(SUBNET_OUT)/placed.png && \
-	  $(SUBNET_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place && \
-	  cp $(SUBNET_RESULTS)/fiord_subnet.lef $(SUBNET_RESULTS)/fiord_subnet_typ.lib $(SUBNET_OUT)/)
+	  $(call views,$(SUBNET_OUT)/placed.odb,,$(SUBNET_OUT)/placed_views))
+
+# Partition clock tree, timing repair at both corners, routing, fill and GDS
+route-subnet: place-subnet
+	$(call stage,route-subnet,$(SUBNET_ROUTE_INPUTS),\
+	  $(SUBNET_ORFS) clean_cts clean_route clean_finish && \
+	  $(SUBNET_ORFS) finish && \
+	  mkdir -p $(SUBNET_OUT)/final && \
+	  cp $(SUBNET_RESULTS)/6_final.odb $(SUBNET_RESULTS)/6_final.gds $(SUBNET_RESULTS)/6_final.v \
+	    $(SUBNET_RESULTS)/6_final.sdc $(SUBNET_RESULTS)/6_final.spef $(SUBNET_OUT)/final/)
+
+# Partition hand-off views from the routed database: LEF, and Liberty at each corner in a session of its own
+views-subnet: route-subnet
+	$(call stage,views-subnet,$(SUBNET_VIEW_INPUTS),\
+	  $(call views,$(SUBNET_OUT)/final/6_final.odb,$(SUBNET_OUT)/final/6_final.spef,$(SUBNET_OUT)/views))
 
 # Top synthesis, with the partition as a black box. Yosys-slang gives the black box the partition's
 # genvar as a parameter, which no netlist reader accepts, so the copy drops it.
@@ -89,7 +127,7 @@ synth-top: kit
 	  mkdir -p $(TOP_OUT)/synth && \
 	  perl -0pe 's/\bfiord_subnet\s+#\((?:[^()]++|\([^()]*\))*\)/fiord_subnet/g' \
 	    $(TOP_RESULTS)/1_2_yosys.v > $(TOP_OUT)/synth/1_synth.v && \
-	  cp $(ORFS_WORK)/reports/asap7/fiord_slv/base/synth_stat.txt $(TOP_OUT)/synth/synth_stat.txt)
+	  cp $(ORFS_WORK)/reports/asap7/fiord_slv/$(VARIANT)/synth_stat.txt $(TOP_OUT)/synth/synth_stat.txt)
 
 # Floorplan and scan targets on the placed partition and on both levels' settings,
 # then the bad settings case, which must fail
@@ -109,13 +147,33 @@ check: place-subnet
 	  grep "FAIL" $(SUBNET_OUT)/check_bad_case.log; echo "check: bad settings case failed as it must"; \
 	fi
 
-# Top floorplan through tap cells, with its picture; the top grid and placement are not in the flow yet
+# Top floorplan through tap cells, with its picture, on the placed partition's views (for CI)
 floorplan-top: place-subnet synth-top
-	$(TOP_ORFS) synth
-	$(TOP_ORFS) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
+	$(TOP_ORFS) FIORD_SUBNET_VIEWS=$(CURDIR)/$(SUBNET_OUT)/placed_views clean_floorplan
+	$(TOP_ORFS) FIORD_SUBNET_VIEWS=$(CURDIR)/$(SUBNET_OUT)/placed_views \
+	  do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
 	cp $(TOP_RESULTS)/2_3_floorplan_tapcell.odb $(TOP_OUT)/floorplan.odb
 	echo 'read_db $(TOP_OUT)/floorplan.odb; source flow/scripts/layout_image.tcl' > $(TOP_OUT)/floorplan_image.tcl
 	FIORD_IMAGE=$(CURDIR)/$(TOP_OUT)/floorplan.png $(OPENROAD) $(TOP_OUT)/floorplan_image.tcl
+
+# Top floorplan, grid, scan and placement on the routed partition's views
+place-top: views-subnet synth-top
+	$(call stage,place-top,$(TOP_PLACE_INPUTS),\
+	  $(TOP_ORFS) clean_floorplan clean_place && \
+	  $(TOP_ORFS) place && \
+	  cp $(TOP_RESULTS)/3_place.odb $(TOP_OUT)/placed.odb && \
+	  cp $(TOP_RESULTS)/3_place.sdc $(TOP_OUT)/placed.sdc && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_6_report \
+	    FIORD_REPORT=$(CURDIR)/$(TOP_OUT)/placed_report.txt FIORD_IMAGE=$(CURDIR)/$(TOP_OUT)/placed.png)
+
+# Top clock tree, timing repair at both corners, routing, fill and GDS with the partitions' GDS merged
+route-top: place-top
+	$(call stage,route-top,$(TOP_ROUTE_INPUTS),\
+	  $(TOP_ORFS) clean_cts clean_route clean_finish && \
+	  $(TOP_ORFS) finish && \
+	  mkdir -p $(TOP_OUT)/final && \
+	  cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
+	    $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_OUT)/final/)
 
 # Cell-list audit of every netlist and database the flow has written
 audit: place-subnet synth-top

@@ -22,14 +22,6 @@ if {[llength $sram_cells]} {
     set_timing_derate -late 1.10 -cell_delay $sram_cells
 }
 
-# Derate the partitions by 10% as well, while their timing view is the typical one
-# that the partition's placed abstract gives
-set partition_cells [get_lib_cells -quiet */fiord_subnet]
-if {[llength $partition_cells]} {
-    set_timing_derate -early 0.90 -cell_delay $partition_cells
-    set_timing_derate -late 1.10 -cell_delay $partition_cells
-}
-
 # Drive and load the ports
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

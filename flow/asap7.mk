@@ -2,6 +2,8 @@
 
 export PLATFORM = asap7
 FIORD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+# The flow SDCs source the functional ones from here
+export FIORD_CONSTRAINTS = $(FIORD_ROOT)/constraints
 FIORD_KIT ?= $(FIORD_ROOT)/build/kit
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -15,6 +17,13 @@ FIORD_LIB_GROUPS = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_
 FIORD_STOCK_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(FIORD_LIB_GROUPS))))
 fiord_kit_copy = $(firstword $(wildcard $(FIORD_KIT)/$(notdir $(1)) $(FIORD_KIT)/$(notdir $(1:.gz=))) $(1))
 FIORD_CELL_LIBS = $(foreach lib,$(FIORD_STOCK_LIBS),$(call fiord_kit_copy,$(lib)))
+
+# The same cells at the fast corner, for hold repair and the fast views
+FIORD_STOCK_LIBS_FF = $(subst _SS_,_FF_,$(FIORD_STOCK_LIBS))
+FIORD_CELL_LIBS_FF = $(foreach lib,$(FIORD_STOCK_LIBS_FF),$(call fiord_kit_copy,$(lib)))
+# and at the typical corner, for the typical views that power analysis reads
+FIORD_STOCK_LIBS_TT = $(subst _SS_,_TT_,$(FIORD_STOCK_LIBS))
+FIORD_CELL_LIBS_TT = $(foreach lib,$(FIORD_STOCK_LIBS_TT),$(call fiord_kit_copy,$(lib)))
 
 # Banned masters, as a dont-use list where the restricted view is not built yet
 FIORD_BANNED = *x1p*_ASAP7* *xp*_ASAP7* \
@@ -39,4 +48,17 @@ export SYNTH_SCRIPT = $(FIORD_ROOT)/flow/scripts/synth.tcl
 
 # Routing and estimates
 export MIN_ROUTING_LAYER = M2
+
+# Clock tree: clock wires estimated on M5, SRAM clock pins on the register tree, and timing
+# repaired after the tree against the port budgets at the built tree's mean arrival (cts_post.tcl)
+export PRE_CTS_TCL = $(FIORD_ROOT)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(FIORD_ROOT)/flow/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# Hold margin for the 4 to 6 ps that flat timing reads worse than the block alone, and for the fast views
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+export FIORD_CTS_SETUP_MARGIN = 40
+export USE_FILL = 1
 export SKIP_REPORT_METRICS ?= 1

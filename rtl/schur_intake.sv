@@ -257,13 +257,25 @@ module schur_intake (
   logic adder_out_valid;
   logic [31:0] adder_result;
   logic recirculate;
-  logic [2:0] resistance_index;
+  logic [31:0] recirculate_resistance;
 
-  assign recirculate = tag_valid[3] && tag_resistance[3];
-  assign resistance_index = diagonal_link(tag_address[3]);
+  // Decide the recirculation and read its resistance a cycle early, from tag stage 2, so that the
+  // decode and the link multiplexer stay out of the adder's first stage. The tag pipeline shifts
+  // every cycle, so stage 2 now is stage 3 next cycle, and the link resistances change only while
+  // the solver is stopped, so the early read equals the late one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recirculate <= 1'b0;
+      recirculate_resistance <= '0;
+    end else begin
+      recirculate <= tag_valid[2] && tag_resistance[2];
+      recirculate_resistance <= link_resistance[diagonal_link(tag_address[2])];
+    end
+  end
+
   assign adder_in_valid = recirculate || (sum_valid && !sum_first);
   assign adder_a = recirculate ? adder_result : sum_data;
-  assign adder_c = recirculate ? link_resistance[resistance_index] : sum_operand;
+  assign adder_c = recirculate ? recirculate_resistance : sum_operand;
 
   fiord_fma u_adder (
     .clk(clk),

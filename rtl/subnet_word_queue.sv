@@ -47,8 +47,6 @@ module subnet_word_queue #(
     assign settled[i] = timer[i] == 0;
   end
 
-  assign space = 32'(count) + 32'(inflight) < DEPTH;
-
   // pick the oldest entry ready for each half
   always_comb begin
     logic older_same;
@@ -82,15 +80,20 @@ module subnet_word_queue #(
   assign odd_value = entries[odd_pos].word[63:32];
 
   // mark, remove and append entries
+  // The space flag is registered from the next count and reservations, so that it leaves the
+  // queue from a flop and not through the count adder into the sequencer's issue logic.
   always_ff @(posedge clk) begin
     logic remove;
     logic [COUNT_BITS-1:0] kept;
+    logic [COUNT_BITS-1:0] next_count;
+    logic [COUNT_BITS-1:0] next_inflight;
     if (!rst_n) begin
       for (int e = 0; e < DEPTH; e++) begin
         entries[e] <= '0;
       end
       count <= '0;
       inflight <= '0;
+      space <= 1'b1;
       timer <= '0;
     end else begin
       remove = advance && odd_grant;
@@ -114,8 +117,11 @@ module subnet_word_queue #(
         end
         entries[e] <= next;
       end
-      count <= kept + COUNT_BITS'(push);
-      inflight <= inflight + COUNT_BITS'(advance && reserve) - COUNT_BITS'(push);
+      next_count = kept + COUNT_BITS'(push);
+      next_inflight = inflight + COUNT_BITS'(advance && reserve) - COUNT_BITS'(push);
+      count <= next_count;
+      inflight <= next_inflight;
+      space <= 32'(next_count) + 32'(next_inflight) < DEPTH;
       for (int i = 0; i < 16; i++) begin
         if (advance && ((even_grant && even_idx == 4'(i)) || (odd_grant && odd_idx == 4'(i)))) begin
           timer[i] <= 3'd5;

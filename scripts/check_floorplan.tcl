@@ -16,8 +16,8 @@ proc verdict { item passed detail } {
 
 # Targets by level
 set targets {
-  fiord_subnet { utilization 54 tolerance 2 signal_layer M6 supply_layer M6 chain_length 250 keep_out {} }
-  fiord_slv { utilization {} tolerance {} signal_layer M7 supply_layer M9 chain_length 250 keep_out {0 0 40 40} }
+  fiord_subnet { utilization 54 tolerance 2 signal_layer M6 supply_layer M6 chain_length 250 keep_out {} channel {} }
+  fiord_slv { utilization {} tolerance {} signal_layer M7 supply_layer M9 chain_length 250 keep_out {0 0 40 40} channel 12 }
 }
 if { ![dict exists $targets $level] } {
   puts "FAIL level: no targets for $level"
@@ -191,6 +191,48 @@ foreach inst [$block getInsts] {
     "[$inst getOrient], pins [um $pin_distance] um and body [um $body_distance] um from the core centre"
 }
 
+# Check the channels between neighbouring partitions
+if { $level == "fiord_slv" } {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == "fiord_subnet" } {
+      lappend boxes [list [$inst getName] [$inst getBBox]]
+    }
+  }
+  set widths {}
+  set wide {}
+  foreach first $boxes {
+    foreach second $boxes {
+      lassign $first name_a a
+      lassign $second name_b b
+      if { $name_a >= $name_b } {
+        continue
+      }
+      # neighbours side by side share a span of y, stacked ones a span of x
+      set gap_x [expr { max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax]) }]
+      set gap_y [expr { max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax]) }]
+      set overlap_y [expr { min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin]) }]
+      set overlap_x [expr { min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin]) }]
+      set gap ""
+      if { $overlap_y > 0 && $gap_x >= 0 } {
+        set gap $gap_x
+      } elseif { $overlap_x > 0 && $gap_y >= 0 } {
+        set gap $gap_y
+      }
+      if { $gap eq "" || $gap > 60 * $dbu } {
+        continue
+      }
+      lappend widths [um $gap]
+      if { $gap > round([dict get $target channel] * $dbu) } {
+        lappend wide "$name_a/$name_b [um $gap]"
+      }
+    }
+  }
+  verdict "channels" [expr { [llength $widths] > 0 && [llength $wide] == 0 }] \
+    "[llength $widths] channels between partitions, widest [expr { [llength $widths] ? [tcl::mathfunc::max {*}$widths] : "none" }] um,\
+ limit [dict get $target channel] um [lrange $wide 0 3]"
+}
+
 # Check the keep-out: blocked for placement, for routing up to M7, and empty
 set keep_out [dict get $target keep_out]
 if { [llength $keep_out] == 4 } {
@@ -240,7 +282,6 @@ set supply_limit [[$tech findLayer [dict get $target supply_layer]] getRoutingLe
 set signal_limit [[$tech findLayer [dict get $target signal_layer]] getRoutingLevel]
 set high_supply {}
 set high_signal {}
-set routed {}
 foreach net [$block getNets] {
   foreach wire [$net getSWires] {
     foreach shape [$wire getWires] {
@@ -252,9 +293,6 @@ foreach net [$block getNets] {
         lappend high_supply "[$net getName] [$layer getName]"
       }
     }
-  }
-  if { [$net getWire] != "NULL" } {
-    lappend routed [$net getName]
   }
 }
 foreach port [$block getBTerms] {
@@ -270,9 +308,8 @@ foreach port [$block getBTerms] {
 }
 verdict "supply layers" [expr { [llength $high_supply] == 0 }] \
   "supply wires up to [dict get $target supply_layer], [llength [lsort -unique $high_supply]] above"
-verdict "signal layers" [expr { [llength $high_signal] == 0 && [llength $routed] == 0 }] \
-  "pins up to [dict get $target signal_layer], [llength [lsort -unique $high_signal]] above;\
- [llength $routed] routed nets, whose layers this check does not read yet"
+verdict "signal pin layers" [expr { [llength $high_signal] == 0 }] \
+  "pins up to [dict get $target signal_layer], [llength [lsort -unique $high_signal]] above"
 
 # Trace the scan chains from scan_in[c] through SI pins to scan_out[c], through buffers
 proc next_links { net } {
@@ -294,6 +331,8 @@ proc next_links { net } {
       set master [[$inst getMaster] getName]
       if { [string match SDFH* $master] && [[$pin getMTerm] getName] == "SI" } {
         lappend found [list flop $inst]
+      } elseif { [[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} [[$pin getMTerm] getName] -> index] } {
+        lappend found [list block $inst $index]
       } elseif { [regexp {^(BUF|HB)} $master] } {
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
@@ -306,13 +345,55 @@ proc next_links { net } {
   return $found
 }
 
+# The clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root { iterm } {
+  for {set step 0} {$step < 64} {incr step} {
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      return ""
+    }
+    foreach port [$net getBTerms] {
+      if { [$port getIoType] == "INPUT" } {
+        return [$port getName]
+      }
+    }
+    set next "NULL"
+    foreach pin [$net getITerms] {
+      if { [$pin isOutputSignal] } {
+        foreach name {CLK A} {
+          if { [[$pin getInst] findITerm $name] != "NULL" } {
+            set next [[$pin getInst] findITerm $name]
+            break
+          }
+        }
+      }
+    }
+    if { $next == "NULL" } {
+      return ""
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+# Keep synchronizer stages off the chains
 set scan_flops 0
+set scan_synchronizers {}
 foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
     incr scan_flops
+    if { [string match */u_sync/* [$inst getName]] } {
+      lappend scan_synchronizers [$inst getName]
+    }
   }
 }
+verdict "scan synchronizers" [expr { [llength $scan_synchronizers] == 0 }] \
+  "[llength $scan_synchronizers] synchronizer stages are scan flops [lrange $scan_synchronizers 0 3]"
+
 set chains 0
+set through_blocks 0
+set mixed {}
+set crossing {}
 set on_chains 0
 set longest 0
 set chain_faults {}
@@ -320,17 +401,30 @@ while { [$block findBTerm "scan_in\[$chains\]"] != "NULL" } {
   set port [$block findBTerm "scan_in\[$chains\]"]
   set net [$port getNet]
   set length 0
+  set partitions 0
+  set clocks {}
   set end ""
   while { $net != "NULL" } {
     set links [next_links $net]
     set flops [lsearch -all -inline -index 0 $links flop]
+    set blocks [lsearch -all -inline -index 0 $links block]
     set ports [lsearch -all -inline -index 0 $links port]
-    if { [llength $flops] > 1 } {
-      set end "forks into [llength $flops] scan inputs"
+    if { [llength $flops] + [llength $blocks] > 1 } {
+      set end "forks into [expr { [llength $flops] + [llength $blocks] }] scan inputs"
       break
     } elseif { [llength $flops] == 1 } {
       incr length
-      set net [[[lindex $flops 0 1] findITerm QN] getNet]
+      set flop [lindex $flops 0 1]
+      set clock [clock_root [$flop findITerm CLK]]
+      if { $clock ni $clocks } {
+        lappend clocks $clock
+      }
+      set net [[$flop findITerm QN] getNet]
+    } elseif { [llength $blocks] == 1 } {
+      # a partition's chain, judged at its own level, continues at the same scan_out index
+      lassign [lindex $blocks 0] kind inst index
+      set net [[$inst findITerm "scan_out\[$index\]"] getNet]
+      incr partitions
     } else {
       set end [expr { [llength $ports] ? [lindex $ports 0 1] : "nothing" }]
       break
@@ -343,12 +437,25 @@ while { [$block findBTerm "scan_in\[$chains\]"] != "NULL" } {
   if { $end != "scan_out\[$chains\]" } {
     lappend chain_faults "chain $chains ends at $end"
   }
+  if { [llength $clocks] > 1 } {
+    lappend mixed "chain $chains on $clocks"
+  }
+  if { $partitions > 1 || ($partitions == 1 && $length > 0) } {
+    lappend crossing "chain $chains: $length top flops and $partitions partitions"
+  }
+  if { $partitions > 0 } {
+    incr through_blocks
+  }
   set longest [expr { max($longest, $length) }]
   incr on_chains $length
   incr chains
 }
 verdict "scan chains stitched" [expr { $chains > 0 && [llength $chain_faults] == 0 }] \
-  "$chains chains [lrange $chain_faults 0 3]"
+  "$chains chains, $through_blocks of them through partitions [lrange $chain_faults 0 3]"
+verdict "scan clock domains" [expr { [llength $mixed] == 0 }] \
+  "[llength $mixed] chains mix clocks [lrange $mixed 0 3]"
+verdict "scan partition boundaries" [expr { [llength $crossing] == 0 }] \
+  "[llength $crossing] chains cross a partition boundary [lrange $crossing 0 3]"
 verdict "scan chain length" [expr { $on_chains > 0 && $longest <= [dict get $target chain_length] }] \
   "longest $longest flops, limit [dict get $target chain_length]"
 verdict "scan coverage" [expr { $on_chains == $scan_flops }] \

@@ -38,8 +38,9 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.56]
 
-# The hardened partition, by the abstract and timing view that its own flow writes
+# The hardened partition, by the abstract, timing views and GDS of its routed layout
 [[macro]]
 name = "fiord_subnet"
-lef = "build/fiord_subnet/fiord_subnet.lef"
-lib = { typical = "build/fiord_subnet/fiord_subnet_typ.lib" }
+lef = "build/fiord_subnet/views/fiord_subnet.lef"
+gds = "build/fiord_subnet/final/6_final.gds"
+lib = { slow = "build/fiord_subnet/views/fiord_subnet_slow.lib", typical = "build/fiord_subnet/views/fiord_subnet_typical.lib", fast = "build/fiord_subnet/views/fiord_subnet_fast.lib" }

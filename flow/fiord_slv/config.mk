@@ -6,24 +6,33 @@ FIORD_FLOW := $(FIORD_ROOT)/flow
 export DESIGN_NAME = fiord_slv
 export DESIGN_NICKNAME = fiord_slv
 
-# Sources, with the hardened partition as its abstract once the partition is placed, else as a black box
+# Sources. Synthesis takes the partition as a black box through its Liberty view, so the partition's
+# RTL is left out; the views come from the routed partition (build/fiord_subnet/views), or from
+# the placed one until that exists (build/fiord_subnet/placed_views), which serves early runs only.
 FIORD_RTL = $(FIORD_ROOT)/rtl
-FIORD_SUBNET_VIEWS = $(FIORD_ROOT)/build/fiord_subnet
-FIORD_SUBNET_LEF = $(wildcard $(FIORD_SUBNET_VIEWS)/fiord_subnet.lef)
-FIORD_SUBNET_LIB = $(wildcard $(FIORD_SUBNET_VIEWS)/fiord_subnet_typ.lib)
-FIORD_TOP_RTL = $(filter-out $(FIORD_RTL)/fiord_pkg.sv,$(wildcard $(FIORD_RTL)/*.sv))
-ifeq ($(FIORD_SUBNET_LIB),)
-export SYNTH_BLACKBOXES = fiord_subnet
-else
-FIORD_TOP_RTL := $(filter-out $(FIORD_RTL)/fiord_subnet.sv $(FIORD_RTL)/subnet_%.sv,$(FIORD_TOP_RTL))
-endif
+FIORD_SUBNET_DIR = $(FIORD_ROOT)/build/fiord_subnet
+FIORD_SUBNET_VIEWS ?= $(firstword $(patsubst %/fiord_subnet_slow.lib,%,$(wildcard \
+  $(FIORD_SUBNET_DIR)/views/fiord_subnet_slow.lib $(FIORD_SUBNET_DIR)/placed_views/fiord_subnet_slow.lib)) \
+  $(FIORD_SUBNET_DIR)/views)
+FIORD_TOP_RTL = $(filter-out $(FIORD_RTL)/fiord_pkg.sv $(FIORD_RTL)/fiord_subnet.sv $(FIORD_RTL)/subnet_%.sv,$(wildcard $(FIORD_RTL)/*.sv))
 export VERILOG_FILES = $(FIORD_RTL)/fiord_pkg.sv $(FIORD_TOP_RTL)
-export SDC_FILE ?= $(FIORD_ROOT)/constraints/fiord_slv.func.sdc
+export SDC_FILE ?= $(FIORD_ROOT)/constraints/fiord_slv.flow.sdc
+export FIORD_SDC = $(SDC_FILE)
 
-# The partition's SRAM view, read because the partition's sources may be parsed too
-export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FIORD_SUBNET_LEF)
-export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib $(FIORD_SUBNET_LIB)
+# The partition's SRAM view, and the partition's own views
+FIORD_SRAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
+FIORD_SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
+export ADDITIONAL_LEFS = $(FIORD_SRAM_LEF) $(FIORD_SUBNET_VIEWS)/fiord_subnet.lef
+export ADDITIONAL_LIBS = $(FIORD_SRAM_LIB) $(FIORD_SUBNET_VIEWS)/fiord_subnet_slow.lib
 override LIB_FILES = $(FIORD_CELL_LIBS) $(ADDITIONAL_LIBS)
+
+# The routed partition's GDS, merged into the top's
+export ADDITIONAL_GDS = $(FIORD_SUBNET_DIR)/final/6_final.gds
+
+# Repair at both corners, with the partition's view of each
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(FIORD_CELL_LIBS) $(FIORD_SRAM_LIB) $(FIORD_SUBNET_VIEWS)/fiord_subnet_slow.lib
+export FAST_LIB_FILES = $(FIORD_CELL_LIBS_FF) $(FIORD_SRAM_LIB) $(FIORD_SUBNET_VIEWS)/fiord_subnet_fast.lib
 
 # Synthesis
 export SYNTH_HIERARCHICAL = 1
@@ -41,3 +50,22 @@ export MACRO_PLACEMENT_TCL = $(FIORD_FLOW)/fiord_slv/floorplan.tcl
 export PLACE_PINS_ARGS = -exclude left:0-$(FIORD_KEEP_OUT) -exclude bottom:0-$(FIORD_KEEP_OUT)
 export PRE_IO_PLACEMENT_TCL = $(FIORD_FLOW)/fiord_slv/pin_place.tcl
 export MAX_ROUTING_LAYER = M7
+
+# Scan: the synchronizers' stages stay off the chains; chains 320 to 358 take the core clock's
+# flops and chain 359 the APB slave's pclk flops (chains 0 to 319 are the partitions')
+export FIORD_SCAN_KEEP = */u_sync/*
+export FIORD_SCAN_GROUPS = 320 358 clk 359 359 pclk
+export FIORD_SCAN_MAX_LENGTH = 250
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FIORD_FLOW)/scripts/scan_stitch.tcl
+
+# Power grid: cell grid, M7 straps over the partitions, M8 and M9 mesh
+export PDN_TCL = $(FIORD_FLOW)/fiord_slv/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+
+# Clock tree: the partitions stay on the tree, which allows for their insertion delay from their views
+export FIORD_CTS_DETACH = fakeram7_128x64
+
+# Final report: M8 and M9 resistance for the drop analysis
+export PRE_FINAL_REPORT_TCL = $(FIORD_FLOW)/fiord_slv/final_pre.tcl

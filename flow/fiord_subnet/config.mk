@@ -11,12 +11,20 @@ FIORD_RTL = $(FIORD_ROOT)/rtl
 export VERILOG_FILES = $(FIORD_RTL)/fiord_pkg.sv \
                        $(filter-out $(FIORD_RTL)/fiord_pkg.sv $(FIORD_RTL)/fiord_slv.sv,$(wildcard $(FIORD_RTL)/fiord_*.sv)) \
                        $(wildcard $(FIORD_RTL)/subnet_*.sv)
-export SDC_FILE ?= $(FIORD_ROOT)/constraints/fiord_subnet.func.sdc
+export SDC_FILE ?= $(FIORD_ROOT)/constraints/fiord_subnet.flow.sdc
 
 # Inverse store macros
 export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
 export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
 override LIB_FILES = $(FIORD_CELL_LIBS) $(ADDITIONAL_LIBS)
+
+# Repair at both corners; the SRAM has a typical view only, derated in the SDC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(FIORD_CELL_LIBS) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(FIORD_CELL_LIBS_FF) $(ADDITIONAL_LIBS)
+# Typical cells, for the typical view only (not a repair corner)
+export TYPICAL_LIB_FILES = $(FIORD_CELL_LIBS_TT) $(ADDITIONAL_LIBS)
+export FIORD_SDC = $(SDC_FILE)
 
 # Synthesis
 export SYNTH_HIERARCHICAL = 1

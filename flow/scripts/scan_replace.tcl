@@ -14,11 +14,23 @@ if { $enable_net == "NULL" } {
   $enable_port connect $enable_net
 }
 
-# Replace each DFFHQN by the SDFH of the same drive and Vt
+# Replace each DFFHQN by the SDFH of the same drive and Vt, except the synchronizer stages that
+# FIORD_SCAN_KEEP names (glob patterns on instance names), which stay off the chains
+set keep_patterns [expr { [info exists ::env(FIORD_SCAN_KEEP)] ? $::env(FIORD_SCAN_KEEP) : {} }]
 set replaced 0
 set kept {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  set keep 0
+  foreach pattern $keep_patterns {
+    if { [string match $pattern [$inst getName]] } {
+      set keep 1
+    }
+  }
+  if { $keep } {
+    lappend kept "[$inst getName] ($master_name, synchronizer)"
+    continue
+  }
   if { ![regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_(\w+)$} $master_name -> drive vt] } {
     if { [[$inst getMaster] isSequential] } {
       lappend kept "[$inst getName] ($master_name)"
