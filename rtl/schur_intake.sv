@@ -62,8 +62,16 @@ module schur_intake (
       no_term[row_base(3'(k))] = !link_enable[k];
       for (int l = k + 1; l < 8; l++) begin
         logic [2:0] shared;
-        shared = 3'(link_from[k][6:4] == link_from[l][6:4]) + 3'(link_from[k][6:4] == link_to[l][6:4])
-                 + 3'(link_to[k][6:4] == link_from[l][6:4]) + 3'(link_to[k][6:4] == link_to[l][6:4]);
+        logic [6:0] from_k;
+        logic [6:0] to_k;
+        logic [6:0] from_l;
+        logic [6:0] to_l;
+        from_k = link_from[k];
+        to_k = link_to[k];
+        from_l = link_from[l];
+        to_l = link_to[l];
+        shared = 3'(from_k[6:4] == from_l[6:4]) + 3'(from_k[6:4] == to_l[6:4])
+                 + 3'(to_k[6:4] == from_l[6:4]) + 3'(to_k[6:4] == to_l[6:4]);
         no_term[row_base(3'(k)) + 6'(l - k)] = !(link_enable[k] && link_enable[l]) || shared == 3'd0;
         single_term[row_base(3'(k)) + 6'(l - k)] = link_enable[k] && link_enable[l] && shared == 3'd1;
       end
@@ -75,10 +83,12 @@ module schur_intake (
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
+      logic [5:0] index;
+      index = z_index[s];
       if (z_kind[s] == fiord_pkg::UP_E) begin
-        arrival_address[s] = RHS_BASE + 6'(z_index[s][2:0]);
+        arrival_address[s] = RHS_BASE + 6'(index[2:0]);
       end else begin
-        arrival_address[s] = row_base(z_index[s][5:3]) + 6'(z_index[s][2:0]) - 6'(z_index[s][5:3]);
+        arrival_address[s] = row_base(index[5:3]) + 6'(index[2:0]) - 6'(index[5:3]);
       end
     end
   end

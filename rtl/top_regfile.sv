@@ -166,16 +166,18 @@ module top_regfile
 
   always_comb begin
     for (int s = 0; s < SUBNETS; s++) begin
-      command_data[s] = '0;
+      logic [63:0] data;
+      data = '0;
       if (hit_window) begin
-        command_data[s] = {access_wdata, low_half_q};
+        data = {access_wdata, low_half_q};
       end else if (hit_link) begin
         if (access_wdata[6:4] == 3'(s)) begin
-          command_data[s][5:0] = {1'b0, access_wdata[3:0], access_wdata[31]};
+          data[5:0] = {1'b0, access_wdata[3:0], access_wdata[31]};
         end else if (access_wdata[14:12] == 3'(s)) begin
-          command_data[s][5:0] = {1'b1, access_wdata[11:8], access_wdata[31]};
+          data[5:0] = {1'b1, access_wdata[11:8], access_wdata[31]};
         end
       end
+      command_data[s] = data;
     end
   end
 
@@ -242,7 +244,11 @@ module top_regfile
         // Wait until every command has left, since frame words have the port first
         ISSUE: begin
           if ((pending_q & ~command_ready) == '0) begin
-            state_q <= (hit_window && !access_write) ? READ : RESPOND;
+            if (hit_window && !access_write) begin
+              state_q <= READ;
+            end else begin
+              state_q <= RESPOND;
+            end
           end
         end
 
@@ -273,10 +279,12 @@ module top_regfile
   // Collect the sticky flags
   always_comb begin
     for (int s = 0; s < SUBNETS; s++) begin
-      singular[s] = subnet_done[s] & subnet_flags[s][FLAG_SINGULAR];
-      cancellation[s] = subnet_done[s] & subnet_flags[s][FLAG_CANCELLATION];
-      drift[s] = subnet_done[s] & subnet_flags[s][FLAG_DRIFT];
-      non_finite[s] = subnet_done[s] & subnet_flags[s][FLAG_NON_FINITE];
+      logic [3:0] flags;
+      flags = subnet_flags[s];
+      singular[s] = subnet_done[s] & flags[FLAG_SINGULAR];
+      cancellation[s] = subnet_done[s] & flags[FLAG_CANCELLATION];
+      drift[s] = subnet_done[s] & flags[FLAG_DRIFT];
+      non_finite[s] = subnet_done[s] & flags[FLAG_NON_FINITE];
     end
   end
 
