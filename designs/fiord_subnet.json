@@ -72,7 +72,8 @@
       "+test=stiff",
       "+test=apb",
       "+test=status",
-      "+test=resets"
+      "+test=resets",
+      "+test=arithmetic"
     ]
   },
   "macros": [

@@ -238,6 +238,9 @@ Setting ``CTRL.run`` to 1 while any bit of ``INV_VALID`` is 0 is refused with
 APB registers
 -------------
 
+``apb_prdata`` changes only in the cycle in which ``apb_pready`` is high, and is
+0 after an APB reset.
+
 Every register is 32 bits wide, and ``apb_paddr[1:0]`` is ignored. Every access
 takes several ``pclk`` cycles, because every register lives in the core clock
 domain. An access to an address that is not listed below ends with

@@ -162,7 +162,13 @@ module fiord_tb;
   realtime pclk_edge_time = -1.0;
   int last_access_edges = 0;
   int presetn_low_edges = 0;
+  int presetn_high_edges = 0;
+  logic [31:0] prdata_before = '0;
   realtime core_reset_time = 0.0;
+
+  // Seed-table sweep
+  bit seed_sweep = 1'b0;
+  int sweep_step = 0;
 
   // Reporting
 
@@ -433,6 +439,17 @@ module fiord_tb;
     end else begin
       presetn_low_edges = 0;
     end
+  end
+
+  // Read data holds between access ends
+  // The reset of the APB half clears apb_prdata, so the check waits three
+  // falling pclk edges after presetn is released.
+  always @(negedge pclk) begin
+    if (checking && presetn && presetn_high_edges >= 3 && apb_pready !== 1'b1 && apb_prdata !== prdata_before) begin
+      fail($sformatf("apb_prdata changed from %08h to %08h while apb_pready is low", prdata_before, apb_prdata));
+    end
+    prdata_before = apb_prdata;
+    presetn_high_edges = presetn ? presetn_high_edges + 1 : 0;
   end
 
   // APB master
@@ -709,17 +726,51 @@ module fiord_tb;
     end
   endtask
 
+  // Aim a ground event of subnetwork s at one seed-table entry of its reciprocal.
+  // The entry steps by four each step and by five between subnetworks, and the
+  // denominator's exponent cycles through -1, 0 and 1. One event in eight keeps
+  // its fields but has valid = 0, so it must leave the network unchanged.
+  function automatic logic [63:0] seed_event(int s);
+    int index;
+    int scale;
+    int p;
+    real target;
+    f32_t alpha;
+    f32_t delta_g;
+    f32_t den;
+    int sweep_nodes [13] = '{0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14, 15};
+
+    index = (4 * sweep_step + 5 * s) % 128;
+    scale = sweep_step % 3 - 1;
+    p = sweep_nodes[(sweep_step + 3 * s) % 13];
+    alpha = model.inverse[s][p][p];
+    target = (1.0 + (real'(index) + 0.5) / 128.0) * (scale < 0 ? 0.5 : scale > 0 ? 2.0 : 1.0);
+    delta_g = real_to_f32((target - 1.0) / f32_to_real(alpha));
+
+    // confirm the entry with the model's own denominator
+    den = fma(delta_g, alpha, FP_ONE);
+    if (den[22:16] != 7'(index) || int'(den[30:23]) != 127 + scale) begin
+      fail($sformatf("seed step %0d, subnetwork %0d: denominator %08h misses entry %0d", sweep_step, s, den, index));
+    end
+    return {(sweep_step + s) % 8 != 7, 22'(next_random(net_seed)), 1'b1, 4'(next_random(net_seed)), 4'(p), delta_g};
+  endfunction
+
   function automatic frame_t make_frame();
     frame_t frame;
     frame = '0;
     for (int s = 0; s < SUBNETS; s++) begin
-      if (events_enabled) begin
+      if (seed_sweep) begin
+        frame[s] = seed_event(s);
+      end else if (events_enabled) begin
         frame[s] = event_word(1'b1, switch_ground[s], switch_p[s], switch_q[s],
                               switch_closed[s] ? negate(switch_g[s]) : switch_g[s]);
         switch_closed[s] = !switch_closed[s];
       end else begin
         frame[s] = {1'b0, 63'(next_random(net_seed))};
       end
+    end
+    if (seed_sweep) begin
+      sweep_step++;
     end
     random_injections(net_seed, frame);
     return frame;
@@ -866,6 +917,7 @@ module fiord_tb;
     $display("ASSUME an access after a reset drives its setup phase at the first pclk edge after the release");
     $display("ASSUME the APB crossing works with pclk at twice the core period, used for bulk inverse transfers");
     $display("ASSUME in_ready rises within 16 cycles of the rst_n release when a word is offered");
+    $display("ASSUME apb_prdata changes only at the pclk edge that ends an access, or in an APB reset");
   endtask
 
   // Tests
@@ -910,17 +962,22 @@ module fiord_tb;
     check_status("after the partial maps", 1'b1);
   endtask
 
+  // Run one step on a given frame, with nothing staged before it
+  task automatic run_frame(input frame_t frame, input string what);
+    send_frame(frame);
+    wait_staged();
+    strobe(STROBE_START, what);
+    wait_done(steps_done + 1);
+    wait_cycles(4);
+    check_cycles_register();
+  endtask
+
   task automatic make_single_event(input int s, input logic ground, input int p, input int q, input f32_t delta_g);
     frame_t frame;
     events_enabled = 1'b0;
     frame = make_frame();
     frame[s] = event_word(1'b1, ground, p, q, delta_g);
-    send_frame(frame);
-    wait_staged();
-    strobe(STROBE_START, $sformatf("event in subnetwork %0d", s));
-    wait_done(steps_done + 1);
-    wait_cycles(4);
-    check_cycles_register();
+    run_frame(frame, $sformatf("event in subnetwork %0d", s));
   endtask
 
   task automatic test_stiff();
@@ -1285,6 +1342,242 @@ module fiord_tb;
     clear_status();
   endtask
 
+  // Arithmetic corner cases
+
+  // Nodes 3, 7 and 11 of every subnetwork have exactly 1 S to ground, so their
+  // rows of H are zero except for a diagonal of 1
+  task automatic build_isolated_networks();
+    logic [15:0] isolated [SUBNETS];
+    real isolated_g [SUBNETS];
+    for (int s = 0; s < SUBNETS; s++) begin
+      isolated[s] = 16'h0888;
+      isolated_g[s] = 1.0;
+    end
+    build_networks(isolated, isolated_g);
+  endtask
+
+  // An event word with valid = 0 whose other fields would change the network
+  function automatic logic [63:0] idle_event();
+    logic [63:0] word;
+    word = event_word(1'b0, 1'b1, 5, 9, 32'h3F00_0000);
+    word[62:41] = 22'(next_random(net_seed));
+    return word;
+  endfunction
+
+  // Find b0 in [2, 4) and b1 so that b1 - r0 * b0 is exact, and lies between
+  // 2^position and 2^(position+1) units of the last bit of the 48-bit product
+  // of the significands. The difference b1 - b0 must be exact in binary32 too.
+  // The fractions of b0 are drawn at random, because consecutive ones move the
+  // product's low bits in steps that cover a narrow window only slowly.
+  function automatic bit find_cancellation(input f32_t r0, input int position,
+                                           output f32_t b0, output f32_t b1, output f32_t difference);
+    logic [22:0] fraction;
+    logic [47:0] product;
+    logic [47:0] remainder;
+    logic [47:0] residual;
+    logic [24:0] significand;
+    logic [24:0] candidate;
+    int unit;
+    real exact;
+
+    for (int tries = 0; tries < (1 << 22); tries++) begin
+      fraction = 23'(next_random(net_seed));
+      b0 = {1'b0, 8'd128, fraction};
+      product = 48'({1'b1, r0[22:0]}) * 48'({1'b1, fraction});
+      unit = product[47] ? 24 : 23;
+      significand = 25'(product >> unit);
+      remainder = product - (48'(significand) << unit);
+      for (int up = 0; up < 2; up++) begin
+        candidate = significand + 25'(up);
+        residual = up != 0 ? (48'(1) << unit) - remainder : remainder;
+        if (!candidate[24] && residual >= (48'(1) << position) && residual < (48'(1) << (position + 1))) begin
+          b1 = {1'b0, 8'(int'(r0[30:23]) + unit - 22), candidate[22:0]};
+          exact = f32_to_real(b1) - f32_to_real(b0);
+          difference = real_to_f32(exact);
+          if (f32_to_real(difference) == exact) begin
+            return 1'b1;
+          end
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Make the first forward-substitution step of the Schur lane cancel, with
+  // the residual's leading one at each bit from 8 to 23 of the product
+  task automatic check_cancellation();
+    f32_t r0;
+    f32_t b0;
+    f32_t b1;
+    f32_t difference;
+    f32_t residual;
+    frame_t frame;
+
+    // links 0 and 1 share node 3 of subnetwork 0 and end at node 3 of subnetworks 1 and 2
+    write_ctrl(1'b0, 8'd16);
+    for (int k = 0; k < LINKS; k++) begin
+      model.link_nodes[k] = link_word(1'b0, 16*k + 5, 16*((k + 4) % 8) + 6);
+      model.link_r[k] = FP_ONE;
+    end
+    model.link_nodes[0] = link_word(1'b1, 3, 16 + 3);
+    model.link_nodes[1] = link_word(1'b1, 3, 32 + 3);
+
+    // A[0,0] = 1 + 1 + R_0 and A[0,1] = 1, so l[1,0] = r_0. R_0 is drawn at
+    // random, because with R_0 = 1 the significand of r_0 is 0xAAAAAB, and a
+    // search over its small residuals found none with b1 - b0 exact.
+    model.link_r[0] = real_to_f32(random_real(net_seed, 0.5, 1.5));
+    write_link_map();
+    write_ctrl(1'b1, 8'd16);
+    r0 = recip(add(add(FP_ONE, FP_ONE), model.link_r[0]));
+    for (int position = 8; position < 24; position++) begin
+      if (!find_cancellation(r0, position, b0, b1, difference)) begin
+        fail($sformatf("no cancellation found at bit %0d", position));
+        return;
+      end
+      residual = fma(negate(r0), b0, b1);
+      if (residual !== real_to_f32(f32_to_real(b1) - f32_to_real(r0) * f32_to_real(b0))) begin
+        fail($sformatf("model residual %08h of %08h - r0 * %08h is not exact", residual, b1, b0));
+      end
+
+      // b[0] = j[3] - j[19] and b[1] = j[3] - v[35], with no injection in subnetwork 2
+      events_enabled = 1'b0;
+      frame = make_frame();
+      for (int s = 0; s < SUBNETS; s++) begin
+        frame[s] = idle_event();
+      end
+      for (int m = 16; m < 24; m++) begin
+        frame[FRAME_EVENT_WORDS + m] = '0;
+      end
+      frame[FRAME_EVENT_WORDS + 1][63:32] = b1;
+      frame[FRAME_EVENT_WORDS + 9][63:32] = difference;
+      run_frame(frame, $sformatf("residual at bit %0d", position));
+
+      // node 35 has nothing but the correction by i_1
+      if (expected.voltage[35] !== expected.current[1] || is_zero(expected.current[1])) begin
+        fail($sformatf("bit %0d: node 35 does not show i_1 (%08h, %08h)", position, expected.voltage[35],
+                       expected.current[1]));
+      end
+    end
+    note("forward substitution cancelled to bits 8 to 23 of the product");
+    check_status("after the cancellations", 1'b1);
+  endtask
+
+  // Each subnetwork reads every fourth seed-table entry, and together they read every one
+  task automatic sweep_seeds();
+    write_ctrl(1'b0, 8'd16);
+    set_link_map("ring");
+    write_link_map();
+    write_ctrl(1'b1, 8'd16);
+    seed_sweep = 1'b1;
+    sweep_step = 0;
+    run_steps(32);
+    seed_sweep = 1'b0;
+    check_status("after the seed sweep", 1'b1);
+    if (expected.singular != 0 || expected.cancellation != 0) begin
+      fail("the seed sweep gave singular or cancelled updates");
+    end
+  endtask
+
+  // Denominators whose reciprocal is below the normal range
+  task automatic check_large_denominators();
+    frame_t frame;
+    f32_t den;
+    events_enabled = 1'b0;
+    frame = make_frame();
+    for (int s = 0; s < SUBNETS; s++) begin
+      frame[s] = event_word(1'b1, 1'b1, 3, 0, s % 2 == 0 ? 32'h7F00_0000 : 32'h7EC0_0000);
+      den = fma(frame[s][31:0], model.inverse[s][3][3], FP_ONE);
+      if (!is_finite(den) || !is_zero(recip(den))) begin
+        fail($sformatf("subnetwork %0d: denominator %08h has a reciprocal in range", s, den));
+      end
+    end
+    run_frame(frame, "denominators of 2^127 and 1.5 * 2^126");
+    check_status("after the large denominators", 1'b1);
+    if (expected.singular != 0) begin
+      fail("the model treats the large denominators as singular");
+    end
+  endtask
+
+  // A ground event at node p of every subnetwork whose denominator is exactly 2^-bits
+  function automatic frame_t cancelling_frame(int p, int bits);
+    frame_t frame;
+    f32_t alpha;
+    f32_t delta_g;
+    f32_t den;
+    frame = make_frame();
+    for (int s = 0; s < SUBNETS; s++) begin
+      alpha = model.inverse[s][p][p];
+      delta_g = real_to_f32(-(1.0 - 1.0 / real'(longint'(1) << bits)) / f32_to_real(alpha));
+      den = fma(delta_g, alpha, FP_ONE);
+      if (den !== {1'b0, 8'(127 - bits), 23'h0}) begin
+        fail($sformatf("subnetwork %0d node %0d: denominator %08h, not 2^-%0d", s, p, den, bits));
+      end
+      frame[s] = event_word(1'b1, 1'b1, p, 0, delta_g);
+    end
+    return frame;
+  endfunction
+
+  // A small ground event at node 0 of every subnetwork, which cancels nothing
+  function automatic frame_t plain_frame();
+    frame_t frame;
+    frame = make_frame();
+    for (int s = 0; s < SUBNETS; s++) begin
+      frame[s] = event_word(1'b1, 1'b1, 0, 0, 32'h3E80_0000);
+    end
+    return frame;
+  endfunction
+
+  task automatic drift_step(input frame_t frame, input string what, input logic [7:0] cancellation,
+                            input logic [7:0] drift);
+    run_frame(frame, what);
+    check_status(what, 1'b1);
+    if (expected.cancellation !== cancellation || expected.drift !== drift) begin
+      fail($sformatf("%s: the model gives cancellation %02h and drift %02h, the test needs %02h and %02h",
+                     what, expected.cancellation, expected.drift, cancellation, drift));
+    end
+    clear_status();
+  endtask
+
+  // Loss at the limit and one above, drift at 2^27 and at saturation
+  task automatic check_drift();
+    write_ctrl(1'b0, 8'd13);
+    set_link_map("none");
+    write_link_map();
+    commit(8'hFF);
+    clear_status();
+    write_drift_limit(32'h0800_0000);
+    write_ctrl(1'b1, 8'd13);
+    events_enabled = 1'b0;
+
+    // two losses of 13 bits bring the drift to 2^27, one more update passes it
+    drift_step(cancelling_frame(3, 13), "13 bits lost at a limit of 13", 8'h00, 8'h00);
+    write_ctrl(1'b1, 8'd12);
+    drift_step(cancelling_frame(7, 13), "13 bits lost at a limit of 12", 8'hFF, 8'h00);
+    drift_step(plain_frame(), "an update above a drift of 2^27", 8'h00, 8'hFF);
+
+    // two losses of 20 bits saturate the drift at 2^32 - 1
+    write_ctrl(1'b1, 8'd20);
+    drift_step(cancelling_frame(11, 20), "20 bits lost at a limit of 20", 8'h00, 8'hFF);
+    write_drift_limit(32'hFFFF_FFFE);
+    write_ctrl(1'b1, 8'd19);
+    drift_step(cancelling_frame(3, 20), "20 bits lost at a limit of 19", 8'hFF, 8'hFF);
+    write_drift_limit(32'hFFFF_FFFF);
+    drift_step(plain_frame(), "a saturated drift at a limit of 2^32 - 1", 8'h00, 8'h00);
+
+    // read back the inverse that holds 2^33 at H[3,3]
+    write_ctrl(1'b0, 8'd19);
+    check_inverse(0, 32);
+  endtask
+
+  task automatic test_arithmetic();
+    build_isolated_networks();
+    configure("none", 8'd16);
+    check_cancellation();
+    sweep_seeds();
+    check_large_denominators();
+    check_drift();
+  endtask
+
   // Resets
 
   task automatic assert_core_reset();
@@ -1623,6 +1916,7 @@ module fiord_tb;
       "apb": test_apb();
       "status": test_status();
       "resets": test_resets();
+      "arithmetic": test_arithmetic();
       default: fail({"unknown test ", test_name});
     endcase
     wait_cycles(20);
