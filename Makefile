@@ -78,7 +78,7 @@ define stage
 endef
 
 .PHONY: kit synth-subnet place-subnet route-subnet views-subnet synth-top floorplan-top place-top route-top \
-        audit check ci signoff clean
+        audit check ci signoff own-checks clean
 
 # Restricted cell view
 kit:
@@ -146,6 +146,21 @@ check: place-subnet
 	else \
 	  grep "FAIL" $(SUBNET_OUT)/check_bad_case.log; echo "check: bad settings case failed as it must"; \
 	fi
+	@echo "check: broken scan chains must fail the flush"
+	@if SCAN_BUILD=$(BUILD)/tests/scan_case tests/scan/run.sh fiord_subnet tests/cases/scan_broken_subnet.v \
+	    > $(BUILD)/scan_case.log 2>&1; then \
+	  echo "check: the broken scan case passed, so the flush cannot fail"; exit 1; \
+	else \
+	  grep "scan: FAIL" $(BUILD)/scan_case.log; echo "check: broken scan case failed as it must"; \
+	fi
+	@echo "check: a hold miss across the partition boundary must fail flat timing"
+	@if scripts/flat_timing.sh --top-netlist tests/cases/flat_hold_top.v --partition-netlist tests/cases/flat_hold_subnet.v \
+	    --top-spef tests/cases/flat_hold_top.spef --partition-spef tests/cases/flat_hold_subnet.spef \
+	    --func-sdc tests/cases/flat_hold.sdc --modes func --copies 1 --out $(BUILD)/flat_case > $(BUILD)/flat_case.log 2>&1; then \
+	  echo "check: the hold case passed, so flat timing cannot fail"; exit 1; \
+	else \
+	  grep "flat: FAIL" $(BUILD)/flat_case.log; echo "check: hold case failed as it must"; \
+	fi
 
 # Top floorplan through tap cells, with its picture, on the placed partition's views (for CI)
 floorplan-top: place-subnet synth-top
@@ -184,20 +199,50 @@ audit: place-subnet synth-top
 # Continuous integration
 ci:
 	signoff run signoff/fiord_slv.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
-	signoff run signoff/fiord_subnet.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS)
+	signoff run signoff/fiord_subnet.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory place-subnet
 	signoff run signoff/fiord_subnet.toml --early $(SUBNET_OUT)/placed.odb
 	$(MAKE) --no-print-directory synth-top
-	signoff run signoff/fiord_slv.toml --early $(TOP_OUT)/synth/1_synth.v
+	signoff run signoff/fiord_slv.toml --early $(TOP_OUT)/synth/1_synth.v -D subnet_views=placed_views
 	$(MAKE) --no-print-directory audit
 	$(MAKE) --no-print-directory check
 
-# Full sign-off: this flow stops at placement, so the whole runs fail on the missing layouts
-signoff: place-subnet synth-top
-	-signoff run signoff/fiord_subnet.toml
-	-signoff run signoff/fiord_slv.toml
-	@echo "signoff: clock tree, routing and GDS are not in the flow yet"
-	@exit 1
+# Full sign-off: both levels to GDS, the sign-off command on each level, then the project's own
+# checks; every step runs, and the target fails if any of them failed
+SUBNET_SIGNOFF := $(BUILD)/signoff/fiord_subnet
+TOP_SIGNOFF := $(BUILD)/signoff/fiord_slv
+signoff: views-subnet route-top
+	@status=0; \
+	signoff run signoff/fiord_subnet.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/fiord_slv.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The project's own checks on the final layouts and netlists that sign-off wrote
+own-checks:
+	@status=0; \
+	echo "own-checks: flat timing"; \
+	scripts/flat_timing.sh --jobs 2 || status=1; \
+	echo "own-checks: four-state reset simulation"; \
+	tests/xsim/run.sh rtl || status=1; \
+	tests/xsim/run.sh gate $(TOP_SIGNOFF)/layout/final.v $(SUBNET_SIGNOFF)/layout/final.v || status=1; \
+	echo "own-checks: scan flush"; \
+	tests/scan/run.sh fiord_subnet $(SUBNET_SIGNOFF)/layout/final.v || status=1; \
+	tests/scan/run.sh fiord_slv $(TOP_SIGNOFF)/layout/final.v $(SUBNET_SIGNOFF)/layout/final.v || status=1; \
+	echo "own-checks: cell-list audit"; \
+	for netlist in $(SUBNET_OUT)/synth/1_synth.v:fiord_subnet $(SUBNET_OUT)/final/6_final.v:fiord_subnet \
+	    $(TOP_OUT)/synth/1_synth.v:fiord_slv $(TOP_OUT)/final/6_final.v:fiord_slv; do \
+	  tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit --top $${netlist#*:} $${netlist%:*} || status=1; \
+	done; \
+	tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit $(SUBNET_OUT)/final/6_final.odb || status=1; \
+	tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit $(TOP_OUT)/final/6_final.odb || status=1; \
+	echo "own-checks: floorplan and scan"; \
+	CHECK_LEVEL=fiord_subnet CHECK_ODB=$(SUBNET_OUT)/final/6_final.odb CHECK_SETTINGS=flow/fiord_subnet/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	CHECK_LEVEL=fiord_slv CHECK_ODB=$(TOP_OUT)/final/6_final.odb CHECK_SETTINGS=flow/fiord_slv/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	echo "own-checks: $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
 
 clean:
 	rm -rf $(ORFS_WORK) $(SUBNET_OUT) $(TOP_OUT) $(BUILD)/kit $(BUILD)/stamps

@@ -1,5 +1,9 @@
-include = "signoff/fiord_slv.limits.toml"
+include = ["signoff/fiord_slv.limits.toml", "signoff/fiord_slv.power.toml"]
 design = "designs/fiord_slv.json"
+
+# The partition's views: those of its routed layout, or those of its placement for early runs
+[vars]
+subnet_views = "views"
 
 [files]
 synth = "build/fiord_slv/synth/1_synth.v"
@@ -41,6 +45,6 @@ output_ns = [0.0, 0.56]
 # The hardened partition, by the abstract, timing views and GDS of its routed layout
 [[macro]]
 name = "fiord_subnet"
-lef = "build/fiord_subnet/views/fiord_subnet.lef"
+lef = "build/fiord_subnet/$subnet_views/fiord_subnet.lef"
 gds = "build/fiord_subnet/final/6_final.gds"
-lib = { slow = "build/fiord_subnet/views/fiord_subnet_slow.lib", typical = "build/fiord_subnet/views/fiord_subnet_typical.lib", fast = "build/fiord_subnet/views/fiord_subnet_fast.lib" }
+lib = { slow = "build/fiord_subnet/$subnet_views/fiord_subnet_slow.lib", typical = "build/fiord_subnet/$subnet_views/fiord_subnet_typical.lib", fast = "build/fiord_subnet/$subnet_views/fiord_subnet_fast.lib" }

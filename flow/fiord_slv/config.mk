@@ -46,6 +46,7 @@ export PRE_FLOORPLAN_TCL = $(FIORD_FLOW)/fiord_slv/pre_floorplan.tcl
 export FIORD_FLOW
 export FIORD_CHANNEL = 12
 export FIORD_KEEP_OUT = 40
+export FIORD_EDGE = 2.7
 export MACRO_PLACEMENT_TCL = $(FIORD_FLOW)/fiord_slv/floorplan.tcl
 export PLACE_PINS_ARGS = -exclude left:0-$(FIORD_KEEP_OUT) -exclude bottom:0-$(FIORD_KEEP_OUT)
 export PRE_IO_PLACEMENT_TCL = $(FIORD_FLOW)/fiord_slv/pin_place.tcl
@@ -69,3 +70,9 @@ export FIORD_CTS_DETACH = fakeram7_128x64
 
 # Final report: M8 and M9 resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(FIORD_FLOW)/fiord_slv/final_pre.tcl
+
+# Global route: go on to detailed routing where congestion is left. Global routing gives M7 no capacity
+# over the partitions (its M7 resources equal M6's, which the partitions block), while the detailed
+# router sees only the partitions' obstructions on M1 to M6, so a few nets that global routing leaves
+# over a partition can still route there on M7.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose

@@ -9,15 +9,48 @@ set west {}
 set north {}
 foreach port [$block getBTerms] {
   set name [$port getName]
+  if { [regexp {^scan_(in|out)\[(\d+)\]$} $name -> kind chain] && $chain >= 320 } {
+    lappend north $name
+    continue
+  }
   switch -glob -- $name {
     in_* - out_* - step_strobe - clk - rst_n { lappend west $name }
     apb_* - pclk - presetn { lappend north $name }
   }
 }
 
-# Keep the streams on the west edge above the keep-out and the APB on the north edge.
-# Scan ports go where the placer finds their chains, outside the keep-out.
-set_io_pin_constraint -pin_names $west -region left:$::env(FIORD_KEEP_OUT)-[expr { round($height) }]
-set_io_pin_constraint -pin_names $north -region top:*
+# Find the mouths of the two channels between the partitions of the top row
+set top_row {}
+set top_edge 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "fiord_subnet" } {
+    set top_edge [expr { max($top_edge, [[$inst getBBox] yMax]) }]
+  }
+}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "fiord_subnet" && [[$inst getBBox] yMax] == $top_edge } {
+    lappend top_row [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+set top_row [lsort -integer -index 0 $top_row]
+set mouths {}
+for {set i 1} {$i < [llength $top_row]} {incr i} {
+  lappend mouths [list [expr { double([lindex $top_row [expr { $i - 1 }] 1]) / $dbu }] \
+    [expr { double([lindex $top_row $i 0]) / $dbu }]]
+}
+if { [llength $mouths] != 2 } {
+  utl::error FLW 950 "pins: expected two channels between the top row's partitions, found [llength $mouths]"
+}
 
-puts "pins: [llength $west] west, [llength $north] north"
+# Keep the streams on the west edge above the keep-out. The APB and the top's own scan chains go on
+# the north edge at the two channel mouths, half at each: the detailed router could cross the
+# partitions on M7, but global routing gives M7 no capacity over them, so these nets take the channels.
+set_io_pin_constraint -pin_names $west -region left:$::env(FIORD_KEEP_OUT)-[expr { round($height) }]
+set north [lsort -dictionary $north]
+set half [expr { [llength $north] / 2 }]
+foreach mouth $mouths names [list [lrange $north 0 [expr { $half - 1 }]] [lrange $north $half end]] {
+  lassign $mouth x0 x1
+  set_io_pin_constraint -pin_names $names -region top:[format %.2f $x0]-[format %.2f $x1]
+}
+
+puts "pins: [llength $west] west, [llength $north] north in the channel mouths $mouths"

@@ -22,8 +22,15 @@ set site_width [expr { double([$site getWidth]) / $dbu }]
 set row_height [expr { double([$site getHeight]) / $dbu }]
 set width [expr { ceil($width / $site_width + 1) * $site_width }]
 set height [expr { ceil($height / $row_height + 1) * $row_height }]
-set ::env(DIE_AREA) "0 0 $width $height"
-set ::env(CORE_AREA) "0 0 $width $height"
-puts [format "floorplan: die %.1f x %.1f um, aspect %.2f" $width $height [expr { $width / $height }]]
+
+# Leave a routing margin between the die edge and the partitions on the north, south and east, where
+# the partitions' scan pins meet the top's scan ports; flush with the die edge, those pins would lie
+# under the partitions' obstructions with no track to reach them
+set edge [expr { round($::env(FIORD_EDGE) / $row_height) * $row_height }]
+set edge [expr { ceil($edge / $site_width - 1e-6) * $site_width }]
+set ::env(DIE_AREA) "0 0 [expr { $width + $edge }] [expr { $height + 2 * $edge }]"
+set ::env(CORE_AREA) "0 $edge $width [expr { $height + $edge }]"
+puts [format "floorplan: die %.1f x %.1f um, aspect %.2f, core from %.2f um above the south edge" \
+  [expr { $width + $edge }] [expr { $height + 2 * $edge }] [expr { ($width + $edge) / ($height + 2 * $edge) }] $edge]
 
 source $::env(FIORD_FLOW)/scripts/scan_replace.tcl

@@ -1,0 +1,295 @@
+# Flat timing across the hierarchy
+
+# Read the run's settings
+foreach name {FLAT_MODE FLAT_CORNER FLAT_LIBERTY FLAT_PARTITION_NETLIST FLAT_TOP_NETLIST FLAT_SDC FLAT_OUT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "flat: FAIL $name is not set"
+        exit 1
+    }
+}
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_OUT)
+set development [expr {[info exists ::env(FLAT_DEVELOPMENT)] && $::env(FLAT_DEVELOPMENT) eq "1"}]
+set copies [expr {[info exists ::env(FLAT_COPIES)] ? $::env(FLAT_COPIES) : 8}]
+set worst_count 10
+file mkdir $out
+
+if {[catch {
+
+# Keep the session on one thread, because OpenSTA 3.1 crashed in a filtered hold search on two
+sta::set_thread_count 1
+
+# Read the cells and the SRAM
+suppress_msg 1212 1140
+foreach lib $::env(FLAT_LIBERTY) {
+    puts "flat: reading $lib"
+    read_liberty $lib
+}
+
+# Link both levels flat, so the partition is its netlist and not its Liberty
+puts "flat: reading $::env(FLAT_PARTITION_NETLIST)"
+read_verilog $::env(FLAT_PARTITION_NETLIST)
+puts "flat: reading $::env(FLAT_TOP_NETLIST)"
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design fiord_slv
+set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fiord_subnet" *] { get_full_name $cell }]]
+if {[llength $partitions] != $copies} {
+    error "the top holds [llength $partitions] partition instances, not $copies"
+}
+puts "flat: linked fiord_slv with [sta::network_leaf_instance_count] cells, partitions [join $partitions {, }]"
+
+# Read the top's parasitics, then each partition instance's
+set spef_read {}
+foreach {name path} [list FLAT_TOP_SPEF {} FLAT_PARTITION_SPEF $partitions] {
+    set file [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+    if {![file readable $file]} {
+        if {!$development} {
+            error "$name ($file) is missing or unreadable, and a run without parasitics is no sign-off"
+        }
+        puts "flat: no $name, so this run is for development only"
+        continue
+    }
+    if {![llength $path]} {
+        puts "flat: reading $file"
+        read_spef $file
+    }
+    foreach instance $path {
+        puts "flat: reading $file into $instance"
+        read_spef -path $instance $file
+    }
+    lappend spef_read $name
+}
+
+# Keep clock ports without a driving cell in a development run. In a netlist without a clock tree the cell
+# drives tens of thousands of sinks, and OpenSTA did not finish that delay calculation in five minutes.
+if {$development} {
+    rename set_driving_cell flat_set_driving_cell
+    proc set_driving_cell {args} {
+        set sources {}
+        foreach clock [all_clocks] {
+            foreach pin [get_property $clock sources] {
+                lappend sources [get_full_name $pin]
+            }
+        }
+        set kept {}
+        foreach port [lindex $args end] {
+            if {[get_full_name $port] ni $sources} {
+                lappend kept $port
+            }
+        }
+        flat_set_driving_cell {*}[lrange $args 0 end-1] $kept
+    }
+}
+
+# Read the mode's constraints with the tree marked as built
+set ::clock_tree_built 1
+foreach sdc $::env(FLAT_SDC) {
+    puts "flat: reading $sdc"
+    source $sdc
+}
+foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+        set_propagated_clock $clock
+    }
+}
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# Check that every loaded net has parasitics
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![string match "*unannotated drivers*" $annotation]} {
+    error "report_parasitic_annotation gave no count:\n$annotation"
+}
+set unannotated 0
+foreach {line count} [regexp -all -inline -line {^Found (\d+) (?:partially )?unannotated drivers} $annotation] {
+    incr unannotated $count
+}
+if {!$development && $unannotated} {
+    error "$unannotated drivers lack parasitics:\n$annotation"
+}
+
+# Time the whole design
+puts "flat: timing the whole design"
+set start [clock seconds]
+set figures {}
+foreach {check side} {setup max hold min} {
+    dict set figures $check all [list [sta::worst_slack_cmd $side] [sta::total_negative_slack_cmd $side] \
+        [sta::endpoint_violation_count $side]]
+}
+puts "flat: whole design timed in [expr {[clock seconds] - $start}] s"
+
+# Split the leaf cells by level
+set partition_cells {}
+set top_cells {}
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
+    set owner [lindex [split [get_full_name $cell] /] 0]
+    if {$owner in $partitions} {
+        lappend partition_cells $cell
+    } else {
+        lappend top_cells $cell
+    }
+}
+set boundary [get_pins [lmap instance $partitions { string cat $instance /* }]]
+if {![llength $partition_cells]} {
+    error "the partition instances hold no cells, so the partition netlist did not link in"
+}
+puts "flat: [llength $partition_cells] partition cells, [llength $top_cells] top cells, [llength $boundary] boundary pins"
+
+# Name the level that owns a pin
+proc owner {pin} {
+    set name [get_full_name $pin]
+    set first [lindex [split $name /] 0]
+    if {$first in $::partitions && [string first / $name] > 0} {
+        return $first
+    }
+    return top
+}
+
+# Give the slack, start, end and class of each path. The timer frees these paths at its next search.
+proc describe {path_ends} {
+    set found {}
+    foreach path_end $path_ends {
+        set start [[[$path_end path] start_path] pin]
+        set from [owner $start]
+        set to [owner [$path_end pin]]
+        if {$from eq "top" && $to eq "top"} {
+            set class top
+        } elseif {$from eq $to} {
+            set class partition
+        } else {
+            set class crossing
+        }
+        lappend found [list [$path_end slack] [get_full_name $start] [get_full_name [$path_end pin]] $class]
+    }
+    return [lsort -real -index 0 $found]
+}
+
+# Collect the paths of one class: the worst ones and every violating endpoint
+proc class_paths {class side filter} {
+    global worst_count
+    set worst [describe [find_timing_paths -path_delay $side {*}$filter -group_path_count $worst_count \
+        -endpoint_path_count 1 -sort_by_slack]]
+    set worst [lrange $worst 0 [expr {$worst_count - 1}]]
+    set failing $worst
+    if {[llength $worst] && [lindex $worst 0 0] < 0} {
+        set failing [describe [find_timing_paths -path_delay $side {*}$filter -group_path_count 10000000 \
+            -endpoint_path_count 1 -slack_max 0 -sort_by_slack]]
+    }
+    set by_endpoint {}
+    set stray 0
+    foreach item $failing {
+        lassign $item slack start end found
+        if {$found ne $class} {
+            incr stray
+        }
+        if {$slack >= 0} {
+            continue
+        }
+        if {![dict exists $by_endpoint $end] || $slack < [dict get $by_endpoint $end]} {
+            dict set by_endpoint $end $slack
+        }
+    }
+    set tns 0.0
+    foreach slack [dict values $by_endpoint] {
+        set tns [expr {$tns + $slack}]
+    }
+    set wns [expr {[llength $worst] ? [lindex $worst 0 0] : "none"}]
+    return [list $wns $tns [dict size $by_endpoint] $stray $worst]
+}
+
+# Time each class of path
+set filters [dict create \
+    partition [list -from $partition_cells -to $partition_cells] \
+    crossing [list -through $boundary] \
+    top [list -from [concat $top_cells [all_inputs]] -to [concat $top_cells [all_outputs]]]]
+set listings {}
+set strays {}
+foreach {check side} {setup max hold min} {
+    dict for {class filter} $filters {
+        puts "flat: finding $check paths, class $class"
+        set start [clock seconds]
+        lassign [class_paths $class $side $filter] wns tns count stray lines
+        dict set figures $check $class [list $wns $tns $count]
+        dict set listings $check $class $lines
+        if {$stray} {
+            lappend strays "$stray $check paths found as class $class start or end in another level"
+            puts "flat: [lindex $strays end]"
+        }
+        puts "flat: $check $class took [expr {[clock seconds] - $start}] s"
+    }
+}
+
+# Format a slack in ps
+proc ps {seconds} {
+    if {$seconds eq "none"} {
+        return none
+    }
+    return [format %.1f [expr {$seconds * 1e12}]]
+}
+
+# Write the figures and the worst paths
+set report [open $out/report.txt w]
+puts $report "Flat timing of fiord_slv, mode $mode, corner $corner"
+puts $report ""
+puts $report "Partition netlist: $::env(FLAT_PARTITION_NETLIST)"
+puts $report "Top netlist: $::env(FLAT_TOP_NETLIST)"
+if {"FLAT_TOP_SPEF" in $spef_read} {
+    puts $report "Top parasitics: $::env(FLAT_TOP_SPEF)"
+} else {
+    puts $report "Top parasitics: none"
+}
+if {"FLAT_PARTITION_SPEF" in $spef_read} {
+    puts $report "Partition parasitics: $::env(FLAT_PARTITION_SPEF), read into [join $partitions {, }]"
+} else {
+    puts $report "Partition parasitics: none"
+}
+if {$development} {
+    puts $report "This is a development run, with clock ports left undriven, and gives no sign-off figure."
+}
+puts $report "Constraints: $::env(FLAT_SDC)"
+puts $report "Liberty: [llength $::env(FLAT_LIBERTY)] files"
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    puts $report "Port budgets of [lindex [split $key ,] 0] count from [lindex [split $key ,] 1]"
+}
+puts $report ""
+puts $report "Class partition holds paths that start and end in one partition instance, crossing those through a"
+puts $report "partition's boundary pins, and top those that start and end in the top's own cells or ports."
+puts $report ""
+puts $report [format "%-6s %-10s %12s %14s %10s" check class "worst (ps)" "TNS (ps)" violating]
+set summary [open $out/summary.tsv w]
+foreach check {setup hold} {
+    foreach class {all partition crossing top} {
+        lassign [dict get $figures $check $class] wns tns count
+        puts $report [format "%-6s %-10s %12s %14s %10d" $check $class [ps $wns] [ps $tns] $count]
+        puts $summary [join [list $mode $corner $check $class [ps $wns] [ps $tns] $count] \t]
+    }
+}
+close $summary
+foreach check {setup hold} {
+    foreach class {partition crossing top} {
+        puts $report ""
+        puts $report "Worst $check paths, class $class"
+        foreach line [dict get $listings $check $class] {
+            lassign $line slack start end
+            puts $report [format "%10s  %s -> %s" [ps $slack] $start $end]
+        }
+    }
+}
+foreach line $strays {
+    puts $report ""
+    puts $report "Note: $line."
+}
+puts $report ""
+puts $report [string trim $annotation]
+close $report
+puts "flat: wrote $out/report.txt"
+
+} message]} {
+    puts "flat: FAIL $message"
+    exit 1
+}
+puts "flat: finished"
