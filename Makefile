@@ -31,7 +31,7 @@ KIT_INPUTS := scripts/cell_list.tcl
 FLOW_BASE := flow/asap7.mk
 SYNTH_SCRIPTS := flow/scripts/synth.tcl
 PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_replace.tcl scan_stitch.tcl report_placed.tcl layout_image.tcl write_views.tcl)
-ROUTE_SCRIPTS := $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl)
+ROUTE_SCRIPTS := $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl eco.tcl)
 SUBNET_RTL := rtl/fiord_pkg.sv $(filter-out rtl/fiord_pkg.sv rtl/fiord_slv.sv,$(wildcard rtl/fiord_*.sv)) $(wildcard rtl/subnet_*.sv)
 SUBNET_SDC := constraints/fiord_subnet.func.sdc constraints/fiord_subnet.flow.sdc
 SUBNET_SYNTH_INPUTS = $(FLOW_BASE) $(SYNTH_SCRIPTS) flow/fiord_subnet/config.mk $(SUBNET_RTL) $(SUBNET_SDC) $(wildcard $(BUILD)/kit/*)
@@ -104,11 +104,15 @@ place-subnet: synth-subnet
 	    FIORD_REPORT=$(CURDIR)/$(SUBNET_OUT)/placed_report.txt FIORD_IMAGE=$(CURDIR)/$(SUBNET_OUT)/placed.png && \
 	  $(call views,$(SUBNET_OUT)/placed.odb,,$(SUBNET_OUT)/placed_views))
 
-# Partition clock tree, timing repair at both corners, routing, fill and GDS
+# Partition clock tree, timing repair at both corners, routing and GDS, then an ECO round on the
+# extracted parasitics and the router's markers, and the finish stages and GDS again
 route-subnet: place-subnet
 	$(call stage,route-subnet,$(SUBNET_ROUTE_INPUTS),\
 	  $(SUBNET_ORFS) clean_cts clean_route clean_finish && \
-	  $(SUBNET_ORFS) finish && \
+	  $(SUBNET_ORFS) do-cts do-route do-finish do-gds && \
+	  $(SUBNET_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    FIORD_ECO_SPEF=$(SUBNET_RESULTS)/6_final.spef && \
+	  $(SUBNET_ORFS) do-finish do-gds && \
 	  mkdir -p $(SUBNET_OUT)/final && \
 	  cp $(SUBNET_RESULTS)/6_final.odb $(SUBNET_RESULTS)/6_final.gds $(SUBNET_RESULTS)/6_final.v \
 	    $(SUBNET_RESULTS)/6_final.sdc $(SUBNET_RESULTS)/6_final.spef $(SUBNET_OUT)/final/)
@@ -181,11 +185,13 @@ place-top: views-subnet synth-top
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_6_report \
 	    FIORD_REPORT=$(CURDIR)/$(TOP_OUT)/placed_report.txt FIORD_IMAGE=$(CURDIR)/$(TOP_OUT)/placed.png)
 
-# Top clock tree, timing repair at both corners, routing, fill and GDS with the partitions' GDS merged
+# Top clock tree, timing repair at both corners, routing and GDS with the partitions' GDS merged.
+# The route stages run by the flow's do- targets, which follow this file's content hashes and not
+# the flow's own file dates, so that regenerated partition views do not start the top's synthesis again.
 route-top: place-top
 	$(call stage,route-top,$(TOP_ROUTE_INPUTS),\
 	  $(TOP_ORFS) clean_cts clean_route clean_finish && \
-	  $(TOP_ORFS) finish && \
+	  $(TOP_ORFS) do-cts do-route do-finish do-gds && \
 	  mkdir -p $(TOP_OUT)/final && \
 	  cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
 	    $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_OUT)/final/)
@@ -241,6 +247,11 @@ own-checks:
 	  $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	CHECK_LEVEL=fiord_slv CHECK_ODB=$(TOP_OUT)/final/6_final.odb CHECK_SETTINGS=flow/fiord_slv/config.mk \
 	  $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	echo "own-checks: bump feed points"; \
+	SOURCES_ODB=$(TOP_OUT)/final/6_final.odb SOURCES_OUT=$(BUILD)/fiord_slv.power.toml \
+	  $(OPENROAD) scripts/power_sources.tcl || status=1; \
+	cmp $(BUILD)/fiord_slv.power.toml signoff/fiord_slv.power.toml \
+	  || { echo "own-checks: signoff/fiord_slv.power.toml differs from the routed top's straps"; status=1; }; \
 	echo "own-checks: $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 

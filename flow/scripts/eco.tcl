@@ -47,6 +47,10 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 puts "eco: $violations pins over their slew limit, on nets of [dict size $drivers] drivers"
+if { $violations == 0 && [llength $marked] == 0 } {
+  puts "eco: nothing to do"
+  exit 0
+}
 
 # Size each driver up to the next drive strength of its family that the cell list keeps
 set masters {}
