@@ -413,9 +413,12 @@ SRAMs, and VDD and VSS leave as M6 straps.
 Top
 ~~~
 
-The top is a 3 × 3 grid of partition tiles with 12 µm channels, and a 40 µm strip
-along the west edge. With the 143.9 µm tile the die is about 496 × 456 µm, an
-aspect of 1.09, against the planned 340 × 300 µm. The eight partitions stand
+The top is a 3 × 3 grid of partition tiles with 12 µm channels, a 40 µm strip
+along the west edge and a 2.7 µm routing margin along the north, south and east
+edges. With the 143.9 µm tile the die is 498.5 × 461.4 µm, an aspect of 1.08,
+against the planned 340 × 300 µm. The margin is where the partitions' scan pins
+meet the top's scan ports; with the partitions flush with the die edge those pins
+lie under the partitions' obstructions, with no track to reach them. The eight partitions stand
 around the centre tile, which holds the Schur unit, the collector, the
 distributor, the step sequencer and the APB register file (about 9,500 µm² of
 cells after synthesis, 46% of the tile). Their orientations turn each partition's
@@ -423,10 +426,12 @@ pin corner toward the centre (R0 at north-east, north and east, MY at north-west
 and west, MX at south and south-east, R180 at south-west) and their scan edges
 toward the die edge. The strip holds the 40 × 40 µm process-monitor keep-out at
 the south-west corner, blocked for placement and for routing on M1 to M7, and
-above it the stream pipeline registers next to the west pins. The APB pins are
-on the north edge. The top routes signals on M1 to M7 and keeps M8 and M9 for
-power. The floorplan script builds this from the partition's abstract. The top
-has not been placed yet.
+above it the stream pipeline registers next to the west pins. The APB pins and
+the ports of the top's own scan chains are on the north edge, in the mouths of
+the two channels between the top row's partitions, so that their nets run down
+the channels; global routing gives M7 no capacity over a partition. The top
+routes signals on M1 to M7 and keeps M8 and M9 for power. The floorplan script
+builds this from the partition's abstract.
 
 Power
 -----
@@ -439,3 +444,12 @@ straps over the partitions' M6 pins and an M8 and M9 mesh over the whole die.
 The top is fed at the bump sites of the chip's flip-chip array, VDD and VSS each
 on a 50 µm grid, on the M9 straps under each pad. The process-monitor keep-out
 has no metal from M1 to M7.
+
+At the top the cell grid of the partition (M1 and M2 rails, M5 and M6 straps at a
+5.4 µm pitch) covers the centre tile, the channels and the west strip. M7 straps
+of 0.544 µm run in pairs every 10.8 µm over the whole core and meet the
+partitions' M6 pins through a macro grid. M8 and M9 straps of 1.6 µm run in pairs
+every 25 µm, so that each supply has an M9 strap every 50 µm. The bumps sit on
+every other strap of their supply, VDD at y = 25 + 50k µm and VSS at
+y = 50 + 50k µm, 90 of each, and ``scripts/power_sources.tcl`` writes them from
+the top's database into ``signoff/fiord_slv.power.toml``.

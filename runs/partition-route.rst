@@ -1,0 +1,75 @@
+Partition to GDS
+================
+
+Run P6 took the partition from synthesis (at c1d2726, with the word queue's
+registered space flag) through scan insertion, placement, clock tree, timing
+repair at both corners, routing and GDS, with ``make route-subnet`` on 8
+threads. Run P7 is P6 followed by the ECO round of ``flow/scripts/eco.tcl``.
+
+Clock tree and repair
+---------------------
+
+The tree builder put the six clock gates on a macro tree of their own and the
+registers on ``clk_regs``; the two SRAM clock pins were taken off the net before
+the tree and hung on the register tree's nearest leaf after it::
+
+    [INFO FLW-0943] cts: u_store/g_macro\[0\].u_sram/u_macro/clk on leaf clknet_leaf_253_clk_regs, 12.204 um from its driver
+    [INFO FLW-0943] cts: u_store/g_macro\[1\].u_sram/u_macro/clk on leaf clknet_leaf_241_clk_regs, 10.824 um from its driver
+
+Repair after the tree aimed at 40 ps of setup margin, because an earlier
+exploratory run (from the P5 placement) lost about 50 ps between the placement
+estimate and global routing. It ended at +22.4 ps on the estimate with 2,020
+hold buffers (15 ps hold margin, both corners). After global routing (no
+overflow, M2 at 48.5%, M6 at 1.8%) the flow's repair sized 173 cells to reach
++0.094 ps and added 120 hold buffers. Detailed routing took 49 minutes: 21,282
+markers after the first pass, 2,093 after the second, and one left after 64
+passes, an M4 spacing marker between the second SRAM's ``rd_out[0]`` pin and
+its wire.
+
+First whole run
+---------------
+
+``signoff run signoff/fiord_subnet.toml`` on P6 (the sign-off command's own
+extraction, SS, TT and FF)::
+
+    setup_slack_func_SS_ns 0.012147   hold_slack_func_FF_ns 0.006201
+    clock_latency_ns 0.2756   clock_skew_ns 0.0328   port_skew_ns 0.0122   clock_slew_ps 37.4
+    placed_cells 83896   cell_area_um2 10402   utilisation_pct 55.7   die 143.958 x 143.958 um
+    power_mw 20.71 (macros 8.56)   ir_drop_pct 0.307   drc_violations 0   router_violations 1
+    lines_percent 99.93   branches_percent 99.64   mutants 90% and 85%
+    size: 75066 cells (at most 78000), buffers and ties aside
+
+What it failed, besides the pending rows that no longer cover a failure:
+
+- ``electrical``: 3,616 load pins over the 320 ps Liberty slew limit at SS (723
+  at TT, worst 532 ps), all in the four injection banks, on the fanout nets of
+  113 weak drivers such as an ``OR4x1`` with 33 loads.
+- ``gatesim``: every run fails from the random and all-ones starts, at the first
+  clock edge, on an SVA assertion of the top (``top_subnet_port.sv`` line 159,
+  and ``schur_intake.sv`` line 372 on one seed). The assertions are disabled by
+  the registered core reset, which keeps its random start value until the first
+  edge. The all-zero start and every RTL run pass.
+- ``routing``: the one marker above.
+
+Diagnosis and fix
+-----------------
+
+The slew misses were in the flow's own estimate too (3,552 pins on the placement
+estimate of the routed database), but ``repair_design`` found one violation,
+with or without an SDC slew limit: it judges the driver pin, and these nets
+break the limit only at their far loads. The ECO round therefore reads the
+extraction, sizes each driver of such a net up to the next drive strength of its
+family that the cell list keeps, legalizes with only those cells free, and
+reroutes their nets and the marked one::
+
+    eco: 1 router markers on 1 signal nets
+    eco: 3616 pins over their slew limit, on nets of 113 drivers
+    eco: resized 113 drivers; 0 pins over their slew limit on the old wires
+    eco: rerouting 186 nets
+
+A reroute of the marked net alone (before this round) took 23 minutes and left
+the marker in place.
+
+The gatesim miss needs an assertion change (disable by the reset synchronizer's
+asynchronous output) and is listed in ``signoff/pending``; it does not change
+the netlist.
