@@ -21,6 +21,9 @@ if { [llength $macros] != 2 } {
 
 # Stack both macros against the east edge from the north-east corner, unrotated, so that
 # both pin edges (M4, the macro's west side) face the lanes in the middle of the core.
+# A gap of two row halos (2.16 um, eight rows) between them, free of cells, gives the router room
+# at the pins next to the shared edge: abutted, one M4 spacing fault there survived 64 passes.
+set gap [expr { 8 * $row_height }]
 set top [$core yMax]
 foreach macro $macros {
   set master [$macro getMaster]
@@ -32,5 +35,5 @@ foreach macro $macros {
     [expr { double($y) / $dbu }]] -orientation R0
   $macro setPlacementStatus FIRM
   puts "floorplan: [$macro getName] at [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] R0"
-  set top $y
+  set top [expr { $y - $gap }]
 }

@@ -88,7 +88,13 @@ if { [info exists ::env(FIORD_CTS_SETUP_MARGIN)] } {
 }
 repair_timing_helper
 set ::env(SETUP_SLACK_MARGIN) $saved_margin
+# Hold buffers that repair drops far from any free site fail the default search window;
+# legalize those once more within 100 um by 50 um, about four times the default window
 set result [catch { detailed_placement } msg]
+if { $result != 0 } {
+  utl::warn FLW 944 "cts: detailed placement after repair failed ($msg); trying a wider window"
+  set result [catch { detailed_placement -max_displacement {100 50} } msg]
+}
 if { $result != 0 } {
   error "cts: detailed placement after repair failed: $msg"
 }
