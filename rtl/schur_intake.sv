@@ -369,7 +369,17 @@ module schur_intake (
     end
   end
 
-  adder_latency : assert property (@(posedge clk) disable iff (!rst_n)
+  // The assertions below judge state only once the reset has acted. From a random start the
+  // registered reset keeps its start value until the first edge, so its low level alone does
+  // not cover that edge. Only the assertions read this flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  adder_latency : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     adder_out_valid == tag_valid[3]);
 
   function automatic logic [5:0] row_base(input logic [2:0] row);

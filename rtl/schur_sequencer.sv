@@ -357,12 +357,22 @@ module schur_sequencer (
     end
   end
 
+  // The assertions below judge state only once the reset has acted. From a random start the
+  // registered reset keeps its start value until the first edge, so its low level alone does
+  // not cover that edge. Only the assertions read this flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A pivot whose fused multiply-add took no operand from a lane result just produced
   // waited only for the previous reciprocal, so it must follow within 12 cycles.
-  pivot_spacing : assert property (@(posedge lane_clk) disable iff (!rst_n)
+  pivot_spacing : assert property (@(posedge lane_clk) disable iff (!rst_n || !reset_seen)
     !(recip_go && pivot_count != 4'd0 && !pivot_waited) || pivot_age <= 8'd12);
 
-  lane_latency : assert property (@(posedge lane_clk) disable iff (!rst_n)
+  lane_latency : assert property (@(posedge lane_clk) disable iff (!rst_n || !reset_seen)
     lane_out_valid == tag_valid[3]);
 
 endmodule

@@ -74,7 +74,17 @@ module top_distributor
     end
   end
 
+  // The assertions below judge state only once the reset has acted. From a random start the
+  // registered reset keeps its start value until the first edge, so its low level alone does
+  // not cover that edge. Only the assertions read this flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Limits go out at a step start, when neither frame words nor host commands can be in flight
-  assert property (@(posedge clk) disable iff (!rst_n) !limits_send || (!frame_valid_q && command_valid == '0));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !limits_send || (!frame_valid_q && command_valid == '0));
 
 endmodule

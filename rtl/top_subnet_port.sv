@@ -156,6 +156,16 @@ module top_subnet_port (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !push || count_q != 3'(DEPTH) || pull);
+  // The assertions below judge state only once the reset has acted. From a random start the
+  // registered reset keeps its start value until the first edge, so its low level alone does
+  // not cover that edge. Only the assertions read this flag, so synthesis removes it.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !push || count_q != 3'(DEPTH) || pull);
 
 endmodule
