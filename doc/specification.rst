@@ -402,9 +402,12 @@ cells (9,916 µm² of cells once placed, run P5) and two SRAMs of 361 µm² each
 the target of 54% (cells, taps and SRAMs over the core) that needs a square core
 of about 141 µm, and the placed partition is 143.9 µm square (core 141.7 ×
 141.5 µm) at 53.1%. The planned 90 µm tile would hold only a third of the logic. The two
-SRAMs stand unrotated at the north-east corner, so their pin edges (M4, on the
-macros' left side) face west into the logic, where the lanes and the sequencer
-place themselves. The functional pins (``dn_``, ``up_``, ``link_``, ``step_``,
+SRAMs stand unrotated at the north-east corner, one above the other with eight
+rows (2.16 µm) between them, so their pin edges (M4, on the macros' left side)
+face west into the logic, where the lanes and the sequencer place themselves. The
+gap is free of cells (it lies inside both macros' row halos) and gives the router
+room at the pins next to the shared edge; with the SRAMs abutted, one M4 spacing
+fault there did not clear. The functional pins (``dn_``, ``up_``, ``link_``, ``step_``,
 ``clk``, ``rst_n``) form an L along the south and west edges near the south-west
 corner, and the scan pins lie on the north and east edges. Signals route on M1 to
 M6. The grid has M1 and M2 rails, M5 and M6 straps and a denser M5 grid over the

@@ -2,11 +2,15 @@ Runs
 ====
 
 Each row is a run that decided something. Slacks are at the slow corner (SS,
-0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, from the flow's placed
-report (``flow/scripts/report_placed.tcl``) on the functional constraints, with
-scan flops and clock gates in the netlist. They rest on the SRAM's typical-only
-timing view with a 10% derate, so they are estimates. Hold, overflow and DRC are
-not measured before routing.
+0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty. Up to placement they come
+from the flow's placed report (``flow/scripts/report_placed.tcl``) on the
+functional constraints, with scan flops and clock gates in the netlist, and rest
+on the SRAM's typical-only timing view with a 10% derate, so they are estimates.
+For routed runs, WNS, TNS and hold (FF, 0.77 V, 0 C) come from the whole
+``signoff run`` on the final layout, with its own extraction; overflow is the
+flow's global route and DRC is the sign-off DRC count, with the router's own
+markers after the plus sign. Hold, overflow and DRC are not measured before
+routing.
 
 .. list-table::
    :header-rows: 1
@@ -119,9 +123,35 @@ not measured before routing.
      - not run
      - 83,546
      - not read
+   * - P6
+     - c1d2726
+     - ``fiord_subnet``
+     - 1
+     - GDS
+     - +12.1
+     - 0
+     - +6.2
+     - 0
+     - 0 + 1
+     - 83,896
+     - 10,402
+   * - P7
+     - a09ef03
+     - ``fiord_subnet``
+     - 1
+     - ECO on P6, GDS
+     - not run [#lost]_
+     - not run
+     - not run
+     - 0
+     - not run + 1
+     - not read
+     - not read
 
 .. [#wt] Run on the working tree while the RTL was still being written, so the
    commit named is the last one before the run.
+.. [#lost] The machine was replaced during the whole run on P7, and its results
+   were lost; the flow's own figures of the round are in ``partition-route.rst``.
 
 Records: ``first-synthesis.rst`` (P1, P2, T1 and the lane count),
 ``partition-placement.rst`` (P3 and P4), ``shorter-step.rst`` (P5 and T3) and

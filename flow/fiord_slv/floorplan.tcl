@@ -5,7 +5,9 @@ set dbu [[ord::get_db] getDbuPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set channel [expr { round($::env(FIORD_CHANNEL) * $dbu) }]
-set strip [expr { round($::env(FIORD_KEEP_OUT) * $dbu) }]
+# The strip west of the tiles: the keep-out and the routing margin (the core's offset from the die's
+# south edge) between it and the partitions
+set strip [expr { round($::env(FIORD_KEEP_OUT) * $dbu) + [$core yMin] - [$die yMin] }]
 
 # Find the partitions, in name order
 set partitions {}

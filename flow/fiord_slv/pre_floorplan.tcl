@@ -8,10 +8,7 @@ if { $master == "NULL" } {
 set dbu [[ord::get_db] getDbuPerMicron]
 set tile_width [expr { double([$master getWidth]) / $dbu }]
 set tile_height [expr { double([$master getHeight]) / $dbu }]
-set width [expr { $::env(FIORD_KEEP_OUT) + 3 * $tile_width + 2 * $::env(FIORD_CHANNEL) }]
-set height [expr { 3 * $tile_height + 2 * $::env(FIORD_CHANNEL) }]
 
-# Round both up to whole sites and rows, so that the rows still reach the top tiles
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if { $site != "NULL" } {
@@ -20,14 +17,20 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr { double([$site getWidth]) / $dbu }]
 set row_height [expr { double([$site getHeight]) / $dbu }]
-set width [expr { ceil($width / $site_width + 1) * $site_width }]
-set height [expr { ceil($height / $row_height + 1) * $row_height }]
 
 # Leave a routing margin between the die edge and the partitions on the north, south and east, where
 # the partitions' scan pins meet the top's scan ports; flush with the die edge, those pins would lie
-# under the partitions' obstructions with no track to reach them
+# under the partitions' obstructions with no track to reach them. The same margin separates the
+# keep-out from the south-west partition, whose scan pins on its west edge face the keep-out: with
+# the two abutted, 36 of those pins had no track (run T6).
 set edge [expr { round($::env(FIORD_EDGE) / $row_height) * $row_height }]
 set edge [expr { ceil($edge / $site_width - 1e-6) * $site_width }]
+set width [expr { $::env(FIORD_KEEP_OUT) + $edge + 3 * $tile_width + 2 * $::env(FIORD_CHANNEL) }]
+set height [expr { 3 * $tile_height + 2 * $::env(FIORD_CHANNEL) }]
+# Round both up to whole sites and rows, so that the rows still reach the top tiles
+set width [expr { ceil($width / $site_width + 1) * $site_width }]
+set height [expr { ceil($height / $row_height + 1) * $row_height }]
+
 set ::env(DIE_AREA) "0 0 [expr { $width + $edge }] [expr { $height + 2 * $edge }]"
 set ::env(CORE_AREA) "0 $edge $width [expr { $height + $edge }]"
 puts [format "floorplan: die %.1f x %.1f um, aspect %.2f, core from %.2f um above the south edge" \
