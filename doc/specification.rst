@@ -416,12 +416,16 @@ SRAMs, and VDD and VSS leave as M6 straps.
 Top
 ~~~
 
-The top is a 3 × 3 grid of partition tiles with 12 µm channels, a 40 µm strip
-along the west edge and a 2.7 µm routing margin along the north, south and east
-edges. With the 143.9 µm tile the die is 498.5 × 461.4 µm, an aspect of 1.08,
-against the planned 340 × 300 µm. The margin is where the partitions' scan pins
-meet the top's scan ports; with the partitions flush with the die edge those pins
-lie under the partitions' obstructions, with no track to reach them. The eight partitions stand
+The top is a 3 × 3 grid of partition tiles with 12 µm channels, a 42.7 µm strip
+along the west edge (the 40 µm keep-out and a 2.7 µm routing margin) and a 2.7 µm
+routing margin along the north, south and east edges. With the 143.96 µm tile
+the die is 501.3 × 461.7 µm (core 498.6 × 456.3 µm, from 2.7 µm above the south
+edge), an aspect of 1.09, against the planned 340 × 300 µm. The margins are where
+the partitions' scan pins meet the top's scan ports: with the partitions flush
+with the die edge, or with the keep-out, those pins lie under obstructions with no
+track to reach them. Each partition chain end joins its port directly; the flow's
+port buffers on those nets are taken out after global placement, since with no
+rows under a partition they land in the channels. The eight partitions stand
 around the centre tile, which holds the Schur unit, the collector, the
 distributor, the step sequencer and the APB register file (about 9,500 µm² of
 cells after synthesis, 46% of the tile). Their orientations turn each partition's

@@ -70,6 +70,50 @@ reroutes their nets and the marked one::
 A reroute of the marked net alone (before this round) took 23 minutes and left
 the marker in place.
 
-The gatesim miss needs an assertion change (disable by the reset synchronizer's
-asynchronous output) and is listed in ``signoff/pending``; it does not change
-the netlist.
+The gatesim miss needs an assertion change and is listed in ``signoff/pending``;
+it does not change the netlist. The machine was replaced during the whole run on
+P7, so its results were lost and P8 repeats the flow from a clean build.
+
+Run P8: sign-off pass
+---------------------
+
+P8 (commit 5c40f5b, ``make views-subnet`` on 10 threads from an empty build)
+carries three changes over P6 and P7:
+
+- ``flow/fiord_subnet/macro_place.tcl`` leaves eight rows (2.16 µm) between the
+  two SRAMs, inside both row halos, where the marker of P6 stood.
+- The RTL assertions of the top, through whose bench the partition is tested,
+  are disabled until the reset has acted, by a flag that only they read and that
+  synthesis removes. The gate-level runs from random and all-ones starts judged
+  random state at the first edge before.
+- Legalization after CTS repair retries once in a wider window (needed by the
+  top, not by the partition).
+
+Stage times (the Makefile's own lines): synthesis 168 s, floorplan to placement
+488 s, clock tree to GDS with the ECO round 4,614 s, views 133 s. The flow's
+figures::
+
+    CTS repair:    Inserted 2234 hold buffers; worst slack max 39.05, min 14.38 (ps, estimate)
+    Global route:  Total overflow 0 (M2 47.98%, M3 42.64%); repair +0.641 ps, 76 hold buffers
+    Detailed route: 21,447 markers after pass 0, 2,094 after pass 1, 0 after pass 6
+    ECO round:     eco: 3620 pins over their slew limit, on nets of 114 drivers
+                   eco: resized 114 drivers; 0 pins over their slew limit on the old wires
+                   eco: rerouting 184 nets; Number of violations = 0
+    Views:         slow setup +3.25 ps, hold +14.84 ps; fast hold +5.73 ps; typical hold +10.49 ps
+
+The first whole run on P8 failed only on the four pending rows of P6, each with
+nothing left under it (electrical, gatesim, routing, and record, which needs the
+others). With those rows removed, ``signoff run signoff/fiord_subnet.toml -j 4
+--record`` gave::
+
+    SIGNOFF PASS fiord_subnet: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    setup_slack_func_SS_ns 0.003254   hold_slack_func_FF_ns 0.004648   (shift: +6.16 ns, +4.6 ps)
+    clock_latency_ns 0.2788   clock_skew_ns 0.0369   clock_slew_ps 35.6
+    placed_cells 83935   cell_area_um2 10402   utilisation_pct 55.7   die 143.958 x 143.958 um
+    power_mw 20.65 (macros 8.56)   ir_drop_pct 0.259   drc_violations 0   router_violations 0
+    lines_percent 99.93   branches_percent 99.64   mutants 27 of 30 and 17 of 20
+    size: 75,066 cells (at most 78,000), buffers and ties aside
+
+The setup and hold slacks are thin (3.3 ps and 4.6 ps). Flat timing across both
+levels is the project's own check of the partition's hold once it sits in the
+top.

@@ -147,6 +147,18 @@ routing.
      - not run + 1
      - not read
      - not read
+   * - P8
+     - 5c40f5b
+     - ``fiord_subnet``
+     - 1
+     - GDS, SIGNOFF PASS
+     - +3.3
+     - 0
+     - +4.6
+     - 0
+     - 0 + 0
+     - 83,935
+     - 10,402
 
 .. [#wt] Run on the working tree while the RTL was still being written, so the
    commit named is the last one before the run.
@@ -154,5 +166,6 @@ routing.
    were lost; the flow's own figures of the round are in ``partition-route.rst``.
 
 Records: ``first-synthesis.rst`` (P1, P2, T1 and the lane count),
-``partition-placement.rst`` (P3 and P4), ``shorter-step.rst`` (P5 and T3) and
-``top-floorplan.rst`` (the top's floorplan on T3, through tap cells).
+``partition-placement.rst`` (P3 and P4), ``shorter-step.rst`` (P5 and T3),
+``top-floorplan.rst`` (the top's floorplan on T3, through tap cells) and
+``partition-route.rst`` (P6 to P8).

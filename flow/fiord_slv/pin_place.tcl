@@ -15,7 +15,7 @@ foreach port [$block getBTerms] {
   }
   switch -glob -- $name {
     in_* - out_* - step_strobe - clk - rst_n { lappend west $name }
-    apb_* - pclk - presetn { lappend north $name }
+    apb_* - pclk - presetn - scan_en - test_mode { lappend north $name }
   }
 }
 
@@ -42,9 +42,11 @@ if { [llength $mouths] != 2 } {
   utl::error FLW 950 "pins: expected two channels between the top row's partitions, found [llength $mouths]"
 }
 
-# Keep the streams on the west edge above the keep-out. The APB and the top's own scan chains go on
-# the north edge at the two channel mouths, half at each: the detailed router could cross the
-# partitions on M7, but global routing gives M7 no capacity over them, so these nets take the channels.
+# Keep the streams on the west edge above the keep-out. The APB, the top's own scan chains and the
+# scan enable and test mode go on the north edge at the two channel mouths, half at each: the
+# detailed router could cross the partitions on M7, but global routing gives M7 no capacity over
+# them, so these nets take the channels. Placed freely, the scan enable landed under the south-west
+# partition, and its port buffer found no free site within the legalizer's reach (run T7).
 set_io_pin_constraint -pin_names $west -region left:$::env(FIORD_KEEP_OUT)-[expr { round($height) }]
 set north [lsort -dictionary $north]
 set half [expr { [llength $north] / 2 }]
