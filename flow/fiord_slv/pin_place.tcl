@@ -6,16 +6,18 @@ set height [expr { double([[$block getDieArea] dy]) / $dbu }]
 
 # Sort the ports into edges by interface
 set west {}
-set north {}
+set apb {}
+set scan {}
 foreach port [$block getBTerms] {
   set name [$port getName]
   if { [regexp {^scan_(in|out)\[(\d+)\]$} $name -> kind chain] && $chain >= 320 } {
-    lappend north $name
+    lappend scan $name
     continue
   }
   switch -glob -- $name {
     in_* - out_* - step_strobe - clk - rst_n { lappend west $name }
-    apb_* - pclk - presetn - scan_en - test_mode { lappend north $name }
+    apb_* - pclk - presetn { lappend apb $name }
+    scan_en - test_mode { lappend scan $name }
   }
 }
 
@@ -42,17 +44,17 @@ if { [llength $mouths] != 2 } {
   utl::error FLW 950 "pins: expected two channels between the top row's partitions, found [llength $mouths]"
 }
 
-# Keep the streams on the west edge above the keep-out. The APB, the top's own scan chains and the
-# scan enable and test mode go on the north edge at the two channel mouths, half at each: the
-# detailed router could cross the partitions on M7, but global routing gives M7 no capacity over
-# them, so these nets take the channels. Placed freely, the scan enable landed under the south-west
-# partition, and its port buffer found no free site within the legalizer's reach (run T7).
+# Keep the streams on the west edge above the keep-out. The APB with its clock and reset go on the
+# north edge at the west channel mouth, and the top's own scan chains with the scan enable and test
+# mode at the east one: the detailed router could cross the partitions on M7, but global routing
+# gives M7 no capacity over them, so these nets take the channels. Placed freely, the scan enable
+# landed under the south-west partition, and its port buffer found no free site (run T7). Split by
+# count, the APB clock went to the other mouth than the APB slave's flops, and its tree's skew left
+# hold misses of 77 ps that repair could not mend (run T8).
 set_io_pin_constraint -pin_names $west -region left:$::env(FIORD_KEEP_OUT)-[expr { round($height) }]
-set north [lsort -dictionary $north]
-set half [expr { [llength $north] / 2 }]
-foreach mouth $mouths names [list [lrange $north 0 [expr { $half - 1 }]] [lrange $north $half end]] {
+foreach mouth $mouths names [list [lsort -dictionary $apb] [lsort -dictionary $scan]] {
   lassign $mouth x0 x1
   set_io_pin_constraint -pin_names $names -region top:[format %.2f $x0]-[format %.2f $x1]
 }
 
-puts "pins: [llength $west] west, [llength $north] north in the channel mouths $mouths"
+puts "pins: [llength $west] west, [llength $apb] APB and [llength $scan] scan in the channel mouths $mouths"
