@@ -391,6 +391,27 @@ Synthesis, the adder map, the clock tree, repair, tie and filler cells all take
 their cells from this view. An audit of every netlist and routed database
 reports the banned masters (there must be none) and the SLVT share.
 
+RTL freeze and measured outlines
+--------------------------------
+
+The RTL is frozen at commit 5c40f5b. Its logic is that of 63accb0; 5c40f5b only
+keeps the top's assertions from judging state before the reset has acted, with a
+flag that only they read and that synthesis removes. A later RTL change needs a
+new entry here.
+
+Measured on the frozen RTL (run records in the repository's run table):
+
+- Partition (run P8): 82,799 cells after synthesis, 75,066 logic cells
+  (buffers and ties aside) and 83,935 placed cells at the end of routing, in
+  10,402 µm² of cells; die 143.958 × 143.958 µm, core 141.75 × 141.75 µm
+  (20,093 µm²); utilization (cells, taps and SRAMs over the core) 53.3% after
+  placement and 55.7% after routing.
+- Top (runs T8 and T9): die 501.34 × 461.70 µm, aspect 1.09; core from
+  (0, 2.70) to (498.64, 459.00) µm, 498.64 × 456.30 µm, which leaves the 2.7 µm
+  routing margin on the north, south and east; the partitions' lower left
+  corners stand at x = 42.74, 198.67 and 354.62 µm and y = 2.71, 158.69 and
+  314.64 µm (the centre tile empty of partitions).
+
 Floorplan
 ---------
 

@@ -1,0 +1,84 @@
+Top to GDS
+==========
+
+The top runs on the routed partition's views of P8 (``make route-top`` on 10
+threads, which places the top first). An earlier attempt, on the views of P7 at
+commit 2c3baeb, reached global routing after a clock tree whose repair met setup
+with 40 ps of margin and hold with 15 ps (3,747 hold buffers), once
+legalization after that repair had been retried in a wider window; the machine
+was replaced during its global route and its results were lost.
+
+T6: global-route overflow in the south-west
+-------------------------------------------
+
+Commit 5c40f5b. Placement gave WNS −80.4 ps on the estimate (83,915 cells,
+die 498.64 × 461.70 µm). CTS repair reached +38.9 ps setup and +14.9 ps hold with
+3,293 hold buffers. Global routing then ended with congestion::
+
+    Total          9188195       1480651           16.11%             5 /  4 / 3607
+    [WARNING GRT-0115] Global routing finished with congestion.
+
+Every overflowed global-route cell lay within 200 µm of the south-west corner,
+3,343 of the 3,459 with no capacity at all, on scan nets. The nets showed why::
+
+    net1267: output1268/A(BUFx2) @(40.986,149.04) u_subnet_7/scan_out[17](fiord_subnet)
+    scan_in[306]: input810/A(BUFx2) @(186.624,4.32) PIN scan_in[306] @(91.776,0.0)
+
+The south-west partition (R180) has 36 chain ends on its west edge below
+y = 40 µm, against the keep-out, which blocks M1 to M7: no track reached them.
+And the flow buffers every port; with no rows under a partition, the buffers of
+all 640 partition chain ends landed in the nearest channel or strip, up to
+150 µm from both their port and their pin, which drew those nets along the 2.7 µm
+south margin. Fix (f00ad25): the strip is the keep-out plus a 2.7 µm routing
+margin, so that the partition stands clear of the keep-out, and a hook after
+global placement (``flow/fiord_slv/unbuffer_scan.tcl``) joins each partition
+chain end straight to its port::
+
+    floorplan: die 501.3 x 461.7 um, aspect 1.09, core from 2.70 um above the south edge
+    unbuffer: removed 640 port buffers between top ports and partition pins
+
+The run was stopped in global routing.
+
+T7: a port buffer without a site
+--------------------------------
+
+Commit f00ad25. Detailed placement failed on one cell::
+
+    [INFO DPL-0035]  input580
+    [ERROR DPL-0036] Detailed placement failed.
+
+``input580`` buffers ``scan_en``, whose pin the pin placer had put on the south
+edge under the south-west partition (x = 43.5 µm), out of the legalizer's reach
+of any free site. Fix: the scan enable and test mode pins go to the north channel
+mouths with the other pins that fan out across the die.
+
+T8: APB clock at the wrong mouth
+--------------------------------
+
+Commit adfa92a. Placement gave WNS −99.4 ps (83,291 cells, die 501.34 ×
+461.70 µm, core 498.64 × 456.30 µm). CTS repair then stopped::
+
+    0 |       0 |       0 |            0 |    +0.0% | -113.382 | -17978.590 | u_cross_apb/req_address[4]$_SDFFE_PN0P_/SI
+    final |       0 |      20 |            0 |    +0.2% | -77.380 | -537.443 | u_cross_apb/req_address[4]$_SDFFE_PN0P_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [ERROR DPL-0036] Detailed placement failed.  (36 hold buffers, in the wider window too)
+
+Before the tree the same path met hold by 15 ps (``report_checks -path_delay
+min`` on the placed database: a flop's QN straight into the next flop's SI, both
+on ``pclk``), so the miss was clock skew. The tree report showed it::
+
+    [INFO CTS-0098] Clock net "pclk"
+    [INFO CTS-0099]  Sinks 104
+    [INFO CTS-0101]  Average sink wire length 216.93 um
+
+The pin script had split the north pins by count between the two channel
+mouths, and with the scan enable added the APB clock fell into the east mouth
+(x = 342.6 to 354.6 µm), while 96 of the 98 APB flops sat in the west channel
+(x = 175 to 200 µm, y = 400 to 450 µm) by the APB data pins. Fix (this commit's
+successor of adfa92a): the APB pins with ``pclk`` and ``presetn`` go to the west
+mouth, the top's own scan ports with the scan enable and test mode to the east.
+
+T9
+--
+
+@@T9@@
