@@ -159,13 +159,76 @@ routing.
      - 0 + 0
      - 83,935
      - 10,402
+   * - T6
+     - 5c40f5b
+     - ``fiord_slv``
+     - 1
+     - global route (stopped)
+     - −80.4 [#est]_
+     - −8.19
+     - +14.9 [#est]_
+     - 3,607
+     - not run
+     - 83,915
+     - 10,873
+   * - T7
+     - f00ad25
+     - ``fiord_slv``
+     - 1
+     - placement (failed)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
+   * - T8
+     - adfa92a
+     - ``fiord_slv``
+     - 1
+     - CTS repair (failed)
+     - −99.4 [#est]_
+     - −6.94
+     - −77.4 [#est]_
+     - not run
+     - not run
+     - 83,291
+     - 10,842
+   * - T9
+     - 0529599
+     - ``fiord_slv``
+     - 1
+     - CTS legalization (failed)
+     - −173.3 [#est]_
+     - −10.01
+     - +15.0 [#est]_
+     - not run
+     - not run
+     - 83,178
+     - 10,834
+   * - T10
+     - 15c4801
+     - ``fiord_slv``
+     - 1
+     - clock tree to GDS (running)
+     - as T9
+     - as T9
+     - not read
+     - not read
+     - not read
+     - as T9
+     - as T9
 
 .. [#wt] Run on the working tree while the RTL was still being written, so the
    commit named is the last one before the run.
+.. [#est] Top runs before routing: WNS and TNS from the placed report (placement
+   estimate); hold from the flow's CTS repair on the placement estimate, with the
+   partitions' final views.
 .. [#lost] The machine was replaced during the whole run on P7, and its results
    were lost; the flow's own figures of the round are in ``partition-route.rst``.
 
 Records: ``first-synthesis.rst`` (P1, P2, T1 and the lane count),
 ``partition-placement.rst`` (P3 and P4), ``shorter-step.rst`` (P5 and T3),
 ``top-floorplan.rst`` (the top's floorplan on T3, through tap cells) and
-``partition-route.rst`` (P6 to P8).
+``partition-route.rst`` (P6 to P8) and ``top-route.rst`` (T6 to T10).

@@ -78,7 +78,31 @@ mouths, and with the scan enable added the APB clock fell into the east mouth
 successor of adfa92a): the APB pins with ``pclk`` and ``presetn`` go to the west
 mouth, the top's own scan ports with the scan enable and test mode to the east.
 
-T9
---
+T9: channels full of hold buffers
+---------------------------------
 
-@@T9@@
+Commit 0529599. The APB clock's tree now had an average sink wire of 74 µm
+(217 before). Placement gave WNS −173.3 ps on the estimate, on the Schur unit's
+reciprocal as before. CTS repair met hold::
+
+    final |       0 |    4676 |            0 |    +0.2% |  15.000 |   0.000 | u_regfile/link_from[8]$_SDFFE_PN0P_/SI
+    [INFO RSZ-0032] Inserted 4676 hold buffers.
+
+but legalization then failed on 481 cells, and on 61 of them in the window of
+100 × 50 µm. The hold misses before repair (2,853 endpoints, worst −84 ps at
+``g_port[2].u_port/dn_data[40]/SI``) were mostly scan hops, a flop's output
+straight into its neighbour's scan input, where any clock skew between two
+leaves counts in full; their buffers crowd the 12 µm channels where the port
+registers sit. Fix (15c4801): a last legalization try that searches up to
+300 µm away, which moves only the cells that found no site nearer.
+
+T10
+---
+
+Commit 15c4801, on the placement of T9 (its inputs unchanged). The
+partition's route stage was started again by the change to the clock-tree
+script, which both levels share; it was stopped in detailed routing and its
+stamp rewritten by hand, since the change adds a fallback that the partition's
+legalization never reaches, and the views written again from P8's final
+database were byte-identical to P8's. The run was in CTS repair when this record
+was written; its figures are not in the repository yet.
