@@ -211,14 +211,14 @@ routing.
      - 15c4801
      - ``fiord_slv``
      - 1
-     - clock tree to GDS (running)
-     - as T9
-     - as T9
+     - global route (repair failed)
+     - −151.4 [#est]_
      - not read
-     - not read
-     - not read
-     - as T9
-     - as T9
+     - +14.9 [#est]_
+     - 0
+     - not run
+     - 83,178
+     - 10,834
 
 .. [#wt] Run on the working tree while the RTL was still being written, so the
    commit named is the last one before the run.

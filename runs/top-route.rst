@@ -96,13 +96,43 @@ leaves counts in full; their buffers crowd the 12 µm channels where the port
 registers sit. Fix (15c4801): a last legalization try that searches up to
 300 µm away, which moves only the cells that found no site nearer.
 
-T10
----
+T10: no overflow, and a legalization failure after global route
+--------------------------------------------------------------
 
 Commit 15c4801, on the placement of T9 (its inputs unchanged). The
 partition's route stage was started again by the change to the clock-tree
 script, which both levels share; it was stopped in detailed routing and its
 stamp rewritten by hand, since the change adds a fallback that the partition's
 legalization never reaches, and the views written again from P8's final
-database were byte-identical to P8's. The run was in CTS repair when this record
-was written; its figures are not in the repository yet.
+database were byte-identical to P8's.
+
+CTS repair again inserted 4,676 hold buffers. Legalization needed the last
+try, and then read::
+
+    [WARNING FLW-0945] cts: detailed placement after repair failed again (DPL-0036); searching up to 300 um away
+    worst slack max -151.44
+    worst slack min 14.93
+
+Global routing, with the margin beside the keep-out and the chain ends joined
+straight to their ports, ended without overflow::
+
+    Total          9363363       1359082           14.51%             0 /  0 /  0   (M7 at 0.92%)
+
+The flow's repair after global routing found 62 slew and 2 capacitance misses,
+inserted 100 buffers on 64 nets, and 9 of them found no site::
+
+    [INFO DPL-0034] Detailed placement failed on the following 9 instances:
+    [INFO DPL-0035]  wire27131
+    [ERROR DPL-0036] Detailed placement failed.
+    Error: global_route.tcl, 121 DPL-0036
+
+Diagnosis: the whole-die search of 15c4801 placed the cells that found no
+nearer site far from their nets; their long wires are the setup miss of
+−151 ps and the slew misses, and the new wire buffers meet the same full
+channels. The search over the whole die treats the symptom. The cause is the
+number of hold buffers on the scan hops (4,676, most of them between
+neighbouring flops on different clock leaves) in channels 12 µm wide. Not yet
+tried: ordering each chain along the clock tree's leaves, so that a hop joins
+flops of one leaf, and a smaller hold margin on the scan hops alone; either
+should be judged at the tree's repair, before routing. The run ended there;
+the top has no routed database yet.

@@ -15,7 +15,7 @@ The picture is the routed partition of run P8 (one lane): cells coloured by unit
 grey, the two SRAMs at the north-east corner with eight free rows between them and their
 pin edges facing the logic.
 
-**State.** The partition is signed off: run P8 gives SIGNOFF PASS at commit 5c40f5b, and the project's own checks that need only the partition (scan flush, cell-list audit, floorplan check, four-state RTL simulation) pass on it. The top is not signed off. It is placed on the partition's final views, and its route to GDS (run T10, commit 15c4801) was still running when these figures were written; runs T6 to T9 each stopped on a fault that the next commit fixed (runs/top-route.rst). The top's whole `signoff run`, flat timing across both levels, the top's scan flush and four-state gate simulation, and its audit are therefore not run yet, and the `fiord_slv` rows of `signoff/pending` stand for them.
+**State.** The partition is signed off: run P8 gives SIGNOFF PASS at commit 5c40f5b, and the project's own checks that need only the partition (scan flush, cell-list audit, floorplan check, four-state RTL simulation) pass on it. The top is not signed off. It is placed on the partition's final views, and its route to GDS is open: runs T6 to T9 each stopped on a fault that the next commit fixed, and T10 (commit 15c4801) reached global routing without overflow but failed legalization after the flow's repair there, because the 4,676 hold buffers of the scan hops fill the channels (runs/top-route.rst). The top's whole `signoff run`, flat timing across both levels, the top's scan flush and four-state gate simulation, and its audit are therefore not run yet, and the `fiord_slv` rows of `signoff/pending` stand for them.
 
 **RTL freeze.** The RTL is frozen at commit 5c40f5b. Its logic has not changed since
 63accb0; 5c40f5b only disables the top's assertions until the reset has acted, a flag
@@ -38,7 +38,7 @@ runs/signoff.csv the figures that `signoff run --record` wrote.
 | Partition static IR drop | 1.0% | 0.26% | P8 sign-off, 5c40f5b | met |
 | Partition DRC, router markers | 0 | 0 and 0 | P8 sign-off, 5c40f5b | met |
 | Partition power (workload, TT) | reported | 20.65 mW, 8.56 mW of it in the SRAMs | P8 sign-off, 5c40f5b | |
-| Top sign-off | SIGNOFF PASS | not run: the top's route (T10) had not ended | T10, 15c4801 | open |
+| Top sign-off | SIGNOFF PASS | not run: the top has no routed database (T10 stopped after global routing) | T10, 15c4801 | open |
 | Top size | 38,000 cells | 78,959 own cells after synthesis (T2); 83,291 cells placed, partitions apart (T8) | T3 and T10, 15c4801 | open |
 | Top setup and hold | slack ≥ 0 | not measured after the clock tree; placement estimate WNS −173.3 ps (T9), which CTS repair took to +39 ps in T6 and to a met hold margin in T9 | T10, 15c4801 | open |
 | Top static IR drop | 1.5% | not run | T10, 15c4801 | open |
@@ -78,7 +78,7 @@ flush and a hold miss across the partition boundary must fail flat timing. From 
 `make signoff` rebuilds both levels to GDS (the stages below, each redone only when the
 content of its inputs changes), runs `signoff run` on the partition and then on the top,
 and then the project's own checks (`make own-checks`); it fails if any of them fails.
-It has not yet run end to end. Its stages, run one by one on this machine from an empty build with `THREADS=10`, took: partition synthesis 168 s, placement 488 s, route with the ECO round 4,614 s, views 133 s; top synthesis 159 s, placement 892 s (run T9); the sign-off run of the partition 34 minutes on 4 cores. The top's route was the open step.
+It has not yet run end to end. Its stages, run one by one on this machine from an empty build with `THREADS=10`, took: partition synthesis 168 s, placement 488 s, route with the ECO round 4,614 s, views 133 s; top synthesis 159 s, placement 892 s (run T9); the sign-off run of the partition 34 minutes on 4 cores. The top's route (T10) stopped after global routing.
 
 | Target | Does |
 |---|---|
@@ -130,7 +130,7 @@ for what it does not judge:
 
 ## Open items
 
-The full list with figures is `signoff/pending`. In short: the top's route to GDS and its whole sign-off run; flat timing across both levels (the partition meets hold by only 4.6 ps alone, and flat timing may read a few ps worse); the top's scan flush, four-state gate simulation and audit; the step length of one lane against the two-lane goal; and the top's cell count against its ceiling (78,959 own cells against 38,000). At the top, 4,676 hold buffers were needed after the clock tree (T9), most on scan hops between neighbouring flops on different clock leaves; they crowd the channels, and a chain order that follows the clock tree would need fewer.
+The full list with figures is `signoff/pending`. In short: the top's route to GDS (next: fewer scan-hop hold buffers, by chain order along the clock leaves, judged at the tree's repair) and its whole sign-off run; flat timing across both levels (the partition meets hold by only 4.6 ps alone, and flat timing may read a few ps worse); the top's scan flush, four-state gate simulation and audit; the step length of one lane against the two-lane goal; and the top's cell count against its ceiling (78,959 own cells against 38,000). At the top, 4,676 hold buffers were needed after the clock tree (T9), most on scan hops between neighbouring flops on different clock leaves; they crowd the channels, and a chain order that follows the clock tree would need fewer.
 
 Both mutant runs pass their bars. The survivors of the last draws, with no test yet:
 partition (P8) 20 and 21, boundary-mask bits of the link table that change only the
