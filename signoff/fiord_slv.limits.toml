@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the top's own 19,000-cell estimate: a ceiling, since synthesis settings alone move the count by half
-cells = 38000
+# Twice the top's own planned size: a ceiling, since synthesis settings alone move the count by half.
+# The plan's 19,000 cells were corrected to 80,000 at the first synthesis, with one FMA lane a partition.
+cells = 160000
 
 [limits]
 # The 2.5% static drop per rail is shared: 1.5% at the top, 1.0% inside a partition
@@ -82,8 +83,15 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# Throughput: a full solve with one switch event per subnetwork in at most 400 cycles (2 MS/s at 800 MHz),
-# on every link map: the largest solve_cycles that any bench run prints
+# Throughput with one FMA lane a partition, the lane count that the first synthesis set: a full solve
+# with one switch event per subnetwork in at most 800 cycles (1 MS/s at 800 MHz), on every link map,
+# as the largest solve_cycles that any bench run prints. Two lanes would be held to 400 cycles (2 MS/s).
 [[goal]]
 figure = "bench_max_solve_cycles"
-max = 400
+max = 800
+
+# Outline at RTL freeze: the 3 x 3 partition grid with 12 um channels and the west strip with its keep-out,
+# 501.34 x 461.70 um (aspect 1.09)
+[[goal]]
+figure = "die_area_um2"
+max = 231500

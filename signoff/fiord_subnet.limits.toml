@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the partition's 26,000-cell estimate: a ceiling, since synthesis settings alone move the count by half
-cells = 52000
+# Twice the partition's planned size: a ceiling, since synthesis settings alone move the count by half.
+# The plan's 26,000 cells were corrected to 80,000 at the first synthesis, with one FMA lane.
+cells = 160000
 
 [limits]
 # The partition's share of the 2.5% static drop per rail; the top takes the other 1.5%
@@ -32,3 +33,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: the square die that 54% utilization gives, 143.96 um a side
+[[goal]]
+figure = "die_area_um2"
+max = 20730

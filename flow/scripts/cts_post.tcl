@@ -95,13 +95,6 @@ if { $result != 0 } {
   utl::warn FLW 944 "cts: detailed placement after repair failed ($msg); trying a wider window"
   set result [catch { detailed_placement -max_displacement {100 50} } msg]
 }
-# At the top, the channels between partitions fill with the hold buffers of the scan hops
-# (4,676 after repair in run T9, 61 of them still without a site 100 um away): the last try
-# searches the whole die, which moves only those cells that found no site nearer
-if { $result != 0 } {
-  utl::warn FLW 945 "cts: detailed placement after repair failed again ($msg); searching up to 300 um away"
-  set result [catch { detailed_placement -max_displacement {300 300} } msg]
-}
 if { $result != 0 } {
   error "cts: detailed placement after repair failed: $msg"
 }
