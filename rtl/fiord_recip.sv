@@ -1,5 +1,10 @@
 // FP32 reciprocal
-module fiord_recip (
+//
+// Latency 6 cycles, or 7 with SPLIT_SECOND, which registers the first estimate's carry-propagate
+// sum ahead of the second product: that stage is otherwise an adder and a multiplier deep
+module fiord_recip #(
+  parameter bit SPLIT_SECOND = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,
@@ -231,7 +236,47 @@ module fiord_recip (
   logic [42:0] second_carry;
 
   assign {first_high, unused_first_low} = sum_1 + carry_1;
-  assign error_0 = ~first_high;
+
+  // The second stage's inputs, registered once more with SPLIT_SECOND
+  logic valid_s;
+  logic [8:0] sign_exponent_s;
+  logic use_fraction_s;
+  logic nan_s;
+  logic [22:0] fraction_s;
+  logic [15:0] seed_s;
+  logic [19:0] first_high_s;
+
+  if (SPLIT_SECOND) begin : g_split
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_s <= 1'b0;
+        sign_exponent_s <= '0;
+        use_fraction_s <= 1'b0;
+        nan_s <= 1'b0;
+        fraction_s <= '0;
+        seed_s <= '0;
+        first_high_s <= '0;
+      end else begin
+        valid_s <= valid_1;
+        sign_exponent_s <= sign_exponent_1;
+        use_fraction_s <= use_fraction_1;
+        nan_s <= nan_1;
+        fraction_s <= fraction_1;
+        seed_s <= seed_1;
+        first_high_s <= first_high;
+      end
+    end
+  end else begin : g_direct
+    assign valid_s = valid_1;
+    assign sign_exponent_s = sign_exponent_1;
+    assign use_fraction_s = use_fraction_1;
+    assign nan_s = nan_1;
+    assign fraction_s = fraction_1;
+    assign seed_s = seed_1;
+    assign first_high_s = first_high;
+  end
+
+  assign error_0 = ~first_high_s;
 
   fiord_fma_multiplier #(
     .A_WIDTH(20),
@@ -240,8 +285,8 @@ module fiord_recip (
     .WIDTH(43)
   ) second_product (
     .multiplicand(error_0),
-    .multiplier(seed_1),
-    .addend({seed_1, 27'd0}),
+    .multiplier(seed_s),
+    .addend({seed_s, 27'd0}),
     .sum(second_sum),
     .carry(second_carry)
   );
@@ -265,11 +310,11 @@ module fiord_recip (
       sum_2 <= '0;
       carry_2 <= '0;
     end else begin
-      valid_2 <= valid_1;
-      sign_exponent_2 <= sign_exponent_1;
-      use_fraction_2 <= use_fraction_1;
-      nan_2 <= nan_1;
-      fraction_2 <= fraction_1;
+      valid_2 <= valid_s;
+      sign_exponent_2 <= sign_exponent_s;
+      use_fraction_2 <= use_fraction_s;
+      nan_2 <= nan_s;
+      fraction_2 <= fraction_s;
       sum_2 <= second_sum;
       carry_2 <= second_carry;
     end

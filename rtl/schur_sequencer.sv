@@ -275,7 +275,12 @@ module schur_sequencer (
     end
   end
 
-  fiord_recip u_recip (
+  // The reciprocal with its second stage split (latency 7): at 6 cycles that stage, an adder and a
+  // multiplier deep, was the top's worst path after placement. The program forwards its result
+  // at distances 7 and 8.
+  fiord_recip #(
+    .SPLIT_SECOND(1'b1)
+  ) u_recip (
     .clk(lane_clk),
     .rst_n(rst_n),
     .in_valid(recip_go),

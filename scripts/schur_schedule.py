@@ -5,7 +5,8 @@
 # The schedule is a list schedule of the link-system operations on one lane, with the
 # lane's timing: fused multiply-add latency 4, its result forwarded at the issue (distance 4)
 # and at the read (distance 5), the flop array read from distance 6; the reciprocal
-# starts 5 cycles after its pivot issues, and its result is forwarded at distance 6 and 7.
+# starts 5 cycles after its pivot issues, takes RECIP_LATENCY cycles, and its result is
+# forwarded at that distance and the next.
 
 import argparse
 import collections
@@ -17,6 +18,7 @@ TEMP_BASE = 44
 TEMPS = 5
 WAIT_STEP = 156
 READ_LANE, READ_RECIP, ISSUE_LANE, ISSUE_RECIP, MINUS_ZERO = 56, 57, 58, 59, 60
+RECIP_LATENCY = 7
 CODE_NAMES = {READ_LANE: 'READ_LANE', READ_RECIP: 'READ_RECIP', ISSUE_LANE: 'ISSUE_LANE',
               ISSUE_RECIP: 'ISSUE_RECIP', MINUS_ZERO: 'MINUS_ZERO'}
 
@@ -169,11 +171,11 @@ def schedule():
                     start = recip_start[k]
                     # no forwarding across the wait step, which may stretch
                     crossing = pivot_issue[k] < WAIT_STEP <= t
-                    if t == start + 6 and not crossing:
+                    if t == start + RECIP_LATENCY and not crossing:
                         codes.append(ISSUE_RECIP)
-                    elif t == start + 7 and not crossing:
+                    elif t == start + RECIP_LATENCY + 1 and not crossing:
                         codes.append(READ_RECIP)
-                    elif t >= start + 8:
+                    elif t >= start + RECIP_LATENCY + 2:
                         codes.append(home(value))
                     else:
                         ready = False

@@ -1,12 +1,15 @@
 // Reciprocal unit test
-module recip_tb;
+module recip_tb #(
+  // 1 tests the reciprocal with its second stage split, as the Schur unit uses it
+  parameter bit SPLIT_SECOND = 1'b0
+);
 
   import "DPI-C" function int unsigned fp_recip_reference(input int unsigned x);
   import "DPI-C" function void fp_recip_measure(input int unsigned x, input int unsigned result);
   import "DPI-C" function int unsigned fp_random();
   import "DPI-C" function int fp_recip_report();
 
-  localparam int LATENCY = 6;
+  localparam int LATENCY = SPLIT_SECOND ? 7 : 6;
   localparam longint FRACTIONS = 1 << 23;
   localparam longint SPECIAL_VECTORS = 256 * 8;
 
@@ -24,7 +27,9 @@ module recip_tb;
   logic out_valid;
   logic [31:0] result;
 
-  fiord_recip dut (
+  fiord_recip #(
+    .SPLIT_SECOND(SPLIT_SECOND)
+  ) dut (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(in_valid),
