@@ -21,6 +21,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(ORFS_W
 SUBNET_ORFS := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fiord_subnet/config.mk
 TOP_ORFS := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fiord_slv/config.mk
 SUBNET_RESULTS := $(ORFS_WORK)/results/asap7/fiord_subnet/$(VARIANT)
+SUBNET_REPORTS := $(ORFS_WORK)/reports/asap7/fiord_subnet/$(VARIANT)
 TOP_RESULTS := $(ORFS_WORK)/results/asap7/fiord_slv/$(VARIANT)
 SUBNET_OUT := $(BUILD)/fiord_subnet
 TOP_OUT := $(BUILD)/fiord_slv
@@ -31,21 +32,25 @@ KIT_INPUTS := scripts/cell_list.tcl
 FLOW_BASE := flow/asap7.mk
 SYNTH_SCRIPTS := flow/scripts/synth.tcl
 PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_replace.tcl scan_stitch.tcl report_placed.tcl layout_image.tcl write_views.tcl)
-ROUTE_SCRIPTS := $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl eco.tcl)
+ROUTE_SCRIPTS := $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl)
+ECO_SCRIPTS := flow/scripts/eco.tcl
 SUBNET_RTL := rtl/fiord_pkg.sv $(filter-out rtl/fiord_pkg.sv rtl/fiord_slv.sv,$(wildcard rtl/fiord_*.sv)) $(wildcard rtl/subnet_*.sv)
 SUBNET_SDC := constraints/fiord_subnet.func.sdc constraints/fiord_subnet.flow.sdc
 SUBNET_SYNTH_INPUTS = $(FLOW_BASE) $(SYNTH_SCRIPTS) flow/fiord_subnet/config.mk $(SUBNET_RTL) $(SUBNET_SDC) $(wildcard $(BUILD)/kit/*)
 SUBNET_PLACE_INPUTS = $(FLOW_BASE) $(PLACE_SCRIPTS) $(wildcard flow/fiord_subnet/*) $(SUBNET_SDC) $(SUBNET_OUT)/synth/1_synth.v
 SUBNET_ROUTE_INPUTS = $(FLOW_BASE) $(ROUTE_SCRIPTS) flow/fiord_subnet/config.mk $(SUBNET_SDC) $(BUILD)/stamps/place-subnet
-SUBNET_VIEW_INPUTS = flow/scripts/write_views.tcl $(SUBNET_SDC) $(BUILD)/stamps/route-subnet
+SUBNET_ECO_INPUTS = $(FLOW_BASE) $(ECO_SCRIPTS) flow/fiord_subnet/config.mk $(SUBNET_SDC) $(BUILD)/stamps/route-subnet
+SUBNET_VIEW_INPUTS = flow/scripts/write_views.tcl $(SUBNET_SDC) $(BUILD)/stamps/eco-subnet
 # The partition enters top synthesis as a black box through its Liberty view, so neither its RTL nor
 # its views are inputs of that stage
 TOP_RTL := $(filter-out rtl/fiord_subnet.sv $(wildcard rtl/subnet_*.sv),$(wildcard rtl/*.sv))
 TOP_SDC := constraints/fiord_slv.func.sdc constraints/fiord_slv.flow.sdc
 TOP_SYNTH_INPUTS = $(FLOW_BASE) $(SYNTH_SCRIPTS) flow/fiord_slv/config.mk $(TOP_RTL) $(TOP_SDC) $(wildcard $(BUILD)/kit/*)
 TOP_VIEWS = $(addprefix $(SUBNET_OUT)/views/,fiord_subnet.lef fiord_subnet_slow.lib fiord_subnet_fast.lib)
-TOP_PLACE_INPUTS = $(FLOW_BASE) $(PLACE_SCRIPTS) $(wildcard flow/fiord_slv/*) $(TOP_SDC) $(TOP_OUT)/synth/1_synth.v $(TOP_VIEWS)
-TOP_ROUTE_INPUTS = $(FLOW_BASE) $(ROUTE_SCRIPTS) flow/fiord_slv/config.mk $(TOP_SDC) $(BUILD)/stamps/place-top \
+TOP_ROUTE_SCRIPTS := flow/fiord_slv/cts_post.tcl flow/fiord_slv/detail_route_pre.tcl flow/scripts/scan_order.tcl
+TOP_PLACE_INPUTS = $(FLOW_BASE) $(PLACE_SCRIPTS) $(filter-out $(TOP_ROUTE_SCRIPTS),$(wildcard flow/fiord_slv/*)) $(TOP_SDC) \
+                   $(TOP_OUT)/synth/1_synth.v $(TOP_VIEWS)
+TOP_ROUTE_INPUTS = $(FLOW_BASE) $(ROUTE_SCRIPTS) $(TOP_ROUTE_SCRIPTS) flow/fiord_slv/config.mk $(TOP_SDC) $(BUILD)/stamps/place-top \
                    $(SUBNET_OUT)/final/6_final.gds
 
 # Views of the partition, one corner a session (1: database, 2: SPEF or empty, 3: folder)
@@ -77,7 +82,7 @@ define stage
 	fi
 endef
 
-.PHONY: kit synth-subnet place-subnet route-subnet views-subnet synth-top floorplan-top place-top route-top \
+.PHONY: kit synth-subnet place-subnet route-subnet eco-subnet views-subnet synth-top floorplan-top place-top route-top \
         audit check ci signoff own-checks clean
 
 # Restricted cell view
@@ -104,21 +109,31 @@ place-subnet: synth-subnet
 	    FIORD_REPORT=$(CURDIR)/$(SUBNET_OUT)/placed_report.txt FIORD_IMAGE=$(CURDIR)/$(SUBNET_OUT)/placed.png && \
 	  $(call views,$(SUBNET_OUT)/placed.odb,,$(SUBNET_OUT)/placed_views))
 
-# Partition clock tree, timing repair at both corners, routing and GDS, then an ECO round on the
-# extracted parasitics and the router's markers, and the finish stages and GDS again
+# Partition clock tree, timing repair at both corners, routing and GDS; the routed database, its
+# extraction and the router's report are kept for the ECO stage
 route-subnet: place-subnet
 	$(call stage,route-subnet,$(SUBNET_ROUTE_INPUTS),\
 	  $(SUBNET_ORFS) clean_cts clean_route clean_finish && \
 	  $(SUBNET_ORFS) do-cts do-route do-finish do-gds && \
+	  mkdir -p $(SUBNET_OUT)/routed && \
+	  cp $(SUBNET_RESULTS)/5_route.odb $(SUBNET_RESULTS)/5_route.sdc $(SUBNET_RESULTS)/6_final.spef \
+	    $(SUBNET_REPORTS)/5_route_drc.rpt $(SUBNET_OUT)/routed/)
+
+# ECO round on the extracted parasitics and the router's markers, from the kept routed database,
+# then the finish stages and GDS again
+eco-subnet: route-subnet
+	$(call stage,eco-subnet,$(SUBNET_ECO_INPUTS),\
+	  cp $(SUBNET_OUT)/routed/5_route.odb $(SUBNET_OUT)/routed/5_route.sdc $(SUBNET_RESULTS)/ && \
+	  cp $(SUBNET_OUT)/routed/5_route_drc.rpt $(SUBNET_REPORTS)/ && \
 	  $(SUBNET_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    FIORD_ECO_SPEF=$(SUBNET_RESULTS)/6_final.spef && \
+	    FIORD_ECO_SPEF=$(CURDIR)/$(SUBNET_OUT)/routed/6_final.spef && \
 	  $(SUBNET_ORFS) do-finish do-gds && \
 	  mkdir -p $(SUBNET_OUT)/final && \
 	  cp $(SUBNET_RESULTS)/6_final.odb $(SUBNET_RESULTS)/6_final.gds $(SUBNET_RESULTS)/6_final.v \
 	    $(SUBNET_RESULTS)/6_final.sdc $(SUBNET_RESULTS)/6_final.spef $(SUBNET_OUT)/final/)
 
 # Partition hand-off views from the routed database: LEF, and Liberty at each corner in a session of its own
-views-subnet: route-subnet
+views-subnet: eco-subnet
 	$(call stage,views-subnet,$(SUBNET_VIEW_INPUTS),\
 	  $(call views,$(SUBNET_OUT)/final/6_final.odb,$(SUBNET_OUT)/final/6_final.spef,$(SUBNET_OUT)/views))
 

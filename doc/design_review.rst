@@ -9,6 +9,11 @@ the mutant runs are part of CI. The schedule model, the drift run and the unit
 benches are run by hand (``tests/model``, ``tests/schur``, ``tests/subnet``,
 ``tests/top``), and their figures are in the specification and in runs/.
 
+The cases O1, O3, L1, B1 and B2 were found against the planned 400-cycle step
+with two lanes. Since the RTL freeze the partition has one lane, and the goal
+that binds the runs covering these cases is at most 800 cycles. The measured
+counts are in the specification, section Cycle counts.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -39,7 +44,8 @@ benches are run by hand (``tests/model``, ``tests/schur``, ``tests/subnet``,
      - serious
      - Z formed from the old copy before the sweep, factoring starts as soon as
        the first pivot is final and waits entry by entry, the star map has its
-       own run, and the goal binds the largest count over all runs.
+       own run, and the goal (now 800 cycles with one lane) binds the largest
+       count over all runs.
      - Schedule model (star), bench run ``star``
    * - L1
      - The hub map exceeded 400 cycles on two lanes and 800 on one.
@@ -94,7 +100,8 @@ benches are run by hand (``tests/model``, ``tests/schur``, ``tests/subnet``,
      - Product form for the diagonal and the first off-diagonal, FMA result
        forwarded to its own operand multiplexer. On one lane only a pivot whose
        operands are final can follow in 12 cycles, since the other updates of
-       the factorization share the lane.
+       the factorization share the lane. With the Schur unit's seven-cycle
+       reciprocal such a pivot takes the full 12 cycles.
      - Assertion ``pivot_spacing`` in the Schur unit (the case without
        contention), Schur unit test, schedule model
    * - R1

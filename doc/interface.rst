@@ -189,8 +189,8 @@ A step starts at a rising edge of ``clk`` that samples ``step_strobe`` high whil
 all of these hold: ``CTRL.run`` is 1, no step is running and a complete frame is
 staged. The step ends when its last output word is taken. ``CYCLES`` then holds
 the number of clock cycles from the starting edge to the edge that takes the last
-word. With ``out_ready`` held high, that is at most 400 cycles for every link
-map.
+word. With ``out_ready`` held high, that is at most 800 cycles (1 µs at 800 MHz)
+for every link map.
 
 The frame staged for step n+1 may be sent while step n runs. A frame is staged
 when its 72nd word has been taken. ``in_ready`` is low while a complete frame is

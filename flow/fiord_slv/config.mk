@@ -51,6 +51,8 @@ export MACRO_PLACEMENT_TCL = $(FIORD_FLOW)/fiord_slv/floorplan.tcl
 export PLACE_PINS_ARGS = -exclude left:0-$(FIORD_KEEP_OUT) -exclude bottom:0-$(FIORD_KEEP_OUT)
 export PRE_IO_PLACEMENT_TCL = $(FIORD_FLOW)/fiord_slv/pin_place.tcl
 export MAX_ROUTING_LAYER = M7
+# Global routing layers: M2 to M7, and M8 with no capacity so that M7 stays open over the partitions
+export FASTROUTE_TCL = $(FIORD_FLOW)/fiord_slv/fastroute.tcl
 
 # Scan: the synchronizers' stages stay off the chains; chains 320 to 358 take the core clock's
 # flops and chain 359 the APB slave's pclk flops (chains 0 to 319 are the partitions')
@@ -68,14 +70,15 @@ export PDN_TCL = $(FIORD_FLOW)/fiord_slv/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 
-# Clock tree: the partitions stay on the tree, which allows for their insertion delay from their views
+# Clock tree: the partitions stay on the tree, which allows for their insertion delay from their views.
+# Once it is built, the chains are re-stitched in the tree's order (cts_post.tcl).
 export FIORD_CTS_DETACH = fakeram7_128x64
+export POST_CTS_TCL = $(FIORD_FLOW)/fiord_slv/cts_post.tcl
 
 # Final report: M8 and M9 resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(FIORD_FLOW)/fiord_slv/final_pre.tcl
 
-# Global route: go on to detailed routing where congestion is left. Global routing gives M7 no capacity
-# over the partitions (its M7 resources equal M6's, which the partitions block), while the detailed
-# router sees only the partitions' obstructions on M1 to M6, so a few nets that global routing leaves
-# over a partition can still route there on M7.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Global route
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# Detailed route: back to M2 to M7 for signals, since M8 and M9 carry the power mesh
+export PRE_DETAIL_ROUTE_TCL = $(FIORD_FLOW)/fiord_slv/detail_route_pre.tcl

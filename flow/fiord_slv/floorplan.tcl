@@ -5,9 +5,15 @@ set dbu [[ord::get_db] getDbuPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set channel [expr { round($::env(FIORD_CHANNEL) * $dbu) }]
-# The strip west of the tiles: the keep-out and the routing margin (the core's offset from the die's
-# south edge) between it and the partitions
-set strip [expr { round($::env(FIORD_KEEP_OUT) * $dbu) + [$core yMin] - [$die yMin] }]
+# The routing margin along the die edges and beside the keep-out, in whole rows and sites as the
+# die was sized (pre_floorplan.tcl)
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set edge [expr { round($::env(FIORD_EDGE) * $dbu / $row_height) * $row_height }]
+set edge [expr { int(ceil(double($edge) / $site_width - 1e-6)) * $site_width }]
+# The strip west of the tiles: the keep-out and the margin between it and the partitions
+set strip [expr { round($::env(FIORD_KEEP_OUT) * $dbu) + $edge }]
 
 # Find the partitions, in name order
 set partitions {}
@@ -29,8 +35,8 @@ set tiles {
 }
 foreach inst $partitions tile $tiles {
   lassign $tile column row orientation
-  set x [expr { [$core xMin] + $strip + $column * ($tile_width + $channel) }]
-  set y [expr { [$core yMin] + $row * ($tile_height + $channel) }]
+  set x [expr { [$die xMin] + $strip + $column * ($tile_width + $channel) }]
+  set y [expr { [$die yMin] + $edge + $row * ($tile_height + $channel) }]
   place_macro -macro_name [$inst getName] -location [list [expr { double($x) / $dbu }] \
     [expr { double($y) / $dbu }]] -orientation $orientation
   $inst setPlacementStatus FIRM

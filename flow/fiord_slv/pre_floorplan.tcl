@@ -31,9 +31,11 @@ set height [expr { 3 * $tile_height + 2 * $::env(FIORD_CHANNEL) }]
 set width [expr { ceil($width / $site_width + 1) * $site_width }]
 set height [expr { ceil($height / $row_height + 1) * $row_height }]
 
+# The core takes the whole die, so that the margins hold rows too: the hold buffers between the
+# top's scan ports and the partitions' scan pins find sites there, beside both (run T11)
 set ::env(DIE_AREA) "0 0 [expr { $width + $edge }] [expr { $height + 2 * $edge }]"
-set ::env(CORE_AREA) "0 $edge $width [expr { $height + $edge }]"
-puts [format "floorplan: die %.1f x %.1f um, aspect %.2f, core from %.2f um above the south edge" \
+set ::env(CORE_AREA) $::env(DIE_AREA)
+puts [format "floorplan: die %.1f x %.1f um, aspect %.2f, margin %.2f um" \
   [expr { $width + $edge }] [expr { $height + 2 * $edge }] [expr { ($width + $edge) / ($height + 2 * $edge) }] $edge]
 
 source $::env(FIORD_FLOW)/scripts/scan_replace.tcl

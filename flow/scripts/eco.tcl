@@ -60,6 +60,7 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 set resized 0
+set strongest {}
 foreach name [dict keys $drivers] {
   set cell [get_cells $name]
   set master [get_property [get_lib_cells -of_objects $cell] name]
@@ -67,7 +68,7 @@ foreach name [dict keys $drivers] {
     error "eco: cannot read the drive strength of $master ($name)"
   }
   set bigger ""
-  foreach size {2 3 4 5 6 8 10 12} {
+  foreach size {2 3 4 5 6 8 10 12 16 24} {
     foreach candidate [list ${base}x${size}_ASAP7_75t_$vt ${base}x${size}f_ASAP7_75t_$vt] {
       if { $bigger ne "" || $size <= $drive || [lsearch -exact $masters $candidate] < 0 } {
         continue
@@ -84,12 +85,54 @@ foreach name [dict keys $drivers] {
     }
   }
   if { $bigger eq "" } {
-    error "eco: no stronger cell for $master ($name)"
+    lappend strongest $name
+    continue
   }
   replace_cell $cell $bigger
   incr resized
 }
-puts "eco: resized $resized drivers; [sta::max_slew_violation_count] pins over their slew limit on the old wires"
+
+# Split the loads of a driver that is already the strongest of its family: a buffer takes the half
+# of the load pins farthest from it
+set split 0
+foreach name $strongest {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] dx dy
+  set net "NULL"
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      set net [$iterm getNet]
+    }
+  }
+  if { $net == "NULL" } {
+    error "eco: $name drives no net"
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] ok x y
+      lappend loads [list [expr { abs($x - $dx) + abs($y - $dy) }] $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  if { [llength $loads] < 2 } {
+    error "eco: no stronger cell for $name, and its net has [llength $loads] loads to split"
+  }
+  set far [lrange [lsort -integer -index 0 $loads] [expr { [llength $loads] / 2 }] end]
+  set pins {}
+  set sx 0
+  set sy 0
+  foreach load $far {
+    lappend pins [sta::find_pin "[[lindex $load 3] getName]/[lindex $load 4]"]
+    incr sx [lindex $load 1]
+    incr sy [lindex $load 2]
+  }
+  set x [expr { $sx / [llength $far] / 1000.0 }]
+  set y [expr { $sy / [llength $far] / 1000.0 }]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_split_$split -net_name eco_split_net_$split
+  incr split
+}
+puts "eco: resized $resized drivers and split the loads of $split; [sta::max_slew_violation_count] pins over their slew limit on the old wires"
 
 # Legalize with only the resized cells free
 remove_fillers

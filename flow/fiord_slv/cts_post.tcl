@@ -1,0 +1,13 @@
+# Top clock tree hook
+
+# Re-stitch the chains along the built tree, then mend the new chain ends' wires
+source $::env(FIORD_FLOW)/scripts/scan_order.tcl
+estimate_parasitics -placement
+repair_design
+
+# Attach the SRAM clocks and repair timing as at the partition; keep the database of a failed
+# legalization for its diagnosis
+if { [catch { source $::env(FIORD_FLOW)/scripts/cts_post.tcl } message] } {
+  orfs_write_db $::env(RESULTS_DIR)/4_1_error.odb
+  error $message
+}
