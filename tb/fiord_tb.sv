@@ -22,6 +22,10 @@ module fiord_tb;
   localparam logic [31:0] CTRL_MASK = 32'h0000_FF01;
   localparam logic [31:0] LINK_NODES_MASK = 32'h8000_7F7F;
 
+  // Step counts of the default seed, from the specification's table of cycle counts (RTL, one lane)
+  localparam int RING_CYCLES = 620;
+  localparam int STAR_CYCLES = 722;
+
   typedef enum int {
     STROBE_NONE,
     STROBE_IGNORED,
@@ -915,21 +919,96 @@ module fiord_tb;
     $display("ASSUME drift is flagged by an applied update that leaves the estimate above DRIFT_LIMIT");
     $display("ASSUME reserved register bits are not compared, and refused inverse reads return any data");
     $display("ASSUME an access after a reset drives its setup phase at the first pclk edge after the release");
-    $display("ASSUME the APB crossing works with pclk at twice the core period, used for bulk inverse transfers");
+    $display("ASSUME the APB crossing works with pclk at twice the core period, used for bulk inverse and link map transfers");
+    $display("ASSUME a step's cycle count depends neither on which subnetworks hold the links and events, nor on the");
+    $display("ASSUME   values in a step without a singular update");
     $display("ASSUME in_ready rises within 16 cycles of the rst_n release when a word is offered");
     $display("ASSUME apb_prdata changes only at the pclk edge that ends an access, or in an APB reset");
   endtask
 
   // Tests
 
+  // Move both ends of a link r subnetworks on
+  function automatic logic [31:0] rotated_link(logic [31:0] word, int r);
+    int from_node;
+    int to_node;
+    from_node = int'(word[6:0]);
+    to_node = int'(word[14:8]);
+    return link_word(word[31], 16 * ((from_node / 16 + r) % SUBNETS) + from_node % 16,
+                     16 * ((to_node / 16 + r) % SUBNETS) + to_node % 16);
+  endfunction
+
+  // Run one step for each placement of a link map and its event words, moved r subnetworks on. The
+  // partitions are copies of one design, so every placement must take the cycles of the first.
+  task automatic run_rotations(input string name, input logic [31:0] links [LINKS], input logic [63:0] events [SUBNETS],
+                               input int first, input longint reference);
+    frame_t frame;
+    for (int r = first; r < SUBNETS; r++) begin
+      write_ctrl(1'b0, 8'd16);
+      for (int k = 0; k < LINKS; k++) begin
+        model.link_nodes[k] = rotated_link(links[k], r);
+      end
+      bulk_pclk(1'b1);
+      write_link_map();
+      bulk_pclk(1'b0);
+      write_ctrl(1'b1, 8'd16);
+      frame = make_frame();
+      for (int s = 0; s < SUBNETS; s++) begin
+        frame[(s + r) % SUBNETS] = events[s];
+      end
+      run_frame(frame, $sformatf("%s moved %0d subnetworks on", name, r));
+      if (r == 0) begin
+        reference = last_cycles;
+      end else if (last_cycles != reference) begin
+        fail($sformatf("%s moved %0d subnetworks on takes %0d cycles, unmoved %0d", name, r, last_cycles, reference));
+      end
+    end
+    note($sformatf("%s placed in every subnetwork: %0d cycles", name, reference));
+  endtask
+
+  // Move the star's hub through every subnetwork, then a star on the hub's high nodes with no events
+  task automatic rotate_stars();
+    logic [31:0] links [LINKS];
+    logic [63:0] events [SUBNETS];
+
+    // keep every delta_g positive, so no moved event is singular
+    for (int k = 0; k < LINKS; k++) begin
+      links[k] = model.link_nodes[k];
+    end
+    for (int s = 0; s < SUBNETS; s++) begin
+      events[s] = event_word(1'b1, switch_ground[s], switch_p[s], switch_q[s], switch_g[s]);
+    end
+    run_rotations("star", links, events, 1, last_cycles);
+
+    // take hub nodes 8 to 15, with idle partitions
+    for (int k = 0; k < LINKS; k++) begin
+      links[k] = link_word(1'b1, 8 + k, int'(links[k][14:8]));
+    end
+    for (int s = 0; s < SUBNETS; s++) begin
+      events[s] = idle_event();
+    end
+    run_rotations("idle star on high nodes", links, events, 0, 0);
+  endtask
+
   task automatic test_workload(input string map);
     int steps;
+    int recorded;
     steps = map == "star" ? 4 : step_count;
     build_plain_networks();
     plan_switches(0.2, 2.0);
     configure(map, 8'd16);
     run_steps(steps);
     check_status("after the steps", 1'b1);
+
+    // compare with the specification's figure for the default seed
+    recorded = map == "star" ? STAR_CYCLES : RING_CYCLES;
+    if (seed_value == 1 && max_cycles != longint'(recorded)) begin
+      fail($sformatf("%s map: %0d cycles, the specification records %0d for the default seed", map, max_cycles, recorded));
+    end
+    if (map == "star") begin
+      rotate_stars();
+      check_status("after the moved stars", 1'b1);
+    end
     $display("FIGURE solve_cycles %0d", max_cycles);
   endtask
 
@@ -959,7 +1038,36 @@ module fiord_tb;
     sink_ready_percent = 100;
     source_gap_percent = 0;
     run_steps(1);
+
+    // one link between idle partitions, strobed at each delay after the last word
+    write_ctrl(1'b0, 8'd16);
+    set_link_map("none");
+    model.link_nodes[0] = link_word(1'b1, 3, 16 + 6);
+    write_link_map();
+    write_ctrl(1'b1, 8'd16);
+    events_enabled = 1'b0;
+    run_delayed_steps(48);
     check_status("after the partial maps", 1'b1);
+  endtask
+
+  // Strobe each step a given number of cycles after the last word of the step before it
+  task automatic run_delayed_steps(input int count);
+    send_frame(make_frame());
+    wait_staged();
+    strobe(STROBE_START, "first delayed step");
+    for (int delay = 0; delay < count; delay++) begin
+      send_frame(make_frame());
+      wait_done(steps_done + 1);
+      wait_cycles(delay);
+      if (!staged) begin
+        wait_staged();
+      end
+      strobe(STROBE_START, $sformatf("step after a wait of %0d cycles", delay));
+    end
+    wait_done(steps_done + 1);
+    wait_cycles(4);
+    check_cycles_register();
+    note($sformatf("strobed %0d steps after waits of 0 to %0d cycles", count, count - 1));
   endtask
 
   // Run one step on a given frame, with nothing staged before it
