@@ -117,3 +117,54 @@ others). With those rows removed, ``signoff run signoff/fiord_subnet.toml -j 4
 The setup and hold slacks are thin (3.3 ps and 4.6 ps). Flat timing across both
 levels is the project's own check of the partition's hold once it sits in the
 top.
+
+P9: the partition again on the frozen RTL of c2fb75b
+----------------------------------------------------
+
+The reciprocal of c2fb75b takes a parameter, and the partition keeps its
+six-cycle form, so the partition's logic is that of P8. Its source lines moved,
+however, and synthesis came out differently (82,770 cells against 82,799), so
+every stage ran again (``make views-subnet`` on 8 threads). The die follows the
+synthesized area: 143.938 µm square against P8's 143.958.
+
+Placement read WNS −112.9 ps on the estimate (P8: −76.4), again on the
+reciprocal's fourth stage (``sum_3`` to ``sum_4``, logic depth 29 to 32). The tree's
+repair met it::
+
+    CTS repair:    Inserted 2173 hold buffers; worst slack max 39.29, min 14.99 (ps, estimate)
+    Global route:  Total overflow 0; 80 hold buffers
+    Detailed route: 0 violations
+
+The ECO round stopped on its first try::
+
+    eco: 3646 pins over their slew limit, on nets of 116 drivers
+    Error: eco.tcl, 91 eco: no stronger cell for BUFx24_ASAP7_75t_L (place13650)
+
+One driver was already the strongest buffer. The ECO now splits the loads of
+such a driver, with a BUFx12f taking the farther half, and takes drive strengths
+up to 24 for the others. The route and the ECO are now stages of their own
+(``route-subnet`` keeps the routed database, its extraction and the router's
+report, and ``eco-subnet`` starts from those copies). The route stage had
+finished under ``make`` with inputs that the split leaves unchanged, so its
+stamp and its kept copies were written by hand with the Makefile's own hash and
+copy commands, and ``make views-subnet`` then ran the ECO stage and the views::
+
+    eco: resized 115 drivers and split the loads of 1; 11 pins over their slew limit on the old wires
+    eco: rerouting 189 nets; Number of violations = 0
+    eco-subnet: done in 1273 s
+    Views:         slow setup +11.54 ps; fast hold +8.58 ps; typical hold +14.69 ps
+
+``signoff run signoff/fiord_subnet.toml -j 4 --record``::
+
+    SIGNOFF PASS fiord_subnet: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    setup_slack_func_SS_ns 0.035234   hold_slack_func_FF_ns 0.007194   (shift: +6.19 ns, +7.2 ps)
+    clock_latency_ns 0.2763   clock_skew_ns 0.0522   clock_slew_ps 34.3
+    placed_cells 84232   cell_area_um2 10434   utilisation_pct 55.9   die 143.938 x 143.938 um
+    power_mw 20.81 (macros 8.56)   ir_drop_pct 0.259   drc_violations 0   router_violations 0
+    lines_percent 99.93   branches_percent 99.64   mutants 27 of 30 and 17 of 20
+    size: 75,035 cells, buffers and ties aside; 160,000 planned
+
+Note: the bench, coverage and mutant checks of this run read a testbench that
+was being extended at the time (its hash in the run's report matches neither
+c2fb75b nor the later commit), so those three items are to be run again on the
+committed testbench. The layout checks do not read the testbench.

@@ -219,6 +219,18 @@ routing.
      - not run
      - 83,178
      - 10,834
+   * - P9
+     - 5d81104
+     - ``fiord_subnet``
+     - 1
+     - GDS, SIGNOFF PASS
+     - +35.2
+     - 0
+     - +7.2
+     - 0
+     - 0 + 0
+     - 84,232
+     - 10,434
 
 .. [#wt] Run on the working tree while the RTL was still being written, so the
    commit named is the last one before the run.

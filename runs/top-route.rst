@@ -136,3 +136,95 @@ tried: ordering each chain along the clock tree's leaves, so that a hop joins
 flops of one leaf, and a smaller hold margin on the scan hops alone; either
 should be judged at the tree's repair, before routing. The run ended there;
 the top has no routed database yet.
+
+Clock skew on the scan hops
+---------------------------
+
+Read on T10's database after the tree (``sta`` arrivals at every scan flop's
+clock pin, fast corner, placement estimate): 8,942 scan flops on 915 leaves, at
+most 5.1 ps apart inside one leaf, and 59 clock-gate groups (5,936 flops on no
+gate). Of the 8,902 scan hops, 4,222 joined two flops of one leaf. The others
+joined leaves whose clock paths part near the root: the tree for the free
+registers and the one through the clock gates split after about 190 ps, and
+each continues for about 400 ps (fast corner) before the flops. A hold check
+across such a hop sees that whole uncommon part derated by 0.95 and 1.05, less
+23.5 ps of reconvergence credit, on top of the groups' own offset (gated flops
+20 to 60 ps after the free ones)::
+
+    launch  g_port[3].u_port/entry_data_q[252]/CLK       484.7 (clk_regs tree, early)
+    capture u_schur/u_store/g_word[10].stored[12]/CLK    577.5 (gated tree, late)
+    clock reconvergence pessimism                        -23.5
+
+Fix (5d81104): ``flow/scripts/scan_order.tcl`` re-stitches each chain group
+after the tree, in the tree's depth-first order (a leaf's flops first, by nearest
+neighbour, then the branches below), cut into equal segments, each given to the
+chain whose ports lie nearest its ends. On T10's database it put 7,995 of the
+8,902 hops inside one leaf and left 239 scan inputs under 15 ps of hold slack
+(against 2,853 hold endpoints before T10's repair).
+
+T11: trial of the new order, and the partitions' scan inputs
+------------------------------------------------------------
+
+Commit c2fb75b with the new order and M7 change in the working tree, on the
+partition views of P8 (run by hand in a separate work area, not by ``make``).
+Placement, with the split reciprocal, read WNS −70.8 ps rather than −173.3
+(T9)::
+
+    -70.8  33  u_schur/u_sequencer/u_gate/u_icg/CLK -> u_schur/u_sequencer/u_recip/carry_4[35]/D
+
+Now the reciprocal's fourth stage binds, as in the partition. A second split
+would make the pivot recurrence 13 cycles, over its 12-cycle budget, and the
+tree's repair meets it (below), so the RTL stays as it is. The tree and its repair::
+
+    scan order: 8046 of 8973 hops inside one leaf, 65 scan buffers removed
+    Found 2359 endpoints with setup violations ... final WNS +40.3 (with 40 ps margin)
+    Found 516 endpoints with hold violations.  Inserted 1268 hold buffers.
+    Detailed placement failed on the following 407 instances ... (wider window) 48 instances
+
+Of the 1,268 hold buffers, about 975 sat on the partitions' scan inputs, which
+the top's scan ports drive straight (for example 199 on ``u_subnet_1``). Those
+need about 78 ps (fast corner): the port's data counts from the registers' mean
+arrival (492 ps), while the partition's own first flops are clocked about 84 ps
+later than that (clock pin at 461 ps and a 101 ps hold time in its fast view).
+The buffers went next to the pins, on the die edge, where the 2.7 µm margin had
+no rows, and the 48 that failed all belonged to ``u_subnet_3``'s north-edge
+scan inputs. Fix (5d81104): the core takes the whole die, so that the margins
+hold rows beside both the ports and the pins.
+
+T12: routed, with the west strip's registers clocked late
+----------------------------------------------------------
+
+Commit 5d81104, ``make place-top route-top`` on 9 threads, on the views of P9.
+Placement: 82,931 cells, WNS −70.8 ps, 144 violations, die 501.28 × 461.70 µm
+(the core is the die). The tree and its repair, legalized in the normal window::
+
+    scan order: 8056 of 8973 hops inside one leaf, 60 scan buffers removed
+    Found 737 endpoints with hold violations.  Inserted 770 hold buffers.
+    max displacement 67.9 u
+    worst slack max 6.66
+    worst slack min 14.98
+
+Global routing without ``-allow_congestion`` ended without overflow, with M7
+now used over the partitions::
+
+    M7             2303410         29093            1.26%             0 /  0 /  0
+    Total         10573230       1306474           12.36%             0 /  0 /  0
+
+The flow's repair after global routing then read setup −154.4 ps (37
+endpoints, worst ``scan_out[358]``) and hold −201.8 ps, every worst hold
+endpoint in ``u_stream_out`` in the west strip, and ended at setup −91.9 ps and
+hold −138.1 ps (RSZ-0064, 195 hold buffers). The clock path to the strip shows
+the cause::
+
+    clkbuf_6_18_0_clk_regs  (188.8, 240.0)   563.7
+    wire21728  BUFx16f      (104.0, 156.3)   683.3   (+119.6)
+    clkbuf_leaf_27_clk_regs ( 29.9, 175.5)   778.1   (+94.8)
+    u_stream_out/entry_data_q[195]/CLK                778.4   fast corner, placement estimate
+
+The tree's levels stand in a column at x = 188.8 µm, in the channel east of the
+west partitions, and the strip's leaves hang from them by wires of 80 to
+160 µm, which the tree's own repair buffers after balancing (three long wires,
+seven buffers): the strip's registers are clocked about 240 ps after the
+others at the fast corner on the estimate, more on global routing's
+parasitics. The late clock is also most of ``scan_out[358]``'s setup miss
+(launch at 1,104 ps, slow corner). The run went on to detailed routing.

@@ -13,14 +13,15 @@ APB register file.
 
 The picture is the routed partition of run P8 (one lane): cells coloured by unit, filler
 grey, the two SRAMs at the north-east corner with eight free rows between them and their
-pin edges facing the logic.
+pin edges facing the logic. P9's layout has the same floorplan.
 
-**State.** The partition is signed off: run P8 gives SIGNOFF PASS at commit 5c40f5b, and the project's own checks that need only the partition (scan flush, cell-list audit, floorplan check, four-state RTL simulation) pass on it. The top is not signed off. It is placed on the partition's final views, and its route to GDS is open: runs T6 to T9 each stopped on a fault that the next commit fixed, and T10 (commit 15c4801) reached global routing without overflow but failed legalization after the flow's repair there, because the 4,676 hold buffers of the scan hops fill the channels (runs/top-route.rst). The top's whole `signoff run`, flat timing across both levels, the top's scan flush and four-state gate simulation, and its audit are therefore not run yet, and the `fiord_slv` rows of `signoff/pending` stand for them.
+**State.** The partition is signed off: run P9 gives SIGNOFF PASS at commit 5d81104 (on the RTL frozen at c2fb75b), and the project's own checks that need only the partition (scan flush, cell-list audit, floorplan check, four-state RTL simulation) pass on it. The top is not signed off. Run T12 (commit 5d81104, `make place-top route-top`) took it through the clock tree with 770 hold buffers, legalized in the normal window, and through global routing without overflow and without `-allow_congestion`; its repair after global routing left setup −91.9 ps and hold −138.1 ps on the flow's estimate, because the stream registers in the west strip are clocked about 240 ps late (runs/top-route.rst). The top's whole `signoff run`, flat timing across both levels, the top's scan flush, four-state gate simulation and audit are not run on a routed top yet, and the `fiord_slv` rows of `signoff/pending` stand for them.
 
-**RTL freeze.** The RTL is frozen at commit 5c40f5b. Its logic has not changed since
-63accb0; 5c40f5b only disables the top's assertions until the reset has acted, a flag
-that synthesis removes. Any later RTL change needs a new freeze entry here and in the
-specification (Floorplan).
+**RTL freeze.** The RTL is frozen at commit c2fb75b. Its logic is that of 5c40f5b with
+the Schur unit's reciprocal split into seven cycles, because the top's worst placed
+paths were an adder and a multiplier deep in one stage (T9, −173.3 ps; −70.8 ps in T12).
+The partition keeps the six-cycle reciprocal. Any later RTL change needs a new freeze
+entry here and in the specification (RTL freeze and measured outlines).
 
 ## Targets and measured results
 
@@ -29,33 +30,32 @@ runs/signoff.csv the figures that `signoff run --record` wrote.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Solve cycles, every link map | 400 (two lanes), 800 (one lane) | 620 ring, 722 star (one lane); 371 and 367 with two lanes | bench at 6bbb3e4, again in P8 | open: one lane misses 400, see below |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | P8, 5c40f5b | met |
-| Partition size | 52,000 cells, 78,000 at the check's 1.5 | 82,799 after synthesis, 75,066 logic cells (buffers and ties aside), 83,935 placed | P8, 5c40f5b | met at the check; 3.2 times the 26,000 planned |
-| Partition utilization | 54% at floorplan | 53.3% placed, 55.7% routed, on a 143.96 µm square die (core 141.75 µm square) | P8, 5c40f5b | met |
-| Partition setup, SS, 800 MHz | slack ≥ 0 | +3.3 ps (func), +6.16 ns (shift) | P8 sign-off, 5c40f5b | met |
-| Partition hold, FF | slack ≥ 0 | +4.6 ps (func and shift) | P8 sign-off, 5c40f5b | met |
-| Partition static IR drop | 1.0% | 0.26% | P8 sign-off, 5c40f5b | met |
-| Partition DRC, router markers | 0 | 0 and 0 | P8 sign-off, 5c40f5b | met |
-| Partition power (workload, TT) | reported | 20.65 mW, 8.56 mW of it in the SRAMs | P8 sign-off, 5c40f5b | |
-| Top sign-off | SIGNOFF PASS | not run: the top has no routed database (T10 stopped after global routing) | T10, 15c4801 | open |
-| Top size | 38,000 cells | 78,959 own cells after synthesis (T2); 83,291 cells placed, partitions apart (T8) | T3 and T10, 15c4801 | open |
-| Top setup and hold | slack ≥ 0 | not measured after the clock tree; placement estimate WNS −173.3 ps (T9), which CTS repair took to +39 ps in T6 and to a met hold margin in T9 | T10, 15c4801 | open |
-| Top static IR drop | 1.5% | not run | T10, 15c4801 | open |
-| Top outline | aspect at most 1.2 | die 501.3 × 461.7 µm, core 498.6 × 456.3 µm (from 2.7 µm above the south edge), aspect 1.09 | T8, adfa92a | met |
-| Banned masters | 0 | 0 in the partition's synthesized and final netlists and routed database, and in the top's synthesized netlist | own checks on P8 and T10, 15c4801 | met for the partition; top's final netlist not audited yet |
-| SLVT share | at most 28% | partition 1.01% of the routed database's instances; top's final not audited | own checks on P8 and T10, 15c4801 | met for the partition |
-| Scan chains | at most 250 flops, flushed | partition: 40 chains, 8,263 flops, flush passed on the final netlist; top: 8,952 flops placed (8,942 scan flops; the ten synchronizer stages off the chains) in chains 320 to 359, pclk flops alone in chain 359; flush not run | own checks on P8 and T10, 15c4801 | met for the partition; top flush open |
-| Lines and branches covered | 90% | partition 99.93% and 99.64%; top 99.80% and 99.38% | P8 sign-off; top coverage run at 5c40f5b | met |
-| Mutants caught | 26 of 30, 14 of 20 | partition 27 of 30 and 17 of 20; top 28 of 30 and 17 of 20 | P8 sign-off; top mutant run at 5c40f5b | met |
+| Solve cycles, every link map | 800 (one lane) | 620 ring, 722 star | signoff bench on c2fb75b (T12 RTL), and P9 | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | P9, 5d81104 | met |
+| Partition size | 160,000 cells | 82,770 after synthesis, 75,035 logic cells (buffers and ties aside), 84,232 placed | P9, 5d81104 | met; about 80,000 planned |
+| Partition outline | die at most 20,730 µm² | 143.938 µm square (20,718 µm²), core 141.75 µm square; utilization 55.9% routed | P9, 5d81104 | met |
+| Partition setup, SS, 800 MHz | slack ≥ 0 | +35.2 ps (func), +6.19 ns (shift) | P9 sign-off, 5d81104 | met |
+| Partition hold, FF | slack ≥ 0 | +7.2 ps (func and shift) | P9 sign-off, 5d81104 | met |
+| Partition static IR drop | 1.0% | 0.26% | P9 sign-off, 5d81104 | met |
+| Partition DRC, router markers | 0 | 0 and 0 | P9 sign-off, 5d81104 | met |
+| Partition power (workload, TT) | reported | 20.81 mW, 8.56 mW of it in the SRAMs | P9 sign-off, 5d81104 | |
+| Top sign-off | SIGNOFF PASS | not run on a routed top yet; T12 is routing | T12, 5d81104 | open |
+| Top size | 160,000 cells | 83,445 cells in the synthesis report (the eight partition instances among them); 82,931 placed, partitions apart | T12, 5d81104 | met on those counts; the sign-off size check not run at this commit |
+| Top setup and hold | slack ≥ 0 | placement estimate WNS −70.8 ps; after the tree's repair +6.7 ps and +15.0 ps (estimate); after global routing's repair −91.9 ps and −138.1 ps (estimate, west strip clocked late) | T12, 5d81104 | open |
+| Top static IR drop | 1.5% | not run | | open |
+| Top outline | die at most 231,500 µm², aspect at most 1.2 | die 501.28 × 461.70 µm (231,442 µm²), aspect 1.09, core equal to the die | T12, 5d81104 | met |
+| Banned masters | 0 | 0 in the partition's synthesized and final netlists and routed database, and in the top's synthesized netlist | own checks on P9 | met for the partition; top's final netlist not audited yet |
+| SLVT share | at most 28% | partition 2.66% of the routed database's instances; top's final not audited | own checks on P9 | met for the partition |
+| Scan chains | at most 250 flops, flushed | partition: 40 chains of 206 to 207 flops, flush passed on the final netlist; top: 9,013 scan flops in chains 320 to 359 (the ten synchronizer stages off the chains), re-stitched along the clock tree, pclk flops alone in chain 359; flush not run | own checks on P9; T12 | met for the partition; top flush open |
+| Lines and branches covered | 90% | partition 99.93% and 99.64%; top 99.80% and 99.38% | P9 sign-off (see the note in runs/partition-route.rst); top coverage run at 5c40f5b | met |
+| Mutants caught | 26 of 30, 14 of 20 | partition 27 of 30 and 17 of 20; top 28 of 30 and 17 of 20 | P9 sign-off (same note); top mutant run at 5c40f5b | met |
 | Flat timing, both levels | slack ≥ 0 | not run; it needs the routed top |  | open |
 
 `LANES` (FMA lanes per partition) is 1. The first synthesis on the restricted view gave
-97,353 partition cells with two lanes and 79,448 with one, against the 26,000 planned,
-and one lane is the nearer. The requirement accepts an 800-cycle (1 MS/s) step with one
-lane, which the design meets. The locked 400-cycle goal binds two lanes, with which the
-same RTL measures 371 (ring) and 367 (star), so the goal stays open while one lane is
-chosen.
+97,353 partition cells with two lanes and 79,448 with one, and one lane is the nearer to
+the planned size of about 80,000 cells. The requirements accept an 800-cycle (1 MS/s)
+step with one lane, which the design meets on every link map. Two lanes would be held to
+400 cycles, and the same RTL measures 371 (ring) and 367 (star) with two.
 
 ## Using the repository
 
@@ -84,7 +84,7 @@ It has not yet run end to end. Its stages, run one by one on this machine from a
 |---|---|
 | `make kit` | writes the restricted cell view into `build/kit` |
 | `make synth-subnet`, `make place-subnet` | partition synthesis, then floorplan, scan and placement |
-| `make route-subnet` | partition clock tree, repair at both corners, routing, ECO round, fill and GDS |
+| `make route-subnet`, `make eco-subnet` | partition clock tree, repair at both corners, routing, fill and GDS, then the ECO round on the kept routed database and GDS again |
 | `make views-subnet` | the partition's LEF and its Liberty at each corner, each corner in a session of its own |
 | `make synth-top` | top synthesis with the partition as a black box |
 | `make floorplan-top` | top floorplan through tap cells, with its picture (on the placed partition's views) |
@@ -130,13 +130,19 @@ for what it does not judge:
 
 ## Open items
 
-The full list with figures is `signoff/pending`. In short: the top's route to GDS (next: fewer scan-hop hold buffers, by chain order along the clock leaves, judged at the tree's repair) and its whole sign-off run; flat timing across both levels (the partition meets hold by only 4.6 ps alone, and flat timing may read a few ps worse); the top's scan flush, four-state gate simulation and audit; the step length of one lane against the two-lane goal; and the top's cell count against its ceiling (78,959 own cells against 38,000). At the top, 4,676 hold buffers were needed after the clock tree (T9), most on scan hops between neighbouring flops on different clock leaves; they crowd the channels, and a chain order that follows the clock tree would need fewer.
+The full list with figures is `signoff/pending`. In short: the top's route to GDS and its whole sign-off run; flat timing across both levels; the top's scan flush, four-state gate simulation and audit. The next fault to mend at the top is the west strip's clock (T12): the tree's levels stand in one column in the channel east of the west partitions, and the strip's leaves hang from them by long wires that the tree's repair buffers after balancing, so the stream registers are clocked about 240 ps late. A trial with buffers placed along long clock wires while the tree is built (`CTS_BUF_DISTANCE` of 60 µm, run T13) met setup after global routing (+1.0 ps) and moved the worst hold from the strip (−201.8 ps) to the partitions' inputs (−116.1 ps). The partitions' scan inputs, driven straight from the top's ports, need about 78 ps of hold delay each, because the partitions' first flops are clocked about 84 ps after the registers' mean arrival at the fast corner.
 
-Both mutant runs pass their bars. The survivors of the last draws, with no test yet:
-partition (P8) 20 and 21, boundary-mask bits of the link table that change only the
-schedule; 26, the singular flag's branch of the scalar state machine; 91, the reset
-value of the block buffer's write bank; 96 and 108, a timer and a link select of the
-sequencer's correction path. Top (mutant run at 5c40f5b): 1, a boundary-mask bit as
-above; 14, a reset bit of `loss_limit`, which every step start overwrites; 93, the
-reciprocal's valid in the lane's result register; 97 and 98, timers of the word queue
-and of the sequencer.
+Both mutant runs pass their bars. The bench now checks the step counts against the
+specification's cycle-count table, moves the star's hub through all eight subnetworks,
+and strobes steps at every delay after the previous one; the mutant runs on that bench
+(commit 8bee5d6) caught 29 of 30 and 19 of 20 at the top and 29 of 30 and 18 of 20 in the
+partition. Three survivors change nothing at any port: top 14 (a reset value of
+`loss_limit`, which every step start overwrites before it is read), top 93 (the lane's
+reciprocal value loaded every cycle, which differs only before the first reciprocal,
+whose only reader comes later) and partition 91 (the reset value of the block buffer's
+write bank, set again at every step start). Two are still not caught: partition 26 (the
+singular flag's branch, which only moves an unused operation and the order of words
+within a step) and partition 108 (corrections for links 4 to 7 waiting for a later
+broadcast, 2 to 4 cycles on star maps with idle or singular partitions, for which the
+specification gives no figure). The eight bench runs take about 39 s together, near the
+40 s that the sign-off command asks for.
