@@ -74,6 +74,10 @@ export PLACE_DENSITY = 0.60
 # Once it is built, the chains are re-stitched in the tree's order (cts_post.tcl).
 export FIORD_CTS_DETACH = fakeram7_128x64
 export POST_CTS_TCL = $(FIORD_FLOW)/fiord_slv/cts_post.tcl
+# Buffer long clock wires while the tree is built, so that balancing counts them: the west strip's
+# leaves hang 80 to 160 um from the tree's levels, and buffered only by the repair after balancing
+# they were clocked about 240 ps late (run T12)
+export CTS_BUF_DISTANCE = 60
 
 # Final report: M8 and M9 resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(FIORD_FLOW)/fiord_slv/final_pre.tcl
