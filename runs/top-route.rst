@@ -97,7 +97,7 @@ registers sit. Fix (15c4801): a last legalization try that searches up to
 300 µm away, which moves only the cells that found no site nearer.
 
 T10: no overflow, and a legalization failure after global route
---------------------------------------------------------------
+---------------------------------------------------------------
 
 Commit 15c4801, on the placement of T9 (its inputs unchanged). The
 partition's route stage was started again by the change to the clock-tree
@@ -228,3 +228,52 @@ seven buffers): the strip's registers are clocked about 240 ps after the
 others at the fast corner on the estimate, more on global routing's
 parasitics. The late clock is also most of ``scan_out[358]``'s setup miss
 (launch at 1,104 ps, slow corner). The run went on to detailed routing.
+
+T13: long clock wires buffered while the tree is built
+------------------------------------------------------
+
+Trial on T12's placement, by hand in a separate work area with
+``CTS_BUF_DISTANCE=60`` (committed in 10007a3), on the views of P9. The tree
+builder now puts buffers along its long wires as it builds and balances them;
+its repair afterwards still found seven long wires (ten buffers). The tree's
+repair and global routing::
+
+    Found 676 endpoints with hold violations.  Inserted 562 hold buffers.
+    max displacement 68.9 u
+    worst slack max -42.75
+    worst slack min 14.96
+    M7             2303410         33496            1.45%             0 /  0 /  0
+    Total         10573231       1306350           12.36%             0 /  0 /  0
+    Found 77 slew violations.  Inserted 136 buffers in 77 nets.
+    Found 45 endpoints with setup violations ... -195.839 (u_collector/send_data[18]) ... final 0.987
+    Found 358 endpoints with hold violations ... -116.059 (u_subnet_3/scan_in[38]) ... final 15.016
+    Inserted 1203 hold buffers.  Total Placement Failures: 0
+
+Setup and hold both met on global routing's parasitics, with every cell
+legalized in the normal window. The worst hold endpoints are now the partitions'
+inputs (scan inputs from the top's ports, then ``dn_`` and ``link_`` inputs of
+``u_subnet_3``), not the strip. The run went on to detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold buffers after the tree
+     - Legalization after the tree
+     - Setup and hold after global routing's repair (estimate)
+   * - T10
+     - 4,676
+     - needed the 300 µm search
+     - not reached
+   * - T11
+     - 1,268
+     - 48 cells without a site
+     - not reached
+   * - T12
+     - 770
+     - normal window
+     - −91.9 ps and −138.1 ps
+   * - T13
+     - 562, and 1,203 at global routing
+     - normal window
+     - +1.0 ps and +15.0 ps
