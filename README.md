@@ -78,7 +78,7 @@ flush and a hold miss across the partition boundary must fail flat timing. From 
 `make signoff` rebuilds both levels to GDS (the stages below, each redone only when the
 content of its inputs changes), runs `signoff run` on the partition and then on the top,
 and then the project's own checks (`make own-checks`); it fails if any of them fails.
-It has not yet run end to end. Its stages, run one by one on this machine from an empty build with `THREADS=10`, took: partition synthesis 168 s, placement 488 s, route with the ECO round 4,614 s, views 133 s; top synthesis 159 s, placement 892 s (run T9); the sign-off run of the partition 34 minutes on 4 cores. The top's route (T10) stopped after global routing.
+It has not yet run end to end. Its stages on this machine, on the current commits: partition synthesis 160 s, placement 481 s, clock tree to GDS about 60 minutes (not timed by the stage, which stopped in the ECO of that run), ECO round 1,273 s and views 138 s on 8 threads (P9); top synthesis 158 s and placement 687 s on 9 threads (T12); the sign-off run of the partition 47 minutes on 4 cores. The top's route to GDS under `make` has not finished yet (T12 was stopped in detailed routing once T13 showed the clock fix).
 
 | Target | Does |
 |---|---|
