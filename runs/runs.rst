@@ -231,16 +231,56 @@ routing.
      - 0 + 0
      - 84,232
      - 10,434
+   * - T11
+     - c2fb75b [#wt]_
+     - ``fiord_slv``
+     - 1
+     - clock tree (legalization failed)
+     - −70.8 [#est]_
+     - −4.89 [#est]_
+     - not reached
+     - not run
+     - not run
+     - 82,931
+     - 10,935
+   * - T12
+     - 5d81104
+     - ``fiord_slv``
+     - 1
+     - detailed route (stopped)
+     - −91.9 [#grt]_
+     - not read
+     - −138.1 [#grt]_
+     - 0
+     - not run
+     - 82,931
+     - 10,935
+   * - T13
+     - 10007a3 [#hand]_
+     - ``fiord_slv``
+     - 1
+     - detailed route
+     - +1.0 [#grt]_
+     - not read
+     - +15.0 [#grt]_
+     - 0
+     - not run
+     - 82,931
+     - 10,935
 
 .. [#wt] Run on the working tree while the RTL was still being written, so the
    commit named is the last one before the run.
 .. [#est] Top runs before routing: WNS and TNS from the placed report (placement
    estimate); hold from the flow's CTS repair on the placement estimate, with the
    partitions' final views.
+.. [#grt] The flow's repair after global routing, on global routing's parasitics:
+   where it ended, before detailed routing. Cells and cell area are those placed.
+.. [#hand] Run by hand in a separate work area on T12's placement, with the
+   setting that the commit named then added; not a ``make`` stage.
 .. [#lost] The machine was replaced during the whole run on P7, and its results
    were lost; the flow's own figures of the round are in ``partition-route.rst``.
 
 Records: ``first-synthesis.rst`` (P1, P2, T1 and the lane count),
 ``partition-placement.rst`` (P3 and P4), ``shorter-step.rst`` (P5 and T3),
 ``top-floorplan.rst`` (the top's floorplan on T3, through tap cells) and
-``partition-route.rst`` (P6 to P8) and ``top-route.rst`` (T6 to T10).
+``partition-route.rst`` (P6 to P9) and ``top-route.rst`` (T6 to T13).
