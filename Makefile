@@ -148,17 +148,22 @@ synth-top: kit
 	    $(TOP_RESULTS)/1_2_yosys.v > $(TOP_OUT)/synth/1_synth.v && \
 	  cp $(ORFS_WORK)/reports/asap7/fiord_slv/$(VARIANT)/synth_stat.txt $(TOP_OUT)/synth/synth_stat.txt)
 
+# Partition database of the audit and the floorplan check, and the target that writes it;
+# CI gives its global placement
+CHECK_SUBNET_STAGE ?= place-subnet
+CHECK_SUBNET_ODB ?= $(SUBNET_OUT)/placed.odb
+
 # Floorplan and scan targets on the placed partition and on both levels' settings,
 # then the bad settings case, which must fail
-check: place-subnet
-	@echo "check: partition"
-	CHECK_LEVEL=fiord_subnet CHECK_ODB=$(SUBNET_OUT)/placed.odb CHECK_SETTINGS=flow/fiord_subnet/config.mk \
+check: $(CHECK_SUBNET_STAGE)
+	@echo "check: partition, $(CHECK_SUBNET_ODB)"
+	CHECK_LEVEL=fiord_subnet CHECK_ODB=$(CHECK_SUBNET_ODB) CHECK_SETTINGS=flow/fiord_subnet/config.mk \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 	@echo "check: top settings"
 	CHECK_LEVEL=fiord_slv CHECK_SETTINGS=flow/fiord_slv/config.mk \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 	@echo "check: bad settings case must fail"
-	@if CHECK_LEVEL=fiord_subnet CHECK_ODB=$(SUBNET_OUT)/placed.odb \
+	@if CHECK_LEVEL=fiord_subnet CHECK_ODB=$(CHECK_SUBNET_ODB) \
 	    CHECK_SETTINGS=tests/cases/check_floorplan_bad.mk $(OPENROAD) scripts/check_floorplan.tcl \
 	    > $(SUBNET_OUT)/check_bad_case.log 2>&1; then \
 	  echo "check: bad settings case passed, so the check cannot fail"; exit 1; \
@@ -212,21 +217,63 @@ route-top: place-top
 	    $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_OUT)/final/)
 
 # Cell-list audit of every netlist and database the flow has written
-audit: place-subnet synth-top
+audit: $(CHECK_SUBNET_STAGE) synth-top
 	tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit --top fiord_subnet $(SUBNET_OUT)/synth/1_synth.v
-	tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit $(SUBNET_OUT)/placed.odb
+	tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit $(CHECK_SUBNET_ODB)
 	tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit --top fiord_slv $(TOP_OUT)/synth/1_synth.v
 
-# Continuous integration
+# CI's flow work area and results, apart from the main ones and their stamps
+CI_VARIANT := ci
+CI_OUT := $(SUBNET_OUT)/ci
+
+# Partition floorplan and global placement from its synthesized netlist, then views of that placement
+# for the top's early run. The private values hold only in this recipe, so the partition's synthesis
+# stays in the main work area.
+.PHONY: ci-place-subnet
+ci-place-subnet: private SUBNET_ORFS := $(SUBNET_ORFS) FLOW_VARIANT=$(CI_VARIANT)
+ci-place-subnet: private SUBNET_RESULTS := $(ORFS_WORK)/results/asap7/fiord_subnet/$(CI_VARIANT)
+ci-place-subnet: synth-subnet
+	@echo "ci-place-subnet: floorplan and global placement in $(SUBNET_RESULTS)"
+	@start=$$(date +%s); \
+	rm -rf $(CI_OUT) && mkdir -p $(CI_OUT) && \
+	$(SUBNET_ORFS) clean_synth clean_floorplan clean_place && \
+	mkdir -p $(SUBNET_RESULTS) && \
+	cp $(SUBNET_OUT)/synth/1_synth.v $(SUBNET_RESULTS)/1_2_yosys.v && \
+	cp constraints/fiord_subnet.flow.sdc $(SUBNET_RESULTS)/1_2_yosys.sdc && \
+	$(SUBNET_ORFS) do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	cp $(SUBNET_RESULTS)/3_3_place_gp.odb $(CI_OUT)/global_placed.odb && \
+	echo "ci-place-subnet: global placement done in $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); \
+	$(call views,$(CI_OUT)/global_placed.odb,,$(CI_OUT)/views); \
+	echo "ci-place-subnet: views done in $$(( $$(date +%s) - start )) s"
+
+# Continuous integration: the function checks of both levels, the partition through global placement
+# with its early sign-off run and the macro and supply check, the top's synthesis with its early run on
+# the views of that placement, then the audit and the floorplan check on it
 ci:
 	signoff run signoff/fiord_slv.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 	signoff run signoff/fiord_subnet.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory place-subnet
-	signoff run signoff/fiord_subnet.toml --early $(SUBNET_OUT)/placed.odb
-	$(MAKE) --no-print-directory synth-top
-	signoff run signoff/fiord_slv.toml --early $(TOP_OUT)/synth/1_synth.v -D subnet_views=placed_views
-	$(MAKE) --no-print-directory audit
-	$(MAKE) --no-print-directory check
+	$(MAKE) --no-print-directory ci-place-subnet
+	$(MAKE) --no-print-directory synth-top FIORD_SUBNET_VIEWS=$(CURDIR)/$(CI_OUT)/views
+	signoff run signoff/fiord_subnet.toml --early $(CI_OUT)/global_placed.odb -j $(SIGNOFF_JOBS)
+	@echo "ci: macros and supplies"
+	CHECK_ODB=$(CI_OUT)/global_placed.odb $(OPENROAD) scripts/check_macros_supplies.tcl
+	@echo "ci: illegal macros and cut supplies must fail"
+	CASE_ODB=$(CI_OUT)/global_placed.odb CASE_OUT=$(CI_OUT)/macro_supply_bad.odb \
+	  $(OPENROAD) tests/cases/macro_supply_bad.tcl > $(CI_OUT)/macro_supply_case.log 2>&1 \
+	  || { tail -20 $(CI_OUT)/macro_supply_case.log; exit 1; }
+	@if CHECK_ODB=$(CI_OUT)/macro_supply_bad.odb $(OPENROAD) scripts/check_macros_supplies.tcl \
+	    >> $(CI_OUT)/macro_supply_case.log 2>&1; then \
+	  echo "ci: the bad macro and supply case passed, so the check cannot fail"; exit 1; \
+	fi; \
+	grep "^FAIL" $(CI_OUT)/macro_supply_case.log || true; \
+	for item in "macro .*outside the die" "macro .*not fixed" "macro overlaps" "supply pins" "supply VDD grid" "supply VSS pins"; do \
+	  grep -Eq "^FAIL $$item" $(CI_OUT)/macro_supply_case.log \
+	    || { echo "ci: the bad case did not fail on '$$item'"; exit 1; }; \
+	done; \
+	echo "ci: bad macro and supply case failed as it must"
+	signoff run signoff/fiord_slv.toml --early $(TOP_OUT)/synth/1_synth.v -D subnet_views=ci/views -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory audit check CHECK_SUBNET_STAGE= CHECK_SUBNET_ODB=$(CI_OUT)/global_placed.odb
 
 # Full sign-off: both levels to GDS, the sign-off command on each level, then the project's own
 # checks; every step runs, and the target fails if any of them failed

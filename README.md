@@ -69,11 +69,25 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the lock, design, bench, coverage and mutant checks of the top, the same
-checks of the partition (tested where it stands, through the top's bench), the
-partition's flow through placement, `signoff run --early` on the placed partition and
-on the synthesized top, the cell-list audit, and the floorplan and scan check, which is
-also shown to fail on a bad settings file; a broken scan netlist must fail the scan
-flush and a hold miss across the partition boundary must fail flat timing. From a fresh clone with an empty HOME, `make ci` passed in 42 minutes at commit 0529599 with `THREADS=4 SIGNOFF_JOBS=4`, while the top's flow shared the machine.
+checks of the partition (tested where it stands, through the top's bench), and the
+partition's flow from its synthesized netlist through global placement (ORFS steps 2_1
+to 3_3) in a flow work area of its own (`FLOW_VARIANT=ci`), so the main work area and
+its stage stamps are left alone. The global placement,
+`build/fiord_subnet/ci/global_placed.odb`, gets `signoff run --early`, which fails on an
+unconstrained endpoint and on a constraint that matches nothing, and the macro and
+supply check (`scripts/check_macros_supplies.tcl`), which fails on a macro that is not
+fixed, lies outside the die, is off the manufacturing grid, is turned against its LEF or
+overlaps another, and on a supply pin, block pin or grid left unconnected. A copy of the
+database with such faults must fail that check. The top is synthesized on views of the
+global placement and gets `signoff run --early` on them. The cell-list audit and the
+floorplan and scan check then read the global placement, and the latter is also shown to
+fail on a bad settings file. A broken scan netlist must fail the scan flush, and a hold
+miss across the partition boundary must fail flat timing. From a fresh clone of a204a82
+with these CI changes and an empty HOME, `make ci` passed in 51 minutes with
+`THREADS=3 SIGNOFF_JOBS=3` while other runs shared the machine. The function checks took
+23 minutes for the top and 12 for the partition, the partition's synthesis 3, its
+floorplan, global placement and views 6, the top's synthesis 3, and the two early runs
+and the own checks 4.
 
 `make signoff` rebuilds both levels to GDS (the stages below, each redone only when the
 content of its inputs changes), runs `signoff run` on the partition and then on the top,
