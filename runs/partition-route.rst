@@ -166,5 +166,12 @@ copy commands, and ``make views-subnet`` then ran the ECO stage and the views::
 
 Note: the bench, coverage and mutant checks of this run read a testbench that
 was being extended at the time (its hash in the run's report matches neither
-c2fb75b nor the later commit), so those three items are to be run again on the
-committed testbench. The layout checks do not read the testbench.
+c2fb75b nor the later commit), so those three items were run again on the
+committed testbench of 8bee5d6 (``signoff run signoff/fiord_subnet.toml --only
+bench,coverage,mutants -j 3``, in a folder of its own)::
+
+    PASS  bench        11 of 11 items passed
+    PASS  coverage     lines 99.927 % (1372 of 1373), branches 99.64 % (554 of 556)
+    PASS  mutants      29 of 30 caught (1 others proved equivalent); control 18 of 20
+
+The layout checks do not read the testbench.
