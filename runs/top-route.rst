@@ -277,3 +277,15 @@ inputs (scan inputs from the top's ports, then ``dn_`` and ``link_`` inputs of
      - 562, and 1,203 at global routing
      - normal window
      - +1.0 ps and +15.0 ps
+
+The detailed route of T13 (11 threads) read 32,093 violations after its first
+pass, then 6,085, 5,055 and 810; the session ended while it went on, so T13 has
+no routed database yet.
+
+Bench, coverage and mutant checks of the top on the committed testbench of
+8bee5d6 (``signoff run signoff/fiord_slv.toml --only bench,coverage,mutants -j 3``,
+in a folder of its own)::
+
+    PASS  bench        12 of 12 items passed
+    PASS  coverage     lines 99.802 % (2518 of 2523), branches 99.382 % (1125 of 1132)
+    PASS  mutants      29 of 30 caught (1 others proved equivalent); control 19 of 20
