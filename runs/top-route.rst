@@ -279,7 +279,7 @@ inputs (scan inputs from the top's ports, then ``dn_`` and ``link_`` inputs of
      - +1.0 ps and +15.0 ps
 
 The detailed route of T13 (11 threads) read 32,093 violations after its first
-pass, then 6,085, 5,055 and 810; the session ended while it went on, so T13 has
+pass, then 6,085, 5,055, 810, 451 and about 376 during the sixth; the session ended while it went on, so T13 has
 no routed database yet.
 
 Bench, coverage and mutant checks of the top on the committed testbench of
