@@ -60,9 +60,10 @@ export FIORD_SCAN_KEEP = */u_sync/*
 export FIORD_SCAN_GROUPS = 320 358 clk 359 359 pclk
 export FIORD_SCAN_MAX_LENGTH = 250
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FIORD_FLOW)/scripts/scan_stitch.tcl
-# Join the partitions' chain ends to their ports without the flow's port buffers, which land far
-# away in the channels since no rows lie under a partition
-export POST_GLOBAL_PLACE_TCL = $(FIORD_FLOW)/fiord_slv/unbuffer_scan.tcl
+# After global placement: join the partitions' chain ends to their ports without the flow's port
+# buffers, which land far away in the channels since no rows lie under a partition, and move the
+# collector's send registers back to its multiplexers
+export POST_GLOBAL_PLACE_TCL = $(FIORD_FLOW)/fiord_slv/global_place_post.tcl
 
 # Power grid: cell grid, M7 straps over the partitions, M8 and M9 mesh
 export PDN_TCL = $(FIORD_FLOW)/fiord_slv/pdn.tcl
