@@ -247,15 +247,28 @@ ci-place-subnet: synth-subnet
 	$(call views,$(CI_OUT)/global_placed.odb,,$(CI_OUT)/views); \
 	echo "ci-place-subnet: views done in $$(( $$(date +%s) - start )) s"
 
-# Continuous integration: the function checks of both levels, the partition through global placement
-# with its early sign-off run and the macro and supply check, the top's synthesis with its early run on
-# the views of that placement, then the audit and the floorplan check on it
+# Continuous integration: the function checks of both levels side by side with the partition's flow
+# through global placement; then the early sign-off runs, the macro and supply check, the audit and
+# the floorplan check on that placement. The function checks share the cores with the flow.
+CI_JOBS ?= 5
+CI_THREADS ?= 4
+CI_EARLY := $(BUILD)/signoff/early
+.PHONY: ci-function-top ci-function-subnet ci-flow
+ci-function-top:
+	signoff run signoff/fiord_slv.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS)
+
+ci-function-subnet:
+	signoff run signoff/fiord_subnet.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS)
+
+ci-flow:
+	$(MAKE) --no-print-directory ci-place-subnet THREADS=$(CI_THREADS)
+	$(MAKE) --no-print-directory synth-top THREADS=$(CI_THREADS) FIORD_SUBNET_VIEWS=$(CURDIR)/$(CI_OUT)/views
+
 ci:
-	signoff run signoff/fiord_slv.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
-	signoff run signoff/fiord_subnet.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory ci-place-subnet
-	$(MAKE) --no-print-directory synth-top FIORD_SUBNET_VIEWS=$(CURDIR)/$(CI_OUT)/views
-	signoff run signoff/fiord_subnet.toml --early $(CI_OUT)/global_placed.odb -j $(SIGNOFF_JOBS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory --output-sync=target -j 3 ci-function-top ci-function-subnet ci-flow; \
+	echo "ci: function checks and flow done in $$(( $$(date +%s) - start )) s"
+	signoff run signoff/fiord_subnet.toml --early $(CI_OUT)/global_placed.odb -j $(SIGNOFF_JOBS) --out $(CI_EARLY)/fiord_subnet
 	@echo "ci: macros and supplies"
 	CHECK_ODB=$(CI_OUT)/global_placed.odb $(OPENROAD) scripts/check_macros_supplies.tcl
 	@echo "ci: illegal macros and cut supplies must fail"
@@ -272,49 +285,79 @@ ci:
 	    || { echo "ci: the bad case did not fail on '$$item'"; exit 1; }; \
 	done; \
 	echo "ci: bad macro and supply case failed as it must"
-	signoff run signoff/fiord_slv.toml --early $(TOP_OUT)/synth/1_synth.v -D subnet_views=ci/views -j $(SIGNOFF_JOBS)
+	signoff run signoff/fiord_slv.toml --early $(TOP_OUT)/synth/1_synth.v -D subnet_views=ci/views -j $(SIGNOFF_JOBS) \
+	  --out $(CI_EARLY)/fiord_slv
 	$(MAKE) --no-print-directory audit check CHECK_SUBNET_STAGE= CHECK_SUBNET_ODB=$(CI_OUT)/global_placed.odb
 
-# Full sign-off: both levels to GDS, the sign-off command on each level, then the project's own
-# checks; every step runs, and the target fails if any of them failed
+# Full sign-off: both levels to GDS, the sign-off command on each level, the project's own checks and
+# the hand-off views. The partition's sign-off and own checks run beside the top's flow; every step
+# runs, records its verdict under build/verdicts, and the target fails if any of them failed or did
+# not run.
 SUBNET_SIGNOFF := $(BUILD)/signoff/fiord_subnet
 TOP_SIGNOFF := $(BUILD)/signoff/fiord_slv
-signoff: views-subnet route-top
-	@status=0; \
-	signoff run signoff/fiord_subnet.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/fiord_slv.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+SUBNET_SIGNOFF_JOBS ?= 4
+VERDICTS := $(BUILD)/verdicts
+SIGNOFF_ITEMS := signoff-subnet xsim-rtl scan-subnet audit-subnet floorplan-subnet \
+                 signoff-top flat-timing xsim-gate scan-top audit-top floorplan-top bump-sources
 
-# The project's own checks on the final layouts and netlists that sign-off wrote
-own-checks:
-	@status=0; \
-	echo "own-checks: flat timing"; \
-	scripts/flat_timing.sh --jobs 2 || status=1; \
-	echo "own-checks: four-state reset simulation"; \
-	tests/xsim/run.sh rtl || status=1; \
-	tests/xsim/run.sh gate $(TOP_SIGNOFF)/layout/final.v $(SUBNET_SIGNOFF)/layout/final.v || status=1; \
-	echo "own-checks: scan flush"; \
-	tests/scan/run.sh fiord_subnet $(SUBNET_SIGNOFF)/layout/final.v || status=1; \
-	tests/scan/run.sh fiord_slv $(TOP_SIGNOFF)/layout/final.v $(SUBNET_SIGNOFF)/layout/final.v || status=1; \
-	echo "own-checks: cell-list audit"; \
-	for netlist in $(SUBNET_OUT)/synth/1_synth.v:fiord_subnet $(SUBNET_OUT)/final/6_final.v:fiord_subnet \
-	    $(TOP_OUT)/synth/1_synth.v:fiord_slv $(TOP_OUT)/final/6_final.v:fiord_slv; do \
-	  tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit --top $${netlist#*:} $${netlist%:*} || status=1; \
+# Run a check, record PASS or FAIL with its time, and go on (1: item, 2: command)
+define verdict
+	@mkdir -p $(VERDICTS); rm -f $(VERDICTS)/$(1); \
+	echo "$(1): running"; \
+	start=$$(date +%s); \
+	if ( $(2) ); then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict $$(( $$(date +%s) - start )) s" > $(VERDICTS)/$(1); \
+	echo "$(1): $$(cat $(VERDICTS)/$(1))"
+endef
+
+.PHONY: signoff-subnet own-checks-subnet signoff-top own-checks-top
+signoff-subnet: views-subnet
+	$(call verdict,signoff-subnet,signoff run signoff/fiord_subnet.toml -j $(SUBNET_SIGNOFF_JOBS))
+
+own-checks-subnet: signoff-subnet
+	$(call verdict,xsim-rtl,tests/xsim/run.sh rtl)
+	$(call verdict,scan-subnet,tests/scan/run.sh fiord_subnet $(SUBNET_SIGNOFF)/layout/final.v)
+	$(call verdict,audit-subnet,\
+	  tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit --top fiord_subnet $(SUBNET_OUT)/synth/1_synth.v && \
+	  tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit --top fiord_subnet $(SUBNET_OUT)/final/6_final.v && \
+	  tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit $(SUBNET_OUT)/final/6_final.odb)
+	$(call verdict,floorplan-subnet,\
+	  CHECK_LEVEL=fiord_subnet CHECK_ODB=$(SUBNET_OUT)/final/6_final.odb CHECK_SETTINGS=flow/fiord_subnet/config.mk \
+	    $(OPENROAD) scripts/check_floorplan.tcl)
+
+signoff-top: route-top
+	$(call verdict,signoff-top,signoff run signoff/fiord_slv.toml -j $(SIGNOFF_JOBS))
+
+own-checks-top: signoff-top signoff-subnet
+	$(call verdict,flat-timing,scripts/flat_timing.sh --jobs 2)
+	$(call verdict,xsim-gate,tests/xsim/run.sh gate $(TOP_SIGNOFF)/layout/final.v $(SUBNET_SIGNOFF)/layout/final.v)
+	$(call verdict,scan-top,tests/scan/run.sh fiord_slv $(TOP_SIGNOFF)/layout/final.v $(SUBNET_SIGNOFF)/layout/final.v)
+	$(call verdict,audit-top,\
+	  tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit --top fiord_slv $(TOP_OUT)/synth/1_synth.v && \
+	  tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit --top fiord_slv $(TOP_OUT)/final/6_final.v && \
+	  tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit $(TOP_OUT)/final/6_final.odb)
+	$(call verdict,floorplan-top,\
+	  CHECK_LEVEL=fiord_slv CHECK_ODB=$(TOP_OUT)/final/6_final.odb CHECK_SETTINGS=flow/fiord_slv/config.mk \
+	    $(OPENROAD) scripts/check_floorplan.tcl)
+	$(call verdict,bump-sources,\
+	  SOURCES_ODB=$(TOP_OUT)/final/6_final.odb SOURCES_OUT=$(BUILD)/fiord_slv.power.toml \
+	    $(OPENROAD) scripts/power_sources.tcl && \
+	  cmp $(BUILD)/fiord_slv.power.toml signoff/fiord_slv.power.toml)
+
+# The project's own checks alone, on the sign-off runs already made
+own-checks: own-checks-subnet own-checks-top
+
+signoff:
+	@rm -rf $(VERDICTS); start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j 3 own-checks-subnet own-checks-top || true; \
+	status=0; \
+	echo "signoff: verdicts after $$(( $$(date +%s) - start )) s"; \
+	for item in $(SIGNOFF_ITEMS); do \
+	  if [ -f $(VERDICTS)/$$item ]; then echo "  $$item: $$(cat $(VERDICTS)/$$item)"; \
+	  else echo "  $$item: FAIL (did not run)"; status=1; fi; \
+	  grep -q "^PASS" $(VERDICTS)/$$item 2>/dev/null || status=1; \
 	done; \
-	tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit $(SUBNET_OUT)/final/6_final.odb || status=1; \
-	tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit $(TOP_OUT)/final/6_final.odb || status=1; \
-	echo "own-checks: floorplan and scan"; \
-	CHECK_LEVEL=fiord_subnet CHECK_ODB=$(SUBNET_OUT)/final/6_final.odb CHECK_SETTINGS=flow/fiord_subnet/config.mk \
-	  $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	CHECK_LEVEL=fiord_slv CHECK_ODB=$(TOP_OUT)/final/6_final.odb CHECK_SETTINGS=flow/fiord_slv/config.mk \
-	  $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	echo "own-checks: bump feed points"; \
-	SOURCES_ODB=$(TOP_OUT)/final/6_final.odb SOURCES_OUT=$(BUILD)/fiord_slv.power.toml \
-	  $(OPENROAD) scripts/power_sources.tcl || status=1; \
-	cmp $(BUILD)/fiord_slv.power.toml signoff/fiord_slv.power.toml \
-	  || { echo "own-checks: signoff/fiord_slv.power.toml differs from the routed top's straps"; status=1; }; \
-	echo "own-checks: $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
+	echo "signoff: $$([ $$status = 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
 clean:
