@@ -44,8 +44,7 @@ set partitions {}
 set srams {}
 dict for {pin corners} $arrivals {
   set time [expr { [lindex [dict values $corners] 0] * 1e12 }]
-  set master [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster]
-  switch -- [$master getName] {
+  switch -- [[[$pin instance] cell] name] {
     fiord_subnet { lappend partitions [list [get_full_name $pin] $time] }
     fakeram7_128x64 { lappend srams [list [get_full_name $pin] $time] }
     default { lappend registers $time }
