@@ -297,8 +297,9 @@ SUBNET_SIGNOFF := $(BUILD)/signoff/fiord_subnet
 TOP_SIGNOFF := $(BUILD)/signoff/fiord_slv
 SUBNET_SIGNOFF_JOBS ?= 4
 VERDICTS := $(BUILD)/verdicts
-SIGNOFF_ITEMS := signoff-subnet xsim-rtl scan-subnet audit-subnet floorplan-subnet \
-                 signoff-top flat-timing xsim-gate scan-top audit-top floorplan-top bump-sources
+SIGNOFF_ITEMS := signoff-subnet xsim-rtl scan-subnet audit-subnet floorplan-subnet handoff-subnet \
+                 signoff-top flat-timing xsim-gate scan-top audit-top floorplan-top bump-sources handoff-top
+HANDOFF_THREADS ?= 2
 
 # Run a check, record PASS or FAIL with its time, and go on (1: item, 2: command)
 define verdict
@@ -310,7 +311,7 @@ define verdict
 	echo "$(1): $$(cat $(VERDICTS)/$(1))"
 endef
 
-.PHONY: signoff-subnet own-checks-subnet signoff-top own-checks-top
+.PHONY: signoff-subnet own-checks-subnet signoff-top own-checks-top handoff-subnet handoff-top handoff
 signoff-subnet: views-subnet
 	$(call verdict,signoff-subnet,signoff run signoff/fiord_subnet.toml -j $(SUBNET_SIGNOFF_JOBS))
 
@@ -347,9 +348,18 @@ own-checks-top: signoff-top signoff-subnet
 # The project's own checks alone, on the sign-off runs already made
 own-checks: own-checks-subnet own-checks-top
 
+# Hand-off views of each level from its final database, into build/handoff
+handoff-subnet: eco-subnet
+	$(call verdict,handoff-subnet,THREADS=$(HANDOFF_THREADS) VARIANT=$(VARIANT) scripts/handoff.sh fiord_subnet)
+
+handoff-top: route-top
+	$(call verdict,handoff-top,THREADS=$(HANDOFF_THREADS) VARIANT=$(VARIANT) scripts/handoff.sh fiord_slv)
+
+handoff: handoff-subnet handoff-top
+
 signoff:
 	@rm -rf $(VERDICTS); start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j 3 own-checks-subnet own-checks-top || true; \
+	$(MAKE) --no-print-directory -k -j 3 own-checks-subnet own-checks-top handoff-subnet handoff-top || true; \
 	status=0; \
 	echo "signoff: verdicts after $$(( $$(date +%s) - start )) s"; \
 	for item in $(SIGNOFF_ITEMS); do \
@@ -361,4 +371,4 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf $(ORFS_WORK) $(SUBNET_OUT) $(TOP_OUT) $(BUILD)/kit $(BUILD)/stamps
+	rm -rf $(ORFS_WORK) $(SUBNET_OUT) $(TOP_OUT) $(BUILD)/kit $(BUILD)/stamps $(BUILD)/handoff $(VERDICTS)
