@@ -239,12 +239,23 @@ boundary rows' w operations. The boundary rows have their own w chains, read row
 by row, so e leaves early.
 The other rows take their lower-triangle words from a column-major read stream,
 and each upper-triangle word is read once and feeds both the sweep of its 2 × 2
-block and the w chain of its row. Four staging banks write each block and its
-transpose into the other macro, one word a cycle (128 writes), and the pointer
-toggles after the last write. The corrections start after the toggle, or at once
-when no update was applied, link by link from k = 7 down to 0, with 8 reads and
-16 operations a link. Each voltage word leaves as soon as its own last
-correction can be read.
+block and the w chain of its row. The lower-triangle words are read from the
+start of the step, and the upper-triangle words only once the partition knows
+whether it applies an update (at once with ``valid`` = 0, else after the
+singular check), since the sweep needs them too. Four staging banks write each
+block and its transpose into the other macro, one word a cycle (128 writes), and
+the pointer toggles after the last write. The corrections start after the
+toggle, or at once when no update was applied, link by link from k = 7 down to
+0, with 8 reads and 16 operations a link. The corrections of link k follow those
+of the higher links and wait for ``i_k`` and for the v0 values of the rows they
+correct, but for no other link's current. Each voltage word leaves as soon as
+its own last correction can be read.
+
+Until the singular check an event is handled as an applied one. The partition
+reads the pivot entries and rows p and q and runs the ``cj`` chain, and these
+results are not used when the update turns out to be singular. The scalar
+chain then ends at the check, so no β is formed, and the partition goes on as
+with ``valid`` = 0.
 
 Schur unit
 ~~~~~~~~~~
@@ -282,6 +293,29 @@ therefore wait for their own entries' updates. When the lane is never stopped,
 the pivots' reciprocals start 2, 14, 26, 38, 53, 80, 116 and 162 cycles after
 the program starts, and the link currents leave 205 (k = 7) to 242 (k = 0)
 cycles after it starts (unit test of the Schur unit).
+
+Output order
+~~~~~~~~~~~~
+
+The collector sends the eight words of one partition at a time, in index order.
+When it is free, it takes the lowest-numbered partition whose first word is
+waiting. Partitions that finish in the same cycle therefore leave in subnetwork
+order, and a partition that finishes while the collector is busy can be overtaken
+by a lower-numbered one that finishes later. The interface leaves this order
+free, so you must not rely on it when you read the stream, but the testbench
+checks it in two kinds of step.
+
+On a map without links, the order and the count follow from the partitions'
+beats alone (see Cycle counts below).
+
+A partition with ``valid`` = 0 that holds one link end, and whose v0 values are
+all final before that link's current arrives, starts its corrections as the
+current arrives and finishes a fixed time later. When two such partitions hold
+their ends at the same local node and the lower-numbered one holds the higher
+link, its current arrives first, so it leaves first. The idle leaves of a star
+whose hub applies its update are such partitions, because the hub's e words
+wait for its ``cj`` sum, and the link currents come after the leaves' v0 values
+are final.
 
 Cycle counts
 ~~~~~~~~~~~~
@@ -328,6 +362,50 @@ it. Two lanes would be held to 400 cycles (2 MS/s), which their figures above
 also meet. The model shows where the plan's phase estimates are missed. The
 Schur lane carries 225 operations rather than about 183, so the link currents
 leave near cycles 265 to 305 rather than 165 to 240.
+
+On a map without links no partition waits for the Schur unit, and when no
+partition applies its update the count follows exactly from the partitions'
+beats. The reference model replays the beat rules above for an event with
+``valid`` = 0 or a singular one, and adds the fixed path around the partitions:
+
+- The partitions leave reset five cycles after ``rst_n`` rises. They compose a
+  beat in their second cycle out of reset and then in every other cycle with one
+  lane, or in every cycle with two.
+- The first beat of a step is the first one that ends six or more cycles after
+  the sampling edge (three cycles to the partitions' pins, then the pin register
+  and the start of the sequencer).
+- A voltage word is taken at the port eight cycles after the end of the cycle
+  that composes it. It reaches the operand stage three cycles after its
+  composition, passes the result queue and the pin register, and reaches
+  ``out_valid`` three cycles after it leaves the partition.
+- The collector sends one word a cycle from a partition whose words are waiting.
+
+The reference model gives these counts, with the same event in every partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event in each partition
+     - Beat of the last voltage word, one lane (first beat 0)
+     - RTL and model, one lane
+     - RTL and model, two lanes
+   * - ``valid`` = 0
+     - 197
+     - 464
+     - 292
+   * - Singular, to ground
+     - 204
+     - 478
+     - 294
+   * - Singular, between two nodes
+     - 199
+     - 468
+     - 292
+
+With one lane the count is one cycle longer when the first beat of the step can
+only end seven cycles after the sampling edge. The bench checks the count and
+the order of the partitions in every such step that runs without output
+backpressure, including a step that mixes the three events.
 
 Clocks, resets and modes
 ------------------------

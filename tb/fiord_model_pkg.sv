@@ -574,6 +574,432 @@ package fiord_model_pkg;
     state.reload = state.reload | result.reload;
   endfunction
 
+  // Beat schedule of a partition without links
+
+  // A word read in a beat joins its row queue four cycles after the beat's cycle. A c
+  // value is written five cycles after its operand stage, so a beat can first use it
+  // five beats later with one lane and nine with two. The other intervals are the
+  // sequencer's timers, six beats after a result's beat and three after the reciprocal's.
+  localparam int BEAT_CYCLES = (LANES == 1) ? 2 : 1;
+  localparam int QUEUE_BEATS = 4 / BEAT_CYCLES;
+  localparam int C_READY_BEATS = (LANES == 1) ? 5 : 9;
+  localparam int RESULT_BEATS = 6;
+  localparam int RECIP_BEATS = 3;
+  localparam int ROW_QUEUE_WORDS = 8;
+
+  // From the beat of a voltage word to the cycle in which the collector can send it
+  localparam int COLLECTOR_CYCLES = 6;
+
+  // From the collector's send to the edge that takes the word at the port
+  localparam int PORT_CYCLES = 2;
+
+  // From the sampling edge to the end of the earliest first beat of a step
+  localparam int START_CYCLES = 6;
+
+  typedef enum int {
+    SCALAR_IDLE,
+    SCALAR_T,
+    SCALAR_ALPHA,
+    SCALAR_DEN,
+    SCALAR_RECIP,
+    SCALAR_CHECK
+  } scalar_state_e;
+
+  typedef struct {
+    int row;
+    int col;
+    bit even_done;
+  } queued_word_t;
+
+  function automatic int first_row_from(logic [15:0] rows, int from);
+    for (int i = from; i < NODES_PER_SUBNET; i++) begin
+      if (rows[i]) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Next lower-triangle word of the given rows, column by column
+  function automatic bit next_lower_word(logic [15:0] rows, int col, int from, output int next_col, output int next_row);
+    bit found;
+    found = 1'b0;
+    next_col = 0;
+    next_row = 0;
+    for (int j = 6; j >= col; j--) begin
+      int row;
+      row = first_row_from(rows, (j == col && from > 2 * j + 2) ? from : 2 * j + 2);
+      if (row >= 0) begin
+        found = 1'b1;
+        next_col = j;
+        next_row = row;
+      end
+    end
+    return found;
+  endfunction
+
+  // Replay the beats of a partition without links whose event has valid = 0 or is
+  // singular, and give the beat of each voltage word. Before the check a singular event
+  // reads its pivot words and rows p and q and runs the c.j chain like an applied one.
+  function automatic bit voltage_beats(logic [63:0] event_value, logic singular, output int beats [8]);
+    /*verilator no_inline_task*/
+    logic [15:0] interior_rows;
+    logic valid;
+    logic ground;
+    bit decided;
+    int setup_count;
+    int setup_need;
+    int rows_count;
+    int rows_need;
+    logic [7:0] rows_read;
+    int rows_word;
+    bit rows_wait;
+    scalar_state_e scalar_state;
+    int scalar_ready;
+    int c_ready [NODES_PER_SUBNET];
+    int cj_count;
+    int cj_ready;
+    int lower_col;
+    int lower_row;
+    bit lower_done;
+    int upper_col;
+    int upper_block;
+    bit upper_half;
+    bit upper_done;
+    bit upper_turn;
+    bit w_done [NODES_PER_SUBNET];
+    int row_ready [NODES_PER_SUBNET];
+    bit v0_issued [NODES_PER_SUBNET];
+    int v0_ready [NODES_PER_SUBNET];
+    bit corrections_done;
+    int volt_word;
+    queued_word_t queue [$];
+    queued_word_t arriving [$];
+    int arriving_beat [$];
+
+    valid = event_value[63];
+    ground = event_value[40];
+    for (int m = 0; m < 8; m++) begin
+      beats[m] = -1;
+    end
+    if (valid && !singular) begin
+      return 1'b0;
+    end
+
+    interior_rows = 16'hFFFF;
+    decided = !valid;
+    setup_count = 0;
+    setup_need = ground ? 1 : 3;
+    rows_count = 0;
+    rows_need = !valid ? 0 : ground ? 8 : 16;
+    rows_read = '0;
+    rows_word = 0;
+    rows_wait = 1'b0;
+    scalar_state = !valid ? SCALAR_IDLE : ground ? SCALAR_DEN : SCALAR_T;
+    scalar_ready = 0;
+    cj_count = 0;
+    cj_ready = 0;
+    lower_done = !next_lower_word(interior_rows, 0, 2, lower_col, lower_row);
+    upper_col = 0;
+    upper_block = 0;
+    upper_half = 1'b0;
+    upper_done = 1'b0;
+    upper_turn = 1'b0;
+    for (int i = 0; i < NODES_PER_SUBNET; i++) begin
+      c_ready[i] = -1;
+      w_done[i] = 1'b0;
+      row_ready[i] = 0;
+      v0_issued[i] = 1'b0;
+      v0_ready[i] = 0;
+    end
+    corrections_done = 1'b0;
+    volt_word = 0;
+
+    for (int beat = 0; beat < 2048; beat++) begin
+      int free;
+      bit reader;
+      bit space;
+      bit take_setup;
+      bit take_rows;
+      bit take_scalar;
+      bit take_cj;
+      bit take_upper;
+      bit take_lower;
+      bit all_v0;
+      bit was_decided;
+      bit upper_order;
+      bit upper_ready;
+      int upper_row;
+      int word;
+      int odd_position;
+      int even_position;
+      int v0_rows [$];
+
+      // take the words that reach the queue before this beat
+      while (arriving.size() > 0 && arriving_beat[0] <= beat) begin
+        queue.push_back(arriving.pop_front());
+        void'(arriving_beat.pop_front());
+      end
+      space = queue.size() + arriving.size() < ROW_QUEUE_WORDS;
+      free = 2;
+      reader = 1'b0;
+      take_setup = 1'b0;
+      take_rows = 1'b0;
+      take_scalar = 1'b0;
+      take_cj = 1'b0;
+      take_upper = 1'b0;
+      take_lower = 1'b0;
+
+      // scalar chain
+      if (scalar_state != SCALAR_IDLE && beat >= scalar_ready && setup_count == setup_need) begin
+        take_scalar = 1'b1;
+        if (scalar_state != SCALAR_RECIP && scalar_state != SCALAR_CHECK) begin
+          free--;
+        end
+      end
+
+      // c.j chain until the check
+      if (valid && !decided && cj_count < NODES_PER_SUBNET && beat >= cj_ready && c_ready[cj_count] >= 0
+          && beat >= c_ready[cj_count] && free > 0) begin
+        take_cj = 1'b1;
+        free--;
+      end
+
+      // pivot words
+      if (valid && setup_count != setup_need) begin
+        reader = 1'b1;
+        take_setup = 1'b1;
+      end
+
+      // rows p and q, every other beat while lower words wait
+      word = 0;
+      while (word < 8 && rows_read[word]) begin
+        word++;
+      end
+      if (!ground && rows_count % 2 == 1) begin
+        word = rows_word;
+      end
+      if (!reader && rows_count < rows_need && (!rows_wait || lower_done || !space)) begin
+        if (!ground && rows_count % 2 == 0) begin
+          reader = 1'b1;
+          take_rows = 1'b1;
+        end else if (free == 2) begin
+          reader = 1'b1;
+          take_rows = 1'b1;
+          free = 0;
+          c_ready[2 * word] = beat + C_READY_BEATS;
+          c_ready[2 * word + 1] = beat + C_READY_BEATS;
+        end
+      end
+
+      // v0 of rows whose w is final
+      for (int i = 0; i < NODES_PER_SUBNET && free > 0; i++) begin
+        if (w_done[i] && beat >= row_ready[i] && !v0_issued[i] && decided) begin
+          v0_rows.push_back(i);
+          free--;
+        end
+      end
+
+      // upper words, in turn with lower words
+      upper_row = 2 * upper_block + int'(upper_half);
+      upper_order = lower_done || upper_block == 0 || lower_col > upper_block - 1
+                    || (lower_col == upper_block - 1 && lower_row > upper_row);
+      upper_ready = !upper_done && decided && space && upper_order;
+      if (!reader && upper_ready && (upper_turn || lower_done)) begin
+        reader = 1'b1;
+        take_upper = 1'b1;
+      end
+
+      // w terms, odd halves first
+      odd_position = -1;
+      even_position = -1;
+      foreach (queue[e]) begin
+        bit older_same;
+        older_same = 1'b0;
+        for (int o = 0; o < e; o++) begin
+          if (queue[o].row == queue[e].row) begin
+            older_same = 1'b1;
+          end
+        end
+        if (beat >= row_ready[queue[e].row]) begin
+          if (odd_position < 0 && queue[e].even_done) begin
+            odd_position = e;
+          end
+          if (even_position < 0 && !queue[e].even_done && !older_same) begin
+            even_position = e;
+          end
+        end
+      end
+      if (odd_position >= 0 && free > 0) begin
+        free--;
+      end else begin
+        odd_position = -1;
+      end
+      if (even_position >= 0 && free > 0) begin
+        free--;
+      end else begin
+        even_position = -1;
+      end
+
+      // lower words
+      if (!reader && !lower_done && space && !(upper_turn && upper_ready)) begin
+        reader = 1'b1;
+        take_lower = 1'b1;
+      end
+
+      // Send the voltage words once every v0 is final. The result queue holds all eight,
+      // so without links a voltage word never waits for room.
+      all_v0 = 1'b1;
+      for (int i = 0; i < NODES_PER_SUBNET; i++) begin
+        if (!v0_issued[i] || beat < v0_ready[i]) begin
+          all_v0 = 1'b0;
+        end
+      end
+      if (corrections_done && all_v0) begin
+        beats[volt_word] = beat;
+        volt_word++;
+        if (volt_word == 8) begin
+          return 1'b1;
+        end
+      end
+
+      // update the state at the end of the beat
+      was_decided = decided;
+      if (take_setup) begin
+        setup_count++;
+      end
+      if (take_rows) begin
+        rows_count++;
+        rows_read[word] = 1'b1;
+        rows_word = word;
+      end
+      if (take_scalar) begin
+        case (scalar_state)
+          SCALAR_T: scalar_state = SCALAR_ALPHA;
+          SCALAR_ALPHA: scalar_state = SCALAR_DEN;
+          SCALAR_DEN: scalar_state = SCALAR_RECIP;
+          SCALAR_RECIP: scalar_state = SCALAR_CHECK;
+          default: begin
+            scalar_state = SCALAR_IDLE;
+            decided = 1'b1;
+          end
+        endcase
+        scalar_ready = beat + (scalar_state == SCALAR_CHECK ? RECIP_BEATS : RESULT_BEATS);
+      end
+      if (take_cj) begin
+        cj_count++;
+        cj_ready = beat + RESULT_BEATS;
+      end
+      if (take_upper) begin
+        arriving.push_back('{upper_row, upper_col, 1'b0});
+        arriving_beat.push_back(beat + QUEUE_BEATS);
+        if (!upper_half) begin
+          upper_half = 1'b1;
+        end else begin
+          upper_half = 1'b0;
+          if (upper_block != upper_col) begin
+            upper_block++;
+          end else if (upper_col != 7) begin
+            upper_block = 0;
+            upper_col++;
+          end else begin
+            upper_done = 1'b1;
+          end
+        end
+      end
+      if (take_lower) begin
+        arriving.push_back('{lower_row, lower_col, 1'b0});
+        arriving_beat.push_back(beat + QUEUE_BEATS);
+        lower_done = !next_lower_word(interior_rows, lower_col, lower_row + 1, lower_col, lower_row);
+      end
+      if (even_position >= 0) begin
+        queue[even_position].even_done = 1'b1;
+        row_ready[queue[even_position].row] = beat + RESULT_BEATS;
+      end
+      if (odd_position >= 0) begin
+        row_ready[queue[odd_position].row] = beat + RESULT_BEATS;
+        if (queue[odd_position].col == 7) begin
+          w_done[queue[odd_position].row] = 1'b1;
+        end
+        queue.delete(odd_position);
+      end
+      foreach (v0_rows[x]) begin
+        v0_issued[v0_rows[x]] = 1'b1;
+        v0_ready[v0_rows[x]] = beat + RESULT_BEATS;
+      end
+      rows_wait = take_rows;
+      if (take_upper) begin
+        upper_turn = 1'b0;
+      end else if (take_lower) begin
+        upper_turn = 1'b1;
+      end
+      if (was_decided) begin
+        corrections_done = 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The partitions leave reset five cycles after rst_n rises and compose their first beat
+  // in their second cycle out of reset. edges_after_release counts the clock edges from
+  // the first one after rst_n rises to the sampling edge of the step.
+  function automatic int first_beat_cycle(longint edges_after_release);
+    int offset;
+    offset = int'(edges_after_release % longint'(BEAT_CYCLES));
+    return offset == 0 ? START_CYCLES : START_CYCLES + BEAT_CYCLES - offset;
+  endfunction
+
+  // Count a step on a map without links from the beats of its partitions. The collector
+  // sends one partition's eight words at a time, and when it is free it takes the
+  // lowest-numbered partition whose first word waits. first_beat is the cycle, after the
+  // sampling edge, that ends the partitions' first beat of the step.
+  function automatic int no_link_step_cycles(frame_t frame, logic [SUBNETS-1:0] singular, int first_beat,
+                                             output int order [SUBNETS]);
+    /*verilator no_inline_task*/
+    int ready [SUBNETS][8];
+    bit sent [SUBNETS];
+    int beats [8];
+    int cycle;
+
+    for (int s = 0; s < SUBNETS; s++) begin
+      if (!voltage_beats(frame[s], singular[s], beats)) begin
+        return -1;
+      end
+      for (int m = 0; m < 8; m++) begin
+        ready[s][m] = first_beat + BEAT_CYCLES * beats[m] + COLLECTOR_CYCLES;
+      end
+      sent[s] = 1'b0;
+    end
+
+    // drain the partitions one at a time
+    cycle = 0;
+    for (int n = 0; n < SUBNETS; n++) begin
+      int pick;
+      int earliest;
+      pick = -1;
+      earliest = -1;
+      for (int s = 0; s < SUBNETS; s++) begin
+        if (!sent[s] && (earliest < 0 || ready[s][0] < earliest)) begin
+          earliest = ready[s][0];
+        end
+      end
+      if (earliest > cycle) begin
+        cycle = earliest;
+      end
+      for (int s = SUBNETS - 1; s >= 0; s--) begin
+        if (!sent[s] && ready[s][0] <= cycle) begin
+          pick = s;
+        end
+      end
+      order[n] = pick;
+      sent[pick] = 1'b1;
+      for (int m = 0; m < 8; m++) begin
+        cycle = (ready[pick][m] > cycle ? ready[pick][m] : cycle) + 1;
+      end
+    end
+    return cycle - 1 + PORT_CYCLES;
+  endfunction
+
   // Test networks
 
   function automatic logic [31:0] next_random(inout logic [31:0] seed);

@@ -135,6 +135,17 @@ module fiord_tb;
   bit ready_pending = 1'b0;
   longint release_cycle = 0;
 
+  // Model count and order of a step without links
+  int model_cycles = -1;
+  int model_order [SUBNETS];
+  int partition_order [SUBNETS];
+  int partitions_seen = 0;
+
+  // Idle leaves that must leave in the order of their links
+  bit twin_check = 1'b0;
+  int twin_first = -1;
+  int twin_second = -1;
+
   // Expected registers
   bit ctrl_run = 1'b0;
   logic [7:0] exp_flags = '0;
@@ -299,6 +310,8 @@ module fiord_tb;
       seen = '0;
       words = 0;
       subnet_words = 0;
+      partitions_seen = 0;
+      predict_step();
       step_backpressure = 1'b0;
       steps_started++;
     end
@@ -319,6 +332,66 @@ module fiord_tb;
     if (expected.drift != 0) exp_flags[7] = 1'b1;
     note($sformatf("step %0d done in %0d cycles%s", steps_done, last_cycles,
                    step_backpressure ? " with output backpressure" : ""));
+    if (!step_backpressure) begin
+      check_model_step();
+    end
+    check_twins();
+  endfunction
+
+  // Predict a step on a map without links in which no partition applies its update
+  function automatic void predict_step();
+    model_cycles = -1;
+    for (int k = 0; k < LINKS; k++) begin
+      if (model.link_nodes[k][31]) begin
+        return;
+      end
+    end
+    model_cycles = no_link_step_cycles(staged_frame, expected.singular,
+                                       first_beat_cycle(start_cycle - (release_cycle + 1)), model_order);
+  endfunction
+
+  function automatic string order_text(int order [SUBNETS]);
+    string text;
+    text = "";
+    for (int n = 0; n < SUBNETS; n++) begin
+      text = {text, $sformatf(" %0d", order[n])};
+    end
+    return text;
+  endfunction
+
+  function automatic void check_model_step();
+    if (model_cycles < 0) begin
+      return;
+    end
+    if (last_cycles != longint'(model_cycles)) begin
+      fail($sformatf("step %0d without links: %0d cycles, the beat model gives %0d", steps_done, last_cycles,
+                     model_cycles));
+    end
+    if (partition_order != model_order) begin
+      fail($sformatf("step %0d without links: partitions left in the order%s, the beat model gives%s", steps_done,
+                     order_text(partition_order), order_text(model_order)));
+    end
+    note($sformatf("step %0d matches the beat model: %0d cycles, partitions%s", steps_done, model_cycles,
+                   order_text(model_order)));
+  endfunction
+
+  function automatic void check_twins();
+    int first_position;
+    int second_position;
+    if (!twin_check) begin
+      return;
+    end
+    first_position = -1;
+    second_position = -1;
+    for (int n = 0; n < SUBNETS; n++) begin
+      if (partition_order[n] == twin_first) first_position = n;
+      if (partition_order[n] == twin_second) second_position = n;
+    end
+    if (first_position < 0 || second_position < first_position) begin
+      fail($sformatf("step %0d: subnetwork %0d left after subnetwork %0d, whose link current comes later",
+                     steps_done, twin_first, twin_second));
+    end
+    note($sformatf("step %0d: subnetwork %0d left before subnetwork %0d", steps_done, twin_first, twin_second));
   endfunction
 
   function automatic void take_output_word();
@@ -335,6 +408,10 @@ module fiord_tb;
     end
     if (subnet_words == 0) begin
       current_subnet = index / 8;
+      if (partitions_seen < SUBNETS) begin
+        partition_order[partitions_seen] = current_subnet;
+      end
+      partitions_seen++;
     end
     if (index / 8 != current_subnet || index % 8 != subnet_words) begin
       fail($sformatf("word %0d breaks the index order of subnetwork %0d", index, current_subnet));
@@ -990,6 +1067,68 @@ module fiord_tb;
     run_rotations("idle star on high nodes", links, events, 0, 0);
   endtask
 
+  // A star whose hub applies its update, with two idle leaves that differ only in their
+  // link. The hub's e words wait for its c.j sum, so the link currents reach the idle
+  // leaves after their v0 values are final.
+  task automatic run_twin_star();
+    frame_t frame;
+    int leaf_of [LINKS] = '{7, 7, 6, 5, 2, 4, 3, 1};
+    write_ctrl(1'b0, 8'd16);
+    for (int k = 0; k < LINKS; k++) begin
+      model.link_nodes[k] = link_word(1'b1, k, 16 * leaf_of[k] + (k == 3 || k == 4 ? 6 : random_node(0)));
+    end
+    bulk_pclk(1'b1);
+    write_link_map();
+    bulk_pclk(1'b0);
+    write_ctrl(1'b1, 8'd16);
+    frame = make_frame();
+    for (int s = 0; s < SUBNETS; s++) begin
+      frame[s] = event_word(1'b1, switch_ground[s], switch_p[s], switch_q[s], switch_g[s]);
+    end
+    frame[2] = idle_event();
+    frame[5] = idle_event();
+    find_twins(frame);
+    twin_check = 1'b1;
+    run_frame(frame, "star with two idle leaves");
+    twin_check = 1'b0;
+  endtask
+
+  // Find two idle partitions that each hold one link end, at the same local node, where
+  // the lower-numbered one has the higher link
+  function automatic void find_twins(frame_t frame);
+    int link_of [SUBNETS];
+    int node_of [SUBNETS];
+    int count [SUBNETS];
+    twin_first = -1;
+    twin_second = -1;
+    for (int s = 0; s < SUBNETS; s++) begin
+      count[s] = 0;
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      if (model.link_nodes[k][31]) begin
+        for (int end_index = 0; end_index < 2; end_index++) begin
+          int node;
+          node = end_index == 0 ? int'(model.link_nodes[k][6:0]) : int'(model.link_nodes[k][14:8]);
+          count[node / 16]++;
+          link_of[node / 16] = k;
+          node_of[node / 16] = node % 16;
+        end
+      end
+    end
+    for (int a = 0; a < SUBNETS; a++) begin
+      for (int b = a + 1; b < SUBNETS; b++) begin
+        if (!frame[a][63] && !frame[b][63] && count[a] == 1 && count[b] == 1 && node_of[a] == node_of[b]
+            && link_of[a] > link_of[b] && twin_first < 0) begin
+          twin_first = a;
+          twin_second = b;
+        end
+      end
+    end
+    if (twin_first < 0) begin
+      fail("the step has no idle leaves that differ only in their link");
+    end
+  endfunction
+
   task automatic test_workload(input string map);
     int steps;
     int recorded;
@@ -1008,6 +1147,8 @@ module fiord_tb;
     if (map == "star") begin
       rotate_stars();
       check_status("after the moved stars", 1'b1);
+      run_twin_star();
+      check_status("after the star with idle leaves", 1'b1);
     end
     $display("FIGURE solve_cycles %0d", max_cycles);
   endtask
@@ -1677,9 +1818,48 @@ module fiord_tb;
     check_inverse(0, 32);
   endtask
 
+  // Steps without links whose updates are singular or absent, against the beat model.
+  // Nodes 3, 7 and 11 hold exactly 1 on the diagonal, so a ground event of -1 there
+  // has a zero denominator, and NaN and infinite conductances make the others singular.
+  task automatic check_beat_model();
+    frame_t frame;
+    events_enabled = 1'b0;
+    run_model_frame(make_frame(), "no events");
+    frame = make_frame();
+    for (int s = 0; s < SUBNETS; s++) begin
+      frame[s] = event_word(1'b1, 1'b1, 3 + 4 * (s % 3), 0, s % 2 ? 32'hBF80_0000 : FP_QNAN);
+    end
+    run_model_frame(frame, "singular ground events");
+    frame = make_frame();
+    for (int s = 0; s < SUBNETS; s++) begin
+      frame[s] = event_word(1'b1, 1'b0, s, (5 * s + 3) % 16, s % 2 ? 32'h7F80_0000 : FP_QNAN);
+    end
+    run_model_frame(frame, "singular switch events");
+    frame = make_frame();
+    for (int s = 0; s < SUBNETS; s++) begin
+      frame[s] = s % 3 == 1 ? idle_event() : event_word(1'b1, s % 3 == 0, 2 * s, s, FP_QNAN);
+    end
+    run_model_frame(frame, "mixed singular and absent events");
+    check_status("after the singular updates", 1'b1);
+
+    // clear the reload bits of the singular updates
+    write_ctrl(1'b0, 8'd16);
+    commit(8'hFF);
+    clear_status();
+    write_ctrl(1'b1, 8'd16);
+  endtask
+
+  task automatic run_model_frame(input frame_t frame, input string what);
+    run_frame(frame, what);
+    if (model_cycles < 0 || step_backpressure) begin
+      fail($sformatf("%s: the step was not checked against the beat model", what));
+    end
+  endtask
+
   task automatic test_arithmetic();
     build_isolated_networks();
     configure("none", 8'd16);
+    check_beat_model();
     check_cancellation();
     sweep_seeds();
     check_large_denominators();
