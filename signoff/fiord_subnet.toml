@@ -24,6 +24,10 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
 
+[[retimed]]
+registers = ["u_lanes.g_lane[0].issue_valid", "u_lanes.slots[129]", "u_sequencer.g_pipe_one.a_slots[129]"]
+reason = "synthesis merges these with registers of equal next state, so no register of their names is left; the lane's issue flag is the valid bit of its tag register"
+
 # Partition port budgets, derived in the specification (Partition budgets):
 # the top's register and route take 750 ps of the period
 [[timing.port]]

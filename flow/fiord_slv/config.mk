@@ -75,6 +75,11 @@ export PLACE_DENSITY = 0.60
 # Once it is built, the chains are re-stitched in the tree's order (cts_post.tcl).
 export FIORD_CTS_DETACH = fakeram7_128x64
 export POST_CTS_TCL = $(FIORD_FLOW)/fiord_slv/cts_post.tcl
+# Once the tree is built, each partition's clock pin may get a buffer of its own, fed from the tree
+# net within this distance (um) whose arrival best offsets the partition's own latency
+# (partition_clock.tcl)
+export FIORD_PARTITION_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export FIORD_PARTITION_CLOCK_REACH = 150
 # Buffer long clock wires while the tree is built, so that balancing counts them: the west strip's
 # leaves hang 80 to 160 um from the tree's levels, and buffered only by the repair after balancing
 # they were clocked about 240 ps late (run T12)

@@ -1,5 +1,8 @@
 # Top clock tree hook
 
+# Give the partitions' clock pins buffers fed where their first flops meet the registers' mean
+source $::env(FIORD_FLOW)/fiord_slv/partition_clock.tcl
+
 # Re-stitch the chains along the built tree, then mend the new chain ends' wires
 source $::env(FIORD_FLOW)/scripts/scan_order.tcl
 estimate_parasitics -placement

@@ -75,3 +75,17 @@ foreach row [$block getRows] {
       $orient HORIZONTAL $remaining $site_width
   }
 }
+
+# Keep cells out of the west channel between the two west partitions and out of its crossing with
+# the channel east of them. It carries the streams from the west strip to the centre tile, and the
+# cells that the placer put into it took the tracks that the ports of the two partitions need to
+# cross it (run T14: 149 global-route overflows, all at its mouth). A soft blockage still lets the
+# legalizer put buffers there.
+set x0 [expr { [$die xMin] + $strip }]
+set x1 [expr { $x0 + $tile_width + $channel }]
+set y0 [expr { [$die yMin] + $edge + $tile_height }]
+set y1 [expr { $y0 + $channel }]
+set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+$blockage setSoft
+puts [format "floorplan: soft blockage over the west channel, %.2f to %.2f um by %.2f to %.2f um" \
+  [expr { double($x0) / $dbu }] [expr { double($x1) / $dbu }] [expr { double($y0) / $dbu }] [expr { double($y1) / $dbu }]]

@@ -9,13 +9,21 @@ foreach lib $::env($libs_name) {
 }
 read_db $::env(FIORD_ARRIVAL_ODB)
 
-# Read the extraction, else estimate from placement with clock wires on M5
+# Read the extraction, else estimate from global routing or from placement with clock wires on M5
+set source placement
 if { [info exists ::env(FIORD_ARRIVAL_SPEF)] && $::env(FIORD_ARRIVAL_SPEF) ne "" } {
   read_spef $::env(FIORD_ARRIVAL_SPEF)
+  set source extracted
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
+  if { [info exists ::env(FIORD_ARRIVAL_GLOBAL_ROUTE)] && $::env(FIORD_ARRIVAL_GLOBAL_ROUTE) eq "1" } {
+    estimate_parasitics -global_routing
+    set source "global routing estimate"
+  } else {
+    estimate_parasitics -placement
+    set source "placement estimate"
+  }
 }
 set ::clock_tree_built 1
 source $::env(FIORD_SDC)
@@ -64,7 +72,7 @@ foreach lib $::env($libs_name) {
 set internal [view_latency $view]
 
 set report [open $::env(FIORD_ARRIVAL_REPORT) w]
-puts $report "Corner $corner, [expr { [info exists ::env(FIORD_ARRIVAL_SPEF)] && $::env(FIORD_ARRIVAL_SPEF) ne "" ? "extracted" : "placement estimate" }]"
+puts $report "Corner $corner, $source"
 puts $report [format "Top registers on clk: %d, mean %.1f ps, first %.1f, last %.1f, 5%% %.1f, 95%% %.1f" $count $mean \
   [lindex $registers 0] [lindex $registers end] [lindex $registers [expr { $count / 20 }]] \
   [lindex $registers [expr { $count * 19 / 20 }]]]
