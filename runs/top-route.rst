@@ -289,3 +289,108 @@ in a folder of its own)::
     PASS  bench        12 of 12 items passed
     PASS  coverage     lines 99.802 % (2518 of 2523), branches 99.382 % (1125 of 1132)
     PASS  mutants      29 of 30 caught (1 others proved equivalent); control 19 of 20
+
+T14: the collector's send registers, the partitions' clock, and overflow at the west channel
+---------------------------------------------------------------------------------------------
+
+Commit 28c8a0c (flow files as in 624fa80), ``make route-top`` on 10 threads,
+on the views of P10. Every stage ran under ``make`` from an empty build folder,
+except that the placement stamp was rewritten by hand: the placement had run
+while the working tree still held two settings of a clock-tree step that was
+then taken out again, and placement reads neither.
+
+Placement (10.5 minutes) read WNS −69.5 ps on the estimate, 83,162 cells. Before
+this run, a hand trial of the placement had read the collector's worst path::
+
+    g_port[2].u_port/read_q[0] -> ... u_up_router/_85_ -> u_collector select and 8:1 mux (1,050 ps)
+      -> u_collector/place16825 (BUFx5, 33.7 fF of wire, 145 ps) -> u_collector/send_data[23]/D   -1.6 ps
+
+The placer had drawn about half of the 72 send registers (x = 17 to 86 µm) toward
+their five loads each in the west strip, so the long wire fell inside the select
+path ahead of the register. ``flow/fiord_slv/collector_place.tcl`` (after global
+placement) moves the send registers and their reset gates back to the median of
+the collector's other cells::
+
+    collector: 72 send registers and 61 reset gates moved to (238.16, 169.50), up to 231.7 um
+    u_collector/send_data[23]/D                   +133.7 ps (was -1.6)
+    u_collector/send_valid -> u_stream_out/...    +421.8 ps (the registers' own paths to the strip)
+
+The worst placed paths are now the Schur unit's reciprocal alone, as in T12.
+
+The tree (9.4 minutes) and its repair::
+
+    scan order: 8060 of 8973 hops inside one leaf, 140 scan buffers removed
+    Found 750 endpoints with hold violations.  Inserted 692 hold buffers.
+    max displacement 68.0 u
+    worst slack max 31.30     worst slack min 14.99      (ps, placement estimate)
+
+Global routing then failed on congestion after its 30 extra iterations
+(15.3 minutes)::
+
+    M4             1683122        271505           16.13%             3 /  0 /  7
+    M5             1619868        184606           11.40%             0 /  6 / 51
+    M7             2303410         28594            1.24%             0 /  5 / 77
+    Total         10573226       1338685           12.66%             5 / 11 / 149
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Every overflowed cell of the last congestion report lay at (172.7, 151.6) µm,
+the east end of the channel between the two west partitions, on nets of
+``u_stream_in``, ``g_port[0]``, ``g_port[7]`` and ``head_data``. That channel
+carries the streams between the west strip and the centre tile, and the layout
+picture shows it filled with the stream units' cells along its length and at its
+crossing with the channel east of the west partitions; the two partitions' ports
+cross it there. Fix: a soft placement blockage over that channel and its
+crossing (``flow/fiord_slv/floorplan.tcl``), so that the stream registers stay in
+the strip as the floorplan intends and the channel carries wires.
+
+Clock arrival at the partitions
+-------------------------------
+
+``flow/scripts/report_clock_arrival.tcl`` reads one corner a session, takes
+every register clock pin's arrival on ``clk`` (midway between early and late),
+and adds to each partition's clock pin the latency inside the partition, the mean
+of the clock tree path arcs of its view (254.9 ps slow, 157.1 ps fast; the
+view's own arcs run from 222.3 to 287.5 ps slow and 138.6 to 175.6 ps fast). On
+T14's tree (placement estimate)::
+
+                      slow                          fast
+    top registers     mean 783.7 (749.0 to 856.8)   mean 490.4 (462.8 to 552.3)
+    partition   pin   first flops  from mean        pin   first flops  from mean
+    u_subnet_0  492.6  747.5        -36.2           323.4  480.5        -9.9
+    u_subnet_1  416.6  671.5       -112.2           294.9  452.1       -38.3
+    u_subnet_2  449.7  704.6        -79.2           311.5  468.6       -21.8
+    u_subnet_3  484.5  739.4        -44.4           369.9  527.0       +36.6
+    u_subnet_4  440.3  695.2        -88.5           294.9  452.0       -38.4
+    u_subnet_5  429.6  684.5        -99.2           311.9  469.0       -21.4
+    u_subnet_6  467.2  722.1        -61.6           332.6  489.7        -0.6
+    u_subnet_7  471.1  726.0        -57.8           336.5  493.6        +3.2
+
+The tree builder splits ``clk`` into a register tree (``clk_regs``) and a tree
+for the eight partitions, and balances the two with the partitions' latency from
+their views ("Balancing latency for clock clk"), at one corner. The partitions'
+branches end in unbuffered wires of up to 140 µm (``u_subnet_5``: from
+``clkbuf_leaf_13_clk`` at (312, 181) to its pin at (354, 84)), whose delay does
+not scale with the corner as the cells' does. So the partitions come out 36 to
+112 ps early at the slow corner and between 38 ps early and 37 ps late at the
+fast one, and the spread between the corners is largest where the branch wire is
+longest (``u_subnet_3``: −44 ps slow, +37 ps fast). Global routing lengthens
+those wires further, which is why T11 and T13 saw the partitions' first flops
+late at the fast corner on global routing's parasitics.
+
+Fix (``flow/fiord_slv/partition_clock.tcl``, after the tree): each partition's
+clock pin gets a buffer beside it, fed from the free-running tree net whose
+driver's arrival, plus the buffer's delay, the wire to it (counted by its length
+squared) and the partition's latency, comes nearest the registers' mean at the
+fast corner, where hold is checked, with the slow corner counting a tenth; a
+partition stays on its own net where no net beats it. On a copy of the tree
+(placement estimate) it moved four partitions::
+
+    u_subnet_0  -35.8 / -9.4   ->  +2.2 / +1.0     (slow / fast, ps from the mean)
+    u_subnet_1  -111.1 / -37.4 ->  -60.0 / -14.1
+    u_subnet_2  -78.0 / -20.8  ->  -60.2 / -14.3
+    u_subnet_4  -87.7 / -37.6  ->  -0.7 / +8.2
+    u_subnet_3, 5, 6, 7 kept   (u_subnet_3 +37.5 ps at the fast corner remains)
+
+Earlier forms of the step, which hung the pin itself on the best net or tried
+three nets each with the parasitics estimated again, either hung partitions on
+long wires (+93 to +335 ps) or took 16 to 22 minutes; they were not kept.

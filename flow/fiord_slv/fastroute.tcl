@@ -8,8 +8,9 @@ set_routing_layers -signal M2-M8
 set_routing_layers -clock M4-M7
 # Set the derating after the layers: an adjustment on a layer above the top routing layer is dropped.
 set_global_routing_layer_adjustment M2-M7 0.25
-# Keep less in reserve on the upper vertical and horizontal layers. Global routing overflowed there
-# only where the partitions' pin corners meet the channels and at the channel mouths on the north
-# edge (M5 and M7 with up to 7 tracks short, runs T14 and T15), where no cell pins need the reserve.
+# Keep less in reserve on M5 to M7. Global routing overflowed only on M5 to M7, where the partitions'
+# pin corners meet the channels and at the channel mouths on the north edge (up to 7 tracks short,
+# runs T14 and T15), and the reserve on those layers serves the detailed router's vias and spacing,
+# which few standard-cell pins below them need there.
 set_global_routing_layer_adjustment M5-M7 0.15
 set_global_routing_layer_adjustment M8 1.0
