@@ -175,3 +175,45 @@ bench,coverage,mutants -j 3``, in a folder of its own)::
     PASS  mutants      29 of 30 caught (1 others proved equivalent); control 18 of 20
 
 The layout checks do not read the testbench.
+
+P10: the partition from an empty build folder
+---------------------------------------------
+
+Commit 3ed53fa, whose partition flow is that of P9, built by ``make
+views-subnet`` on 8 threads from an empty build folder, every stage under
+``make``. Stage times: synthesis 161 s, placement 465 s, clock tree to GDS
+3,602 s (tree 8.8 minutes, global route 5.4, detailed route 42.4), ECO round
+1,389 s, views 128 s. The detailed route, pass by pass::
+
+    pass        0       1       2      3     4    5    6
+    violations  21,354  2,073   1,463  27    2    2    0
+    minutes     11.9    13.0    8.9    3.6   0.2  0    0.7
+
+Two thirds of the first pass's violations are on M2 (end-of-line keep-out 5,961,
+re-checks 4,510, shorts 2,001, end-of-line 1,071, spacing 501), the layer that
+reaches the cells' pins; its peak memory was 24.6 GB. The ECO round's reroute
+of 189 nets ran the router's passes over the whole block again (3,045, then
+152, 4 and 0 violations).
+
+The layout reproduces P9 exactly: every figure of the sign-off run below equals
+P9's. ``signoff run signoff/fiord_subnet.toml -j 2 --record`` (from a clean
+checkout of 3ed53fa, 82 minutes)::
+
+    SIGNOFF FAIL fiord_subnet (not signed off): 26 passed; failed: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    FAIL  rtl          5 of 6 items passed
+          fail registers: 2 of 8417 registers' next states differ from the RTL: u_lanes.g_lane[0].issue_a[31], u_lanes.g_lane[0].u_fma.valid_1
+          note: 3 registers of the RTL have no partner: u_lanes.g_lane[0].issue_valid, u_lanes.slots[129], u_sequencer.g_pipe_one.a_slots[129]
+          note: every difference comes through those registers
+    setup +35.234 ps, hold +7.194 ps, IR drop 0.259%, power 20.81 mW, 84,232 placed cells, DRC 0 and 0
+
+The lock item was not applicable because the clean checkout stood outside the
+workspace that holds the lock; the same check passes in the working checkout.
+The ``rtl`` check is the sign-off command's comparison of the final netlist with
+the RTL, register by register, which P9 passed under an earlier version of the
+command. Synthesis merged three registers with others of equal next state (the
+lane's issue flag is the valid bit of its tag register, ``issue_valid <=
+beat_valid && op.valid`` in both), so the netlist has no register of their
+names. They are now listed under ``[[retimed]]`` in the partition's sign-off
+configuration, as the command's own note proposes. The mutant item of this run
+read the testbench of 3ed53fa, on which mutants 26 and 108 still survived; the
+bench of 24f1b68 catches both (30 of 30 and 19 of 20).

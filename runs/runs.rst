@@ -267,6 +267,42 @@ routing.
      - not run
      - 82,931
      - 10,935
+   * - P10
+     - 3ed53fa
+     - ``fiord_subnet``
+     - 1
+     - GDS; SIGNOFF FAIL on ``rtl`` alone (see its record)
+     - +35.2
+     - 0
+     - +7.2
+     - 0
+     - 0 + 0
+     - 84,232
+     - 10,434
+   * - T14
+     - 28c8a0c
+     - ``fiord_slv``
+     - 1
+     - global route (failed, congestion)
+     - −69.5 [#est]_
+     - −4.78 [#est]_
+     - +15.0 [#est]_
+     - 149
+     - not run
+     - 83,162
+     - 10,974
+   * - T15
+     - d4dcdd8 [#hand]_
+     - ``fiord_slv``
+     - 1
+     - global route (failed, congestion)
+     - −7.8 after the tree's repair (one port, ``scan_out[357]``)
+     - not read
+     - +14.8 [#est]_
+     - 150; 0 with the upper layers at 0.15
+     - not run
+     - not read
+     - not read
 
 .. [#wt] Run on the working tree while the RTL was still being written, so the
    commit named is the last one before the run.
@@ -275,12 +311,14 @@ routing.
    partitions' final views.
 .. [#grt] The flow's repair after global routing, on global routing's parasitics:
    where it ended, before detailed routing. Cells and cell area are those placed.
-.. [#hand] Run by hand in a separate work area on T12's placement, with the
-   setting that the commit named then added; not a ``make`` stage.
+.. [#hand] Run by hand in a separate work area, not as a ``make`` stage: T13 on
+   T12's placement with the setting that the commit named then added; T15 from
+   the floorplan on with the settings of the commit named, up to its clock-tree
+   step and blockage, before the upper layers' adjustment.
 .. [#lost] The machine was replaced during the whole run on P7, and its results
    were lost; the flow's own figures of the round are in ``partition-route.rst``.
 
 Records: ``first-synthesis.rst`` (P1, P2, T1 and the lane count),
 ``partition-placement.rst`` (P3 and P4), ``shorter-step.rst`` (P5 and T3),
 ``top-floorplan.rst`` (the top's floorplan on T3, through tap cells) and
-``partition-route.rst`` (P6 to P9) and ``top-route.rst`` (T6 to T13).
+``partition-route.rst`` (P6 to P10) and ``top-route.rst`` (T6 to T16).

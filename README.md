@@ -15,7 +15,7 @@ The picture is the routed partition of run P8 (one lane): cells coloured by unit
 grey, the two SRAMs at the north-east corner with eight free rows between them and their
 pin edges facing the logic. P9's layout has the same floorplan.
 
-**State.** The partition is signed off: run P9 gives SIGNOFF PASS at commit 5d81104 (on the RTL frozen at c2fb75b), and the project's own checks that need only the partition (scan flush, cell-list audit, floorplan check, four-state RTL simulation) pass on it. The top is not signed off. Run T12 (commit 5d81104, `make place-top route-top`) took it through the clock tree with 770 hold buffers, legalized in the normal window, and through global routing without overflow and without `-allow_congestion`; its repair after global routing left setup −91.9 ps and hold −138.1 ps on the flow's estimate, because the stream registers in the west strip are clocked about 240 ps late (runs/top-route.rst). The top's whole `signoff run`, flat timing across both levels, the top's scan flush, four-state gate simulation and audit are not run on a routed top yet, and the `fiord_slv` rows of `signoff/pending` stand for them.
+**State.** The partition is signed off: run P9 gives SIGNOFF PASS at commit 5d81104 (on the RTL frozen at c2fb75b). Run P10 rebuilt it under `make` from an empty build folder at commit 3ed53fa and reproduced every layout figure of P9 exactly; its whole `signoff run`, under version 1.6d of the sign-off command, passed 26 checks and failed one, `rtl`, which newly compares the final netlist with the RTL register by register and found no partner for three registers that synthesis had merged. They are now listed as retimed (2391aaf), and that check has to be run again. The project's own checks that need only the partition (scan flush, cell-list audit, floorplan check, four-state RTL simulation) pass on P10. The top is not signed off and has no routed database. Run T14 (`make route-top`, 28c8a0c) met setup and hold after the clock tree's repair (+31.3 ps and +15.0 ps on the estimate, 692 hold buffers) and then failed global routing on congestion (149 overflows, all at the mouth of the channel between the west partitions). The fixes (a soft blockage over that channel, less routing reserve on M5 to M7) route T14's and the trial T15's trees globally without overflow. Run T16 (`make route-top` at 2391aaf) was still running when these figures were written. The top's whole `signoff run`, flat timing across both levels, the top's scan flush, four-state gate simulation and audit have not run on a routed top, and the `fiord_slv` rows of `signoff/pending` stand for them.
 
 **RTL freeze.** The RTL is frozen at commit c2fb75b. Its logic is that of 5c40f5b with
 the Schur unit's reciprocal split into seven cycles, because the top's worst placed
@@ -30,25 +30,25 @@ runs/signoff.csv the figures that `signoff run --record` wrote.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Solve cycles, every link map | 800 (one lane) | 620 ring, 722 star | signoff bench on c2fb75b (T12 RTL), and P9 | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | P9, 5d81104 | met |
-| Partition size | 160,000 cells | 82,770 after synthesis, 75,035 logic cells (buffers and ties aside), 84,232 placed | P9, 5d81104 | met; about 80,000 planned |
+| Solve cycles, every link map | 800 (one lane) | 620 ring, 722 star | signoff bench on c2fb75b (T12 RTL), P9 and P10 | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (P9); 26 passed and `rtl` failed on three merged registers under the command's version 1.6d (P10) | P9, 5d81104; P10, 3ed53fa | met at P9; P10's `rtl` to be run again with the retimed list |
+| Partition size | 160,000 cells | 82,770 after synthesis, 75,035 logic cells (buffers and ties aside), 84,232 placed | P9, 5d81104; the same in P10 | met; about 80,000 planned |
 | Partition outline | die at most 20,730 µm² | 143.938 µm square (20,718 µm²), core 141.75 µm square; utilization 55.9% routed | P9, 5d81104 | met |
 | Partition setup, SS, 800 MHz | slack ≥ 0 | +35.2 ps (func), +6.19 ns (shift) | P9 sign-off, 5d81104 | met |
 | Partition hold, FF | slack ≥ 0 | +7.2 ps (func and shift) | P9 sign-off, 5d81104 | met |
 | Partition static IR drop | 1.0% | 0.26% | P9 sign-off, 5d81104 | met |
 | Partition DRC, router markers | 0 | 0 and 0 | P9 sign-off, 5d81104 | met |
 | Partition power (workload, TT) | reported | 20.81 mW, 8.56 mW of it in the SRAMs | P9 sign-off, 5d81104 | |
-| Top sign-off | SIGNOFF PASS | not run on a routed top yet; T12 is routing | T12, 5d81104 | open |
-| Top size | 160,000 cells | 83,445 cells in the synthesis report (the eight partition instances among them); 82,931 placed, partitions apart | T12, 5d81104 | met on those counts; the sign-off size check not run at this commit |
-| Top setup and hold | slack ≥ 0 | placement estimate WNS −70.8 ps; after the tree's repair +6.7 ps and +15.0 ps (estimate); after global routing's repair −91.9 ps and −138.1 ps (estimate, west strip clocked late) | T12, 5d81104 | open |
+| Top sign-off | SIGNOFF PASS | not run: no routed top yet | T14, 28c8a0c; T16 running at 2391aaf | open |
+| Top size | 160,000 cells | 83,445 cells in the synthesis report (the eight partition instances among them); 83,162 placed, partitions apart | T14, 28c8a0c | met on those counts; the sign-off size check not run on a routed top |
+| Top setup and hold | slack ≥ 0 | placement estimate WNS −69.5 ps (the reciprocal; the collector's paths +133.7 ps); after the tree's repair +31.3 ps and +15.0 ps with 692 hold buffers (estimate); global routing failed on congestion | T14, 28c8a0c | open |
 | Top static IR drop | 1.5% | not run | | open |
-| Top outline | die at most 231,500 µm², aspect at most 1.2 | die 501.28 × 461.70 µm (231,442 µm²), aspect 1.09, core equal to the die | T12, 5d81104 | met |
-| Banned masters | 0 | 0 in the partition's synthesized and final netlists and routed database, and in the top's synthesized netlist | own checks on P9 | met for the partition; top's final netlist not audited yet |
-| SLVT share | at most 28% | partition 2.66% of the routed database's instances; top's final not audited | own checks on P9 | met for the partition |
-| Scan chains | at most 250 flops, flushed | partition: 40 chains of 206 to 207 flops, flush passed on the final netlist; top: 9,013 scan flops in chains 320 to 359 (the ten synchronizer stages off the chains), re-stitched along the clock tree, pclk flops alone in chain 359; flush not run | own checks on P9; T12 | met for the partition; top flush open |
-| Lines and branches covered | 90% | partition 99.93% and 99.64%; top 99.80% and 99.38% | bench, coverage and mutant runs of each level at 8bee5d6 | met |
-| Mutants caught | 26 of 30, 14 of 20 | partition 29 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | bench, coverage and mutant runs of each level at 8bee5d6 | met |
+| Top outline | die at most 231,500 µm², aspect at most 1.2 | die 501.28 × 461.70 µm (231,442 µm²), aspect 1.09, core equal to the die | T14, 28c8a0c | met |
+| Banned masters | 0 | 0 in the partition's synthesized and final netlists and routed database, and in the top's synthesized netlist | own checks on P10 | met for the partition; top's final netlist not audited yet |
+| SLVT share | at most 28% | partition 2.66% of the routed database's instances; top's final not audited | own checks on P10 | met for the partition |
+| Scan chains | at most 250 flops, flushed | partition: 40 chains of 206 to 207 flops, flush passed on the final netlist; top: 9,013 scan flops in chains 320 to 359 (the ten synchronizer stages off the chains), re-stitched along the clock tree, pclk flops alone in chain 359; flush not run | own checks on P10; T14 | met for the partition; top flush open |
+| Lines and branches covered | 90% | partition 99.93% and 99.64%; top 99.80% and 99.38% | bench, coverage and mutant runs of each level on the bench of 24f1b68 | met |
+| Mutants caught | 26 of 30, 14 of 20 | partition 30 of 30 and 19 of 20; top 29 of 30 and 19 of 20 | bench, coverage and mutant runs of each level on the bench of 24f1b68 | met |
 | Flat timing, both levels | slack ≥ 0 | not run; it needs the routed top |  | open |
 
 `LANES` (FMA lanes per partition) is 1. The first synthesis on the restricted view gave
@@ -82,17 +82,27 @@ database with such faults must fail that check. The top is synthesized on views 
 global placement and gets `signoff run --early` on them. The cell-list audit and the
 floorplan and scan check then read the global placement, and the latter is also shown to
 fail on a bad settings file. A broken scan netlist must fail the scan flush, and a hold
-miss across the partition boundary must fail flat timing. From a fresh clone of a204a82
-with these CI changes and an empty HOME, `make ci` passed in 51 minutes with
-`THREADS=3 SIGNOFF_JOBS=3` while other runs shared the machine. The function checks took
-23 minutes for the top and 12 for the partition, the partition's synthesis 3, its
-floorplan, global placement and views 6, the top's synthesis 3, and the two early runs
-and the own checks 4.
+miss across the partition boundary must fail flat timing. The two function-check runs and
+the partition's flow run side by side (`make -j 3`, output grouped by target), with
+`CI_JOBS` (default 5) cores for each function run and `CI_THREADS` (default 4) for the
+flow, and the early runs write to folders of their own. The last fresh-clone timing,
+51 minutes with the function runs one after the other (a204a82, `THREADS=3
+SIGNOFF_JOBS=3`, machine shared; 23 minutes for the top's function checks and 12 for the
+partition's), predates this change; the parallel form has not been timed from a fresh
+clone yet.
 
 `make signoff` rebuilds both levels to GDS (the stages below, each redone only when the
-content of its inputs changes), runs `signoff run` on the partition and then on the top,
-and then the project's own checks (`make own-checks`); it fails if any of them fails.
-It has not yet run end to end. Its stages on this machine, on the current commits: partition synthesis 160 s, placement 481 s, clock tree to GDS about 60 minutes (not timed by the stage, which stopped in the ECO of that run), ECO round 1,273 s and views 138 s on 8 threads (P9); top synthesis 158 s and placement 687 s on 9 threads (T12); the sign-off run of the partition 47 minutes on 4 cores. The top's route to GDS under `make` has not finished yet (T12 was stopped in detailed routing once T13 showed the clock fix).
+content of its inputs changes), and runs, with `make -k -j 3`, the partition's `signoff
+run` (`SUBNET_SIGNOFF_JOBS`, default 4 cores) and own checks and its hand-off views beside
+the top's flow, then the top's `signoff run` (`SIGNOFF_JOBS`), the top's own checks and
+its hand-off views. Each check writes its verdict and time to `build/verdicts`, every
+check runs, and the target fails if any check failed or did not run. It has not yet run
+end to end. Stage times from an empty build folder (P10 on 8 threads; T14 on 10 threads):
+partition synthesis 161 s, placement 465 s, clock tree to GDS 3,602 s (detailed route
+42 minutes), ECO round 1,389 s, views 128 s; top synthesis 157 s, placement 630 s, clock
+tree 9.4 minutes, global route 15.3 minutes (failed on congestion in T14); the
+partition's sign-off run 82 minutes on 2 cores (47 on 4 in P9). The top's detailed route
+took more than 2.5 hours on 11 threads in T13 and has not finished under `make`.
 
 | Target | Does |
 |---|---|
@@ -106,6 +116,7 @@ It has not yet run end to end. Its stages on this machine, on the current commit
 | `make audit` | cell-list audit of both synthesized netlists and the placed partition |
 | `make check` | floorplan and scan targets on the placed partition and the settings, with the failing cases |
 | `make own-checks` | the project's own checks on the final layouts, listed below |
+| `make handoff` | hand-off views of both levels into `build/handoff` (doc/integration.rst) |
 | `make signoff` | all of the above and `signoff run` on both levels |
 
 Set `THREADS` to pin the thread count of the flow (default 6); the runs recorded here used 10.
@@ -139,24 +150,46 @@ for what it does not judge:
 | `flow/` | ORFS configuration and the flow's own Tcl hooks |
 | `scripts/` | cell list, audit, floorplan check, flat timing, bump feed points, and the generators of the reciprocal seed table and the Schur lane program |
 | `signoff/` | sign-off configurations, the locked limits, the bump feed points and the pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table, run records, sign-off record and layout pictures |
 
 ## Open items
 
-The full list with figures is `signoff/pending`. In short: the top's route to GDS and its whole sign-off run; flat timing across both levels; the top's scan flush, four-state gate simulation and audit. The next fault to mend at the top is the west strip's clock (T12): the tree's levels stand in one column in the channel east of the west partitions, and the strip's leaves hang from them by long wires that the tree's repair buffers after balancing, so the stream registers are clocked about 240 ps late. A trial with buffers placed along long clock wires while the tree is built (`CTS_BUF_DISTANCE` of 60 µm, run T13) met setup after global routing (+1.0 ps) and moved the worst hold from the strip (−201.8 ps) to the partitions' inputs (−116.1 ps). The partitions' scan inputs, driven straight from the top's ports, need about 78 ps of hold delay each, because the partitions' first flops are clocked about 84 ps after the registers' mean arrival at the fast corner.
+The full list with figures is `signoff/pending`. In short: the top's route to GDS and its
+whole sign-off run; flat timing across both levels; the top's scan flush, four-state gate
+simulation, audit and hand-off views; the partition's `rtl` check again with the retimed
+list; one `make signoff` from an empty build folder, timed.
 
-Both mutant runs pass their bars. The bench now checks the step counts against the
+The partitions' clock (runs/top-route.rst, "Clock arrival at the partitions"). The tree
+builder balances the partitions' clock pins against the top's registers with the latency
+that the partitions' views give, but their branches end in unbuffered wires of up to
+140 µm, whose delay does not scale with the corner. On T14's tree the partitions' first
+flops come 36 to 112 ps before the registers' mean at the slow corner and between 38 ps
+before and 37 ps after it at the fast corner, and global routing lengthens those wires.
+The step `flow/fiord_slv/partition_clock.tcl` now gives a partition's clock pin a buffer
+fed from the tree net that best offsets its latency at the fast corner; in trial T15 it
+moved four partitions and left the fast-corner offsets between −43 and +11 ps. The
+partition whose branch is longest stays 43 ps early there, and the hold buffers on the
+partitions' inputs have not been counted after global routing with the step in place.
+The scan inputs are timed in both modes from the top's ports, with a minimum input delay
+of 0 at the registers' mean arrival, which the limits require (`input_ns` from 0); in
+`func` the partitions' views, which leave out case analysis so that they hold the shift
+paths, keep the hold check from each scan input to its first flop although `scan_en` is
+held low, so those paths are repaired for hold as in `shift`.
+
+Both mutant runs pass their bars. The bench checks the step counts against the
 specification's cycle-count table, moves the star's hub through all eight subnetworks,
-and strobes steps at every delay after the previous one; the mutant runs on that bench
-(commit 8bee5d6) caught 29 of 30 and 19 of 20 at the top and 29 of 30 and 18 of 20 in the
-partition. Three survivors change nothing at any port: top 14 (a reset value of
-`loss_limit`, which every step start overwrites before it is read), top 93 (the lane's
-reciprocal value loaded every cycle, which differs only before the first reciprocal,
-whose only reader comes later) and partition 91 (the reset value of the block buffer's
-write bank, set again at every step start). Two are still not caught: partition 26 (the
-singular flag's branch, which only moves an unused operation and the order of words
-within a step) and partition 108 (corrections for links 4 to 7 waiting for a later
-broadcast, 2 to 4 cycles on star maps with idle or singular partitions, for which the
-specification gives no figure). The eight bench runs take about 39 s together, near the
+strobes steps at every delay after the previous one, and, since 24f1b68, checks the count
+and the partitions' order on maps without links (a beat model in the reference model) and
+the order in which two idle leaves of a star leave. On that bench the mutant runs caught
+30 of 30 and 19 of 20 in the partition and 29 of 30 and 19 of 20 at the top. Three
+survivors change nothing at any port: top 14 (a reset value of `loss_limit`, which every
+step start overwrites before it is read), top 93 (the lane's reciprocal value loaded
+every cycle, which differs only before the first reciprocal, whose only reader comes
+later) and partition 91 (the reset value of the block buffer's write bank, set again at
+every step start before any block is written, so only the disabled SRAM's address and
+data pins differ). The check that catches partition 108 rests on the link currents
+arriving after the idle leaves' v0 values are final, which the specification argues and
+simulation shows (v0 at cycle 386, the first current at 442) but the bench does not
+assert. The eight bench runs of a level take 27 to 36 s together under load, near the
 40 s that the sign-off command asks for.
