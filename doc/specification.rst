@@ -514,16 +514,17 @@ most 20,730 µm² for the partition (143.96 µm square) and 231,500 µm² for th
 Each measured figure below names the RTL and the run it comes from (run records
 in the repository's run table):
 
-- Partition (measured at 5c40f5b, run P8): 82,799 cells after synthesis, 75,066
-  logic cells (buffers and ties aside) and 83,935 placed cells at the end of
-  routing, in 10,402 µm² of cells; die 143.958 × 143.958 µm, core 141.75 × 141.75
-  µm (20,093 µm²); utilization (cells, taps and SRAMs over the core) 53.3% after
-  placement and 55.7% after routing.
-- Top (measured at 5c40f5b, runs T8 and T9): die 501.34 × 461.70 µm, aspect 1.09;
-  core from (0, 2.70) to (498.64, 459.00) µm, 498.64 × 456.30 µm, which leaves the
-  2.7 µm routing margin on the north, south and east; the partitions' lower left
-  corners stand at x = 42.74, 198.67 and 354.62 µm and y = 2.71, 158.69 and 314.64
-  µm (the centre tile empty of partitions).
+- Partition (measured at c2fb75b, runs P9 and P10, which are identical): 82,770
+  cells after synthesis, 75,035 logic cells (buffers and ties aside) and 84,232
+  placed cells at the end of routing, in 10,434 µm² of cells; die 143.938 ×
+  143.938 µm (20,718 µm²), core 141.75 × 141.75 µm (20,093 µm²); utilization
+  (cells, taps and SRAMs over the core) 55.9% after routing.
+- Top (measured at c2fb75b, run T14): 83,445 cells after synthesis, the eight
+  partition instances among them, and 83,162 placed cells, partitions apart, in
+  10,974 µm² of cells; die 501.28 × 461.70 µm (231,442 µm²), aspect 1.09, core
+  equal to the die; the partitions' lower left corners stand at x = 42.71,
+  198.67 and 354.58 µm and y = 2.73, 158.64 and 314.59 µm (the centre tile empty
+  of partitions). The routed top is not measured yet.
 
 Floorplan
 ---------
