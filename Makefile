@@ -15,9 +15,10 @@ export FLOW_HOME
 export TMPDIR ?= /tmp
 export PYTHON_EXE ?= python3
 
-# ORFS calls, one work area for both levels
+# ORFS calls, one work area for both levels. Each runs its goals in order (-j 1), since under
+# make -j the jobserver would otherwise run one call's steps side by side.
 ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(THREADS)
+ORFS := $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(THREADS)
 SUBNET_ORFS := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fiord_subnet/config.mk
 TOP_ORFS := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fiord_slv/config.mk
 SUBNET_RESULTS := $(ORFS_WORK)/results/asap7/fiord_subnet/$(VARIANT)
