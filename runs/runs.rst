@@ -303,6 +303,18 @@ routing.
      - not run
      - not read
      - not read
+   * - T16
+     - 2391aaf
+     - ``fiord_slv``
+     - 1
+     - global route (its repair's incremental route failed, GRT-0232)
+     - −165.0 [#est]_
+     - −10.24 [#est]_
+     - +14.5 [#est]_
+     - 0, then GRT-0232 after the repair
+     - not run
+     - 83,268
+     - not read
 
 .. [#wt] Run on the working tree while the RTL was still being written, so the
    commit named is the last one before the run.

@@ -394,3 +394,80 @@ partition stays on its own net where no net beats it. On a copy of the tree
 Earlier forms of the step, which hung the pin itself on the best net or tried
 three nets each with the parasitics estimated again, either hung partitions on
 long wires (+93 to +335 ps) or took 16 to 22 minutes; they were not kept.
+
+T15 and T16: the fixes at global routing, and overflow after the repair
+-----------------------------------------------------------------------
+
+T15 was a hand trial from the floorplan through global routing (10 threads, on
+the settings of d4dcdd8 before the upper layers' adjustment). With the soft
+blockage, the west channel stayed free of cells and clear, but global routing
+overflowed again, by 150, at two other places: the crossing where the pin
+corners of ``u_subnet_1`` and ``u_subnet_2`` meet the channels (about (190 to
+199, 314 to 324) µm), and the north edge at the east channel mouth (341, 456),
+where the top's own scan ports stand::
+
+    M5             1619868        165081           10.19%             0 /  7 / 83
+    M6             1026285         51037            4.97%             1 /  0 /  9
+    M7             2303410         46013            2.00%             0 /  4 / 58
+    Total         10573202       1359459           12.86%             1 / 11 / 150
+
+Every overflow of T14 and T15 lay on M5 to M7. Global routing alone of T14's and
+of T15's trees with the adjustment of M5 to M7 at 0.15 instead of 0.25 ended
+without overflow in both (``Total ... 0 / 0 / 0``, 12.1% and 11.9% used), and
+``flow/fiord_slv/fastroute.tcl`` now sets it.
+
+T16 is ``make route-top`` on 11 threads at 2391aaf (synthesis 169 s, placement
+653 s, tree 13.1 minutes). Placement read WNS −165.0 ps on the estimate, on the
+reciprocal's third stage (logic depth 31; T14 read −69.5 ps on its fourth), and
+the tree's repair met it. The partition clock step (partition first flops
+against the registers' mean, placement estimate)::
+
+                  slow before -> after      fast before -> after
+    u_subnet_0      -49.8  ->   -4.7          -20.7  ->   -5.1     buffered
+    u_subnet_1      -83.7  ->   -9.6          -24.2  ->   +9.9     buffered
+    u_subnet_2      -37.1  ->  -70.7           +1.0  ->  -24.6     kept (its net changed with u_subnet_1's)
+    u_subnet_3     -123.2  -> -123.7          -41.5  ->  -42.0     kept
+    u_subnet_4      -97.2  ->   +3.5          -47.2  ->  +11.6     buffered
+    u_subnet_5      -91.8  ->  -92.6           -9.9  ->  -10.5     kept
+    u_subnet_6      -85.5  ->  -85.5          -17.4  ->  -17.4     kept
+    u_subnet_7      -81.6  ->  -81.6          -13.5  ->  -13.5     kept
+
+The fast-corner spread narrowed from −47.2..+1.0 to −42.0..+11.6 ps. The step
+judges each partition alone, so moving ``u_subnet_1`` off a net that
+``u_subnet_2`` shares moved ``u_subnet_2`` by 26 ps; it should judge the
+partitions again after each move.
+
+The tree's repair::
+
+    Found 488 endpoints with hold violations.  Inserted 665 hold buffers.
+    worst slack max -49.42     worst slack min 14.48      (ps, placement estimate)
+
+The one setup miss is an idle scan port in ``func``::
+
+    u_stream_out/entry_data_q[13]/CLK     925.7  (west strip, 91 ps after the reference register)
+    ... ten buffers over about 500 um ...
+    scan_out[352] (north edge, east channel mouth)   -49.42
+
+``flow/scripts/scan_order.tcl`` gives each segment of the tree-ordered chain to
+the chain whose ports lie nearest its ends, but every port of chains 320 to 358
+stands at the east channel mouth, so a segment that ends in the west strip still
+ends 500 µm from its port, against the 560 ps that the functional constraints
+give an idle scan output. Not yet fixed: ports for the strip's chains on the
+west edge, or a segment order that ends each chain near its port.
+
+Global routing ended without overflow in its first pass (5.9 minutes)::
+
+    Total         11058744       1334798           12.07%             0 /  0 /  0
+
+Its repair then buffered 86 nets for slew (166 buffers), and the incremental
+global route of those nets failed::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The run ended there. The hot spots of T14 to T16 are all where two partitions'
+pin corners meet a channel crossing or where the north channel mouths hold the
+APB and scan ports, and the die outline, which is at its goal, leaves no room to
+widen the channels. What is left to try, at global routing and with the
+congestion map in hand: the partitions' functional pins spread along more of
+their edges (a partition change), the APB and top scan ports away from the
+north mouths, and the incremental route's own congestion iterations.
