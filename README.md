@@ -85,11 +85,13 @@ fail on a bad settings file. A broken scan netlist must fail the scan flush, and
 miss across the partition boundary must fail flat timing. The two function-check runs and
 the partition's flow run side by side (`make -j 3`, output grouped by target), with
 `CI_JOBS` (default 5) cores for each function run and `CI_THREADS` (default 4) for the
-flow, and the early runs write to folders of their own. The last fresh-clone timing,
-51 minutes with the function runs one after the other (a204a82, `THREADS=3
-SIGNOFF_JOBS=3`, machine shared; 23 minutes for the top's function checks and 12 for the
-partition's), predates this change; the parallel form has not been timed from a fresh
-clone yet.
+flow, and the early runs write to folders of their own. From a fresh clone of
+7d2a2b6, with a HOME folder of its own and only `PATH` passed in, `make ci CI_JOBS=2
+CI_THREADS=2 SIGNOFF_JOBS=2` passed in 35.7 minutes while a top trial on 8 threads and a
+sign-off run on 3 cores shared the machine; the top's function run took 31 minutes of it
+on its 2 cores. The default split (5, 5 and 4 cores) has not been timed on a quiet
+machine. Before this change the function runs went one after the other, and `make ci`
+took 51 minutes (a204a82, `THREADS=3 SIGNOFF_JOBS=3`, machine shared).
 
 `make signoff` rebuilds both levels to GDS (the stages below, each redone only when the
 content of its inputs changes), and runs, with `make -k -j 3`, the partition's `signoff
