@@ -217,3 +217,17 @@ names. They are now listed under ``[[retimed]]`` in the partition's sign-off
 configuration, as the command's own note proposes. The mutant item of this run
 read the testbench of 3ed53fa, on which mutants 26 and 108 still survived; the
 bench of 24f1b68 catches both (30 of 30 and 19 of 20).
+
+With the three registers listed as retimed (2391aaf), ``signoff run
+signoff/fiord_subnet.toml --only rtl`` passed (7 of 7; one compare point,
+``u_lanes.u_recip.sum_3[32]``, rests on 20,000 random cycles). The whole run
+again at 4b80a61 (P10b, 3 cores, 54 minutes, now with the bench of 24f1b68)::
+
+    SIGNOFF FAIL fiord_subnet (not signed off): 27 passed; failed: rtl
+    FAIL  rtl          7 of 8 items passed
+          fail pending/*: nothing fails under the pending row fiord_subnet:rtl: remove the row
+    PASS  mutants      2 of 2 items passed  (survivor 91 only)
+
+Every item of the design passed; the one failure was the project's own pending
+row, which still said that ``rtl`` would fail. The row is removed, and the whole
+run was made again on that commit (P10c).
