@@ -471,3 +471,23 @@ widen the channels. What is left to try, at global routing and with the
 congestion map in hand: the partitions' functional pins spread along more of
 their edges (a partition change), the APB and top scan ports away from the
 north mouths, and the incremental route's own congestion iterations.
+
+T17: every channel blocked (not kept)
+-------------------------------------
+
+Hand trial from the floorplan on (8 threads, 2391aaf with the west channel's
+soft blockage widened to every channel between the tiles), to keep cells out of
+the crossing where T15 and T16 overflowed. The layout picture of T16 shows that
+crossing's channel filled with cells from the north edge down. With every
+channel blocked, the partitions' port registers and the APB slave moved into the
+centre tile, and the tree's repair ended far from T16::
+
+    Inserted 1844 hold buffers.
+    worst slack max -222.93     worst slack min 14.90      (ps, placement estimate)
+
+The boundary paths grew by the width of a channel and more at each end, so the
+trial was stopped before global routing and the change was not kept. The next
+step is to read T16's congestion by net and place at global routing, with the
+cells that fill the north-west channel named, before choosing between a blockage
+of that channel alone, moving the APB and scan ports off the north mouths, and
+spreading the partitions' functional pins.
