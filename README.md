@@ -157,8 +157,10 @@ for what it does not judge:
 
 ## Open items
 
-The full list with figures is `signoff/pending`. In short: the top's route to GDS and its
-whole sign-off run; flat timing across both levels; the top's scan flush, four-state gate
+The full list with figures is `signoff/pending`. In short: the top's congestion where two
+partitions' pin corners meet a channel crossing and at the north channel mouths, which
+stopped T16's incremental route after its repair (runs/top-route.rst, T15 to T17, with the
+options left); the top's route to GDS and its whole sign-off run; flat timing across both levels; the top's scan flush, four-state gate
 simulation, audit and hand-off views; the partition's `rtl` check again with the retimed
 list; one `make signoff` from an empty build folder, timed.
 
