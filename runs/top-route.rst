@@ -491,3 +491,26 @@ step is to read T16's congestion by net and place at global routing, with the
 cells that fill the north-west channel named, before choosing between a blockage
 of that channel alone, moving the APB and scan ports off the north mouths, and
 spreading the partitions' functional pins.
+
+Cells in T16's channels
+-----------------------
+
+Counted on T16's database after the tree (cells by unit, tap cells aside)::
+
+    channel between the north-west and north partitions, from y = 302.5 um up:
+        g_port[1] 1,152   u_cross_apb 489   u_schur 361   u_distributor 283   g_port[2] 222   others 410
+    channel between the north and north-east partitions, from y = 302.5 um up:
+        g_port[3] 274   others 186
+    channel south of the north row (y = 302.5 to 314.6 um):
+        u_schur 3,199   g_port[2] 1,063   g_port[1] 854   g_port[3] 232   others 433
+
+The centre tile (144 µm square, 20,736 µm²) holds the Schur unit (6,115 µm² of
+cells) and most of the rest of the top's 10,974 µm², and at the placement
+density of 0.60 the placer spreads part of it into the channels around the tile,
+most of all into the north channel and into the north-west channel, where the
+pin corners of ``u_subnet_1`` and ``u_subnet_2`` meet and where the APB crossing
+sits below the APB pins. The west strip above the keep-out (about 40 × 420 µm)
+holds little besides the stream registers. Candidates for the next run, to be
+judged at global routing: a higher placement density, so that the centre tile
+holds its units, and the APB slave and crossing moved toward the strip, away
+from the north-west crossing.
