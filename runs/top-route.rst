@@ -514,3 +514,18 @@ holds little besides the stream registers. Candidates for the next run, to be
 judged at global routing: a higher placement density, so that the centre tile
 holds its units, and the APB slave and crossing moved toward the strip, away
 from the north-west crossing.
+
+A diagnostic global route of T16's tree (its own session on 8 threads, with
+``-allow_congestion`` so that it reports rather than stops) ended its first pass
+with one overflow, at a cell of no capacity beside the west edge of
+``u_subnet_2``, among its functional pins::
+
+    violation type: Horizontal congestion   srcs: net:net18373
+    comment: capacity:0 usage:1 overflow:1
+    bbox = (198.3600, 327.7500) - (198.9300, 328.3200)
+
+and its repair (147 buffers on 77 nets) again left congestion in the
+incremental route (GRT-0115). Global-route cells that straddle a partition's
+edge at its pins get no capacity from the partition's abstract, so each new net
+to such a pin can overflow there; whether the abstract's obstruction reaches
+past the partition's edge has not been checked yet.
