@@ -231,3 +231,9 @@ again at 4b80a61 (P10b, 3 cores, 54 minutes, now with the bench of 24f1b68)::
 Every item of the design passed; the one failure was the project's own pending
 row, which still said that ``rtl`` would fail. The row is removed, and the whole
 run was made again on that commit (P10c).
+
+P10c, the whole run at 603c2ed (4 cores, 42 minutes)::
+
+    SIGNOFF PASS fiord_subnet: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    setup +35.234 ps   hold +7.194 ps   IR drop 0.259%   power 20.81 mW   84,232 placed cells   DRC 0
+    lines 99.93%   branches 99.64%   mutants 30 of 30, control 19 of 20 (survivor 91)   bench 32.5 s

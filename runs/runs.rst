@@ -279,6 +279,18 @@ routing.
      - 0 + 0
      - 84,232
      - 10,434
+   * - P10c
+     - 603c2ed
+     - ``fiord_subnet``
+     - 1
+     - GDS, SIGNOFF PASS (P10's layout)
+     - +35.2
+     - 0
+     - +7.2
+     - 0
+     - 0 + 0
+     - 84,232
+     - 10,434
    * - T14
      - 28c8a0c
      - ``fiord_slv``

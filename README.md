@@ -15,7 +15,7 @@ The picture is the routed partition of run P8 (one lane): cells coloured by unit
 grey, the two SRAMs at the north-east corner with eight free rows between them and their
 pin edges facing the logic. P9's layout has the same floorplan.
 
-**State.** The partition is signed off: run P9 gives SIGNOFF PASS at commit 5d81104 (on the RTL frozen at c2fb75b). Run P10 rebuilt it under `make` from an empty build folder at commit 3ed53fa and reproduced every layout figure of P9 exactly; its whole `signoff run`, under version 1.6d of the sign-off command, passed 26 checks and failed one, `rtl`, which newly compares the final netlist with the RTL register by register and found no partner for three registers that synthesis had merged. They are now listed as retimed (2391aaf); run again on that list (P10b, 4b80a61), every item of the partition passed, and the run failed only on the pending row that still expected `rtl` to fail, which is removed (P10c, the whole run once more, was running at this commit). The project's own checks that need only the partition (scan flush, cell-list audit, floorplan check, four-state RTL simulation) pass on P10. The top is not signed off and has no routed database. Run T14 (`make route-top`, 28c8a0c) met setup and hold after the clock tree's repair (+31.3 ps and +15.0 ps on the estimate, 692 hold buffers) and then failed global routing on congestion (149 overflows, all at the mouth of the channel between the west partitions). The fixes (a soft blockage over that channel, less routing reserve on M5 to M7) route T14's and the trial T15's trees globally without overflow. Run T16 (`make route-top` at 2391aaf) then routed globally without overflow, but the repair's 166 slew buffers could not be routed incrementally (GRT-0232) at the same hot spots, where two partitions' pin corners meet a channel crossing and at the north channel mouths. The top's whole `signoff run`, flat timing across both levels, the top's scan flush, four-state gate simulation and audit have not run on a routed top, and the `fiord_slv` rows of `signoff/pending` stand for them.
+**State.** The partition is signed off: run P9 gives SIGNOFF PASS at commit 5d81104 (on the RTL frozen at c2fb75b), and P10c again at 603c2ed. Run P10 rebuilt it under `make` from an empty build folder at commit 3ed53fa and reproduced every layout figure of P9 exactly; its whole `signoff run`, under version 1.6d of the sign-off command, passed 26 checks and failed one, `rtl`, which newly compares the final netlist with the RTL register by register and found no partner for three registers that synthesis had merged. They are now listed as retimed (2391aaf); run again on that list (P10b, 4b80a61), every item of the partition passed, and the run failed only on the pending row that still expected `rtl` to fail. With that row removed, the whole run P10c at 603c2ed gives SIGNOFF PASS, 28 checks, with P9's figures. The project's own checks that need only the partition (scan flush, cell-list audit, floorplan check, four-state RTL simulation) pass on P10. The top is not signed off and has no routed database. Run T14 (`make route-top`, 28c8a0c) met setup and hold after the clock tree's repair (+31.3 ps and +15.0 ps on the estimate, 692 hold buffers) and then failed global routing on congestion (149 overflows, all at the mouth of the channel between the west partitions). The fixes (a soft blockage over that channel, less routing reserve on M5 to M7) route T14's and the trial T15's trees globally without overflow. Run T16 (`make route-top` at 2391aaf) then routed globally without overflow, but the repair's 166 slew buffers could not be routed incrementally (GRT-0232) at the same hot spots, where two partitions' pin corners meet a channel crossing and at the north channel mouths. The top's whole `signoff run`, flat timing across both levels, the top's scan flush, four-state gate simulation and audit have not run on a routed top, and the `fiord_slv` rows of `signoff/pending` stand for them.
 
 **RTL freeze.** The RTL is frozen at commit c2fb75b. Its logic is that of 5c40f5b with
 the Schur unit's reciprocal split into seven cycles, because the top's worst placed
@@ -31,7 +31,7 @@ runs/signoff.csv the figures that `signoff run --record` wrote.
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Solve cycles, every link map | 800 (one lane) | 620 ring, 722 star | signoff bench on c2fb75b (T12 RTL), P9 and P10 | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (P9); under the command's version 1.6d, 26 passed and `rtl` failed on three merged registers (P10), then every item passed with the retimed list and only a stale pending row failed (P10b) | P9, 5d81104; P10, 3ed53fa; P10b, 4b80a61 | met at P9; P10c running |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (P9); under the command's version 1.6d, 26 passed and `rtl` failed on three merged registers (P10), then every item passed with the retimed list and only a stale pending row failed (P10b) | P9, 5d81104; P10, 3ed53fa; P10b, 4b80a61; P10c, 603c2ed | met (P9, and P10c under 1.6d) |
 | Partition size | 160,000 cells | 82,770 after synthesis, 75,035 logic cells (buffers and ties aside), 84,232 placed | P9, 5d81104; the same in P10 | met; about 80,000 planned |
 | Partition outline | die at most 20,730 µm² | 143.938 µm square (20,718 µm²), core 141.75 µm square; utilization 55.9% routed | P9, 5d81104 | met |
 | Partition setup, SS, 800 MHz | slack ≥ 0 | +35.2 ps (func), +6.19 ns (shift) | P9 sign-off, 5d81104 | met |
@@ -48,7 +48,7 @@ runs/signoff.csv the figures that `signoff run --record` wrote.
 | SLVT share | at most 28% | partition 2.66% of the routed database's instances; top's final not audited | own checks on P10 | met for the partition |
 | Scan chains | at most 250 flops, flushed | partition: 40 chains of 206 to 207 flops, flush passed on the final netlist; top: 9,013 scan flops in chains 320 to 359 (the ten synchronizer stages off the chains), re-stitched along the clock tree, pclk flops alone in chain 359; flush not run | own checks on P10; T14 | met for the partition; top flush open |
 | Lines and branches covered | 90% | partition 99.93% and 99.64%; top 99.80% and 99.38% | bench, coverage and mutant runs of each level on the bench of 24f1b68 | met |
-| Mutants caught | 26 of 30, 14 of 20 | partition 30 of 30 and 19 of 20; top 29 of 30 and 19 of 20 | bench, coverage and mutant runs of each level on the bench of 24f1b68 | met |
+| Mutants caught | 26 of 30, 14 of 20 | partition 30 of 30 and 19 of 20; top 29 of 30 and 19 of 20 | bench, coverage and mutant runs of each level on the bench of 24f1b68; the partition's also in P10c | met |
 | Flat timing, both levels | slack ≥ 0 | not run; it needs the routed top |  | open |
 
 `LANES` (FMA lanes per partition) is 1. The first synthesis on the restricted view gave
