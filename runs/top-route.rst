@@ -529,3 +529,54 @@ incremental route (GRT-0115). Global-route cells that straddle a partition's
 edge at its pins get no capacity from the partition's abstract, so each new net
 to such a pin can overflow there; whether the abstract's obstruction reaches
 past the partition's edge has not been checked yet.
+
+T18: placement density 0.70
+---------------------------
+
+Hand trial from the floorplan through global routing (6 threads), with the
+settings of 2391aaf and ``PLACE_DENSITY`` 0.70 instead of 0.60, so that the
+centre tile holds its own units. Cells in the channels after placement, against
+T16's::
+
+    channel                                       T16      T18
+    between the north-west and north partitions   2,804    236
+    south of the north row                        5,496    304
+    between the north and north-east partitions     417     60
+
+The partition clock step moved two partitions; the tree's repair::
+
+    Found 410 endpoints with hold violations.  Inserted 740 hold buffers.
+    worst slack max -7.56     worst slack min 14.79      (ps, placement estimate)
+
+Global routing ended without overflow, and so did the incremental route after
+its repair (10.4 minutes for the stage)::
+
+    M5             1809147        173591            9.60%             0 /  0 /  0
+    M7             2454173         37250            1.52%             0 /  0 /  0
+    Total         11058607       1262456           11.42%             0 /  0 /  0
+    Inserted 102 buffers in 70 nets.
+    Found 171 endpoints with setup violations ... final WNS +0.706
+    Found 157 endpoints with hold violations ... worst -10.677 (g_port[1].u_port/in_data_q[34]/D), final +15.008
+    Inserted 157 hold buffers.
+
+Against T13 (1,203 hold buffers after global routing, worst −116.1 ps on the
+partitions' inputs), the repair after global routing now needs 157, with the
+worst at −10.7 ps. The clock arrival report on T18's global routing estimate::
+
+                      slow                          fast
+    top registers     mean 755.2 (729.1 to 785.2)   mean 484.5 (467.7 to 507.0)
+    partition   first flops from mean (slow)    (fast)
+    u_subnet_0        +4.3                      +12.1
+    u_subnet_1      -102.1                      -28.3
+    u_subnet_2       -87.1                      -14.5
+    u_subnet_3       -54.6                      +16.3
+    u_subnet_4       -41.4                      -10.0
+    u_subnet_5       -44.4                      +26.2
+    u_subnet_6       -46.4                       -8.7
+    u_subnet_7       -45.9                       -8.2
+
+At the fast corner, where hold is checked, the partitions' first flops stand
+within −28 and +26 ps of the registers' mean on global routing's parasitics; at
+the slow corner they stay 41 to 102 ps early, which costs setup only on the
+short boundary paths into the partitions. The setting is now committed. T18's
+detailed route was started in the same work area to read its passes.

@@ -68,8 +68,11 @@ export POST_GLOBAL_PLACE_TCL = $(FIORD_FLOW)/fiord_slv/global_place_post.tcl
 # Power grid: cell grid, M7 straps over the partitions, M8 and M9 mesh
 export PDN_TCL = $(FIORD_FLOW)/fiord_slv/pdn.tcl
 
-# Placement
-export PLACE_DENSITY = 0.60
+# Placement. At 0.60 the placer spread the centre tile's units into the channels around it (T16:
+# 3,193 Schur cells in the north channel, 2,800 cells in the channel between the north-west and
+# north partitions, where both partitions' pin corners meet), and global routing overflowed there;
+# at 0.70 those channels hold 304 and 236 cells and global routing ends without overflow (T18).
+export PLACE_DENSITY = 0.70
 
 # Clock tree: the partitions stay on the tree, which allows for their insertion delay from their views.
 # Once it is built, the chains are re-stitched in the tree's order (cts_post.tcl).

@@ -15,7 +15,7 @@ The picture is the routed partition of run P8 (one lane): cells coloured by unit
 grey, the two SRAMs at the north-east corner with eight free rows between them and their
 pin edges facing the logic. P9's layout has the same floorplan.
 
-**State.** The partition is signed off: run P9 gives SIGNOFF PASS at commit 5d81104 (on the RTL frozen at c2fb75b), and P10c again at 603c2ed. Run P10 rebuilt it under `make` from an empty build folder at commit 3ed53fa and reproduced every layout figure of P9 exactly; its whole `signoff run`, under version 1.6d of the sign-off command, passed 26 checks and failed one, `rtl`, which newly compares the final netlist with the RTL register by register and found no partner for three registers that synthesis had merged. They are now listed as retimed (2391aaf); run again on that list (P10b, 4b80a61), every item of the partition passed, and the run failed only on the pending row that still expected `rtl` to fail. With that row removed, the whole run P10c at 603c2ed gives SIGNOFF PASS, 28 checks, with P9's figures. The project's own checks that need only the partition (scan flush, cell-list audit, floorplan check, four-state RTL simulation) pass on P10. The top is not signed off and has no routed database. Run T14 (`make route-top`, 28c8a0c) met setup and hold after the clock tree's repair (+31.3 ps and +15.0 ps on the estimate, 692 hold buffers) and then failed global routing on congestion (149 overflows, all at the mouth of the channel between the west partitions). The fixes (a soft blockage over that channel, less routing reserve on M5 to M7) route T14's and the trial T15's trees globally without overflow. Run T16 (`make route-top` at 2391aaf) then routed globally without overflow, but the repair's 166 slew buffers could not be routed incrementally (GRT-0232) at the same hot spots, where two partitions' pin corners meet a channel crossing and at the north channel mouths. The top's whole `signoff run`, flat timing across both levels, the top's scan flush, four-state gate simulation and audit have not run on a routed top, and the `fiord_slv` rows of `signoff/pending` stand for them.
+**State.** The partition is signed off: run P9 gives SIGNOFF PASS at commit 5d81104 (on the RTL frozen at c2fb75b), and P10c again at 603c2ed. Run P10 rebuilt it under `make` from an empty build folder at commit 3ed53fa and reproduced every layout figure of P9 exactly; its whole `signoff run`, under version 1.6d of the sign-off command, passed 26 checks and failed one, `rtl`, which newly compares the final netlist with the RTL register by register and found no partner for three registers that synthesis had merged. They are now listed as retimed (2391aaf); run again on that list (P10b, 4b80a61), every item of the partition passed, and the run failed only on the pending row that still expected `rtl` to fail. With that row removed, the whole run P10c at 603c2ed gives SIGNOFF PASS, 28 checks, with P9's figures. The project's own checks that need only the partition (scan flush, cell-list audit, floorplan check, four-state RTL simulation) pass on P10. The top is not signed off and has no routed database. Run T14 (`make route-top`, 28c8a0c) met setup and hold after the clock tree's repair (+31.3 ps and +15.0 ps on the estimate, 692 hold buffers) and then failed global routing on congestion (149 overflows, all at the mouth of the channel between the west partitions). The fixes (a soft blockage over that channel, less routing reserve on M5 to M7) route T14's and the trial T15's trees globally without overflow. Run T16 (`make route-top` at 2391aaf) then routed globally without overflow, but the repair's 166 slew buffers could not be routed incrementally (GRT-0232) at the same hot spots, where two partitions' pin corners meet a channel crossing and at the north channel mouths. Those channels were filled with the centre tile's units at the placement density of 0.60; at 0.70 (trial T18, now committed) they hold a tenth as many cells, global routing and its incremental route end without overflow, and the repair after global routing meets setup (+0.7 ps) and hold (+15.0 ps) with 157 hold buffers, against T13's 1,203. The partitions' first flops then stand within −28 and +26 ps of the registers' mean at the fast corner on global routing's parasitics. The top's whole `signoff run`, flat timing across both levels, the top's scan flush, four-state gate simulation and audit have not run on a routed top, and the `fiord_slv` rows of `signoff/pending` stand for them.
 
 **RTL freeze.** The RTL is frozen at commit c2fb75b. Its logic is that of 5c40f5b with
 the Schur unit's reciprocal split into seven cycles, because the top's worst placed
@@ -41,7 +41,7 @@ runs/signoff.csv the figures that `signoff run --record` wrote.
 | Partition power (workload, TT) | reported | 20.81 mW, 8.56 mW of it in the SRAMs | P9 sign-off, 5d81104 | |
 | Top sign-off | SIGNOFF PASS | not run: no routed top yet | T14, 28c8a0c; T16, 2391aaf | open |
 | Top size | 160,000 cells | 83,445 cells in the synthesis report (the eight partition instances among them); 83,162 placed, partitions apart | T14, 28c8a0c | met on those counts; the sign-off size check not run on a routed top |
-| Top setup and hold | slack ≥ 0 | placement estimate WNS −69.5 ps (the reciprocal; the collector's paths +133.7 ps); after the tree's repair +31.3 ps and +15.0 ps with 692 hold buffers (estimate); global routing failed on congestion | T14, 28c8a0c | open |
+| Top setup and hold | slack ≥ 0 | after global routing's repair +0.7 ps and +15.0 ps, 157 hold buffers (global routing estimate; T18, hand trial); T14 (make): placement WNS −69.5 ps, after the tree's repair +31.3 ps and +15.0 ps, global routing failed on congestion | T18 at 2391aaf with density 0.70; T14, 28c8a0c | open |
 | Top static IR drop | 1.5% | not run | | open |
 | Top outline | die at most 231,500 µm², aspect at most 1.2 | die 501.28 × 461.70 µm (231,442 µm²), aspect 1.09, core equal to the die | T14, 28c8a0c | met |
 | Banned masters | 0 | 0 in the partition's synthesized and final netlists and routed database, and in the top's synthesized netlist | own checks on P10 | met for the partition; top's final netlist not audited yet |
@@ -157,10 +157,9 @@ for what it does not judge:
 
 ## Open items
 
-The full list with figures is `signoff/pending`. In short: the top's congestion where two
-partitions' pin corners meet a channel crossing and at the north channel mouths, which
-stopped T16's incremental route after its repair (runs/top-route.rst, T15 to T17, with the
-options left); the top's route to GDS and its whole sign-off run; flat timing across both levels; the top's scan flush, four-state gate
+The full list with figures is `signoff/pending`. In short: the top's route to GDS under
+`make` with the placement density of T18 (its global route and repair passed in a hand
+trial) and its whole sign-off run; flat timing across both levels; the top's scan flush, four-state gate
 simulation, audit and hand-off views; the partition's `rtl` check again with the retimed
 list; one `make signoff` from an empty build folder, timed.
 
