@@ -580,3 +580,24 @@ within −28 and +26 ps of the registers' mean on global routing's parasitics; a
 the slow corner they stay 41 to 102 ps early, which costs setup only on the
 short boundary paths into the partitions. The setting is now committed. T18's
 detailed route was started in the same work area to read its passes.
+
+T18's detailed route (14 threads, same work area): pin access took about
+3 minutes, and the first pass 23 minutes::
+
+    [INFO DRT-0199]   Number of violations = 33520.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    424      0    398      0     41      0     28      0
+    EOL                  0   1605      0    542      0    293      0     61      0      8      0      6
+    Metal Spacing      254    794      0   2084      0    535      0    287      0     97      0     17
+    Recheck             26   5213      0   3223      0    666      0    118      0     25      0      2
+    Short                0   2918    130   1027     22    475     32    295     13     93      1     13
+    eolKeepOut           0   8166      0   1785      0   1425      0    323      0     36      0     18
+
+56% of the first pass's violations are on M2 and 26% on M3, as in the
+partition's route (P10: two thirds on M2). M2 is the lowest routing layer and
+the one that reaches the cells' pins on M1, and global routing held only a
+quarter of its tracks in reserve (0.25, as on every layer up to M4). The
+candidate for the next run, to be judged by the detailed route's first pass: a
+larger reserve on M2, and somewhat on M3, so that global routing takes their
+through traffic up to M4 to M7, which are less than a fifth used. The session
+ended while the second pass ran, so T18 has no routed database.
