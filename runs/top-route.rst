@@ -599,5 +599,5 @@ the one that reaches the cells' pins on M1, and global routing held only a
 quarter of its tracks in reserve (0.25, as on every layer up to M4). The
 candidate for the next run, to be judged by the detailed route's first pass: a
 larger reserve on M2, and somewhat on M3, so that global routing takes their
-through traffic up to M4 to M7, which are less than a fifth used. The session
-ended while the second pass ran, so T18 has no routed database.
+through traffic up to M4 to M7, which are less than a fifth used. The second
+pass was still running at this commit, so T18 has no routed database.

@@ -159,7 +159,9 @@ for what it does not judge:
 
 The full list with figures is `signoff/pending`. In short: the top's route to GDS under
 `make` with the placement density of T18 (its global route and repair passed in a hand
-trial) and its whole sign-off run; flat timing across both levels; the top's scan flush, four-state gate
+trial) and its whole sign-off run; the top's long detailed route, whose first pass in T18
+left 33,520 violations, 56% of them on M2 and 26% on M3 (a larger global-route reserve on
+M2 is the next candidate); flat timing across both levels; the top's scan flush, four-state gate
 simulation, audit and hand-off views; the partition's `rtl` check again with the retimed
 list; one `make signoff` from an empty build folder, timed.
 
