@@ -601,3 +601,14 @@ candidate for the next run, to be judged by the detailed route's first pass: a
 larger reserve on M2, and somewhat on M3, so that global routing takes their
 through traffic up to M4 to M7, which are less than a fifth used. The second
 pass was still running at this commit, so T18 has no routed database.
+
+A global route alone of T18's tree with that reserve (M2 at 0.5, M3 at 0.35,
+the rest as committed) also ended without overflow, with M2's demand down from
+335,393 to 258,194 and M3's from 404,191 to 371,698 (T18's own global route)::
+
+    M2             1152070        258194           22.41%             0 /  0 /  0
+    M3             1838513        371698           20.22%             0 /  0 /  0
+    M4             1683122        298555           17.74%             0 /  0 /  0
+    Total         10108737       1279682           12.66%             0 /  0 /  0
+
+Its effect on the detailed route's first pass is not measured yet.
