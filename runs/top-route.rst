@@ -599,8 +599,9 @@ the one that reaches the cells' pins on M1, and global routing held only a
 quarter of its tracks in reserve (0.25, as on every layer up to M4). The
 candidate for the next run, to be judged by the detailed route's first pass: a
 larger reserve on M2, and somewhat on M3, so that global routing takes their
-through traffic up to M4 to M7, which are less than a fifth used. The second
-pass was still running at this commit, so T18 has no routed database.
+through traffic up to M4 to M7, which are less than a fifth used. The second pass
+left 8,238 violations after about 40 minutes, and the third was still running at
+this commit, so T18 has no routed database.
 
 A global route alone of T18's tree with that reserve (M2 at 0.5, M3 at 0.35,
 the rest as committed) also ended without overflow, with M2's demand down from
