@@ -91,7 +91,8 @@ export CTS_BUF_DISTANCE = 60
 # Final report: M8 and M9 resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(FIORD_FLOW)/fiord_slv/final_pre.tcl
 
-# Global route
+# Global route, with larger reserves on M2 and M3 set at its start (global_route_pre.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(FIORD_FLOW)/fiord_slv/global_route_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 # Detailed route: back to M2 to M7 for signals, since M8 and M9 carry the power mesh
 export PRE_DETAIL_ROUTE_TCL = $(FIORD_FLOW)/fiord_slv/detail_route_pre.tcl
