@@ -526,6 +526,94 @@ in the repository's run table):
   198.67 and 354.58 µm and y = 2.73, 158.64 and 314.59 µm (the centre tile empty
   of partitions). The routed top is not measured yet.
 
+Cells and area by unit
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tables below count the instances of each final database by the first level
+of hierarchy in their names (``scripts/unit_area.tcl``, which the hand-off runs
+on both levels and writes beside the views). Cells that the flow adds after
+synthesis carry no unit name and have rows of their own. Areas are the cells'
+outlines.
+
+Partition, from the final database of run P10 (commit 3ed53fa, the RTL of
+c2fb75b):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (µm²)
+     - Contents
+   * - ``u_lanes``
+     - 32,403
+     - 3,685.8
+     - operand multiplexers, the FMA lane, the reciprocal
+   * - ``u_sequencer``
+     - 18,413
+     - 2,263.1
+     - update and solve sequencing, operand slots
+   * - ``g_bank.u_bank``
+     - 11,067
+     - 1,642.7
+     - register files (c, d, w), clock-gated by bank
+   * - ``u_injections``
+     - 5,156
+     - 711.5
+     - injection staging and active copy
+   * - ``u_blocks``
+     - 3,636
+     - 480.9
+     - sweep block buffer
+   * - ``u_up``
+     - 3,591
+     - 509.8
+     - upward port to the top
+   * - ``u_conditioning``
+     - 1,415
+     - 154.6
+     - cancellation and drift estimate
+   * - ``u_store``
+     - 742
+     - 85.5
+     - SRAM wrapper (the two SRAMs apart)
+   * - ``u_links``
+     - 736
+     - 90.0
+     - link table
+   * - partition-level logic
+     - 1,775
+     - 210.5
+     - pin registers and glue, ties
+   * - clock tree
+     - 1,685
+     - 310.9
+     - tree buffers and the tree builder's balancing loads
+   * - hold, repair and port buffers
+     - 3,613
+     - 289.2
+     - added by the flow (2,253 hold buffers)
+   * - logic cells in all
+     - 84,232
+     - 10,434.3
+     - planned about 80,000
+   * - taps, fillers
+     - 99,816
+     - 8,781.0
+     - physical cells
+   * - SRAMs
+     - 2
+     - 722.3
+     - ``fakeram7_128x64``
+
+The partition is 5% over its planned 80,000 cells, by the flow's 5,298 clock,
+hold, repair and port buffers; its logic from synthesis (82,770 cells, 75,035
+without buffers and ties) is within the plan. The lane unit is the largest: it holds
+the reciprocal as well as the FMA lane, and the first synthesis put the
+reciprocal near 13,500 cells and the lane near 9,000. The
+plan's first estimate of 26,000 cells for the partition counted two lanes before
+either arithmetic unit was synthesized; the corrected plan is 80,000.
+
 Floorplan
 ---------
 

@@ -91,9 +91,13 @@ for level in "$@"; do
         echo "handoff: $level $mode constraints stand alone ($read)"
     done
 
+    # Cells and area by unit, for the specification's table
+    session "$level" unit_area "$root/scripts/unit_area.tcl" UNIT_ODB="$final/6_final.odb" UNIT_OUT="$out/${level}_units.txt"
+    sed 's/^/    /' "$out/${level}_units.txt"
+
     # List what is handed off
     for file in "$level.gds" "$level.lef" "${level}_slow.lib" "${level}_fast.lib" "$level.v" "${level}_physical.v" \
-            "$level.spef" "${level}_func.sdc" "${level}_shift.sdc"; do
+            "$level.spef" "${level}_func.sdc" "${level}_shift.sdc" "${level}_units.txt"; do
         [ -s "$out/$file" ] || fail "$level: $file was not written"
         printf "handoff: %-28s %12d bytes\n" "$file" "$(stat -c %s "$out/$file")"
     done
