@@ -351,6 +351,18 @@ routing.
      - not run
      - not read
      - not read
+   * - T18b
+     - ac42cea [#hand]_
+     - ``fiord_slv``
+     - 1
+     - global route on T18's tree with the M2 and M3 reserves
+     - +0.03 [#grt]_
+     - not read
+     - +15.0 [#grt]_
+     - 0
+     - not run
+     - not read
+     - not read
 
 .. [#wt] Run on the working tree while the RTL was still being written, so the
    commit named is the last one before the run.
@@ -364,11 +376,12 @@ routing.
    the floorplan on with the settings of the commit named, up to its clock-tree
    step and blockage, before the upper layers' adjustment; T17 from the
    floorplan on with every channel blocked; T18 from the floorplan on with a
-   placement density of 0.70, which the next commit took.
+   placement density of 0.70, which the next commit took; T18b on T18's tree
+   with the global-route hook of the commit named.
 .. [#lost] The machine was replaced during the whole run on P7, and its results
    were lost; the flow's own figures of the round are in ``partition-route.rst``.
 
 Records: ``first-synthesis.rst`` (P1, P2, T1 and the lane count),
 ``partition-placement.rst`` (P3 and P4), ``shorter-step.rst`` (P5 and T3),
 ``top-floorplan.rst`` (the top's floorplan on T3, through tap cells) and
-``partition-route.rst`` (P6 to P10) and ``top-route.rst`` (T6 to T18).
+``partition-route.rst`` (P6 to P10) and ``top-route.rst`` (T6 to T19).

@@ -613,3 +613,22 @@ the rest as committed) also ended without overflow, with M2's demand down from
     Total         10108737       1279682           12.66%             0 /  0 /  0
 
 Its effect on the detailed route's first pass is not measured yet.
+
+T18b: the reserves in the flow's global-route step
+--------------------------------------------------
+
+Commit ac42cea sets the reserves of 0.5 on M2 and 0.35 on M3 in a hook at the
+start of the flow's global-route step (``global_route_pre.tcl``), so that
+placement keeps the floorplan's reserves. Run by hand on T18's tree (same work
+area, 3 threads): global routing, the repair of 70 slew and 1 capacitance
+violations with 103 buffers, the setup and hold repair and each incremental
+route ended without overflow, where T16's incremental route had failed::
+
+    Total         10108737       1282295           12.69%             0 /  0 /  0
+    final |       0 |      14 |        2 |      0 |     1 |    +0.0% |    0.026 |    -9227.1 |        0.0 |      0 | scan_out[325]
+    final |       0 |     135 |            0 |    +0.0% |  15.006 |   0.000 | g_port[2].u_port/in_data_q[43]$_SDFF_PN0_/D
+    Elapsed time: 14:48.70[h:]min:sec. CPU time: user 1919.65 sys 67.71 (223%). Peak memory: 4625400KB.
+
+Setup +0.03 ps and hold +15.0 ps (135 hold buffers) after the repair, as T18
+(+0.7, +15.0, 157). Its detailed route was not run: the next ``make`` run (T19)
+takes the setting, and its first pass is read there against T18's 33,520.
