@@ -632,3 +632,31 @@ route ended without overflow, where T16's incremental route had failed::
 Setup +0.03 ps and hold +15.0 ps (135 hold buffers) after the repair, as T18
 (+0.7, +15.0, 157). Its detailed route was not run: the next ``make`` run (T19)
 takes the setting, and its first pass is read there against T18's 33,520.
+
+T19: the top under ``make route-top`` with the M2 and M3 reserves
+-----------------------------------------------------------------
+
+Commit ac42cea, ``make route-top THREADS=12`` on the partition's stages of P10
+(kept by their hashes), from the top's synthesis on. Placement, the tree and
+global routing gave exactly T18's and T18b's figures (740 hold buffers after the
+tree with setup +38.9 ps against the 40 ps margin; after global routing's
+repair +0.03 ps and +15.0 ps with 135 hold buffers, no overflow): the flow
+repeats itself at a pinned thread count. The synthesis took 11 minutes,
+placement 14, the tree 19 and global routing with its repair 8.
+
+The detailed route's first pass, against T18's (0.25 on M2 and M3)::
+
+    [INFO DRT-0199]   Number of violations = 25645.
+    [INFO DRT-0267] cpu time = 03:06:40, elapsed time = 00:22:29, memory = 21885.40 (MB), peak = 25616.38 (MB)
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    339      0    395      0     50      0     23      0
+    EOL                  0      0    947      0    235      0    219      0     50      0     13      0      1
+    Metal Spacing      267      0    480      0   1466      0    546      0    345      0     57      0     10
+    Recheck             27      0   5221      0   3055      0    754      0    173      0     32      0      6
+    Short                0      1   1461     56    519     13    380     33    303     11    100      0     11
+    eolKeepOut           0      0   5859      0    804      0   1090      0    239      0     51      0      3
+
+25,645 violations against 33,520 (−23%) in 22.5 minutes on 12 threads against
+29.7 on 14: M2's fell from 18,696 to 13,968 and M3's from 8,661 to 6,079, the
+shorts on M2 by half. The end-of-line keep-out by the cells' pins on M2 is still
+the largest class.

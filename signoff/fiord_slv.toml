@@ -1,5 +1,8 @@
 include = ["signoff/fiord_slv.limits.toml", "signoff/fiord_slv.power.toml"]
 design = "designs/fiord_slv.json"
+# The top's GDS holds the eight routed partitions, so the decks and the layout tools read about nine
+# times the partition's layout: every tool gets four times its time-out.
+patience = 4
 
 # The partition's views: those of its routed layout, or those of its placement for early runs
 [vars]
