@@ -641,8 +641,9 @@ Commit ac42cea, ``make route-top THREADS=12`` on the partition's stages of P10
 global routing gave exactly T18's and T18b's figures (740 hold buffers after the
 tree with setup +38.9 ps against the 40 ps margin; after global routing's
 repair +0.03 ps and +15.0 ps with 135 hold buffers, no overflow): the flow
-repeats itself at a pinned thread count. The synthesis took 11 minutes,
-placement 14, the tree 19 and global routing with its repair 8.
+repeats itself at a pinned thread count. The synthesis took 145 s, the
+floorplan and placement with their report 1,025 s, the tree about 19 minutes
+and global routing with its repair 8.
 
 The detailed route's first pass, against T18's (0.25 on M2 and M3)::
 
