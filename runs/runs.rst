@@ -363,6 +363,18 @@ routing.
      - not run
      - not read
      - not read
+   * - T19
+     - ac42cea
+     - ``fiord_slv``
+     - 1
+     - detailed route (64 passes, 9 violations left), fill; final report stopped on the VSS rail of the south row (PSM-0069), no GDS
+     - +0.03 [#grt]_
+     - not read
+     - +15.0 [#grt]_
+     - 0
+     - 9 router markers, no sign-off run
+     - not read
+     - not read
 
 .. [#wt] Run on the working tree while the RTL was still being written, so the
    commit named is the last one before the run.

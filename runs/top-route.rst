@@ -661,3 +661,42 @@ The detailed route's first pass, against T18's (0.25 on M2 and M3)::
 29.7 on 14: M2's fell from 18,696 to 13,968 and M3's from 8,661 to 6,079, the
 shorts on M2 by half. The end-of-line keep-out by the cells' pins on M2 is still
 the largest class.
+
+The detailed route then ran all 64 of its iterations (5 h 50 min, peak 27.3 GB)::
+
+    25645 4410 3795 539 240 196 189 142 41 38 30 30 15 15 15 15 15 17 17 15 15 14 14 14 14 24
+    15 15 9 9 9 9 9 13 12 12 9 9 9 9 9 18 13 13 13 13 9 9 9 17 11 10 10 9 9 9 17 13 12 12 9 9 9
+    [INFO DRT-0199]   Number of violations = 9.
+    Viol/Layer          M4     M5     M6
+    Metal Spacing        0      5      0
+    Short                0      0      2
+    eolKeepOut           1      1      0
+
+From the fourth pass on, a pass took about 20 minutes at two to three cores'
+load however few violations were left, so the top's detailed route costs about
+20 minutes a pass beyond the first five. The report written after the fifth pass
+(``5_route_drc.rpt-5.rpt``) placed 172 of its 196 violations in one spot of
+about 8 × 21 µm (x 279 to 287 µm, y 251 to 273 µm), 81 of them on a clock net.
+Read from the global-routed database, the 10 × 24 µm box around it holds 79% of
+cells by area, with 40 of the Schur flop store's 49 clock gates (``ICGx1``),
+84 ``BUFx12`` tree buffers and 10 ``CKINVDCx20``: every clock gate roots a tree of
+its own, whose root nets the tree builder gives its non-default rule (double
+spacing), 140 nets in all, 89 of them spanning under 30 µm.
+
+Fill and the finish ran, and the final report then stopped on the grid::
+
+    [WARNING PSM-0039] Unconnected instance PHY_EDGE_ROW_0_Right_149/VSS at location (501.228um, 0.000um).
+    [ERROR PSM-0069] Check connectivity failed on VSS.
+
+582 instances of the south row have their VSS rail unjoined to the grid (among
+them one hold buffer and the row's fillers and end caps). No GDS was written, so
+T19 has a routed database with 9 router violations and an open VSS rail, and no
+sign-off run. Its cause is not yet read (the south row's rail against the grid's
+M2 and M5 connections, which start above it).
+
+T20 (hand trial, started at this record's commit on T18's placement): the tree
+with the rule taken off clock nets spanning under 30 µm
+(``flow/fiord_slv/clock_ndr.tcl``, in the tree hook before the chains are
+re-stitched): ``clock ndr: rule removed from 88 clock nets spanning less than
+30.0 um, kept on 52``. Its global route and detailed route were not reached in
+this session.

@@ -3,6 +3,9 @@
 # Give the partitions' clock pins buffers fed where their first flops meet the registers' mean
 source $::env(FIORD_FLOW)/fiord_slv/partition_clock.tcl
 
+# Take the non-default rule off short clock nets
+source $::env(FIORD_FLOW)/fiord_slv/clock_ndr.tcl
+
 # Re-stitch the chains along the built tree, then mend the new chain ends' wires
 source $::env(FIORD_FLOW)/scripts/scan_order.tcl
 estimate_parasitics -placement

@@ -15,7 +15,7 @@ The picture is the routed partition of run P8 (one lane): cells coloured by unit
 grey, the two SRAMs at the north-east corner with eight free rows between them and their
 pin edges facing the logic. P9's layout has the same floorplan.
 
-**State.** The partition is signed off: run P9 gives SIGNOFF PASS at commit 5d81104 (on the RTL frozen at c2fb75b), and P10c again at 603c2ed. Run P10 rebuilt it under `make` from an empty build folder at commit 3ed53fa and reproduced every layout figure of P9 exactly; its whole `signoff run`, under version 1.6d of the sign-off command, passed 26 checks and failed one, `rtl`, which newly compares the final netlist with the RTL register by register and found no partner for three registers that synthesis had merged. They are now listed as retimed (2391aaf); run again on that list (P10b, 4b80a61), every item of the partition passed, and the run failed only on the pending row that still expected `rtl` to fail. With that row removed, the whole run P10c at 603c2ed gives SIGNOFF PASS, 28 checks, with P9's figures. The project's own checks that need only the partition (scan flush, cell-list audit, floorplan check, four-state RTL simulation) pass on P10. The top is not signed off and has no routed database. Run T14 (`make route-top`, 28c8a0c) met setup and hold after the clock tree's repair (+31.3 ps and +15.0 ps on the estimate, 692 hold buffers) and then failed global routing on congestion (149 overflows, all at the mouth of the channel between the west partitions). The fixes (a soft blockage over that channel, less routing reserve on M5 to M7) route T14's and the trial T15's trees globally without overflow. Run T16 (`make route-top` at 2391aaf) then routed globally without overflow, but the repair's 166 slew buffers could not be routed incrementally (GRT-0232) at the same hot spots, where two partitions' pin corners meet a channel crossing and at the north channel mouths. Those channels were filled with the centre tile's units at the placement density of 0.60; at 0.70 (trial T18, now committed) they hold a tenth as many cells, global routing and its incremental route end without overflow, and the repair after global routing meets setup (+0.7 ps) and hold (+15.0 ps) with 157 hold buffers, against T13's 1,203. The partitions' first flops then stand within −28 and +26 ps of the registers' mean at the fast corner on global routing's parasitics. The top's whole `signoff run`, flat timing across both levels, the top's scan flush, four-state gate simulation and audit have not run on a routed top, and the `fiord_slv` rows of `signoff/pending` stand for them.
+**State.** The partition is signed off: run P9 gives SIGNOFF PASS at commit 5d81104 (on the RTL frozen at c2fb75b), and P10c again at 603c2ed. Run P10 rebuilt it under `make` from an empty build folder at commit 3ed53fa and reproduced every layout figure of P9 exactly; its whole `signoff run`, under version 1.6d of the sign-off command, passed 26 checks and failed one, `rtl`, which newly compares the final netlist with the RTL register by register and found no partner for three registers that synthesis had merged. They are now listed as retimed (2391aaf); run again on that list (P10b, 4b80a61), every item of the partition passed, and the run failed only on the pending row that still expected `rtl` to fail. With that row removed, the whole run P10c at 603c2ed gives SIGNOFF PASS, 28 checks, with P9's figures. The project's own checks that need only the partition (scan flush, cell-list audit, floorplan check, four-state RTL simulation) pass on P10. The top is not signed off. Run T19 (`make route-top` at ac42cea, 12 threads, from the top's synthesis on) is the first to route the top under `make`: placement, tree and global route repeated the hand trials T18 and T18b exactly (after global routing's repair +0.03 ps setup and +15.0 ps hold with 135 hold buffers, no overflow, on global routing's parasitics), and the larger global-route reserve on M2 and M3 (ac42cea) cut the detailed route's first pass from 33,520 to 25,645 violations and its second from 8,238 to 4,410. The detailed route then ran all 64 passes in 5 h 50 min and left 9 violations: from the fourth pass on, a pass took about 20 minutes however few were left, and 172 of the 196 left after the fifth stood in one 8 × 21 µm spot where 40 of the Schur flop store's 49 clock gates and 84 tree buffers sit, with the tree's double-spacing rule on each gate's root nets. The fix for the next run takes that rule off clock nets spanning under 30 µm (`flow/fiord_slv/clock_ndr.tcl`, 88 of 140 nets); its effect on the route is not yet measured. After fill, the flow's final report stopped on the south row's VSS rail, which is not joined to the grid (PSM-0069, 582 instances), so no GDS was written and no sign-off run has read the top. The top's whole `signoff run`, flat timing across both levels, the top's scan flush, four-state gate simulation and audit have not run, and the `fiord_slv` rows of `signoff/pending` stand for them.
 
 **RTL freeze.** The RTL is frozen at commit c2fb75b. Its logic is that of 5c40f5b with
 the Schur unit's reciprocal split into seven cycles, because the top's worst placed
@@ -39,9 +39,9 @@ runs/signoff.csv the figures that `signoff run --record` wrote.
 | Partition static IR drop | 1.0% | 0.26% | P9 sign-off, 5d81104 | met |
 | Partition DRC, router markers | 0 | 0 and 0 | P9 sign-off, 5d81104 | met |
 | Partition power (workload, TT) | reported | 20.81 mW, 8.56 mW of it in the SRAMs | P9 sign-off, 5d81104 | |
-| Top sign-off | SIGNOFF PASS | not run: no routed top yet | T14, 28c8a0c; T16, 2391aaf | open |
+| Top sign-off | SIGNOFF PASS | not run: T19 routed the top with 9 router violations left and stopped in its final report on an open VSS rail of the south row, before the GDS | T19, ac42cea | open |
 | Top size | 160,000 cells | 83,445 cells in the synthesis report (the eight partition instances among them); 83,162 placed, partitions apart | T14, 28c8a0c | met on those counts; the sign-off size check not run on a routed top |
-| Top setup and hold | slack ≥ 0 | after global routing's repair +0.7 ps and +15.0 ps, 157 hold buffers (global routing estimate; T18, hand trial); T14 (make): placement WNS −69.5 ps, after the tree's repair +31.3 ps and +15.0 ps, global routing failed on congestion | T18 at 2391aaf with density 0.70; T14, 28c8a0c | open |
+| Top setup and hold | slack ≥ 0 | after global routing's repair +0.03 ps and +15.0 ps, 135 hold buffers (global routing estimate); routed timing not read | T19, ac42cea (make) | open |
 | Top static IR drop | 1.5% | not run | | open |
 | Top outline | die at most 231,500 µm², aspect at most 1.2 | die 501.28 × 461.70 µm (231,442 µm²), aspect 1.09, core equal to the die | T14, 28c8a0c | met |
 | Banned masters | 0 | 0 in the partition's synthesized and final netlists and routed database, and in the top's synthesized netlist | own checks on P10 | met for the partition; top's final netlist not audited yet |
@@ -103,8 +103,9 @@ end to end. Stage times from an empty build folder (P10 on 8 threads; T14 on 10 
 partition synthesis 161 s, placement 465 s, clock tree to GDS 3,602 s (detailed route
 42 minutes), ECO round 1,389 s, views 128 s; top synthesis 157 s, placement 630 s, clock
 tree 9.4 minutes, global route 15.3 minutes (failed on congestion in T14); the
-partition's sign-off run 82 minutes on 2 cores (47 on 4 in P9). The top's detailed route
-took more than 2.5 hours on 11 threads in T13 and has not finished under `make`.
+partition's sign-off run 82 minutes on 2 cores (47 on 4 in P9). The top under `make` (T19,
+12 threads): synthesis 145 s, floorplan and placement 1,025 s, tree about 19 minutes,
+global route and repair 8 minutes, detailed route 5 h 50 min (64 passes).
 
 | Target | Does |
 |---|---|
@@ -157,13 +158,14 @@ for what it does not judge:
 
 ## Open items
 
-The full list with figures is `signoff/pending`. In short: the top's route to GDS under
-`make` with the placement density of T18 (its global route and repair passed in a hand
-trial) and its whole sign-off run; the top's long detailed route, whose first pass in T18
-left 33,520 violations, 56% of them on M2 and 26% on M3 (a larger global-route reserve on
-M2 is the next candidate); flat timing across both levels; the top's scan flush, four-state gate
-simulation, audit and hand-off views; the partition's `rtl` check again with the retimed
-list; one `make signoff` from an empty build folder, timed.
+The full list with figures is `signoff/pending`. In short: the top to GDS under
+`make`: the south row's VSS rail that the final report found open (T19), and the
+detailed route's hot spot at the Schur flop store's clock gates, with the
+non-default-rule fix committed but not yet run; then the top's whole sign-off run;
+flat timing across both levels; the top's scan flush, four-state gate simulation,
+audit and hand-off views; one `make signoff` from an empty build folder, timed. The
+top's detailed route is the longest stage: 5 h 50 min in T19 on 12 threads, about
+20 minutes a pass after the fifth.
 
 The partitions' clock (runs/top-route.rst, "Clock arrival at the partitions"). The tree
 builder balances the partitions' clock pins against the top's registers with the latency
