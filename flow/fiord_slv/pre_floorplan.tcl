@@ -31,10 +31,15 @@ set height [expr { 3 * $tile_height + 2 * $::env(FIORD_CHANNEL) }]
 set width [expr { ceil($width / $site_width + 1) * $site_width }]
 set height [expr { ceil($height / $row_height + 1) * $row_height }]
 
-# The core takes the whole die, so that the margins hold rows too: the hold buffers between the
-# top's scan ports and the partitions' scan pins find sites there, beside both (run T11)
+# The core takes the whole die but for two rows on the south and north edges, so that the margins
+# hold rows too: the hold buffers between the top's scan ports and the partitions' scan pins find
+# sites there, beside both (run T11). With the core equal to the die (up to T19), the first row's
+# ground rail lay on the die's south edge, half outside it; the grid generator dropped its vias to
+# the straps there, and the final report's connectivity check failed on the 582 instances of that
+# row (T19, PSM-0069). Two rows keep the rows' orientation, so the ground rail stays at the bottom.
 set ::env(DIE_AREA) "0 0 [expr { $width + $edge }] [expr { $height + 2 * $edge }]"
-set ::env(CORE_AREA) $::env(DIE_AREA)
+set ::env(CORE_AREA) [format "0 %.3f %.3f %.3f" [expr { 2 * $row_height }] [expr { $width + $edge }] \
+  [expr { $height + 2 * $edge - 2 * $row_height }]]
 puts [format "floorplan: die %.1f x %.1f um, aspect %.2f, margin %.2f um" \
   [expr { $width + $edge }] [expr { $height + 2 * $edge }] [expr { ($width + $edge) / ($height + 2 * $edge) }] $edge]
 
