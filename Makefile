@@ -50,7 +50,8 @@ TOP_SYNTH_INPUTS = $(FLOW_BASE) $(SYNTH_SCRIPTS) flow/fiord_slv/config.mk $(TOP_
 TOP_VIEWS = $(addprefix $(SUBNET_OUT)/views/,fiord_subnet.lef fiord_subnet_slow.lib fiord_subnet_fast.lib)
 TOP_ROUTE_SCRIPTS := flow/fiord_slv/cts_post.tcl flow/fiord_slv/partition_clock.tcl flow/fiord_slv/detail_route_pre.tcl flow/fiord_slv/global_route_pre.tcl flow/fiord_slv/clock_ndr.tcl \
                      flow/scripts/scan_order.tcl
-TOP_PLACE_INPUTS = $(FLOW_BASE) $(PLACE_SCRIPTS) $(filter-out $(TOP_ROUTE_SCRIPTS),$(wildcard flow/fiord_slv/*)) $(TOP_SDC) \
+TOP_ECO_SCRIPTS := flow/fiord_slv/route_eco.tcl
+TOP_PLACE_INPUTS = $(FLOW_BASE) $(PLACE_SCRIPTS) $(filter-out $(TOP_ROUTE_SCRIPTS) $(TOP_ECO_SCRIPTS),$(wildcard flow/fiord_slv/*)) $(TOP_SDC) \
                    $(TOP_OUT)/synth/1_synth.v $(TOP_VIEWS)
 TOP_ROUTE_INPUTS = $(FLOW_BASE) $(ROUTE_SCRIPTS) $(TOP_ROUTE_SCRIPTS) flow/fiord_slv/config.mk $(TOP_SDC) $(BUILD)/stamps/place-top \
                    $(SUBNET_OUT)/final/6_final.gds
@@ -84,7 +85,7 @@ define stage
 	fi
 endef
 
-.PHONY: kit synth-subnet place-subnet route-subnet eco-subnet views-subnet synth-top floorplan-top place-top route-top \
+.PHONY: kit synth-subnet place-subnet route-subnet eco-subnet views-subnet synth-top floorplan-top place-top route-top eco-top \
         audit check ci signoff own-checks clean
 
 # Restricted cell view
@@ -218,6 +219,22 @@ route-top: place-top
 	  cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
 	    $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_OUT)/final/)
 
+# The scripted ECO on the top's routed database: the violations that the detailed route left are
+# routed again (flow/fiord_slv/route_eco.tcl), then fill, final report and GDS follow again. With a
+# clean route it keeps route-top's results.
+TOP_ECO_INPUTS = $(TOP_ECO_SCRIPTS) $(BUILD)/stamps/route-top
+eco-top: route-top
+	$(call stage,eco-top,$(TOP_ECO_INPUTS),\
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fiord_slv/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco && \
+	  if grep -q "^violations 0 before" $(TOP_RESULTS)/route_eco.txt; then \
+	    echo "eco-top: the detailed route left no violation, route-top's results kept"; \
+	  else \
+	    $(TOP_ORFS) clean_finish && rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb && \
+	    $(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
+	    cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
+	      $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_OUT)/final/; \
+	  fi)
+
 # Cell-list audit of every netlist and database the flow has written
 audit: $(CHECK_SUBNET_STAGE) synth-top
 	tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit --top fiord_subnet $(SUBNET_OUT)/synth/1_synth.v
@@ -328,7 +345,7 @@ own-checks-subnet: signoff-subnet
 	  CHECK_LEVEL=fiord_subnet CHECK_ODB=$(SUBNET_OUT)/final/6_final.odb CHECK_SETTINGS=flow/fiord_subnet/config.mk \
 	    $(OPENROAD) scripts/check_floorplan.tcl)
 
-signoff-top: route-top
+signoff-top: eco-top
 	$(call verdict,signoff-top,signoff run signoff/fiord_slv.toml -j $(SIGNOFF_JOBS))
 
 own-checks-top: signoff-top signoff-subnet
@@ -354,7 +371,7 @@ own-checks: own-checks-subnet own-checks-top
 handoff-subnet: eco-subnet
 	$(call verdict,handoff-subnet,THREADS=$(HANDOFF_THREADS) VARIANT=$(VARIANT) scripts/handoff.sh fiord_subnet)
 
-handoff-top: route-top
+handoff-top: eco-top
 	$(call verdict,handoff-top,THREADS=$(HANDOFF_THREADS) VARIANT=$(VARIANT) scripts/handoff.sh fiord_slv)
 
 handoff: handoff-subnet handoff-top

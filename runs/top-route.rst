@@ -691,8 +691,26 @@ Fill and the finish ran, and the final report then stopped on the grid::
 582 instances of the south row have their VSS rail unjoined to the grid (among
 them one hold buffer and the row's fillers and end caps). No GDS was written, so
 T19 has a routed database with 9 router violations and an open VSS rail, and no
-sign-off run. Its cause is not yet read (the south row's rail against the grid's
-M2 and M5 connections, which start above it).
+sign-off run.
+
+The cause, read afterwards from T19's floorplan database: the core was the die,
+so the first row's ground rail (M1 and M2, 18 nm wide) lay on the die's south
+edge, half outside it. The grid generator drew the rail and ran the ground
+straps on M5 down to y = −0.022 µm, but dropped every via between them there,
+since each would reach below the die; the grid run again on T19's tap-cell
+database says so::
+
+    [WARNING PDN-0195] Removing 12813 via(s) between M1 and M2 at (270.6500 um, 0.0010 um) for VSS
+    [WARNING PDN-0195] Removing 7 via(s) between M2 and M5 at (43.5000 um, 0.0010 um) for VSS
+
+(85 such stacks, one a strap). On the north edge, where the last row's ground
+rail lies at y = 461.70 µm, the same stacks stand and reach 23 nm above the die.
+Five of T19's nine last violations are on those edges too: M5 spacing and
+end-of-line keep-out between ports on the north and south edges and the ground
+straps' ends at the die edge. Fix (a4b681b, ``pre_floorplan.tcl``): the core
+starts two rows above the south edge and ends two rows below the north edge
+(0.54 µm), so that the rails lie inside the die and the rows keep their
+orientation.
 
 T20 (hand trial, started at this record's commit on T18's placement): the tree
 with the rule taken off clock nets spanning under 30 µm

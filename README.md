@@ -116,6 +116,7 @@ global route and repair 8 minutes, detailed route 5 h 50 min (64 passes).
 | `make synth-top` | top synthesis with the partition as a black box |
 | `make floorplan-top` | top floorplan through tap cells, with its picture (on the placed partition's views) |
 | `make place-top`, `make route-top` | top floorplan, grid, scan and placement, then clock tree, routing, fill and GDS with the partitions merged |
+| `make eco-top` | the scripted ECO on the top's routed database: the nets of the violations that the detailed route left are routed again, then fill, final report and GDS again (kept as route-top left it when the route is clean) |
 | `make audit` | cell-list audit of both synthesized netlists and the placed partition |
 | `make check` | floorplan and scan targets on the placed partition and the settings, with the failing cases |
 | `make own-checks` | the project's own checks on the final layouts, listed below |
