@@ -375,6 +375,30 @@ routing.
      - 9 router markers, no sign-off run
      - not read
      - not read
+   * - T21
+     - a4b681b
+     - ``fiord_slv``
+     - 1
+     - global route (make); detailed route killed for memory in its second pass, run again by hand from T21's global route and stopped after eight passes, no GDS
+     - +0.36 [#grt]_
+     - not read
+     - +15.0 [#grt]_
+     - 0
+     - 33 router violations after the eighth pass, no sign-off run
+     - not read
+     - not read
+   * - T22 [#hand]_
+     - a4b681b (working tree)
+     - ``fiord_slv``
+     - 1
+     - tree with its drivers padded by four sites, global route, on T21's placement
+     - +1.69 [#grt]_
+     - not read
+     - +15.0 [#grt]_
+     - 0
+     - not routed
+     - not read
+     - not read
 
 .. [#wt] Run on the working tree while the RTL was still being written, so the
    commit named is the last one before the run.
@@ -389,11 +413,12 @@ routing.
    step and blockage, before the upper layers' adjustment; T17 from the
    floorplan on with every channel blocked; T18 from the floorplan on with a
    placement density of 0.70, which the next commit took; T18b on T18's tree
-   with the global-route hook of the commit named.
+   with the global-route hook of the commit named; T22 on T21's placement with the
+   tree hook's padding (``FIORD_CLOCK_PAD=4``), which is off by default.
 .. [#lost] The machine was replaced during the whole run on P7, and its results
    were lost; the flow's own figures of the round are in ``partition-route.rst``.
 
 Records: ``first-synthesis.rst`` (P1, P2, T1 and the lane count),
 ``partition-placement.rst`` (P3 and P4), ``shorter-step.rst`` (P5 and T3),
 ``top-floorplan.rst`` (the top's floorplan on T3, through tap cells) and
-``partition-route.rst`` (P6 to P10) and ``top-route.rst`` (T6 to T19).
+``partition-route.rst`` (P6 to P10) and ``top-route.rst`` (T6 to T22).

@@ -718,3 +718,87 @@ with the rule taken off clock nets spanning under 30 µm
 re-stitched): ``clock ndr: rule removed from 88 clock nets spanning less than
 30.0 um, kept on 52``. Its global route and detailed route were not reached in
 this session.
+
+T21: the top under ``make route-top`` with the core off the die edges and the clock rule fix
+-------------------------------------------------------------------------------------------
+
+Commit a4b681b, ``make route-top THREADS=14`` on the partition's stages of P10
+and the top's synthesis of T19 (kept by their hashes), from the floorplan on.
+The rows now start two rows above the south edge (``floorplan: ... ROW_0_1 R0``
+at y = 0.54 µm) and the grid generator leaves no via out (no PDN-0195 in the
+grid step); the grid step's connectivity check, run on the new grid database,
+finds every placed instance joined on VDD and VSS (the unplaced cells of that
+stage aside). Placement differs from T19's with the smaller core: the placed
+report gives WNS −54.0 ps; floorplan and placement took 823 s.
+
+The tree with the rule taken off short clock nets (``clock ndr: rule removed
+from 91 clock nets spanning less than 30.0 um, kept on 52``), its repair
+inserting 945 hold buffers (setup +39.89 ps against the 40 ps margin, hold
++14.70 ps), 11 min 50 s. Global routing and its repair, 11 min 36 s, no
+overflow on any layer; setup +0.362 ps, hold +15.011 ps, 288 hold buffers.
+
+The detailed route (14 threads) was then killed by the kernel for memory after
+its first pass and a third of its second (peak 28.0 GB): a test of the ECO
+script on T19's database, started beside it on one thread, had grown to 20 GB.
+No routing result of the make run survives. The detailed route was run again by
+hand on the same work area from T21's own global-routed database (the flow's
+``do-5_2_route`` and on, same settings), and stopped by hand after eight passes,
+since from the fourth on each pass took 10 to 24 minutes and the whole route
+could not end within the session::
+
+    pass        0      1      2     3     4     5     6     7
+    T19     25645   4410   3795   539   240   196   189   142
+    T21     26249   5531   4929   842   245    92    34    33
+    minutes  19.5   28.7   22.0  24.1  16.2  10.6  22.5  13.3   (T21)
+
+After the fifth pass 92 violations were left against T19's 196; 80 of them lie
+in the box x 270 to 290 µm, y 240 to 290 µm, the Schur flop store's clock gates
+again (the report ``5_route_drc.rpt-5.rpt``: the most named nets are the store's
+and the gates' ``clock_test_enable``). The sixth pass used 29.6 CPU minutes in
+22.5 minutes, so one routing window held the pass. Read from T21's global-routed
+database, the 20 × 40 µm box there holds 592.7 µm² of cells (74%): 40 of the
+store's 49 clock gates, 217 ``BUFx12``, 308 tree cells in all, 4,055 of the
+store's cells. Each gate drives 32 flops through five to eight tree buffers;
+the words' flops are interleaved bit by bit, so every gate's fanout has nearly
+the same centre and the gates and the tops of their trees meet there.
+
+The tree builder's log (``4_1_cts.log``) shows why: each of the store's gated
+clocks has 32 sinks spread over the whole store (sink region about 36 × 36 µm),
+and the tree builder gives each an H-tree of two levels ("Sinks per sub-region:
+16", then 8) of ``BUFx12`` with three dummy loads (``Sinks 35``, ``Dummy loads
+inserted 3``). The 49 H-trees share one sink region, so their roots and first
+levels fall on the same few points.
+
+Trials on T21's placement (by hand, working area ``pad``, after T21's detailed
+route was stopped):
+
+- T22: the tree step with every cell that drives a clock net padded by four
+  sites on each side and legalized again (``flow/fiord_slv/clock_spread.tcl``,
+  ``FIORD_CLOCK_PAD=4``; 1,223 cells). The 10 µm bin at the store's centre
+  went from 79.3% to 76.5% of cells by area, and the 20 × 40 µm box kept its
+  cells (591.8 µm², 217 ``BUFx12``, 40 clock gates): legalization only shifts
+  the padded cells within the crowd. Tree step: setup +40.22 ps, hold
+  +14.94 ps, 966 hold buffers; global route without overflow, then setup
+  +1.69 ps and 183 hold buffers. Its detailed route was not run; the padding is
+  left off (``FIORD_CLOCK_PAD`` unset).
+- The tree builder alone on T21's placement (``clock_tree_synthesis`` with the
+  flow's arguments and one change each, its cells counted in the same box and
+  overall):
+
+  ======================================================  ==========  ==========  ========
+  change                                                  box (µm²)   tree cells  in box
+  ======================================================  ==========  ==========  ========
+  none (the flow's)                                       589.5       1,823       308
+  ``-dont_use_dummy_load``                                572.4       1,055       199
+  and ``-tree_buf BUFx4_ASAP7_75t_L``                     572.3       1,055       199
+  and ``-sink_buffer_max_cap_derate 1.0``                 543.6       1,673       195
+  and ``-sink_clustering_size 40``                        572.0         529       197
+  and ``-sink_clustering_levels 1``                       572.0       1,113       197
+  ======================================================  ==========  ==========  ========
+
+  Dummy loads are 768 of the flow's 1,823 tree cells, and a cluster size of 40
+  with no dummy loads leaves 529; but in the store every setting keeps about
+  215 tree buffers in the box (``BUFx12``, or ``BUFx4`` with the cap derate),
+  since each gated clock's H-tree stops at 15 sinks a leaf ("Stop criterion
+  found. Max number of sinks is 15") whatever the settings, and the 49 trees
+  overlap. None of these has been timed or routed.

@@ -1,5 +1,8 @@
 # Top clock tree hook
 
+# Pad the clock tree's cells and legalize again, where the store's clock gates crowd
+source $::env(FIORD_FLOW)/fiord_slv/clock_spread.tcl
+
 # Give the partitions' clock pins buffers fed where their first flops meet the registers' mean
 source $::env(FIORD_FLOW)/fiord_slv/partition_clock.tcl
 

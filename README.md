@@ -15,7 +15,16 @@ The picture is the routed partition of run P8 (one lane): cells coloured by unit
 grey, the two SRAMs at the north-east corner with eight free rows between them and their
 pin edges facing the logic. P9's layout has the same floorplan.
 
-**State.** The partition is signed off: run P9 gives SIGNOFF PASS at commit 5d81104 (on the RTL frozen at c2fb75b), and P10c again at 603c2ed. Run P10 rebuilt it under `make` from an empty build folder at commit 3ed53fa and reproduced every layout figure of P9 exactly; its whole `signoff run`, under version 1.6d of the sign-off command, passed 26 checks and failed one, `rtl`, which newly compares the final netlist with the RTL register by register and found no partner for three registers that synthesis had merged. They are now listed as retimed (2391aaf); run again on that list (P10b, 4b80a61), every item of the partition passed, and the run failed only on the pending row that still expected `rtl` to fail. With that row removed, the whole run P10c at 603c2ed gives SIGNOFF PASS, 28 checks, with P9's figures. The project's own checks that need only the partition (scan flush, cell-list audit, floorplan check, four-state RTL simulation) pass on P10. The top is not signed off. Run T19 (`make route-top` at ac42cea, 12 threads, from the top's synthesis on) is the first to route the top under `make`: placement, tree and global route repeated the hand trials T18 and T18b exactly (after global routing's repair +0.03 ps setup and +15.0 ps hold with 135 hold buffers, no overflow, on global routing's parasitics), and the larger global-route reserve on M2 and M3 (ac42cea) cut the detailed route's first pass from 33,520 to 25,645 violations and its second from 8,238 to 4,410. The detailed route then ran all 64 passes in 5 h 50 min and left 9 violations: from the fourth pass on, a pass took about 20 minutes however few were left, and 172 of the 196 left after the fifth stood in one 8 × 21 µm spot where 40 of the Schur flop store's 49 clock gates and 84 tree buffers sit, with the tree's double-spacing rule on each gate's root nets. The fix for the next run takes that rule off clock nets spanning under 30 µm (`flow/fiord_slv/clock_ndr.tcl`, 88 of 140 nets); its effect on the route is not yet measured. After fill, the flow's final report stopped on the south row's VSS rail, which is not joined to the grid (PSM-0069, 582 instances), so no GDS was written and no sign-off run has read the top. The top's whole `signoff run`, flat timing across both levels, the top's scan flush, four-state gate simulation and audit have not run, and the `fiord_slv` rows of `signoff/pending` stand for them.
+![Top after global routing, T21](runs/fiord_slv-t21.png)
+
+The top of run T21 after the tree and global routing's repair (`flow/scripts/layout_raster.tcl`
+on its global-routed database; the detailed route does not move cells, and T21 has no routed
+database): the eight partitions dark grey, the top's cells coloured by unit (u_schur blue,
+the stream ports' g_port green, cells at the top level such as tree and hold buffers orange,
+u_regfile purple, u_distributor red, u_stream_out teal, u_collector brown, u_cross_apb pink,
+u_cross_core light green, u_stream_in dark blue), ports black and scan ports red.
+
+**State.** The partition is signed off: run P9 gives SIGNOFF PASS at commit 5d81104 (on the RTL frozen at c2fb75b), and P10c again at 603c2ed. Run P10 rebuilt it under `make` from an empty build folder at commit 3ed53fa and reproduced every layout figure of P9 exactly; its whole `signoff run`, under version 1.6d of the sign-off command, passed 26 checks and failed one, `rtl`, which newly compares the final netlist with the RTL register by register and found no partner for three registers that synthesis had merged. They are now listed as retimed (2391aaf); run again on that list (P10b, 4b80a61), every item of the partition passed, and the run failed only on the pending row that still expected `rtl` to fail. With that row removed, the whole run P10c at 603c2ed gives SIGNOFF PASS, 28 checks, with P9's figures. The project's own checks that need only the partition (scan flush, cell-list audit, floorplan check, four-state RTL simulation) pass on P10. The top is not signed off. Run T19 (`make route-top` at ac42cea, 12 threads) was the first to route the top under `make`: the detailed route ran all 64 passes in 5 h 50 min and left 9 violations, and the flow's final report stopped on the south row's VSS rail, which the grid generator had left unjoined because the core was the die and the rail lay on its edge (PSM-0069, 582 instances; its vias would have reached below the die). Run T21 (`make route-top` at a4b681b, 14 threads) has the core two rows in from the south and north edges and the tree's double-spacing rule off clock nets spanning under 30 µm: the grid is whole, global routing ends without overflow (setup +0.36 ps, hold +15.0 ps after its repair, 288 hold buffers), and the detailed route fell faster than T19's after its fourth pass (92 violations after the fifth against 196, 33 after the eighth against 142). Its make run's detailed route was killed for memory by a test started beside it; run again by hand from T21's global route, it was stopped after eight passes, because each pass took 10 to 24 minutes on the one routing window that holds the Schur flop store's clock-gate trees (80 of the 92 violations after the fifth pass in a 20 × 40 µm box of 74% cell area with 40 clock gates and about 215 tree buffers: the 49 gated clocks' H-trees overlap there). So the top still has no GDS, and its whole `signoff run`, flat timing across both levels, the top's scan flush, four-state gate simulation, audit and hand-off views have not run; the `fiord_slv` rows of `signoff/pending` stand for them. The figures of T21 and of the trials on its placement are in runs/top-route.rst. The scripted ECO stage that follows the top's route (`make eco-top`, `flow/fiord_slv/route_eco.tcl`) has been tried on T19's routed database only; its first routing pass, on 8 threads, took 25.6 minutes and 3 CPU hours and left 616 violations in the windows of the seven long nets that it had rerouted, so it is no cheap mend at the top's size yet.
 
 **RTL freeze.** The RTL is frozen at commit c2fb75b. Its logic is that of 5c40f5b with
 the Schur unit's reciprocal split into seven cycles, because the top's worst placed
@@ -39,11 +48,11 @@ runs/signoff.csv the figures that `signoff run --record` wrote.
 | Partition static IR drop | 1.0% | 0.26% | P9 sign-off, 5d81104 | met |
 | Partition DRC, router markers | 0 | 0 and 0 | P9 sign-off, 5d81104 | met |
 | Partition power (workload, TT) | reported | 20.81 mW, 8.56 mW of it in the SRAMs | P9 sign-off, 5d81104 | |
-| Top sign-off | SIGNOFF PASS | not run: T19 routed the top with 9 router violations left and stopped in its final report on an open VSS rail of the south row, before the GDS | T19, ac42cea | open |
+| Top sign-off | SIGNOFF PASS | not run: no routed top with a GDS yet (T19: 9 router violations and an open VSS rail; T21: rail fixed, detailed route stopped after eight passes with 33 violations) | T19, ac42cea; T21, a4b681b | open |
 | Top size | 160,000 cells | 83,445 cells in the synthesis report (the eight partition instances among them); 83,162 placed, partitions apart | T14, 28c8a0c | met on those counts; the sign-off size check not run on a routed top |
-| Top setup and hold | slack ≥ 0 | after global routing's repair +0.03 ps and +15.0 ps, 135 hold buffers (global routing estimate); routed timing not read | T19, ac42cea (make) | open |
+| Top setup and hold | slack ≥ 0 | after global routing's repair +0.36 ps and +15.0 ps, 288 hold buffers (global routing estimate); routed timing not read | T21, a4b681b (make) | open |
 | Top static IR drop | 1.5% | not run | | open |
-| Top outline | die at most 231,500 µm², aspect at most 1.2 | die 501.28 × 461.70 µm (231,442 µm²), aspect 1.09, core equal to the die | T14, 28c8a0c | met |
+| Top outline | die at most 231,500 µm², aspect at most 1.2 | die 501.28 × 461.70 µm (231,442 µm²), aspect 1.09; the core the die but for two rows (0.54 µm) on the south and north edges since a4b681b | T14, 28c8a0c; T21 | met |
 | Banned masters | 0 | 0 in the partition's synthesized and final netlists and routed database, and in the top's synthesized netlist | own checks on P10 | met for the partition; top's final netlist not audited yet |
 | SLVT share | at most 28% | partition 2.66% of the routed database's instances; top's final not audited | own checks on P10 | met for the partition |
 | Scan chains | at most 250 flops, flushed | partition: 40 chains of 206 to 207 flops, flush passed on the final netlist; top: 9,013 scan flops in chains 320 to 359 (the ten synchronizer stages off the chains), re-stitched along the clock tree, pclk flops alone in chain 359; flush not run | own checks on P10; T14 | met for the partition; top flush open |
@@ -159,14 +168,7 @@ for what it does not judge:
 
 ## Open items
 
-The full list with figures is `signoff/pending`. In short: the top to GDS under
-`make`: the south row's VSS rail that the final report found open (T19), and the
-detailed route's hot spot at the Schur flop store's clock gates, with the
-non-default-rule fix committed but not yet run; then the top's whole sign-off run;
-flat timing across both levels; the top's scan flush, four-state gate simulation,
-audit and hand-off views; one `make signoff` from an empty build folder, timed. The
-top's detailed route is the longest stage: 5 h 50 min in T19 on 12 threads, about
-20 minutes a pass after the fifth.
+The full list with figures is `signoff/pending`. In short: the top's detailed route, whose passes after the fourth are held by the Schur flop store's 49 overlapping clock-gate trees (T21; the tree builder's settings tried so far leave about 215 tree buffers in one 20 × 40 µm box, runs/top-route.rst), and the cost of the scripted ECO on the routed top; then the top's whole sign-off run; flat timing across both levels; the top's scan flush, four-state gate simulation, audit and hand-off views; one `make signoff` from an empty build folder, timed. The top's detailed route is the longest stage: 5 h 50 min in T19 on 12 threads, and in T21 ten to 24 minutes a pass from the fourth pass on.
 
 The partitions' clock (runs/top-route.rst, "Clock arrival at the partitions"). The tree
 builder balances the partitions' clock pins against the top's registers with the latency
