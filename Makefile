@@ -48,7 +48,8 @@ TOP_RTL := $(filter-out rtl/fiord_subnet.sv $(wildcard rtl/subnet_*.sv),$(wildca
 TOP_SDC := constraints/fiord_slv.func.sdc constraints/fiord_slv.flow.sdc
 TOP_SYNTH_INPUTS = $(FLOW_BASE) $(SYNTH_SCRIPTS) flow/fiord_slv/config.mk $(TOP_RTL) $(TOP_SDC) $(wildcard $(BUILD)/kit/*)
 TOP_VIEWS = $(addprefix $(SUBNET_OUT)/views/,fiord_subnet.lef fiord_subnet_slow.lib fiord_subnet_fast.lib)
-TOP_ROUTE_SCRIPTS := flow/fiord_slv/cts_post.tcl flow/fiord_slv/partition_clock.tcl flow/fiord_slv/detail_route_pre.tcl flow/fiord_slv/global_route_pre.tcl flow/fiord_slv/clock_ndr.tcl \
+TOP_ROUTE_SCRIPTS := flow/fiord_slv/cts_pre.tcl flow/fiord_slv/cts_post.tcl flow/fiord_slv/partition_clock.tcl flow/fiord_slv/detail_route_pre.tcl \
+                     flow/fiord_slv/global_route_pre.tcl flow/fiord_slv/clock_ndr.tcl flow/fiord_slv/gated_clock.tcl flow/fiord_slv/clock_spread.tcl \
                      flow/scripts/scan_order.tcl
 TOP_ECO_SCRIPTS := flow/fiord_slv/route_eco.tcl
 TOP_PLACE_INPUTS = $(FLOW_BASE) $(PLACE_SCRIPTS) $(filter-out $(TOP_ROUTE_SCRIPTS) $(TOP_ECO_SCRIPTS),$(wildcard flow/fiord_slv/*)) $(TOP_SDC) \

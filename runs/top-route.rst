@@ -802,3 +802,46 @@ route was stopped):
   since each gated clock's H-tree stops at 15 sinks a leaf ("Stop criterion
   found. Max number of sinks is 15") whatever the settings, and the 49 trees
   overlap. None of these has been timed or routed.
+
+- Test of the scripted ECO (``flow/fiord_slv/route_eco.tcl``) on T19's routed
+  database (working area ``ecotest``, 8 threads): it took the wires off the 7
+  signal nets that T19's 9 violations name (five of them ports' nets running
+  hundreds of µm), and its detailed route's first pass then worked over every
+  window of those nets: 25.6 minutes, 2 h 59 min of CPU, 616 violations. It was
+  stopped in its second pass (615 left at half of it) to free the machine for
+  T23. So the ECO stage, as written, costs about one full pass of the router
+  on the top and is not yet shown to close anything there.
+- T23: the store's 49 gated clocks left out of the tree builder
+  (``cts::set_skip_clock_nets`` in ``flow/scripts/cts_pre.tcl``, with
+  ``FIORD_CTS_SKIP_GATES`` naming the store's word gates), each gate sized up to
+  ``ICGx4_ASAP7_75t_R`` and driving its 32 flops straight. The tree builder
+  alone then leaves 24 tree cells in the box instead of 308, and 545.0 µm² of
+  cells instead of 589.5. Tree step (14 threads): setup +39.76 ps, hold
+  +14.76 ps, 1,121 hold buffers (T21 945). Global route without overflow
+  (usage 1,267,531 against T21's 1,285,824), then setup +0.25 ps, hold
+  +15.04 ps, 322 hold buffers (T21 288).
+
+  T23's detailed route (14 threads) against T21's::
+
+      pass        0      1      2     3     4     5     6     7    8 ... 28
+      T21     26249   5531   4929   842   245    92    34    33   (stopped)
+      T23     22265   3301   2545    48    15    12    12     4    4 ... 4
+      minutes  11.3   13.7    6.0   2.7   1.1   0.7   0.8   2.0   0.2 to 0.3 a pass after   (T23)
+
+  The first pass took 11.3 minutes (T21 19.5) and 2 h 20 min of CPU (3 h 11),
+  and from the fourth pass on a pass takes seconds: the store's overlapping
+  trees were what held T21's passes. Four violations stay from the eighth
+  pass on (report ``5_route_drc.rpt-20.rpt``): M5 spacing between the ground
+  strap and ``up_data[169]`` and ``up_data[229]`` at y = 314.40 µm, where the
+  straps end at the north partitions' south edge, and M6 shorts of one net
+  (``net19661``) with ``u_subnet_3`` and ``u_subnet_4`` at x = 354.576 µm, the
+  west edge of the east column of partitions; T19 ended with the same kind of
+  short at the same x (``net19920``). But the store's gates driving their
+  flops straight leave those flops' clock pins at up to 137 ps of slew at the
+  typical corner (placement estimate, TT libraries; ICGx5 118 ps, ICGx8DC
+  86 ps), over the kit's 60 ps: T23 is no candidate for sign-off as it stands.
+  With each gate's flops split by place into four groups and one buffer at
+  the centre of each (``flow/fiord_slv/gated_clock.tcl``, same estimate on
+  T23's global-routed database), the worst is 57.5 ps with ``BUFx4`` and
+  52.3 ps with ``BUFx6f`` (52.3 ps also with eight groups of ``BUFx4``), so the
+  flow now takes four ``BUFx6f`` a gate (``flow/fiord_slv/config.mk``).

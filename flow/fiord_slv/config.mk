@@ -77,7 +77,17 @@ export PLACE_DENSITY = 0.70
 # Clock tree: the partitions stay on the tree, which allows for their insertion delay from their views.
 # Once it is built, the chains are re-stitched in the tree's order (cts_post.tcl).
 export FIORD_CTS_DETACH = fakeram7_128x64
+export PRE_CTS_TCL = $(FIORD_FLOW)/fiord_slv/cts_pre.tcl
 export POST_CTS_TCL = $(FIORD_FLOW)/fiord_slv/cts_post.tcl
+# The Schur flop store's 49 word gates: the tree builder leaves their clocks alone, each gate is sized
+# up and drives four BUFx6f, one at the centre of each quarter of its 32 flops (cts_pre.tcl,
+# gated_clock.tcl). The tree builder's own H-trees under them overlapped and held the detailed
+# route (T21); driven straight, the flops' clock slew at the typical corner was 137 ps, and with four
+# buffers a gate 52 ps (placement estimate, against the kit's 60 ps).
+export FIORD_CTS_SKIP_GATES = u_schur/u_store/g_word*.u_gate/u_icg
+export FIORD_CTS_GATE_MASTER = ICGx4_ASAP7_75t_R
+export FIORD_GATE_GROUPS = 4
+export FIORD_GATE_BUFFER = BUFx6f_ASAP7_75t_L
 # Once the tree is built, each partition's clock pin may get a buffer of its own, fed from the tree
 # net within this distance (um) whose arrival best offsets the partition's own latency
 # (partition_clock.tcl)

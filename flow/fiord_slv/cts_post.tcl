@@ -1,6 +1,9 @@
 # Top clock tree hook
 
-# Pad the clock tree's cells and legalize again, where the store's clock gates crowd
+# Buffer the gated clocks that the tree builder left to their gates, by groups of their flops
+source $::env(FIORD_FLOW)/fiord_slv/gated_clock.tcl
+
+# Pad the clock tree's cells and legalize again (off unless FIORD_CLOCK_PAD is set)
 source $::env(FIORD_FLOW)/fiord_slv/clock_spread.tcl
 
 # Give the partitions' clock pins buffers fed where their first flops meet the registers' mean
