@@ -387,6 +387,30 @@ routing.
      - 33 router violations after the eighth pass, no sign-off run
      - not read
      - not read
+   * - T23 [#hand]_
+     - e31deec (working tree)
+     - ``fiord_slv``
+     - 1
+     - the store's 49 gated clocks left out of the tree builder and driven straight by ICGx4, on T21's placement; detailed route 28 passes, 4 violations left (stopped with the session)
+     - +0.25 [#grt]_
+     - not read
+     - +15.0 [#grt]_
+     - 0
+     - 4 router violations; store clock slew 137 ps at TT (estimate), over the kit's 60
+     - not read
+     - not read
+   * - T24 [#hand]_
+     - e31deec
+     - ``fiord_slv``
+     - 1
+     - the flow's tree settings of e31deec (store gates with four BUFx6f each) on T21's placement; detailed route in progress, 5 violations after its seventh pass
+     - +0.82 [#grt]_
+     - not read
+     - +15.0 [#grt]_
+     - 0
+     - not finished
+     - not read
+     - not read
    * - T22 [#hand]_
      - a4b681b (working tree)
      - ``fiord_slv``
@@ -414,11 +438,13 @@ routing.
    floorplan on with every channel blocked; T18 from the floorplan on with a
    placement density of 0.70, which the next commit took; T18b on T18's tree
    with the global-route hook of the commit named; T22 on T21's placement with the
-   tree hook's padding (``FIORD_CLOCK_PAD=4``), which is off by default.
+   tree hook's padding (``FIORD_CLOCK_PAD=4``), which is off by default; T23 and
+   T24 on T21's placement with the tree settings that e31deec took, T23 without
+   the store's buffers.
 .. [#lost] The machine was replaced during the whole run on P7, and its results
    were lost; the flow's own figures of the round are in ``partition-route.rst``.
 
 Records: ``first-synthesis.rst`` (P1, P2, T1 and the lane count),
 ``partition-placement.rst`` (P3 and P4), ``shorter-step.rst`` (P5 and T3),
 ``top-floorplan.rst`` (the top's floorplan on T3, through tap cells) and
-``partition-route.rst`` (P6 to P10) and ``top-route.rst`` (T6 to T22).
+``partition-route.rst`` (P6 to P10) and ``top-route.rst`` (T6 to T24).

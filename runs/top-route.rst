@@ -845,3 +845,19 @@ route was stopped):
   T23's global-routed database), the worst is 57.5 ps with ``BUFx4`` and
   52.3 ps with ``BUFx6f`` (52.3 ps also with eight groups of ``BUFx4``), so the
   flow now takes four ``BUFx6f`` a gate (``flow/fiord_slv/config.mk``).
+- T24: the flow's settings of e31deec (the store's 49 gates left out of the
+  tree builder, sized up to ``ICGx4_ASAP7_75t_R``, each driving four
+  ``BUFx6f`` at the centres of quarters of its flops) on T21's placement, by
+  hand in the working area ``gated`` with the flow's steps (14 threads):
+  ``gated clock: 195 BUFx6f_ASAP7_75t_L under 49 gates, 4 groups a gate``
+  (one gate's quarters gave three groups). Tree step: setup +39.76 ps, hold
+  +14.96 ps, 1,157 hold buffers (T21 945). Global route without overflow,
+  then setup +0.82 ps, hold +15.00 ps, 295 hold buffers. Detailed route::
+
+      pass        0      1      2     3     4     5     6
+      T24     23746   3797   2797   111     8     6     5
+      minutes  11.9   15.0    6.3   3.1   0.8   0.9   0.9
+
+  so the store's buffers by quarter keep the route as quick as T23's. The
+  route was still in its later passes when this record was written; its end,
+  the clock slew after routing and the timing after extraction are not read.

@@ -24,7 +24,7 @@ the stream ports' g_port green, cells at the top level such as tree and hold buf
 u_regfile purple, u_distributor red, u_stream_out teal, u_collector brown, u_cross_apb pink,
 u_cross_core light green, u_stream_in dark blue), ports black and scan ports red.
 
-**State.** The partition is signed off: run P9 gives SIGNOFF PASS at commit 5d81104 (on the RTL frozen at c2fb75b), and P10c again at 603c2ed. Run P10 rebuilt it under `make` from an empty build folder at commit 3ed53fa and reproduced every layout figure of P9 exactly; its whole `signoff run`, under version 1.6d of the sign-off command, passed 26 checks and failed one, `rtl`, which newly compares the final netlist with the RTL register by register and found no partner for three registers that synthesis had merged. They are now listed as retimed (2391aaf); run again on that list (P10b, 4b80a61), every item of the partition passed, and the run failed only on the pending row that still expected `rtl` to fail. With that row removed, the whole run P10c at 603c2ed gives SIGNOFF PASS, 28 checks, with P9's figures. The project's own checks that need only the partition (scan flush, cell-list audit, floorplan check, four-state RTL simulation) pass on P10. The top is not signed off. Run T19 (`make route-top` at ac42cea, 12 threads) was the first to route the top under `make`: the detailed route ran all 64 passes in 5 h 50 min and left 9 violations, and the flow's final report stopped on the south row's VSS rail, which the grid generator had left unjoined because the core was the die and the rail lay on its edge (PSM-0069, 582 instances; its vias would have reached below the die). Run T21 (`make route-top` at a4b681b, 14 threads) has the core two rows in from the south and north edges and the tree's double-spacing rule off clock nets spanning under 30 µm: the grid is whole, global routing ends without overflow (setup +0.36 ps, hold +15.0 ps after its repair, 288 hold buffers), and the detailed route fell faster than T19's after its fourth pass (92 violations after the fifth against 196, 33 after the eighth against 142). Its make run's detailed route was killed for memory by a test started beside it; run again by hand from T21's global route, it was stopped after eight passes, because each pass took 10 to 24 minutes on the one routing window that holds the Schur flop store's clock-gate trees (80 of the 92 violations after the fifth pass in a 20 × 40 µm box of 74% cell area with 40 clock gates and about 215 tree buffers: the 49 gated clocks' H-trees overlap there). So the top still has no GDS, and its whole `signoff run`, flat timing across both levels, the top's scan flush, four-state gate simulation, audit and hand-off views have not run; the `fiord_slv` rows of `signoff/pending` stand for them. The figures of T21 and of the trials on its placement are in runs/top-route.rst. The scripted ECO stage that follows the top's route (`make eco-top`, `flow/fiord_slv/route_eco.tcl`) has been tried on T19's routed database only; its first routing pass, on 8 threads, took 25.6 minutes and 3 CPU hours and left 616 violations in the windows of the seven long nets that it had rerouted, so it is no cheap mend at the top's size yet.
+**State.** The partition is signed off: run P9 gives SIGNOFF PASS at commit 5d81104 (on the RTL frozen at c2fb75b), and P10c again at 603c2ed. Run P10 rebuilt it under `make` from an empty build folder at commit 3ed53fa and reproduced every layout figure of P9 exactly; its whole `signoff run`, under version 1.6d of the sign-off command, passed 26 checks and failed one, `rtl`, which newly compares the final netlist with the RTL register by register and found no partner for three registers that synthesis had merged. They are now listed as retimed (2391aaf); run again on that list (P10b, 4b80a61), every item of the partition passed, and the run failed only on the pending row that still expected `rtl` to fail. With that row removed, the whole run P10c at 603c2ed gives SIGNOFF PASS, 28 checks, with P9's figures. The project's own checks that need only the partition (scan flush, cell-list audit, floorplan check, four-state RTL simulation) pass on P10. The top is not signed off. Run T19 (`make route-top` at ac42cea, 12 threads) was the first to route the top under `make`: the detailed route ran all 64 passes in 5 h 50 min and left 9 violations, and the flow's final report stopped on the south row's VSS rail, which the grid generator had left unjoined because the core was the die and the rail lay on its edge (PSM-0069, 582 instances; its vias would have reached below the die). Run T21 (`make route-top` at a4b681b, 14 threads) has the core two rows in from the south and north edges and the tree's double-spacing rule off clock nets spanning under 30 µm: the grid is whole, global routing ends without overflow (setup +0.36 ps, hold +15.0 ps after its repair, 288 hold buffers), and the detailed route fell faster than T19's after its fourth pass (92 violations after the fifth against 196, 33 after the eighth against 142). Its make run's detailed route was killed for memory by a test started beside it; run again by hand from T21's global route, it was stopped after eight passes, because each pass took 10 to 24 minutes on the one routing window that holds the Schur flop store's clock-gate trees (80 of the 92 violations after the fifth pass in a 20 × 40 µm box of 74% cell area with 40 clock gates and about 215 tree buffers: the tree builder gives each of the 49 gated clocks an H-tree of BUFx12 with dummy loads over the whole store, and the trees overlap). Hand trial T23 on T21's placement left those 49 clocks out of the tree builder, each gate driving its 32 flops: the detailed route's first pass took 11.3 minutes against 19.5, passes after the fourth took seconds, and 4 violations stayed from the eighth pass on (two M5 spacings where ground straps end at the north partitions' edge, two M6 shorts of one net at the east partitions' west edge, as in T19). Driven straight, though, those flops' clock slew at the typical corner is up to 137 ps against the kit's 60 ps, so the flow now gives each gate four BUFx6f at the centres of quarters of its flops (e31deec; 52 ps by the placement estimate). Its trial T24 (by hand on T21's placement, at e31deec) met setup +0.82 ps and hold +15.0 ps after global routing without overflow, and its detailed route, as quick as T23's, had 5 violations after its seventh pass (3.1 minutes or less a pass from the fourth) when this was written; its end is not read (runs/top-route.rst). So the top still has no GDS, and its whole `signoff run`, flat timing across both levels, the top's scan flush, four-state gate simulation, audit and hand-off views have not run; the `fiord_slv` rows of `signoff/pending` stand for them. The scripted ECO stage that follows the top's route (`make eco-top`, `flow/fiord_slv/route_eco.tcl`) has been tried on T19's routed database only; its first routing pass, on 8 threads, took 25.6 minutes and 3 CPU hours and left 616 violations in the windows of the seven long nets that it had rerouted, so it is no cheap mend at the top's size yet.
 
 **RTL freeze.** The RTL is frozen at commit c2fb75b. Its logic is that of 5c40f5b with
 the Schur unit's reciprocal split into seven cycles, because the top's worst placed
@@ -168,7 +168,7 @@ for what it does not judge:
 
 ## Open items
 
-The full list with figures is `signoff/pending`. In short: the top's detailed route, whose passes after the fourth are held by the Schur flop store's 49 overlapping clock-gate trees (T21; the tree builder's settings tried so far leave about 215 tree buffers in one 20 × 40 µm box, runs/top-route.rst), and the cost of the scripted ECO on the routed top; then the top's whole sign-off run; flat timing across both levels; the top's scan flush, four-state gate simulation, audit and hand-off views; one `make signoff` from an empty build folder, timed. The top's detailed route is the longest stage: 5 h 50 min in T19 on 12 threads, and in T21 ten to 24 minutes a pass from the fourth pass on.
+The full list with figures is `signoff/pending`. In short: the top's detailed route, whose passes after the fourth are held by the Schur flop store's 49 overlapping clock-gate trees (T21; fixed in trial T23 by leaving those clocks out of the tree builder, and buffered by the flow's own step since e31deec, whose route is being tried in T24), and the cost of the scripted ECO on the routed top; then the top's whole sign-off run; flat timing across both levels; the top's scan flush, four-state gate simulation, audit and hand-off views; one `make signoff` from an empty build folder, timed. The top's detailed route is the longest stage: 5 h 50 min in T19 on 12 threads, and in T21 ten to 24 minutes a pass from the fourth pass on.
 
 The partitions' clock (runs/top-route.rst, "Clock arrival at the partitions"). The tree
 builder balances the partitions' clock pins against the top's registers with the latency
