@@ -388,7 +388,7 @@ routing.
      - not read
      - not read
    * - T23 [#hand]_
-     - e31deec (working tree)
+     - 40f6247 (working tree)
      - ``fiord_slv``
      - 1
      - the store's 49 gated clocks left out of the tree builder and driven straight by ICGx4, on T21's placement; detailed route 28 passes, 4 violations left (stopped with the session)
