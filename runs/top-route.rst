@@ -858,6 +858,11 @@ route was stopped):
       T24     23746   3797   2797   111     8     6     5
       minutes  11.9   15.0    6.3   3.1   0.8   0.9   0.9
 
-  so the store's buffers by quarter keep the route as quick as T23's. The
-  route was still in its later passes when this record was written; its end,
+  so the store's buffers by quarter keep the route as quick as T23's. From
+  the eighth pass on 4 violations stay, and after the 35th they are T23's
+  four, at the same places (``5_route_drc.rpt-35.rpt``: ``up_data[169]`` and
+  ``up_data[229]`` against the ground straps' ends on M5 at y = 314.40 µm;
+  ``net19661`` on M6 against ``u_subnet_3`` and ``u_subnet_4`` at
+  x = 354.576 µm): they follow the partitions' edges and the grid, not the
+  tree. The route was still running when this record was written; its end,
   the clock slew after routing and the timing after extraction are not read.
