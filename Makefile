@@ -228,7 +228,7 @@ eco-top: route-top
 	$(call stage,eco-top,$(TOP_ECO_INPUTS),\
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fiord_slv/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco && \
 	  if grep -q "^violations 0 before" $(TOP_RESULTS)/route_eco.txt; then \
-	    echo "eco-top: the detailed route left no violation, route-top's results kept"; \
+	    echo "eco-top: the detailed route left no violation: the routed results of route-top are kept"; \
 	  else \
 	    $(TOP_ORFS) clean_finish && rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb && \
 	    $(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
