@@ -51,3 +51,39 @@ name = "fiord_subnet"
 lef = "build/fiord_subnet/$subnet_views/fiord_subnet.lef"
 gds = "build/fiord_subnet/final/6_final.gds"
 lib = { slow = "build/fiord_subnet/$subnet_views/fiord_subnet_slow.lib", typical = "build/fiord_subnet/$subnet_views/fiord_subnet_typical.lib", fast = "build/fiord_subnet/$subnet_views/fiord_subnet_fast.lib" }
+
+# Fiord-SLV interface, APB registers: every register is 32 bits wide and the two low address bits
+# are ignored, so the slave reads apb_paddr[15:2] only
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB registers are 32 bits wide and apb_paddr[1:0] is ignored (interface description, APB registers)"
+
+# The register crossing between pclk and clk (Fiord-SLV specification, Clocks, resets and modes):
+# request and acknowledge each pass a two-stage synchronizer, and the four-phase handshake holds
+# the address, data and tag stable while the other side samples them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cross_apb.req", "u_cross_core.ack"]
+reason = "request and acknowledge of the four-phase register handshake, each into a two-stage synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cross_apb.req_tag", "u_cross_apb.req_write", "u_cross_apb.req_wdata", "u_cross_apb.req_address"]
+reason = "held by the APB half from before the request rises until the acknowledge falls; the core half takes them when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cross_core.ack_rdata", "u_cross_core.ack_error", "u_cross_core.ack_tag"]
+reason = "held by the core half from before the acknowledge rises until the next request; the APB half takes them only on its synchronized acknowledge (high to end an access, low to take the tag after reset)"
+
+# Asynchronous resets, each released through a two-stage reset synchronizer of each domain it reaches
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset: released through a reset synchronizer on clk and through one on pclk for the APB half's view of the core"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+reason = "APB reset: released through a reset synchronizer on pclk"

@@ -124,15 +124,25 @@ proc fiord_chain_start { bterm } {
   return [lindex $found 0]
 }
 
-# Pin on the last flop's output net that leads to scan_out, through buffers
+# Pin that joins scan_out to the last flop, walking back from the port through buffers: the
+# nearest pin to the flop whose net, and every net after it, carries only the port's own path.
+# Where the flow's repair buffered the last flop's output for its functional loads and the port
+# together, the walk stops at that shared net, so that re-stitching moves only the port's path and
+# never a functional load. (Run T25 moved the buffers of such shared nets, with their functional
+# loads, to the new last flops: 349 registers and two partition inputs of the routed top then
+# differed from synthesis in sign-off's equivalence check.)
 proc fiord_chain_end { bterm } {
   set sink $bterm
   set net [$bterm getNet]
+  set movable 1
   for {set step 0} {$step < 8} {incr step} {
     set driver "NULL"
+    set loads [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         set driver $iterm
+      } elseif { [$iterm isInputSignal] } {
+        incr loads
       }
     }
     if { $driver == "NULL" } {
@@ -146,8 +156,14 @@ proc fiord_chain_end { bterm } {
     if { ![string match BUF* $name] } {
       break
     }
-    set sink [$inst findITerm A]
-    set net [$sink getNet]
+    if { $loads > 1 } {
+      set movable 0
+    }
+    set input [$inst findITerm A]
+    if { $movable } {
+      set sink $input
+    }
+    set net [$input getNet]
   }
   utl::error FLW 961 "scan order: no flop ahead of [$bterm getName]"
 }

@@ -22,11 +22,39 @@ if { $task eq "layout" } {
   set lef [file join $out $design.lef]
   write_abstract_lef -bloat_occupied_layers $lef
 
+  # The router's guards along the partitions' west and east edges (the top's global-route hook puts
+  # an M7 obstruction 0.16 um wide on each) serve the routing only; they are no keep-out
+  set guards {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set bbox [$inst getBBox]
+      lappend guards [list [$bbox xMin] [$bbox yMin] [$bbox yMax]] [list [$bbox xMax] [$bbox yMin] [$bbox yMax]]
+    }
+  }
+  proc handoff_is_guard { box guards dbu } {
+    if { [$box getDX] > 0.2 * $dbu } {
+      return 0
+    }
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    foreach guard $guards {
+      lassign $guard gx gy0 gy1
+      if { $x == $gx && [$box yMin] == $gy0 && [$box yMax] == $gy1 } {
+        return 1
+      }
+    }
+    return 0
+  }
+
   # Collect the keep-out boxes by layer
   set keep_out {}
+  set skipped 0
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     set layer [[$box getTechLayer] getName]
+    if { [handoff_is_guard $box $guards $dbu] } {
+      incr skipped
+      continue
+    }
     if { [dict exists $keep_out $layer] } {
       error "handoff: more than one obstruction on $layer, which the abstract cannot leave open"
     }
@@ -34,6 +62,7 @@ if { $task eq "layout" } {
       { expr { double($value) / $dbu } }]
   }
   set obstructed [lsort [dict keys $keep_out]]
+  puts "handoff: $skipped routing guards at the partitions' edges are no keep-out"
 
   # Add the cell layers where a placement blockage keeps every cell out of the same box
   foreach blockage [$block getBlockages] {
