@@ -27,13 +27,56 @@ if { [info exists ::env(FIORD_CTS_SKIP_GATES)] && $::env(FIORD_CTS_SKIP_GATES) !
       [fiord_split [lrange $sorted $half end] [expr { $n / 2 }] $next]]
   }
 
+  # The tree builder builds no tree under these gates, but its latency balancing may still hang its
+  # delay buffers on their nets (run T25: delaybuf_14_clk, a BUFx12 under word 4's gate, drove 24 of
+  # the word's 32 flops, and those flops' clock slew at the typical corner was 172 ps after routing).
+  # Such buffers come out first, and their flops join the gate's net again.
+  proc fiord_flatten { net } {
+    set removed 0
+    set again 1
+    while { $again } {
+      set again 0
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { ![string match BUF* [[$inst getMaster] getName]] } {
+          continue
+        }
+        set output "NULL"
+        foreach pin [$inst getITerms] {
+          if { [$pin isOutputSignal] } {
+            set output [$pin getNet]
+          }
+        }
+        if { $output != "NULL" } {
+          foreach load [$output getITerms] {
+            if { [$load isInputSignal] } {
+              $load disconnect
+              $load connect $net
+            }
+          }
+          odb::dbNet_destroy $output
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+        set again 1
+        break
+      }
+    }
+    return $removed
+  }
+
   set gates 0
   set buffers 0
+  set flattened 0
   foreach inst [$block getInsts] {
     if { ![string match $::env(FIORD_CTS_SKIP_GATES) [$inst getName]] } {
       continue
     }
     set net [[$inst findITerm GCLK] getNet]
+    incr flattened [fiord_flatten $net]
     set sinks {}
     foreach iterm [$net getITerms] {
       if { [$iterm isInputSignal] } {
@@ -74,5 +117,5 @@ if { [info exists ::env(FIORD_CTS_SKIP_GATES)] && $::env(FIORD_CTS_SKIP_GATES) !
     }
     incr gates
   }
-  utl::info FLW 972 "gated clock: $buffers $buffer under $gates gates, $groups groups a gate"
+  utl::info FLW 972 "gated clock: $flattened tree builder's buffers taken off the gates' nets; $buffers $buffer under $gates gates, $groups groups a gate"
 }
