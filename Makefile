@@ -51,7 +51,7 @@ TOP_VIEWS = $(addprefix $(SUBNET_OUT)/views/,fiord_subnet.lef fiord_subnet_slow.
 TOP_ROUTE_SCRIPTS := flow/fiord_slv/cts_pre.tcl flow/fiord_slv/cts_post.tcl flow/fiord_slv/partition_clock.tcl flow/fiord_slv/detail_route_pre.tcl \
                      flow/fiord_slv/global_route_pre.tcl flow/fiord_slv/clock_ndr.tcl flow/fiord_slv/gated_clock.tcl flow/fiord_slv/clock_spread.tcl \
                      flow/scripts/scan_order.tcl
-TOP_ECO_SCRIPTS := flow/fiord_slv/route_eco.tcl
+TOP_ECO_SCRIPTS := flow/fiord_slv/route_eco.tcl flow/fiord_slv/timing_eco.tcl
 TOP_PLACE_INPUTS = $(FLOW_BASE) $(PLACE_SCRIPTS) $(filter-out $(TOP_ROUTE_SCRIPTS) $(TOP_ECO_SCRIPTS),$(wildcard flow/fiord_slv/*)) $(TOP_SDC) \
                    $(TOP_OUT)/synth/1_synth.v $(TOP_VIEWS)
 TOP_ROUTE_INPUTS = $(FLOW_BASE) $(ROUTE_SCRIPTS) $(TOP_ROUTE_SCRIPTS) flow/fiord_slv/config.mk $(TOP_SDC) $(BUILD)/stamps/place-top \
@@ -227,8 +227,11 @@ TOP_ECO_INPUTS = $(TOP_ECO_SCRIPTS) $(BUILD)/stamps/route-top
 eco-top: route-top
 	$(call stage,eco-top,$(TOP_ECO_INPUTS),\
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fiord_slv/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco && \
-	  if grep -q "^violations 0 before" $(TOP_RESULTS)/route_eco.txt; then \
-	    echo "eco-top: the detailed route left no violation: the routed results of route-top are kept"; \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fiord_slv/timing_eco.tcl RUN_LOG_NAME_STEM=5_5_timing_eco \
+	    FIORD_ECO_SPEF=$(CURDIR)/$(TOP_OUT)/final/6_final.spef && \
+	  cat $(TOP_RESULTS)/timing_eco.txt && \
+	  if grep -q "^violations 0 before" $(TOP_RESULTS)/route_eco.txt && grep -q "^unchanged" $(TOP_RESULTS)/timing_eco.txt; then \
+	    echo "eco-top: no router violation and no timing miss: the routed results of route-top are kept"; \
 	  else \
 	    $(TOP_ORFS) clean_finish && rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb && \
 	    $(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \

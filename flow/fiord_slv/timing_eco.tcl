@@ -1,0 +1,256 @@
+# Timing ECO on the top's routed database (make eco-top, after route_eco.tcl).
+#
+# The flow repairs hold, slew and capacitance on estimated parasitics. On the routed top the
+# extraction differs: in T25 the global-route estimate put a partition's output net and the AND2
+# behind it 40 ps slower than the extraction, so one partition-to-top path that the flow had met by
+# 17 ps missed hold by 31.6 ps at the slow corner (sign-off gave the same figure), and 401 pins
+# broke the slew limit at the slow or fast corner on about ten nets that global routing had drawn
+# long in the Schur intake's multiplier. This stage mends them on the routed database with the
+# flow's own extraction of the routed top: one round of repair_design and hold repair, only the new
+# and resized cells legalized, the touched nets' wires taken off, then incremental global and
+# detailed routing. A routed top that meets hold and every slew and capacitance limit at both
+# corners is left as it is.
+#
+# Environment (the flow's): RESULTS_DIR, REPORTS_DIR, CORNERS, DONT_USE_CELLS, FASTROUTE_TCL,
+# PRE_DETAIL_ROUTE_TCL, DETAILED_ROUTE_END_ITERATION, CELL_PAD_IN_SITES_DETAIL_PLACEMENT.
+# FIORD_ECO_SPEF: the extraction of the routed top. FIORD_ECO_HOLD_MARGIN: hold margin of the
+# repair in ps (default 10). Writes timing_eco.txt (the figures before and after, and whether the
+# database changed) and, when it changed, 5_2_route.odb.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+if { ![info exists ::env(FIORD_ECO_SPEF)] || ![file readable $::env(FIORD_ECO_SPEF)] } {
+  utl::error FLW 980 "timing_eco: no readable extraction in FIORD_ECO_SPEF"
+}
+set margin [expr { [info exists ::env(FIORD_ECO_HOLD_MARGIN)] ? $::env(FIORD_ECO_HOLD_MARGIN) : 10 }]
+set summary $::env(RESULTS_DIR)/timing_eco.txt
+file delete -force $summary
+
+load_design 5_2_route.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(FIORD_ECO_SPEF)
+}
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Worst hold and setup slack (ps) and the slew and capacitance misses, over both corners
+proc fiord_figures { } {
+  return [list [format %.2f [expr { [sta::worst_slack_cmd min] * 1e12 }]] \
+    [format %.2f [expr { [sta::worst_slack_cmd max] * 1e12 }]] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+proc fiord_text { figures } {
+  lassign $figures hold setup slew cap
+  return "hold $hold ps, setup $setup ps, $slew slew and $cap capacitance misses"
+}
+
+# Slew misses that repair_design leaves. On T25's extraction it mended the three capacitance misses
+# but left 344 slew misses on about ten nets, whose drivers it did not take up. Each such net's
+# driver is sized up to the smallest equivalent cell whose loads then meet 85% of the limit, or,
+# where a strong driver's wire makes the slew, a buffer goes in at the centre of the missing loads.
+proc fiord_slew_pins { } {
+  set file [file join $::env(RESULTS_DIR) timing_eco_slew.rpt]
+  report_check_types -max_slew -violators > $file
+  set fh [open $file]
+  set pins {}
+  foreach line [split [read $fh] \n] {
+    if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] } {
+      lappend pins $name
+    }
+  }
+  close $fh
+  return [lsort -unique $pins]
+}
+proc fiord_load_slew { net } {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
+  }
+  return $worst
+}
+proc fiord_mend_slews { buffer } {
+  set limit 320.0
+  set goal [expr { 0.85 * $limit }]
+  set nets {}
+  foreach name [fiord_slew_pins] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if { $net != "" } {
+      dict lappend nets [get_full_name $net] $name
+    }
+  }
+  set sized 0
+  set buffered 0
+  set index 0
+  dict for {net_name pins} $nets {
+    set net [get_nets $net_name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if { [llength $driver] != 1 } {
+      puts "timing_eco: slew on $net_name, driven by no single cell pin, left"
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set cell [get_lib_cells -of_objects $inst]
+    if { [get_property $driver slew_max] > 0.9 * $limit } {
+      set best ""
+      set candidates {}
+      # Drive strengths of the same function and threshold voltage, by the kit's names
+      # (FUNCxDRIVE_ASAP7_75t_VT), none of them in the flow's don't-use list
+      if { [regexp {^(.+)x[0-9p]+f?_(ASAP7_75t_[A-Z]+)$} [get_name $cell] -> function suffix] } {
+        foreach equiv [get_lib_cells -quiet */${function}x*_$suffix] {
+          set equiv_name [get_name $equiv]
+          if { ![regexp "^${function}x\[0-9p\]+f?_${suffix}\$" $equiv_name] } {
+            continue
+          }
+          set banned 0
+          foreach pattern [expr { [info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : {} }] {
+            if { [string match $pattern $equiv_name] } {
+              set banned 1
+            }
+          }
+          if { !$banned && [get_property $equiv area] > [get_property $cell area] } {
+            lappend candidates [list [get_property $equiv area] $equiv]
+          }
+        }
+      }
+      foreach candidate [lsort -real -index 0 $candidates] {
+        set best [lindex $candidate 1]
+        replace_cell $inst $best
+        if { [fiord_load_slew $net] <= $goal } {
+          break
+        }
+      }
+      if { $best ne "" } {
+        incr sized
+        puts "timing_eco: [get_full_name $inst] [get_name $cell] -> [get_name $best], loads' slew [format %.1f [fiord_load_slew $net]] ps"
+      }
+    } else {
+      set sx 0.0
+      set sy 0.0
+      set load_pins {}
+      foreach name $pins {
+        set pin [get_pins $name]
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] ok x y
+        set sx [expr { $sx + $x }]
+        set sy [expr { $sy + $y }]
+        lappend load_pins $pin
+      }
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set cx [expr { $sx / [llength $pins] / $dbu }]
+      set cy [expr { $sy / [llength $pins] / $dbu }]
+      insert_buffer -buffer_cell $buffer -net $net -load_pins $load_pins -location [list $cx $cy] \
+        -buffer_name fiord_slew_buf$index -net_name fiord_slew_net$index
+      incr index
+      incr buffered
+      puts "timing_eco: [llength $pins] loads of $net_name behind $buffer at ([format %.2f $cx], [format %.2f $cy])"
+    }
+  }
+  puts "timing_eco: slew: $sized drivers sized up, $buffered buffers"
+}
+
+set before [fiord_figures]
+puts "timing_eco: before: [fiord_text $before]"
+lassign $before hold setup slew cap
+if { $hold >= 0 && $slew == 0 && $cap == 0 } {
+  set fh [open $summary w]
+  puts $fh "unchanged: [fiord_text $before]"
+  close $fh
+  puts "timing_eco: nothing to mend"
+  exit 0
+}
+
+set block [ord::get_db_block]
+# Each instance's master and place, and the placed cells locked, so that legalization moves only
+# the cells that the repair adds or resizes
+set cells {}
+set locked {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
+}
+
+if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
+  source $::env(FASTROUTE_TCL)
+}
+source_step_tcl PRE DETAIL_ROUTE
+global_route -start_incremental
+repair_design -verbose
+fiord_mend_slews BUFx6f_ASAP7_75t_L
+repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+# Cells that the repairs resized are free to move again
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "LOCKED"
+       && [lindex [dict get $cells [$inst getName]] 0] ne [[$inst getMaster] getName] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach name $locked {
+  set inst [$block findInst $name]
+  if { $inst != "NULL" && [$inst getPlacementStatus] eq "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+# The figures after the repair, on the old nets' extraction and the new nets' estimate; the final
+# report's extraction and sign-off judge the routed result
+set after [fiord_figures]
+puts "timing_eco: after the repair: [fiord_text $after]"
+
+# The wires of every net that meets a new, resized or moved cell come off
+set changed 0
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if { [dict exists $cells $name] && [dict get $cells $name] eq $now } {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set wires 0
+dict for {name net} $nets {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr wires
+  }
+}
+puts "timing_eco: $changed cells added, resized or moved; wires taken off $wires nets"
+global_route -end_incremental
+
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_5_timing_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze_timing_eco.log -verbose 1]
+if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
+  lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$arguments
+if { ![design_is_routed] } {
+  utl::error FLW 981 "timing_eco: unrouted nets after the ECO"
+}
+set fh [open $::env(REPORTS_DIR)/5_5_timing_eco_drc.rpt]
+set violations [regexp -all {violation type:} [read $fh]]
+close $fh
+
+set fh [open $summary w]
+puts $fh "changed: $changed cells, $wires nets rerouted, $violations router violations"
+puts $fh "before: [fiord_text $before]"
+puts $fh "after the repair (new nets estimated): [fiord_text $after]"
+close $fh
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+file copy -force $::env(REPORTS_DIR)/5_5_timing_eco_drc.rpt $::env(REPORTS_DIR)/5_route_drc.rpt
+if { $violations > 0 } {
+  utl::error FLW 982 "timing_eco: $violations router violations left"
+}
+puts "timing_eco: $changed cells changed, $violations router violations"
