@@ -411,6 +411,18 @@ routing.
      - not finished
      - not read
      - not read
+   * - T25
+     - 872c522 (make); sign-off run at 9a7ad25
+     - ``fiord_slv``
+     - 1
+     - to GDS under ``make``: detailed route clean after its seventh pass; first whole sign-off run: SIGNOFF FAIL (equiv, rtl, gatesim, power, ir: the scan re-stitch fault; clocks: store clock slew; electrical; slack: hold; structure, crossings, record)
+     - +12.6 (sign-off, SS)
+     - not read
+     - −31.6 ps (sign-off, SS)
+     - 0
+     - 0 router violations; sign-off drc and lvs passed
+     - 85,754 placed (sign-off)
+     - 11,003.2 (sign-off)
    * - T22 [#hand]_
      - a4b681b (working tree)
      - ``fiord_slv``
@@ -447,4 +459,4 @@ routing.
 Records: ``first-synthesis.rst`` (P1, P2, T1 and the lane count),
 ``partition-placement.rst`` (P3 and P4), ``shorter-step.rst`` (P5 and T3),
 ``top-floorplan.rst`` (the top's floorplan on T3, through tap cells) and
-``partition-route.rst`` (P6 to P10) and ``top-route.rst`` (T6 to T24).
+``partition-route.rst`` (P6 to P10) and ``top-route.rst`` (T6 to T25).
