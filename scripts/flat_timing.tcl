@@ -108,6 +108,47 @@ set unannotated 0
 foreach {line count} [regexp -all -inline -line {^Found (\d+) (?:partially )?unannotated drivers} $annotation] {
     incr unannotated $count
 }
+# Drivers without parasitics: tie cells' outputs and input ports that drive nothing carry no timing,
+# and are counted apart; any other driver fails the check
+set constant 0
+if {$unannotated} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set listing [sta::redirect_string_end]
+    set groups [dict create]
+    set examples {}
+    foreach line [split $listing "\n"] {
+        set name [lindex [split [string trim $line]] 0]
+        if {$name eq "" || $name eq "Found"} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin ne ""} {
+            set cell [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
+            set kind [lindex [split $cell /] end]
+            if {[string match TIE* $kind]} {
+                incr constant
+                continue
+            }
+        } else {
+            set port [get_ports -quiet $name]
+            if {$port ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction==input"]] == 0} {
+                incr constant
+                continue
+            }
+            set kind port
+        }
+        dict incr groups $kind
+        if {[llength $examples] < 20} {
+            lappend examples $name
+        }
+    }
+    puts "flat: $constant unannotated drivers are tie cells or ports that drive nothing"
+    if {[dict size $groups]} {
+        puts "flat: other unannotated drivers by cell: $groups; first: [join $examples {, }]"
+    }
+    set unannotated [expr {$unannotated - $constant}]
+}
 if {!$development && $unannotated} {
     error "$unannotated drivers lack parasitics:\n$annotation"
 }

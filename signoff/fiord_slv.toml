@@ -87,3 +87,15 @@ reason = "core reset: released through a reset synchronizer on clk and through o
 scheme = "reset"
 from = ["presetn"]
 reason = "APB reset: released through a reset synchronizer on pclk"
+
+# Registers that top synthesis recodes, read from the rtl check's unpartnered lists of run T26: each
+# port FIFO's unpacked entry arrays become one flat vector a field (entry_data_q[e][b] is
+# entry_data_q[64e+b]) and lose their constant bits, with the FIFO's counters alongside; the
+# collector's and register file's state machines are re-encoded; the eight equal partition reset
+# registers are merged. What they feed rests on the check's random runs; equiv proves the netlist
+# against the synthesized one.
+[[retimed]]
+registers = ["g_port*.u_port.entry_data_q", "g_port*.u_port.entry_index_q", "g_port*.u_port.entry_kind_q",
+             "g_port*.u_port.count_q", "g_port*.u_port.read_q", "g_port*.u_port.write_q", "subnet_rst_n",
+             "u_collector.step_word_q", "u_collector.subnet_q", "u_collector.word_q", "u_regfile.state_q"]
+reason = "top synthesis flattens the port FIFOs' entry arrays, re-encodes two state machines and merges the equal partition reset registers"

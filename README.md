@@ -15,16 +15,16 @@ The picture is the routed partition of run P8 (one lane): cells coloured by unit
 grey, the two SRAMs at the north-east corner with eight free rows between them and their
 pin edges facing the logic. P9's layout has the same floorplan.
 
-![Top after global routing, T21](runs/fiord_slv-t21.png)
+![Routed top, T26](runs/fiord_slv-t26.png)
 
-The top of run T21 after the tree and global routing's repair (`flow/scripts/layout_raster.tcl`
-on its global-routed database; the detailed route does not move cells, and T21 has no routed
-database): the eight partitions dark grey, the top's cells coloured by unit (u_schur blue,
-the stream ports' g_port green, cells at the top level such as tree and hold buffers orange,
-u_regfile purple, u_distributor red, u_stream_out teal, u_collector brown, u_cross_apb pink,
-u_cross_core light green, u_stream_in dark blue), ports black and scan ports red.
+The routed top of run T26 after its timing ECO (`flow/scripts/layout_raster.tcl` on the
+final database of commit ddf9bf2): the eight partitions dark grey, the top's cells coloured
+by unit (u_schur blue, the stream ports' g_port green, cells at the top level such as tree
+and hold buffers orange, u_regfile purple, u_distributor red, u_stream_out teal,
+u_collector brown, u_cross_apb pink, u_cross_core light green, u_stream_in dark blue),
+ports black and scan ports red.
 
-**State.** The partition is signed off: run P9 gives SIGNOFF PASS at commit 5d81104 (on the RTL frozen at c2fb75b), and P10c again at 603c2ed. Run P10 rebuilt it under `make` from an empty build folder at commit 3ed53fa and reproduced every layout figure of P9 exactly; its whole `signoff run`, under version 1.6d of the sign-off command, passed 26 checks and failed one, `rtl`, which newly compares the final netlist with the RTL register by register and found no partner for three registers that synthesis had merged. They are now listed as retimed (2391aaf); run again on that list (P10b, 4b80a61), every item of the partition passed, and the run failed only on the pending row that still expected `rtl` to fail. With that row removed, the whole run P10c at 603c2ed gives SIGNOFF PASS, 28 checks, with P9's figures. The project's own checks that need only the partition (scan flush, cell-list audit, floorplan check, four-state RTL simulation) pass on P10. The top is not signed off. Run T19 (`make route-top` at ac42cea, 12 threads) was the first to route the top under `make`: the detailed route ran all 64 passes in 5 h 50 min and left 9 violations, and the flow's final report stopped on the south row's VSS rail, which the grid generator had left unjoined because the core was the die and the rail lay on its edge (PSM-0069, 582 instances; its vias would have reached below the die). Run T21 (`make route-top` at a4b681b, 14 threads) has the core two rows in from the south and north edges and the tree's double-spacing rule off clock nets spanning under 30 µm: the grid is whole, global routing ends without overflow (setup +0.36 ps, hold +15.0 ps after its repair, 288 hold buffers), and the detailed route fell faster than T19's after its fourth pass (92 violations after the fifth against 196, 33 after the eighth against 142). Its make run's detailed route was killed for memory by a test started beside it; run again by hand from T21's global route, it was stopped after eight passes, because each pass took 10 to 24 minutes on the one routing window that holds the Schur flop store's clock-gate trees (80 of the 92 violations after the fifth pass in a 20 × 40 µm box of 74% cell area with 40 clock gates and about 215 tree buffers: the tree builder gives each of the 49 gated clocks an H-tree of BUFx12 with dummy loads over the whole store, and the trees overlap). Hand trial T23 on T21's placement left those 49 clocks out of the tree builder, each gate driving its 32 flops: the detailed route's first pass took 11.3 minutes against 19.5, passes after the fourth took seconds, and 4 violations stayed from the eighth pass on (two M5 spacings where ground straps end at the north partitions' edge, two M6 shorts of one net at the east partitions' west edge, as in T19). Driven straight, though, those flops' clock slew at the typical corner is up to 137 ps against the kit's 60 ps, so the flow now gives each gate four BUFx6f at the centres of quarters of its flops (e31deec; 52 ps by the placement estimate). Its trial T24 (by hand on T21's placement, at e31deec) met setup +0.82 ps and hold +15.0 ps after global routing without overflow, and its detailed route, as quick as T23's, had 5 violations after its seventh pass (3.1 minutes or less a pass from the fourth) when this was written; its end is not read (runs/top-route.rst). So the top still has no GDS, and its whole `signoff run`, flat timing across both levels, the top's scan flush, four-state gate simulation, audit and hand-off views have not run; the `fiord_slv` rows of `signoff/pending` stand for them. The scripted ECO stage that follows the top's route (`make eco-top`, `flow/fiord_slv/route_eco.tcl`) has been tried on T19's routed database only; its first routing pass, on 8 threads, took 25.6 minutes and 3 CPU hours and left 616 violations in the windows of the seven long nets that it had rerouted, so it is no cheap mend at the top's size yet.
+**State.** The partition is signed off: run P9 gives SIGNOFF PASS at commit 5d81104 (on the RTL frozen at c2fb75b), and P10c again at 603c2ed under version 1.6d of the sign-off command, after P10 had rebuilt it under `make` from an empty build folder at 3ed53fa with P9's layout figures. The top is not signed off. Run T25 (`make route-top` at 872c522, 14 threads) was the first to take the top to GDS under `make`: its detailed route ended without a violation after its seventh pass, once the grid's M5 strap ends beside the partitions' M5 pins were cut back and M7 vias kept off the partitions' edges (the last four violations of T19, T23 and T24). Its first whole `signoff run` failed on equivalence and gate simulation, which traced to the scan re-stitch moving functional loads (fixed in d45a060), on the store flops' clock slew (the tree builder's delay buffers under the store's gates, fixed in 8e520a2), on slew and hold misses that the flow's repairs, made on estimated parasitics, left after routing (the timing ECO stage of ddf9bf2), and on missing `[[allow]]` and `[[crossing]]` entries. Run T26 (`make route-top eco-top` at ddf9bf2) routed clean again after seven passes; its timing ECO on the flow's extraction took hold from −26.4 ps to +10.0 ps and the slew misses from 371 to none, and its detailed route of the 228 touched nets ended without a violation. Its whole `signoff run` (at ddf9bf2) passes equivalence, structure, crossings and slack at every mode and corner (setup and hold met), among others, and fails on `electrical` (one capacitance miss, 23.3 fF against 23.04, and 400 scan ports joined to logic with no buffer between) and on `gatesim` (in every test the final netlist's steps take one or two cycles more than the RTL's, although equivalence is proved; cause not found yet). Its full verdicts are in runs/top-route.rst. Own checks on T26: the cell-list audit passes (0 banned masters, SLVT 1.24%), the bump feed points match, and the floorplan check fails on channel width (four channels 12.01 to 12.02 µm against 12 µm).
 
 **RTL freeze.** The RTL is frozen at commit c2fb75b. Its logic is that of 5c40f5b with
 the Schur unit's reciprocal split into seven cycles, because the top's worst placed
