@@ -614,6 +614,84 @@ reciprocal near 13,500 cells and the lane near 9,000. The
 plan's first estimate of 26,000 cells for the partition counted two lanes before
 either arithmetic unit was synthesized; the corrected plan is 80,000.
 
+Top, from the final database of run T26 (commit ddf9bf2, after its timing ECO;
+``build/fiord_slv/unit_area.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (µm²)
+     - Contents
+   * - ``u_schur``
+     - 49,864
+     - 6,107.7
+     - Schur unit: intake, flop store, sequencer with its lane and reciprocal
+   * - ``g_port.u_port``
+     - 20,251
+     - 2,861.2
+     - the eight partition ports with their FIFOs
+   * - ``u_regfile``
+     - 3,965
+     - 497.2
+     - APB register file and inverse access
+   * - ``u_distributor``
+     - 2,097
+     - 217.5
+     - injection distribution to the partitions
+   * - ``u_stream_out``
+     - 2,008
+     - 283.1
+     - voltage stream out
+   * - ``u_collector``
+     - 952
+     - 117.6
+     - collection of the partitions' results
+   * - ``u_cross_apb``, ``u_cross_core``
+     - 1,044
+     - 134.9
+     - the two halves of the register crossing
+   * - ``u_stream_in``
+     - 416
+     - 73.9
+     - injection stream in
+   * - ``u_sequencer``, ``u_up_router``, ``u_reset``, ``u_apb_slave``
+     - 472
+     - 65.6
+     - step sequencing, up-port routing, resets, APB slave
+   * - top-level logic and ties
+     - 91
+     - 13.6
+     - glue at the top level, tie cells
+   * - clock tree
+     - 1,455
+     - 277.0
+     - tree buffers, the store's group buffers, partition clock buffers
+   * - hold, repair and port buffers
+     - 3,080
+     - 343.3
+     - added by the flow and its ECO (886 hold buffers)
+   * - logic cells in all
+     - 85,695
+     - 10,992.4
+     - planned about 80,000
+   * - taps, fillers
+     - 227,975
+     - 42,839.1
+     - physical cells
+   * - partitions
+     - 8
+     - 165,745.2
+     - ``fiord_subnet``
+
+The top is 7% over its planned 80,000 cells. The Schur unit holds more than half
+of them: its flop store alone is 49 words of 32 bits with a clock gate each, and
+its lane and reciprocal are a copy of the partition's arithmetic. The flow adds
+4,535 cells (clock tree, hold, repair and port buffers). The figures count
+instances by the first level of their names; the buffers added after synthesis
+carry no unit and have rows of their own.
+
 Floorplan
 ---------
 

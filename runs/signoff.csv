@@ -1,4 +1,17 @@
 name,figure,value
+fiord_slv,bench_solve_cycles,620
+fiord_slv,cell_area_um2,10992.4
+fiord_slv,core_area_um2,230901
+fiord_slv,die_area_um2,231442
+fiord_slv,excepted_endpoints,372
+fiord_slv,exceptions,14
+fiord_slv,hold_slack_ns,0.01033
+fiord_slv,max_delays_ns,1.25
+fiord_slv,period_ns,1.25
+fiord_slv,setup_slack_ns,0.021304
+fiord_slv,synth_cells,83437
+fiord_slv,timed_endpoints,39512
+fiord_slv,wire_length_um,743610
 fiord_subnet,bench_solve_cycles,620
 fiord_subnet,cell_area_um2,10434.3
 fiord_subnet,core_area_um2,20093.1

@@ -132,7 +132,8 @@ if {$unannotated} {
             }
         } else {
             set port [get_ports -quiet $name]
-            if {$port ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction==input"]] == 0} {
+            set net [get_nets -quiet [get_full_name $port]]
+            if {$port ne "" && ($net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0)} {
                 incr constant
                 continue
             }

@@ -125,7 +125,7 @@ global route and repair 8 minutes, detailed route 5 h 50 min (64 passes).
 | `make synth-top` | top synthesis with the partition as a black box |
 | `make floorplan-top` | top floorplan through tap cells, with its picture (on the placed partition's views) |
 | `make place-top`, `make route-top` | top floorplan, grid, scan and placement, then clock tree, routing, fill and GDS with the partitions merged |
-| `make eco-top` | the scripted ECO on the top's routed database: the nets of the violations that the detailed route left are routed again, then fill, final report and GDS again (kept as route-top left it when the route is clean) |
+| `make eco-top` | the scripted ECOs on the top's routed database: the nets of the violations that the detailed route left are routed again (`route_eco.tcl`), then the hold, slew and capacitance misses on the flow's extraction are repaired and the touched nets rerouted (`timing_eco.tcl`), then fill, final report and GDS again (kept as route-top left it when neither finds anything) |
 | `make audit` | cell-list audit of both synthesized netlists and the placed partition |
 | `make check` | floorplan and scan targets on the placed partition and the settings, with the failing cases |
 | `make own-checks` | the project's own checks on the final layouts, listed below |
@@ -168,7 +168,17 @@ for what it does not judge:
 
 ## Open items
 
-The full list with figures is `signoff/pending`. In short: the top's detailed route, whose passes after the fourth are held by the Schur flop store's 49 overlapping clock-gate trees (T21; fixed in trial T23 by leaving those clocks out of the tree builder, and buffered by the flow's own step since e31deec, whose route is being tried in T24), and the cost of the scripted ECO on the routed top; then the top's whole sign-off run; flat timing across both levels; the top's scan flush, four-state gate simulation, audit and hand-off views; one `make signoff` from an empty build folder, timed. The top's detailed route is the longest stage: 5 h 50 min in T19 on 12 threads, and in T21 ten to 24 minutes a pass from the fourth pass on.
+The full list with figures is `signoff/pending`. In short, for the top (runs/top-route.rst, T26):
+gate simulation of the final netlist (every test's steps one or two cycles longer than the RTL's,
+with equivalence to synthesis proved; the cause is not found; a race between clock branches of
+different depth in the zero-delay simulation is a guess, not a finding), and with it the
+workload power and the static IR drop, which need that simulation's activity; one capacitance
+miss that the timing ECO leaves (it sizes drivers for slew only); the 400 scan ports joined
+straight to partition pins, which the electrical check wants buffered; two clock pins over the
+60 ps slew at TT and two port registers over the port skew at SS; the floorplan's four channels
+of 12.01 to 12.02 µm against 12 µm; the partitions' clock arrival (u_subnet_3's first flops
+90 ps before the top registers' mean at the slow corner), which the timing ECO's hold buffers
+now cover; and one `make signoff` from an empty build folder, timed.
 
 The partitions' clock (runs/top-route.rst, "Clock arrival at the partitions"). The tree
 builder balances the partitions' clock pins against the top's registers with the latency
