@@ -423,6 +423,18 @@ routing.
      - 0 router violations; sign-off drc and lvs passed
      - 85,754 placed (sign-off)
      - 11,003.2 (sign-off)
+   * - T26
+     - 8e520a2 (route-top), ddf9bf2 (eco-top and sign-off run)
+     - ``fiord_slv``
+     - 1
+     - to GDS under ``make`` with the timing ECO; whole sign-off run: SIGNOFF FAIL, 23 passed (equiv, slack, drc, lvs among them); gatesim, clocks, electrical and rtl failed (rtl passed alone with the retimed list), power and ir not run
+     - +21.3 (sign-off, SS)
+     - 0
+     - +10.3 ps (sign-off, FF)
+     - 0
+     - 0 router violations; sign-off drc and lvs passed
+     - 85,695 placed (sign-off)
+     - 10,992.4 (sign-off)
    * - T22 [#hand]_
      - a4b681b (working tree)
      - ``fiord_slv``
@@ -459,4 +471,4 @@ routing.
 Records: ``first-synthesis.rst`` (P1, P2, T1 and the lane count),
 ``partition-placement.rst`` (P3 and P4), ``shorter-step.rst`` (P5 and T3),
 ``top-floorplan.rst`` (the top's floorplan on T3, through tap cells) and
-``partition-route.rst`` (P6 to P10) and ``top-route.rst`` (T6 to T25).
+``partition-route.rst`` (P6 to P10) and ``top-route.rst`` (T6 to T26).

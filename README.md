@@ -48,13 +48,14 @@ runs/signoff.csv the figures that `signoff run --record` wrote.
 | Partition static IR drop | 1.0% | 0.26% | P9 sign-off, 5d81104 | met |
 | Partition DRC, router markers | 0 | 0 and 0 | P9 sign-off, 5d81104 | met |
 | Partition power (workload, TT) | reported | 20.81 mW, 8.56 mW of it in the SRAMs | P9 sign-off, 5d81104 | |
-| Top sign-off | SIGNOFF PASS | not run: no routed top with a GDS yet (T19: 9 router violations and an open VSS rail; T21: rail fixed, detailed route stopped after eight passes with 33 violations) | T19, ac42cea; T21, a4b681b | open |
-| Top size | 160,000 cells | 83,445 cells in the synthesis report (the eight partition instances among them); 83,162 placed, partitions apart | T14, 28c8a0c | met on those counts; the sign-off size check not run on a routed top |
-| Top setup and hold | slack ≥ 0 | after global routing's repair +0.36 ps and +15.0 ps, 288 hold buffers (global routing estimate); routed timing not read | T21, a4b681b (make) | open |
-| Top static IR drop | 1.5% | not run | | open |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (equiv, structure, crossings, slack, drc, lvs among them); gatesim, clocks and electrical fail, rtl failed and passed alone with the retimed list, power and ir not run (the workload fails in gate simulation) | T26, ddf9bf2 | open |
+| Top size | 160,000 cells | 83,437 cells after synthesis, 75,489 logic cells; 85,695 placed, partitions apart | T26 sign-off, ddf9bf2 | met |
+| Top setup and hold | slack ≥ 0 | setup +21.3 ps (SS, func), hold +10.3 ps (FF), every mode and corner met, after the timing ECO (189 hold buffers) | T26 sign-off, ddf9bf2 | met |
+| Top static IR drop | 1.5% | not run: it needs the workload's activity, and the workload fails in gate simulation | T26, ddf9bf2 | open |
 | Top outline | die at most 231,500 µm², aspect at most 1.2 | die 501.28 × 461.70 µm (231,442 µm²), aspect 1.09; the core the die but for two rows (0.54 µm) on the south and north edges since a4b681b | T14, 28c8a0c; T21 | met |
-| Banned masters | 0 | 0 in the partition's synthesized and final netlists and routed database, and in the top's synthesized netlist | own checks on P10 | met for the partition; top's final netlist not audited yet |
-| SLVT share | at most 28% | partition 2.66% of the routed database's instances; top's final not audited | own checks on P10 | met for the partition |
+| Channels between partitions | at most 12 µm | widest 12.02 µm: four of the eight channels 12.01 to 12.02 µm (the partitions' places, unchanged since T14) | floorplan check on T26 | open |
+| Banned masters | 0 | 0 in both levels' synthesized and final netlists and routed databases | own checks on P10 and T26 | met |
+| SLVT share | at most 28% | partition 2.66%, top 1.24% of the routed databases' instances | own checks on P10 and T26 | met |
 | Scan chains | at most 250 flops, flushed | partition: 40 chains of 206 to 207 flops, flush passed on the final netlist; top: 9,013 scan flops in chains 320 to 359 (the ten synchronizer stages off the chains), re-stitched along the clock tree, pclk flops alone in chain 359; flush not run | own checks on P10; T14 | met for the partition; top flush open |
 | Lines and branches covered | 90% | partition 99.93% and 99.64%; top 99.80% and 99.38% | bench, coverage and mutant runs of each level on the bench of 24f1b68 | met |
 | Mutants caught | 26 of 30, 14 of 20 | partition 30 of 30 and 19 of 20; top 29 of 30 and 19 of 20 | bench, coverage and mutant runs of each level on the bench of 24f1b68; the partition's also in P10c | met |
@@ -114,7 +115,12 @@ partition synthesis 161 s, placement 465 s, clock tree to GDS 3,602 s (detailed 
 tree 9.4 minutes, global route 15.3 minutes (failed on congestion in T14); the
 partition's sign-off run 82 minutes on 2 cores (47 on 4 in P9). The top under `make` (T19,
 12 threads): synthesis 145 s, floorplan and placement 1,025 s, tree about 19 minutes,
-global route and repair 8 minutes, detailed route 5 h 50 min (64 passes).
+global route and repair 8 minutes, detailed route 5 h 50 min (64 passes). T25 (14
+threads, the machine to itself): synthesis 156 s, floorplan and placement 739 s, tree
+11.6 minutes, global route and repair 16.9 minutes, detailed route 40.8 minutes (clean
+after seven passes, peak 27.6 GB), fill, final report and GDS 6.5 minutes. T26's
+`eco-top` with the timing ECO took 1,979 s, and the top's whole `signoff run` 58 minutes
+on 13 cores (49 of them to the end of drc).
 
 | Target | Does |
 |---|---|
