@@ -50,9 +50,9 @@ proc fiord_text { figures } {
 # but left 344 slew misses on about ten nets, whose drivers it did not take up. Each such net's
 # driver is sized up to the smallest equivalent cell whose loads then meet 85% of the limit, or,
 # where a strong driver's wire makes the slew, a buffer goes in at the centre of the missing loads.
-proc fiord_slew_pins { } {
-  set file [file join $::env(RESULTS_DIR) timing_eco_slew.rpt]
-  report_check_types -max_slew -violators > $file
+proc fiord_slew_pins { {check -max_slew} } {
+  set file [file join $::env(RESULTS_DIR) timing_eco[string map {- _} $check].rpt]
+  report_check_types $check -violators > $file
   set fh [open $file]
   set pins {}
   foreach line [split [read $fh] \n] {
@@ -150,6 +150,61 @@ proc fiord_mend_slews { buffer } {
   puts "timing_eco: slew: $sized drivers sized up, $buffered buffers"
 }
 
+# Capacitance misses that repair_design leaves (T26: u_schur/u_store/_14189_/Y, 23.3 fF against
+# 23.04 at TT and FF after the ECO): each missing driver is sized up, one equivalent at a time, until
+# the timer reports no capacitance miss on its pin
+proc fiord_cap_missing { pin_name } {
+  set file [file join $::env(RESULTS_DIR) timing_eco_cap_pin.rpt]
+  report_check_types -max_capacitance -violators > $file
+  set fh [open $file]
+  set text [read $fh]
+  close $fh
+  foreach line [split $text \n] {
+    if { [lindex [split [string trim $line]] 0] eq $pin_name && [string match *VIOLATED* $line] } {
+      return 1
+    }
+  }
+  return 0
+}
+proc fiord_mend_caps { } {
+  set sized 0
+  foreach name [fiord_slew_pins -max_capacitance] {
+    set pin [get_pins -quiet $name]
+    if { $pin == "" || [get_property $pin direction] ne "output" } {
+      puts "timing_eco: capacitance miss at $name, not a cell's output, left"
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set cell [get_lib_cells -of_objects $inst]
+    set from [get_name $cell]
+    set candidates {}
+    if { [regexp {^(.+)x[0-9p]+f?_(ASAP7_75t_[A-Z]+)$} $from -> function suffix] } {
+      foreach equiv [get_lib_cells -quiet */${function}x*_$suffix] {
+        set equiv_name [get_name $equiv]
+        if { [regexp "^${function}x\[0-9p\]+f?_${suffix}\$" $equiv_name]
+             && [get_property $equiv area] > [get_property $cell area] } {
+          lappend candidates [list [get_property $equiv area] $equiv]
+        }
+      }
+    }
+    set to ""
+    foreach candidate [lsort -real -index 0 $candidates] {
+      set to [lindex $candidate 1]
+      replace_cell $inst $to
+      if { ![fiord_cap_missing $name] } {
+        break
+      }
+    }
+    if { $to ne "" } {
+      incr sized
+      puts "timing_eco: [get_full_name $inst] $from -> [get_name $to] for capacitance"
+    } else {
+      puts "timing_eco: capacitance miss at $name: no larger equivalent of $from"
+    }
+  }
+  puts "timing_eco: capacitance: $sized drivers sized up"
+}
+
 set before [fiord_figures]
 puts "timing_eco: before: [fiord_text $before]"
 lassign $before hold setup slew cap
@@ -181,6 +236,7 @@ source_step_tcl PRE DETAIL_ROUTE
 global_route -start_incremental
 repair_design -verbose
 fiord_mend_slews BUFx6f_ASAP7_75t_L
+fiord_mend_caps
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 # Cells that the repairs resized are free to move again
 foreach inst [$block getInsts] {
