@@ -108,7 +108,8 @@ set unannotated 0
 foreach {line count} [regexp -all -inline -line {^Found (\d+) (?:partially )?unannotated drivers} $annotation] {
     incr unannotated $count
 }
-# Drivers without parasitics: tie cells' outputs and input ports that drive nothing carry no timing,
+# Drivers without parasitics: tie cells' outputs, and cell outputs (the tree's dummy loads) and input
+# ports that drive nothing, carry no timing,
 # and are counted apart; any other driver fails the check
 set constant 0
 if {$unannotated} {
@@ -126,7 +127,9 @@ if {$unannotated} {
         if {$pin ne ""} {
             set cell [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
             set kind [lindex [split $cell /] end]
-            if {[string match TIE* $kind]} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {[string match TIE* $kind] || $net eq ""
+                || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0} {
                 incr constant
                 continue
             }
@@ -144,7 +147,7 @@ if {$unannotated} {
             lappend examples $name
         }
     }
-    puts "flat: $constant unannotated drivers are tie cells or ports that drive nothing"
+    puts "flat: $constant unannotated drivers are tie cells, or drive nothing"
     if {[dict size $groups]} {
         puts "flat: other unannotated drivers by cell: $groups; first: [join $examples {, }]"
     }
