@@ -24,7 +24,7 @@ and hold buffers orange, u_regfile purple, u_distributor red, u_stream_out teal,
 u_collector brown, u_cross_apb pink, u_cross_core light green, u_stream_in dark blue),
 ports black and scan ports red.
 
-**State.** The partition is signed off: run P9 gives SIGNOFF PASS at commit 5d81104 (on the RTL frozen at c2fb75b), and P10c again at 603c2ed under version 1.6d of the sign-off command, after P10 had rebuilt it under `make` from an empty build folder at 3ed53fa with P9's layout figures. The top is not signed off. Run T25 (`make route-top` at 872c522, 14 threads) was the first to take the top to GDS under `make`: its detailed route ended without a violation after its seventh pass, once the grid's M5 strap ends beside the partitions' M5 pins were cut back and M7 vias kept off the partitions' edges (the last four violations of T19, T23 and T24). Its first whole `signoff run` failed on equivalence and gate simulation, which traced to the scan re-stitch moving functional loads (fixed in d45a060), on the store flops' clock slew (the tree builder's delay buffers under the store's gates, fixed in 8e520a2), on slew and hold misses that the flow's repairs, made on estimated parasitics, left after routing (the timing ECO stage of ddf9bf2), and on missing `[[allow]]` and `[[crossing]]` entries. Run T26 (`make route-top eco-top` at ddf9bf2) routed clean again after seven passes; its timing ECO on the flow's extraction took hold from −26.4 ps to +10.0 ps and the slew misses from 371 to none, and its detailed route of the 228 touched nets ended without a violation. Its whole `signoff run` (at ddf9bf2) passes equivalence, structure, crossings and slack at every mode and corner (setup and hold met), among others, and fails on `electrical` (one capacitance miss, 23.3 fF against 23.04, and 400 scan ports joined to logic with no buffer between) and on `gatesim` (in every test the final netlist's steps take one or two cycles more than the RTL's, although equivalence is proved; cause not found yet). Its full verdicts are in runs/top-route.rst. Own checks on T26: the cell-list audit passes (0 banned masters, SLVT 1.24%), the bump feed points match, and the floorplan check fails on channel width (four channels 12.01 to 12.02 µm against 12 µm).
+**State.** The partition is signed off: run P9 gives SIGNOFF PASS at commit 5d81104 (on the RTL frozen at c2fb75b), and P10c again at 603c2ed under version 1.6d of the sign-off command, after P10 had rebuilt it under `make` from an empty build folder at 3ed53fa with P9's layout figures. The top is not signed off. Run T25 (`make route-top` at 872c522, 14 threads) was the first to take the top to GDS under `make`: its detailed route ended without a violation after its seventh pass, once the grid's M5 strap ends beside the partitions' M5 pins were cut back and M7 vias kept off the partitions' edges (the last four violations of T19, T23 and T24). Its first whole `signoff run` failed on equivalence and gate simulation, which traced to the scan re-stitch moving functional loads (fixed in d45a060), on the store flops' clock slew (the tree builder's delay buffers under the store's gates, fixed in 8e520a2), on slew and hold misses that the flow's repairs, made on estimated parasitics, left after routing (the timing ECO stage of ddf9bf2), and on missing `[[allow]]` and `[[crossing]]` entries. Run T26 (`make route-top eco-top` at ddf9bf2) routed clean again after seven passes; its timing ECO on the flow's extraction took hold from −26.4 ps to +10.0 ps and the slew misses from 371 to none, and its detailed route of the 228 touched nets ended without a violation. Its whole `signoff run` (at ddf9bf2) passes equivalence, structure, crossings and slack at every mode and corner (setup and hold met), among others, and fails on `electrical` (one capacitance miss, 23.3 fF against 23.04, and 400 scan ports joined to logic with no buffer between) and on `gatesim` (in every test the final netlist's steps take one or two cycles more than the RTL's, although equivalence is proved; cause not found yet). Its full verdicts are in runs/top-route.rst. Own checks on T26: the cell-list audit passes (0 banned masters, SLVT 1.24%), the bump feed points match, the four-state gate simulation and the scan flush through all 360 chains of both final netlists pass, and the floorplan check fails on channel width (four channels 12.01 to 12.02 µm against 12 µm); flat timing was still running when this was written.
 
 **RTL freeze.** The RTL is frozen at commit c2fb75b. Its logic is that of 5c40f5b with
 the Schur unit's reciprocal split into seven cycles, because the top's worst placed
@@ -56,10 +56,10 @@ runs/signoff.csv the figures that `signoff run --record` wrote.
 | Channels between partitions | at most 12 µm | widest 12.02 µm: four of the eight channels 12.01 to 12.02 µm (the partitions' places, unchanged since T14) | floorplan check on T26 | open |
 | Banned masters | 0 | 0 in both levels' synthesized and final netlists and routed databases | own checks on P10 and T26 | met |
 | SLVT share | at most 28% | partition 2.66%, top 1.24% of the routed databases' instances | own checks on P10 and T26 | met |
-| Scan chains | at most 250 flops, flushed | partition: 40 chains of 206 to 207 flops, flush passed on the final netlist; top: 9,013 scan flops in chains 320 to 359 (the ten synchronizer stages off the chains), re-stitched along the clock tree, pclk flops alone in chain 359; flush not run | own checks on P10; T14 | met for the partition; top flush open |
+| Scan chains | at most 250 flops, flushed | partition: 40 chains of 206 to 207 flops, flush passed on the final netlist; top: 360 chains of 92 to 229 flops (320 through the partitions), flush passed on both final netlists (75,117 flops, 0 failing chains) | own checks on P10; T26 (ddf9bf2) | met |
 | Lines and branches covered | 90% | partition 99.93% and 99.64%; top 99.80% and 99.38% | bench, coverage and mutant runs of each level on the bench of 24f1b68 | met |
 | Mutants caught | 26 of 30, 14 of 20 | partition 30 of 30 and 19 of 20; top 29 of 30 and 19 of 20 | bench, coverage and mutant runs of each level on the bench of 24f1b68; the partition's also in P10c | met |
-| Flat timing, both levels | slack ≥ 0 | not run; it needs the routed top |  | open |
+| Flat timing, both levels | slack ≥ 0 | running on T26 when this was written: every driver without parasitics is a tie cell or drives nothing (6,881); figures not read | T26, ddf9bf2 | open |
 
 `LANES` (FMA lanes per partition) is 1. The first synthesis on the restricted view gave
 97,353 partition cells with two lanes and 79,448 with one, and one lane is the nearer to
