@@ -44,7 +44,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # Floorplan, sized from the partition's abstract
 export PRE_FLOORPLAN_TCL = $(FIORD_FLOW)/fiord_slv/pre_floorplan.tcl
 export FIORD_FLOW
-export FIORD_CHANNEL = 12
+# Channels between the partitions: at most 12 um by the specification. The partitions' places are
+# rounded to the placement grid, which widened four of T26's channels set at 12.0 to 12.01-12.02 um,
+# so the channel is set a little under the limit.
+export FIORD_CHANNEL = 11.9
 export FIORD_KEEP_OUT = 40
 export FIORD_EDGE = 2.7
 export MACRO_PLACEMENT_TCL = $(FIORD_FLOW)/fiord_slv/floorplan.tcl

@@ -12,6 +12,9 @@ source $::env(FIORD_FLOW)/fiord_slv/partition_clock.tcl
 # Take the non-default rule off short clock nets
 source $::env(FIORD_FLOW)/fiord_slv/clock_ndr.tcl
 
+# Give registers far from their clock net's driver a buffer of their own
+source $::env(FIORD_FLOW)/fiord_slv/clock_leaf.tcl
+
 # Re-stitch the chains along the built tree, then mend the new chain ends' wires
 source $::env(FIORD_FLOW)/scripts/scan_order.tcl
 estimate_parasitics -placement
