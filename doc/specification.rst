@@ -337,16 +337,24 @@ planned resources, as an ideal list schedule. The bench measures it on the RTL.
      - 347
      - 568
      - 371
-     - 620
+     - 621
    * - Star (eight boundary nodes in subnetwork 0)
      - 367
      - 638
      - 367
-     - 722
+     - 723
 
 The RTL figures are from the bench's default seed. The one-lane figures were
 measured again on the frozen RTL, where the sign-off bench passes all 12 of its
-runs. The model counts six cycles for the Schur unit's reciprocal as well as for
+runs. Up to T26 the bench wrote the design's inputs at the clock edge that was to
+sample them after it, and the simulator's order of its processes then decided the
+edge: the RTL and the synthesized netlist took the step strobe and the frame words
+one edge early, the routed netlist one edge later, and its steps read one and two
+cycles longer. The bench now drives every input 0.1 ns after the edge, as a host's
+registers would, so that each simulator and each netlist takes it at the next edge;
+the one-lane steps then read 621 and 723 cycles (620 and 722 before), on the RTL and
+on the synthesized and routed netlists of T26 alike. The two-lane figures are from
+the earlier bench and were not measured again (no two-lane netlist is built). The model counts six cycles for the Schur unit's reciprocal as well as for
 the partition's. Its pivot recurrence is one cycle longer than the RTL's: with
 six cycles it read 12 where the RTL measures 11, and with seven it reads 13 where
 the RTL measures 12 (the Schur unit test), so its recurrence check would fail on

@@ -6,6 +6,14 @@ synth = "build/fiord_subnet/synth/1_synth.v"
 odb = "build/fiord_subnet/final/6_final.odb"
 gds = "build/fiord_subnet/final/6_final.gds"
 
+# The power run: the workload test with pclk at its signed-off 10 ns throughout (the bench
+# otherwise runs it at twice the core period for bulk inverse loads), over the steps alone, from
+# the end of the configuration to the last step's end
+[power]
+workload = "test=workload +bulk_pclk=0"
+from_ns = "steps_from_ns"
+to_ns = "steps_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fiord_subnet.func.sdc"]
