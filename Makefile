@@ -51,7 +51,7 @@ TOP_VIEWS = $(addprefix $(SUBNET_OUT)/views/,fiord_subnet.lef fiord_subnet_slow.
 TOP_ROUTE_SCRIPTS := flow/fiord_slv/cts_pre.tcl flow/fiord_slv/cts_post.tcl flow/fiord_slv/partition_clock.tcl flow/fiord_slv/detail_route_pre.tcl \
                      flow/fiord_slv/global_route_pre.tcl flow/fiord_slv/clock_ndr.tcl flow/fiord_slv/gated_clock.tcl flow/fiord_slv/clock_spread.tcl \
                      flow/fiord_slv/clock_leaf.tcl flow/scripts/scan_order.tcl
-TOP_ECO_SCRIPTS := flow/fiord_slv/route_eco.tcl flow/fiord_slv/timing_eco.tcl
+TOP_ECO_SCRIPTS := flow/fiord_slv/route_eco.tcl flow/fiord_slv/timing_eco.tcl flow/fiord_slv/port_skew.tcl
 TOP_PLACE_INPUTS = $(FLOW_BASE) $(PLACE_SCRIPTS) $(filter-out $(TOP_ROUTE_SCRIPTS) $(TOP_ECO_SCRIPTS),$(wildcard flow/fiord_slv/*)) $(TOP_SDC) \
                    $(TOP_OUT)/synth/1_synth.v $(TOP_VIEWS)
 TOP_ROUTE_INPUTS = $(FLOW_BASE) $(ROUTE_SCRIPTS) $(TOP_ROUTE_SCRIPTS) flow/fiord_slv/config.mk $(TOP_SDC) $(BUILD)/stamps/place-top \

@@ -9,7 +9,7 @@
 # flow's own extraction of the routed top: one round of repair_design and hold repair, only the new
 # and resized cells legalized, the touched nets' wires taken off, then incremental global and
 # detailed routing. A routed top that meets hold and every slew and capacitance limit at both
-# corners is left as it is.
+# corners, and whose port registers are clocked within the port skew, is left as it is.
 #
 # Environment (the flow's): RESULTS_DIR, REPORTS_DIR, CORNERS, DONT_USE_CELLS, FASTROUTE_TCL,
 # PRE_DETAIL_ROUTE_TCL, DETAILED_ROUTE_END_ITERATION, CELL_PAD_IN_SITES_DETAIL_PLACEMENT.
@@ -205,12 +205,18 @@ proc fiord_mend_caps { } {
   puts "timing_eco: capacitance: $sized drivers sized up"
 }
 
+# Port registers clocked late (port_skew.tcl), on the sign-off helper's clock arrival
+source /opt/signoff/sdc.tcl
+source $::env(FIORD_FLOW)/fiord_slv/port_skew.tcl
+set skew_corner [lindex $::env(CORNERS) 0]
+
 set before [fiord_figures]
-puts "timing_eco: before: [fiord_text $before]"
+set late [fiord_mend_port_skew $skew_corner 1]
+puts "timing_eco: before: [fiord_text $before], $late late port registers"
 lassign $before hold setup slew cap
-if { $hold >= 0 && $slew == 0 && $cap == 0 } {
+if { $hold >= 0 && $slew == 0 && $cap == 0 && $late == 0 } {
   set fh [open $summary w]
-  puts $fh "unchanged: [fiord_text $before]"
+  puts $fh "unchanged: [fiord_text $before], no late port register"
   close $fh
   puts "timing_eco: nothing to mend"
   exit 0
@@ -234,6 +240,7 @@ if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
 }
 source_step_tcl PRE DETAIL_ROUTE
 global_route -start_incremental
+set moved [fiord_mend_port_skew $skew_corner]
 repair_design -verbose
 fiord_mend_slews BUFx6f_ASAP7_75t_L
 fiord_mend_caps
@@ -276,6 +283,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# and those of the nets whose clock pins port_skew.tcl moved
+foreach name $::fiord_port_skew_nets {
+  set net [$block findNet $name]
+  if { $net != "NULL" } {
+    dict set nets $name $net
+  }
+}
 set wires 0
 dict for {name net} $nets {
   if { [$net getWire] != "NULL" } {
@@ -300,7 +314,7 @@ set violations [regexp -all {violation type:} [read $fh]]
 close $fh
 
 set fh [open $summary w]
-puts $fh "changed: $changed cells, $wires nets rerouted, $violations router violations"
+puts $fh "changed: $changed cells, $moved port register clock pins moved, $wires nets rerouted, $violations router violations"
 puts $fh "before: [fiord_text $before]"
 puts $fh "after the repair (new nets estimated): [fiord_text $after]"
 close $fh
