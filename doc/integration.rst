@@ -67,8 +67,9 @@ tile and its scan edges face the die edge.
 
 Every partition port is registered next to its pin, and the top registers the
 other end in the centre tile. Partition ``s`` owns the top's scan chains
-``40*s`` to ``40*s+39``, and its chain ends are joined straight to those top
-ports without buffers. Its reset is a synchronous copy of ``rst_n`` that the
+``40*s`` to ``40*s+39``, and its chain ends meet those top ports through one
+port buffer each, placed in the routing margin between the partition and the die
+edge. Its reset is a synchronous copy of ``rst_n`` that the
 top pipelines to it, so you never drive a partition's reset yourself.
 
 Outlines

@@ -725,16 +725,20 @@ SRAMs, and VDD and VSS leave as M6 straps.
 Top
 ~~~
 
-The top is a 3 × 3 grid of partition tiles with 12 µm channels, a 42.7 µm strip
+The top is a 3 × 3 grid of partition tiles with 11.9 µm channels (the limit is
+12 µm; rounded to the placement grid, channels set at 12 µm came out 12.01 to
+12.02 µm wide in T26, and set at 11.9 µm at most 11.93 µm in T27), a 42.7 µm strip
 along the west edge (the 40 µm keep-out and a 2.7 µm routing margin) and a 2.7 µm
 routing margin along the north, south and east edges. With the 143.96 µm tile
 the die is 501.3 × 461.7 µm (core 498.6 × 456.3 µm, from 2.7 µm above the south
 edge), an aspect of 1.09, against the planned 340 × 300 µm. The margins are where
 the partitions' scan pins meet the top's scan ports: with the partitions flush
 with the die edge, or with the keep-out, those pins lie under obstructions with no
-track to reach them. Each partition chain end joins its port directly; the flow's
-port buffers on those nets are taken out after global placement, since with no
-rows under a partition they land in the channels. The eight partitions stand
+track to reach them. The margins hold rows, so each port buffer between a top
+scan port and a partition chain end stands in the margin between the two (up to
+T26 those buffers were taken out after global placement, from T6, when the
+margins held no rows and the buffers landed in the channels; sign-off's electrical
+check wants a buffer between each port and the logic). The eight partitions stand
 around the centre tile, which holds the Schur unit, the collector, the
 distributor, the step sequencer and the APB register file (about 9,500 µm² of
 cells after synthesis, 46% of the tile). Their orientations turn each partition's
