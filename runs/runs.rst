@@ -291,6 +291,18 @@ routing.
      - 0 + 0
      - 84,232
      - 10,434
+   * - P10d
+     - 67c5881
+     - ``fiord_subnet``
+     - 1
+     - GDS, SIGNOFF PASS (P10's layout, the bench that drives inputs 0.1 ns after the edge; ``--record``)
+     - +35.2
+     - 0
+     - +7.2
+     - 0
+     - 0 + 0
+     - 84,232
+     - 10,434
    * - T14
      - 28c8a0c
      - ``fiord_slv``
@@ -435,6 +447,18 @@ routing.
      - 0 router violations; sign-off drc and lvs passed
      - 85,695 placed (sign-off)
      - 10,992.4 (sign-off)
+   * - T27
+     - 894bd2b (route-top), 67c5881 (eco-top and sign-off run)
+     - ``fiord_slv``
+     - 1
+     - to GDS under ``make`` (channels 11.9 µm, scan port buffers kept, far clock sinks buffered; the timing ECO with the port-skew mend); whole sign-off run: SIGNOFF OPEN, 28 passed (gatesim, power, clocks, electrical, equiv, rtl, mutants, slack, drc, lvs among them); ir open (5.10% VDD, 3.41% VSS against 1.5%)
+     - +13.2 (sign-off, SS)
+     - 0
+     - +10.2 ps (sign-off, FF)
+     - 0
+     - 0 router violations; sign-off drc and lvs passed
+     - 85,649 placed (sign-off)
+     - 10,994.7 (sign-off)
    * - T22 [#hand]_
      - a4b681b (working tree)
      - ``fiord_slv``
@@ -471,4 +495,4 @@ routing.
 Records: ``first-synthesis.rst`` (P1, P2, T1 and the lane count),
 ``partition-placement.rst`` (P3 and P4), ``shorter-step.rst`` (P5 and T3),
 ``top-floorplan.rst`` (the top's floorplan on T3, through tap cells) and
-``partition-route.rst`` (P6 to P10) and ``top-route.rst`` (T6 to T26).
+``partition-route.rst`` (P6 to P10) and ``top-route.rst`` (T6 to T27).

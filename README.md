@@ -15,16 +15,16 @@ The picture is the routed partition of run P8 (one lane): cells coloured by unit
 grey, the two SRAMs at the north-east corner with eight free rows between them and their
 pin edges facing the logic. P9's layout has the same floorplan.
 
-![Routed top, T26](runs/fiord_slv-t26.png)
+![Routed top, T27](runs/fiord_slv-t27.png)
 
-The routed top of run T26 after its timing ECO (`flow/scripts/layout_raster.tcl` on the
-final database of commit ddf9bf2): the eight partitions dark grey, the top's cells coloured
+The routed top of run T27 after its timing ECO (`flow/scripts/layout_raster.tcl` on the
+final database of commit 67c5881): the eight partitions dark grey, the top's cells coloured
 by unit (u_schur blue, the stream ports' g_port green, cells at the top level such as tree
 and hold buffers orange, u_regfile purple, u_distributor red, u_stream_out teal,
 u_collector brown, u_cross_apb pink, u_cross_core light green, u_stream_in dark blue),
 ports black and scan ports red.
 
-**State.** The partition is signed off: run P9 gives SIGNOFF PASS at commit 5d81104 (on the RTL frozen at c2fb75b), and P10c again at 603c2ed under version 1.6d of the sign-off command, after P10 had rebuilt it under `make` from an empty build folder at 3ed53fa with P9's layout figures. The top is not signed off. Run T25 (`make route-top` at 872c522, 14 threads) was the first to take the top to GDS under `make`: its detailed route ended without a violation after its seventh pass, once the grid's M5 strap ends beside the partitions' M5 pins were cut back and M7 vias kept off the partitions' edges (the last four violations of T19, T23 and T24). Its first whole `signoff run` failed on equivalence and gate simulation, which traced to the scan re-stitch moving functional loads (fixed in d45a060), on the store flops' clock slew (the tree builder's delay buffers under the store's gates, fixed in 8e520a2), on slew and hold misses that the flow's repairs, made on estimated parasitics, left after routing (the timing ECO stage of ddf9bf2), and on missing `[[allow]]` and `[[crossing]]` entries. Run T26 (`make route-top eco-top` at ddf9bf2) routed clean again after seven passes; its timing ECO on the flow's extraction took hold from −26.4 ps to +10.0 ps and the slew misses from 371 to none, and its detailed route of the 228 touched nets ended without a violation. Its whole `signoff run` (at ddf9bf2) passes equivalence, structure, crossings and slack at every mode and corner (setup and hold met), among others, and fails on `electrical` (one capacitance miss, 23.3 fF against 23.04, and 400 scan ports joined to logic with no buffer between) and on `gatesim` (in every test the final netlist's steps take one or two cycles more than the RTL's, although equivalence is proved; cause not found yet). Its full verdicts are in runs/top-route.rst. Own checks on T26: the cell-list audit passes (0 banned masters, SLVT 1.24%), the bump feed points match, the four-state gate simulation and the scan flush through all 360 chains of both final netlists pass, and the floorplan check fails on channel width (four channels 12.01 to 12.02 µm against 12 µm); flat timing was still running when this was written.
+**State.** The partition is signed off: P10d gives SIGNOFF PASS (28 checks) at commit 67c5881 on P10's layout, built under `make` from an empty build folder at 3ed53fa, with the bench of fabb71a; P9 (5d81104) and P10c (603c2ed) passed before on the earlier bench. The top is not signed off: run T27 (`make route-top eco-top` at 894bd2b and 67c5881, 11 threads) gives SIGNOFF OPEN with 28 checks passed and one open, `ir`. It passes gate simulation, power, clocks, electrical, equivalence, rtl, mutants, slack at every mode and corner (setup +13.2 ps at SS, hold +10.2 ps at FF), drc and lvs, among others. Its static drop is 5.10% on VDD and 3.41% on VSS against 1.5%: the M8 and M9 mesh of 1.6 µm straps is too weak for the 226 mW that crosses it, most of it the partitions' (8 × 26.02 mW). Widened in a copy of T27's database, 9.6 µm straps brought the top's own cells to 1.11% but the partitions' pins, where the analysis draws each partition's power at one node, only to 1.78%; the technology allows 2.0 µm a strap on M8, so the fix is a mesh of parallel straps, not yet drawn or run. T26's gate-simulation miss traced to the bench, which wrote the design's inputs at the clock edge that was to sample them, so that Verilator took them one edge apart in the RTL and the routed netlist; the bench now drives every input 0.1 ns after the edge (fabb71a), and the step counts are 621 (ring) and 723 (star) cycles at every level. All of T27's own checks that ended pass: cell-list audit (0 banned, SLVT 1.13%), floorplan check (channels at most 11.93 µm), bump feed points, four-state gate simulation and the scan flush through all 360 chains of both final netlists. Flat timing has not ended on T27 (its run with two jobs beside the sign-off run ran out of memory). Records: runs/top-route.rst (T26 gate simulation, T27).
 
 **RTL freeze.** The RTL is frozen at commit c2fb75b. Its logic is that of 5c40f5b with
 the Schur unit's reciprocal split into seven cycles, because the top's worst placed
@@ -39,27 +39,28 @@ runs/signoff.csv the figures that `signoff run --record` wrote.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Solve cycles, every link map | 800 (one lane) | 620 ring, 722 star | signoff bench on c2fb75b (T12 RTL), P9 and P10 | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (P9); under the command's version 1.6d, 26 passed and `rtl` failed on three merged registers (P10), then every item passed with the retimed list and only a stale pending row failed (P10b) | P9, 5d81104; P10, 3ed53fa; P10b, 4b80a61; P10c, 603c2ed | met (P9, and P10c under 1.6d) |
+| Solve cycles, every link map | 800 (one lane) | 621 ring, 723 star (620 and 722 on the bench before fabb71a, which wrote inputs at the sampling edge) | signoff bench, P10d and T27 sign-off runs (67c5881) | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the bench of fabb71a (P10d); before it P9, and P10c under the command's version 1.6d | P10d, 67c5881; P9, 5d81104; P10c, 603c2ed | met |
 | Partition size | 160,000 cells | 82,770 after synthesis, 75,035 logic cells (buffers and ties aside), 84,232 placed | P9, 5d81104; the same in P10 | met; about 80,000 planned |
 | Partition outline | die at most 20,730 µm² | 143.938 µm square (20,718 µm²), core 141.75 µm square; utilization 55.9% routed | P9, 5d81104 | met |
 | Partition setup, SS, 800 MHz | slack ≥ 0 | +35.2 ps (func), +6.19 ns (shift) | P9 sign-off, 5d81104 | met |
 | Partition hold, FF | slack ≥ 0 | +7.2 ps (func and shift) | P9 sign-off, 5d81104 | met |
 | Partition static IR drop | 1.0% | 0.26% | P9 sign-off, 5d81104 | met |
 | Partition DRC, router markers | 0 | 0 and 0 | P9 sign-off, 5d81104 | met |
-| Partition power (workload, TT) | reported | 20.81 mW, 8.56 mW of it in the SRAMs | P9 sign-off, 5d81104 | |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (equiv, structure, crossings, slack, drc, lvs among them); gatesim, clocks and electrical fail, rtl failed and passed alone with the retimed list, power and ir not run (the workload fails in gate simulation) | T26, ddf9bf2 | open |
-| Top size | 160,000 cells | 83,437 cells after synthesis, 75,489 logic cells; 85,695 placed, partitions apart | T26 sign-off, ddf9bf2 | met |
-| Top setup and hold | slack ≥ 0 | setup +21.3 ps (SS, func), hold +10.3 ps (FF), every mode and corner met, after the timing ECO (189 hold buffers) | T26 sign-off, ddf9bf2 | met |
-| Top static IR drop | 1.5% | not run: it needs the workload's activity, and the workload fails in gate simulation | T26, ddf9bf2 | open |
-| Top outline | die at most 231,500 µm², aspect at most 1.2 | die 501.28 × 461.70 µm (231,442 µm²), aspect 1.09; the core the die but for two rows (0.54 µm) on the south and north edges since a4b681b | T14, 28c8a0c; T21 | met |
-| Channels between partitions | at most 12 µm | widest 12.02 µm: four of the eight channels 12.01 to 12.02 µm (the partitions' places, unchanged since T14) | floorplan check on T26 | open |
-| Banned masters | 0 | 0 in both levels' synthesized and final netlists and routed databases | own checks on P10 and T26 | met |
-| SLVT share | at most 28% | partition 2.66%, top 1.24% of the routed databases' instances | own checks on P10 and T26 | met |
-| Scan chains | at most 250 flops, flushed | partition: 40 chains of 206 to 207 flops, flush passed on the final netlist; top: 360 chains of 92 to 229 flops (320 through the partitions), flush passed on both final netlists (75,117 flops, 0 failing chains) | own checks on P10; T26 (ddf9bf2) | met |
-| Lines and branches covered | 90% | partition 99.93% and 99.64%; top 99.80% and 99.38% | bench, coverage and mutant runs of each level on the bench of 24f1b68 | met |
-| Mutants caught | 26 of 30, 14 of 20 | partition 30 of 30 and 19 of 20; top 29 of 30 and 19 of 20 | bench, coverage and mutant runs of each level on the bench of 24f1b68; the partition's also in P10c | met |
-| Flat timing, both levels | slack ≥ 0 | running on T26 when this was written: every driver without parasitics is a tie cell or drives nothing (6,881); figures not read | T26, ddf9bf2 | open |
+| Partition power (workload, TT) | reported | 26.02 mW over the workload's steps (P10d; P9 gave 20.81 mW, 8.56 mW of it in the SRAMs, over its whole run) | P10d sign-off, 67c5881 | |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (gatesim, power, clocks, electrical, equiv, rtl, mutants, slack, drc, lvs among them); ir open | T27, 67c5881 | open |
+| Top size | 160,000 cells | 83,437 cells after synthesis, 75,489 logic cells; 85,649 placed, partitions apart | T27 sign-off, 67c5881 | met |
+| Top setup and hold | slack ≥ 0 | setup +13.2 ps (SS, func), hold +10.2 ps (FF), every mode and corner met, after the timing ECO (203 hold buffers) | T27 sign-off, 67c5881 | met |
+| Top static IR drop | 1.5% | 5.10% VDD, 3.41% VSS (the partitions drawn at their own runs' 26.02 mW each); a copy with 9.6 µm M8 and M9 straps read 1.78% at the partitions' pins and 1.11% at the top's cells | T27 sign-off, 67c5881; trials on T27's database | open |
+| Top power (workload, TT) | reported | 225.6 mW over the workload's steps, 208.2 mW of it the eight partitions at their own run's 26.02 mW | T27 sign-off, 67c5881 | |
+| Top outline | die at most 231,500 µm², aspect at most 1.2 | die 501.12 × 461.43 µm (231,232 µm²), aspect 1.09, utilization 76.8%; the core the die but for two rows (0.54 µm) on the south and north edges | T27 sign-off, 67c5881 | met |
+| Channels between partitions | at most 12 µm | widest 11.93 µm (set at 11.9 µm since 894bd2b; T26's four of 12.01 to 12.02 µm) | floorplan check on T27 | met |
+| Banned masters | 0 | 0 in both levels' synthesized and final netlists and routed databases | own checks on P10 and T27 | met |
+| SLVT share | at most 28% | partition 2.66%, top 1.13% of the routed databases' instances | own checks on P10 and T27 | met |
+| Scan chains | at most 250 flops, flushed | partition: 40 chains of 206 to 207 flops, flush passed on the final netlist; top: 360 chains of 92 to 229 flops (320 through the partitions), flush passed on both final netlists (75,117 flops, 0 failing chains) | own checks on P10; T27 (67c5881) | met |
+| Lines and branches covered | 90% | partition 99.93% and 99.64%; top 99.80% and 99.38% | P10d and T27 sign-off runs (67c5881) | met |
+| Mutants caught | 26 of 30, 14 of 20 | partition 30 of 30 and 19 of 20; top 30 of 30 and 19 of 20 | P10d and T27 sign-off runs (67c5881) | met |
+| Flat timing, both levels | slack ≥ 0 | not ended on T27 (the run with two jobs beside the sign-off run ran out of memory) | T27, 67c5881 | open |
 
 `LANES` (FMA lanes per partition) is 1. The first synthesis on the restricted view gave
 97,353 partition cells with two lanes and 79,448 with one, and one lane is the nearer to
@@ -120,7 +121,11 @@ threads, the machine to itself): synthesis 156 s, floorplan and placement 739 s,
 11.6 minutes, global route and repair 16.9 minutes, detailed route 40.8 minutes (clean
 after seven passes, peak 27.6 GB), fill, final report and GDS 6.5 minutes. T26's
 `eco-top` with the timing ECO took 1,979 s, and the top's whole `signoff run` 58 minutes
-on 13 cores (49 of them to the end of drc).
+on 13 cores (49 of them to the end of drc). T27 (11 threads, the partition's sign-off run on
+3 to 4 cores beside it): synthesis 209 s, floorplan and placement 1,374 s, tree 10.3 minutes,
+global route and repair 14.1 minutes, detailed route 43.3 minutes (clean after eight passes,
+peak 26.4 GB); `route-top` 4,454 s, `eco-top` 1,997 s; the top's whole `signoff run` 53 minutes
+on 10 cores, the partition's 59 minutes on 3 (P10d).
 
 | Target | Does |
 |---|---|
@@ -174,17 +179,16 @@ for what it does not judge:
 
 ## Open items
 
-The full list with figures is `signoff/pending`. In short, for the top (runs/top-route.rst, T26):
-gate simulation of the final netlist (every test's steps one or two cycles longer than the RTL's,
-with equivalence to synthesis proved; the cause is not found; a race between clock branches of
-different depth in the zero-delay simulation is a guess, not a finding), and with it the
-workload power and the static IR drop, which need that simulation's activity; one capacitance
-miss that the timing ECO leaves (it sizes drivers for slew only); the 400 scan ports joined
-straight to partition pins, which the electrical check wants buffered; two clock pins over the
-60 ps slew at TT and two port registers over the port skew at SS; the floorplan's four channels
-of 12.01 to 12.02 µm against 12 µm; the partitions' clock arrival (u_subnet_3's first flops
-90 ps before the top registers' mean at the slow corner), which the timing ECO's hold buffers
-now cover; and one `make signoff` from an empty build folder, timed.
+The full list with figures is `signoff/pending`. In short, for the top (runs/top-route.rst, T27):
+the static IR drop (5.10% VDD and 3.41% VSS against 1.5%; the M8 and M9 mesh has to carry the
+partitions' 208 mW and is drawn in 1.6 µm straps, at most 2.0 µm each by the technology, so the
+next grid uses several straps of each net a pitch, with the bump feed points regenerated to match;
+widened in a copy, 9.6 µm straps left the partitions' pins at 1.78%, where the analysis draws each
+partition's power at one node); flat timing across both levels on T27, which has not ended; and
+one `make signoff` from an empty build folder, timed, and release 1.0. The partition's signed-off
+IR figure counts each SRAM at its Liberty's power, where the plan counts 2 mW an SRAM for the
+budget; its 0.26% is within the 1.0% share either way, but the setting is not stated in its
+configuration.
 
 The partitions' clock (runs/top-route.rst, "Clock arrival at the partitions"). The tree
 builder balances the partitions' clock pins against the top's registers with the latency
