@@ -24,7 +24,7 @@ and hold buffers orange, u_regfile purple, u_distributor red, u_stream_out teal,
 u_collector brown, u_cross_apb pink, u_cross_core light green, u_stream_in dark blue),
 ports black and scan ports red.
 
-**State.** The partition is signed off: P10d gives SIGNOFF PASS (28 checks) at commit 67c5881 on P10's layout, built under `make` from an empty build folder at 3ed53fa, with the bench of fabb71a; P9 (5d81104) and P10c (603c2ed) passed before on the earlier bench. The top is not signed off: run T27 (`make route-top eco-top` at 894bd2b and 67c5881, 11 threads) gives SIGNOFF OPEN with 28 checks passed and one open, `ir`. It passes gate simulation, power, clocks, electrical, equivalence, rtl, mutants, slack at every mode and corner (setup +13.2 ps at SS, hold +10.2 ps at FF), drc and lvs, among others. Its static drop is 5.10% on VDD and 3.41% on VSS against 1.5%: the M8 and M9 mesh of 1.6 µm straps is too weak for the 226 mW that crosses it, most of it the partitions' (8 × 26.02 mW). Widened in a copy of T27's database, 9.6 µm straps brought the top's own cells to 1.11% but the partitions' pins, where the analysis draws each partition's power at one node, only to 1.78%; the technology allows 2.0 µm a strap on M8, so the fix is a mesh of parallel straps, not yet drawn or run. T26's gate-simulation miss traced to the bench, which wrote the design's inputs at the clock edge that was to sample them, so that Verilator took them one edge apart in the RTL and the routed netlist; the bench now drives every input 0.1 ns after the edge (fabb71a), and the step counts are 621 (ring) and 723 (star) cycles at every level. All of T27's own checks that ended pass: cell-list audit (0 banned, SLVT 1.13%), floorplan check (channels at most 11.93 µm), bump feed points, four-state gate simulation and the scan flush through all 360 chains of both final netlists. Flat timing has not ended on T27 (its run with two jobs beside the sign-off run ran out of memory). Records: runs/top-route.rst (T26 gate simulation, T27).
+**State.** The partition is signed off: P10d gives SIGNOFF PASS (28 checks) at commit 67c5881 on P10's layout, built under `make` from an empty build folder at 3ed53fa, with the bench of fabb71a; P9 (5d81104) and P10c (603c2ed) passed before on the earlier bench. The top is not signed off: run T27 (`make route-top eco-top` at 894bd2b and 67c5881, 11 threads) gives SIGNOFF OPEN with 28 checks passed and one open, `ir`. It passes gate simulation, power, clocks, electrical, equivalence, rtl, mutants, slack at every mode and corner (setup +13.2 ps at SS, hold +10.2 ps at FF), drc and lvs, among others. Its static drop is 5.10% on VDD and 3.41% on VSS against 1.5%: the M8 and M9 mesh of 1.6 µm straps is too weak for the 226 mW that crosses it, most of it the partitions' (8 × 26.02 mW). Widened in a copy of T27's database, 9.6 µm straps brought the top's own cells to 1.11% but the partitions' pins, where the analysis draws each partition's power at one node, only to 1.78% (1.58% with M7 strengthened as well); the technology allows 2.0 µm a strap on M8, so the fix is a mesh of parallel straps, not yet drawn or run. T26's gate-simulation miss traced to the bench, which wrote the design's inputs at the clock edge that was to sample them, so that Verilator took them one edge apart in the RTL and the routed netlist; the bench now drives every input 0.1 ns after the edge (fabb71a), and the step counts are 621 (ring) and 723 (star) cycles at every level. All of T27's own checks that ended pass: cell-list audit (0 banned, SLVT 1.13%), floorplan check (channels at most 11.93 µm), bump feed points, four-state gate simulation and the scan flush through all 360 chains of both final netlists. Flat timing has not ended on T27 (its run with two jobs beside the sign-off run ran out of memory). Records: runs/top-route.rst (T26 gate simulation, T27).
 
 **RTL freeze.** The RTL is frozen at commit c2fb75b. Its logic is that of 5c40f5b with
 the Schur unit's reciprocal split into seven cycles, because the top's worst placed
@@ -100,7 +100,9 @@ flow, and the early runs write to folders of their own. From a fresh clone of
 7d2a2b6, with a HOME folder of its own and only `PATH` passed in, `make ci CI_JOBS=2
 CI_THREADS=2 SIGNOFF_JOBS=2` passed in 35.7 minutes while a top trial on 8 threads and a
 sign-off run on 3 cores shared the machine; the top's function run took 31 minutes of it
-on its 2 cores. The default split (5, 5 and 4 cores) has not been timed on a quiet
+on its 2 cores. From a fresh clone of 794e11a, with a HOME of its own and only `PATH` passed in,
+`.ci/run` (the default split of 5, 5 and 4 cores) passed in 971 s (16 minutes) while a
+flat-timing run and an IR trial shared the machine; it has not been timed on a quiet
 machine. Before this change the function runs went one after the other, and `make ci`
 took 51 minutes (a204a82, `THREADS=3 SIGNOFF_JOBS=3`, machine shared).
 
