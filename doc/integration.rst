@@ -20,7 +20,8 @@ Levels
 
 The top instantiates the partition eight times without parameter overrides, as
 ``u_subnet_0`` to ``u_subnet_7``. The partitions stand in a 3 × 3 grid of tiles
-with 12 µm channels between them, and the centre tile holds the top's own logic
+with 11.9 µm channels between them (at most 11.93 µm as placed, against the
+12 µm limit), and the centre tile holds the top's own logic
 (stream interface, distributor, collector, Schur unit, step sequencer and APB
 register file). Each partition is turned so that its pin corner faces the centre
 tile and its scan edges face the die edge.
@@ -93,13 +94,12 @@ Outlines
      - 84,232
      - P9
    * - ``fiord_slv``
-     - 501.28 × 461.70 µm (231,442 µm²) after placement, routed outline not
-       measured yet
-     - equal to the die
+     - 501.12 × 461.43 µm (231,232 µm²)
+     - the die but for two rows (0.54 µm) on the south and north edges
      - 1.09
-     - not measured yet
-     - 82,931, partitions apart
-     - T12
+     - 76.8% after routing
+     - 85,649, partitions apart
+     - T27
 
 The outlines are goals on the die area, at most 20,730 µm² for the partition and
 231,500 µm² for the top. The top's die is the partition tile three times in each
@@ -195,7 +195,9 @@ x = 30 + 50i µm and y = 50 + 50j µm (i = 0 to 9, j = 0 to 8), from the
 die's lower left corner.
 
 The static drop allowed on each rail is 2.5% of the supply. The drops of the two
-levels add, so it is shared out as below. Each SRAM is counted at 2 mW.
+levels add, so it is shared out as below. The plan counts each SRAM at 2 mW; the
+sign-off runs count it at its Liberty view's power (4.28 mW each in P9), which is
+more.
 
 .. list-table::
    :header-rows: 1
@@ -207,14 +209,15 @@ levels add, so it is shared out as below. Each SRAM is counted at 2 mW.
    * - ``fiord_subnet``, fed at its M6 pins
      - 1.0%
      - 0.26%
-     - P9 sign-off
+     - P9 and P10d sign-off
    * - ``fiord_slv``, fed at the bumps
      - 1.5%
-     - not measured yet
-     -
+     - 5.10% VDD, 3.41% VSS: not met (the M8 and M9 mesh; see the design's open items)
+     - T27 sign-off
 
-The partition draws 20.81 mW on the workload at the typical corner, 8.56 mW of
-it in the SRAMs (P9 sign-off). These figures rest on the SRAMs' typical-only
+The partition draws 26.02 mW at the typical corner over the workload's steps
+(P10d sign-off; P9 gave 20.81 mW over its whole run, 8.56 mW of it in the SRAMs),
+and the whole top 225.6 mW, 208.2 mW of it the eight partitions (T27 sign-off). These figures rest on the SRAMs' typical-only
 view, so they are estimates.
 
 Clocks

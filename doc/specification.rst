@@ -622,8 +622,8 @@ reciprocal near 13,500 cells and the lane near 9,000. The
 plan's first estimate of 26,000 cells for the partition counted two lanes before
 either arithmetic unit was synthesized; the corrected plan is 80,000.
 
-Top, from the final database of run T26 (commit ddf9bf2, after its timing ECO;
-``build/fiord_slv/unit_area.txt``):
+Top, from the final database of run T27 (commit 67c5881, after its timing ECO;
+``scripts/unit_area.tcl``, written with the hand-off views as ``fiord_slv_units.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -633,60 +633,60 @@ Top, from the final database of run T26 (commit ddf9bf2, after its timing ECO;
      - Area (µm²)
      - Contents
    * - ``u_schur``
-     - 49,864
-     - 6,107.7
+     - 49,782
+     - 6,101.0
      - Schur unit: intake, flop store, sequencer with its lane and reciprocal
    * - ``g_port.u_port``
-     - 20,251
-     - 2,861.2
+     - 20,043
+     - 2,848.7
      - the eight partition ports with their FIFOs
    * - ``u_regfile``
-     - 3,965
-     - 497.2
+     - 3,977
+     - 498.0
      - APB register file and inverse access
    * - ``u_distributor``
-     - 2,097
-     - 217.5
+     - 2,109
+     - 217.9
      - injection distribution to the partitions
    * - ``u_stream_out``
-     - 2,008
-     - 283.1
+     - 2,005
+     - 283.0
      - voltage stream out
    * - ``u_collector``
-     - 952
-     - 117.6
+     - 950
+     - 117.3
      - collection of the partitions' results
    * - ``u_cross_apb``, ``u_cross_core``
-     - 1,044
-     - 134.9
+     - 1,009
+     - 133.3
      - the two halves of the register crossing
    * - ``u_stream_in``
-     - 416
-     - 73.9
+     - 445
+     - 80.9
      - injection stream in
    * - ``u_sequencer``, ``u_up_router``, ``u_reset``, ``u_apb_slave``
-     - 472
-     - 65.6
+     - 475
+     - 65.9
      - step sequencing, up-port routing, resets, APB slave
    * - top-level logic and ties
-     - 91
-     - 13.6
+     - 97
+     - 14.8
      - glue at the top level, tie cells
    * - clock tree
-     - 1,455
-     - 277.0
-     - tree buffers, the store's group buffers, partition clock buffers
+     - 1,473
+     - 280.9
+     - tree buffers, the store's group buffers, partition clock buffers, far-sink buffers
    * - hold, repair and port buffers
-     - 3,080
-     - 343.3
-     - added by the flow and its ECO (886 hold buffers)
+     - 3,284
+     - 353.0
+     - added by the flow and its ECO (467 hold buffers, 754 port buffers)
    * - logic cells in all
-     - 85,695
-     - 10,992.4
+     - 85,649
+     - 10,994.7
      - planned about 80,000
    * - taps, fillers
-     - 227,975
-     - 42,839.1
+     - 228,894
+     - 42,722.7
      - physical cells
    * - partitions
      - 8
@@ -696,9 +696,10 @@ Top, from the final database of run T26 (commit ddf9bf2, after its timing ECO;
 The top is 7% over its planned 80,000 cells. The Schur unit holds more than half
 of them: its flop store alone is 49 words of 32 bits with a clock gate each, and
 its lane and reciprocal are a copy of the partition's arithmetic. The flow adds
-4,535 cells (clock tree, hold, repair and port buffers). The figures count
-instances by the first level of their names; the buffers added after synthesis
-carry no unit and have rows of their own.
+4,757 cells (clock tree, hold, repair and port buffers); the port buffers between
+the scan ports and the partitions, taken out up to T26, are among them. The
+figures count instances by the first level of their names; the buffers added after
+synthesis carry no unit and have rows of their own.
 
 Floorplan
 ---------
@@ -730,8 +731,8 @@ The top is a 3 × 3 grid of partition tiles with 11.9 µm channels (the limit is
 12.02 µm wide in T26, and set at 11.9 µm at most 11.93 µm in T27), a 42.7 µm strip
 along the west edge (the 40 µm keep-out and a 2.7 µm routing margin) and a 2.7 µm
 routing margin along the north, south and east edges. With the 143.96 µm tile
-the die is 501.3 × 461.7 µm (core 498.6 × 456.3 µm, from 2.7 µm above the south
-edge), an aspect of 1.09, against the planned 340 × 300 µm. The margins are where
+the die is 501.12 × 461.43 µm (T27; the core the die but for two rows, 0.54 µm, on
+the south and north edges), an aspect of 1.09, against the planned 340 × 300 µm. The margins are where
 the partitions' scan pins meet the top's scan ports: with the partitions flush
 with the die edge, or with the keep-out, those pins lie under obstructions with no
 track to reach them. The margins hold rows, so each port buffer between a top

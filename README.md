@@ -188,9 +188,8 @@ next grid uses several straps of each net a pitch, with the bump feed points reg
 widened in a copy, 9.6 µm straps left the partitions' pins at 1.78%, where the analysis draws each
 partition's power at one node); flat timing across both levels on T27, which has not ended; and
 one `make signoff` from an empty build folder, timed, and release 1.0. The partition's signed-off
-IR figure counts each SRAM at its Liberty's power, where the plan counts 2 mW an SRAM for the
-budget; its 0.26% is within the 1.0% share either way, but the setting is not stated in its
-configuration.
+IR figure counts each SRAM at its Liberty view's power (4.28 mW each in P9), more than the 2 mW an
+SRAM that the plan counts for the budget; its 0.26% is within the 1.0% share.
 
 The partitions' clock (runs/top-route.rst, "Clock arrival at the partitions"). The tree
 builder balances the partitions' clock pins against the top's registers with the latency
