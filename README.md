@@ -24,7 +24,7 @@ and hold buffers orange, u_regfile purple, u_distributor red, u_stream_out teal,
 u_collector brown, u_cross_apb pink, u_cross_core light green, u_stream_in dark blue),
 ports black and scan ports red.
 
-**State.** The partition is signed off: P10d gives SIGNOFF PASS (28 checks) at commit 67c5881 on P10's layout, built under `make` from an empty build folder at 3ed53fa, with the bench of fabb71a; P9 (5d81104) and P10c (603c2ed) passed before on the earlier bench. The top is not signed off: run T27 (`make route-top eco-top` at 894bd2b and 67c5881, 11 threads) gives SIGNOFF OPEN with 28 checks passed and one open, `ir`. It passes gate simulation, power, clocks, electrical, equivalence, rtl, mutants, slack at every mode and corner (setup +13.2 ps at SS, hold +10.2 ps at FF), drc and lvs, among others. Its static drop is 5.10% on VDD and 3.41% on VSS against 1.5%: the M8 and M9 mesh of 1.6 µm straps is too weak for the 226 mW that crosses it, most of it the partitions' (8 × 26.02 mW). Widened in a copy of T27's database, 9.6 µm straps brought the top's own cells to 1.11% but the partitions' pins, where the analysis draws each partition's power at one node, only to 1.78% (1.58% with M7 strengthened as well); the technology allows 2.0 µm a strap on M8, so the fix is a mesh of parallel straps, not yet drawn or run. T26's gate-simulation miss traced to the bench, which wrote the design's inputs at the clock edge that was to sample them, so that Verilator took them one edge apart in the RTL and the routed netlist; the bench now drives every input 0.1 ns after the edge (fabb71a), and the step counts are 621 (ring) and 723 (star) cycles at every level. All of T27's own checks that ended pass: cell-list audit (0 banned, SLVT 1.13%), floorplan check (channels at most 11.93 µm), bump feed points, four-state gate simulation and the scan flush through all 360 chains of both final netlists. Flat timing on T27 misses hold on scan paths only: −22.1 ps at slow from scan ports into partition and store chain heads, which sign-off, timing the partitions by their views, passes, and −2.3 ps at fast on scan hops inside two partitions (mode func; shift was still running when this was written). Records: runs/top-route.rst (T26 gate simulation, T27).
+**State.** The partition is signed off: P10d gives SIGNOFF PASS (28 checks) at commit 67c5881 on P10's layout, built under `make` from an empty build folder at 3ed53fa, with the bench of fabb71a; P9 (5d81104) and P10c (603c2ed) passed before on the earlier bench. The top is not signed off: run T27 (`make route-top eco-top` at 894bd2b and 67c5881, 11 threads) gives SIGNOFF OPEN with 28 checks passed and one open, `ir`. It passes gate simulation, power, clocks, electrical, equivalence, rtl, mutants, slack at every mode and corner (setup +13.2 ps at SS, hold +10.2 ps at FF), drc and lvs, among others. Its static drop is 5.10% on VDD and 3.41% on VSS against 1.5%: the M8 and M9 mesh of 1.6 µm straps is too weak for the 226 mW that crosses it, most of it the partitions' (8 × 26.02 mW). Widened in a copy of T27's database, 9.6 µm straps brought the top's own cells to 1.11% but the partitions' pins, where the analysis draws each partition's power at one node, only to 1.78% (1.58% with M7 strengthened as well); the technology allows 2.0 µm a strap on M8, so the fix is a mesh of parallel straps, not yet drawn or run. T26's gate-simulation miss traced to the bench, which wrote the design's inputs at the clock edge that was to sample them, so that Verilator took them one edge apart in the RTL and the routed netlist; the bench now drives every input 0.1 ns after the edge (fabb71a), and the step counts are 621 (ring) and 723 (star) cycles at every level. All of T27's own checks that ended pass: cell-list audit (0 banned, SLVT 1.13%), floorplan check (channels at most 11.93 µm), bump feed points, four-state gate simulation and the scan flush through all 360 chains of both final netlists. Flat timing on T27 misses hold on scan paths only: −22.1 ps at slow from scan ports into partition and store chain heads, which sign-off, timing the partitions by their views, passes, and −2.3 ps at fast on scan hops inside two partitions (the same in both modes; 3,896 s). Records: runs/top-route.rst (T26 gate simulation, T27).
 
 **RTL freeze.** The RTL is frozen at commit c2fb75b. Its logic is that of 5c40f5b with
 the Schur unit's reciprocal split into seven cycles, because the top's worst placed
@@ -60,7 +60,7 @@ runs/signoff.csv the figures that `signoff run --record` wrote.
 | Scan chains | at most 250 flops, flushed | partition: 40 chains of 206 to 207 flops, flush passed on the final netlist; top: 360 chains of 92 to 229 flops (320 through the partitions), flush passed on both final netlists (75,117 flops, 0 failing chains) | own checks on P10; T27 (67c5881) | met |
 | Lines and branches covered | 90% | partition 99.93% and 99.64%; top 99.80% and 99.38% | P10d and T27 sign-off runs (67c5881) | met |
 | Mutants caught | 26 of 30, 14 of 20 | partition 30 of 30 and 19 of 20; top 30 of 30 and 19 of 20 | P10d and T27 sign-off runs (67c5881) | met |
-| Flat timing, both levels | slack ≥ 0 | func: setup met (+13.2 ps slow, +297.3 fast); hold −22.1 ps at slow (five paths from scan ports into chain heads of u_subnet_0 and the Schur store) and −2.3 ps at fast (four scan hops inside u_subnet_5 and u_subnet_3); shift still running when this was written | T27, 67c5881 | open |
+| Flat timing, both levels | slack ≥ 0 | func: setup met (+13.2 ps slow, +297.3 fast); hold −22.1 ps at slow (five paths from scan ports into chain heads of u_subnet_0 and the Schur store) and −2.3 ps at fast (four scan hops inside u_subnet_5 and u_subnet_3); shift the same |  T27, 67c5881 | open |
 
 `LANES` (FMA lanes per partition) is 1. The first synthesis on the restricted view gave
 97,353 partition cells with two lanes and 79,448 with one, and one lane is the nearer to
