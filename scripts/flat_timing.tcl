@@ -82,11 +82,37 @@ if {$development} {
     }
 }
 
-# Read the mode's constraints with the tree marked as built
+# Read the mode's constraints with the tree marked as built. The top's port budgets count from the
+# mean clock arrival at the top's registers, as sign-off of the top reads them (each partition there is
+# its timing view, with no registers of its own), so the partitions' registers are left out of that
+# mean here: while the constraints are read, all_registers gives only the top's own registers.
 set ::clock_tree_built 1
+rename sta::all_registers sta::flat_all_registers
+proc sta::all_registers {args} {
+    set kept {}
+    foreach object [sta::flat_all_registers {*}$args] {
+        set name [get_full_name $object]
+        if {[lindex [split $name /] 0] ni $::partitions} {
+            lappend kept $object
+        }
+    }
+    if {![llength $kept]} {
+        error "all_registers found no register outside the partitions"
+    }
+    return $kept
+}
 foreach sdc $::env(FLAT_SDC) {
     puts "flat: reading $sdc"
     source $sdc
+}
+rename sta::all_registers {}
+rename sta::flat_all_registers sta::all_registers
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock pin
+    if {[lindex [split $pin /] 0] in $partitions} {
+        error "the port budgets of $clock count from $pin, a register inside a partition"
+    }
+    puts "flat: port budgets of $clock count from $pin"
 }
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} {
@@ -267,6 +293,37 @@ foreach {check side} {setup max hold min} {
         puts "flat: $check $class took [expr {[clock seconds] - $start}] s"
     }
 }
+
+# Write the worst hold path of each class in full, with the clock paths expanded, so that a miss can be
+# traced to the clock arrival or the data path without another run
+set paths [open $out/paths.txt w]
+foreach class {partition crossing top} {
+    set lines [dict get $listings hold $class]
+    if {![llength $lines]} {
+        continue
+    }
+    lassign [lindex $lines 0] slack from to
+    set start [get_pins -quiet $from]
+    if {$start eq ""} {
+        set start [get_ports -quiet $from]
+    }
+    set end [get_pins -quiet $to]
+    if {$end eq ""} {
+        set end [get_ports -quiet $to]
+    }
+    if {$start eq "" || $end eq ""} {
+        error "the worst hold path of class $class, $from to $to, names no pin or port"
+    }
+    puts $paths "Worst hold path, class $class"
+    sta::redirect_string_begin
+    report_checks -path_delay min -from $start -to $end -format full_clock_expanded -fields {slew cap} -digits 4
+    set text [sta::redirect_string_end]
+    if {![string match "*slack*" $text]} {
+        error "report_checks gave no path from $from to $to"
+    }
+    puts $paths $text
+}
+close $paths
 
 # Format a slack in ps
 proc ps {seconds} {
