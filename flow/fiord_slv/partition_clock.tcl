@@ -195,24 +195,21 @@ foreach entry $buffers {
       set best_score $score
     }
   }
-  # Keep the partition on its own net where no candidate beats it
+  # Keep the buffer even where the partition's present net scores better. Without it, the top's wire
+  # to the pin and the wire inside the partition to its first buffers are one net, which the clock
+  # reconvergence credit does not reach: in T27 the two partitions left on their nets (100 ps of wire
+  # at the fast corner) missed hold by up to 2.3 ps inside them in flat timing, against +7.2 ps alone.
   set was [dict get $before [$inst getName]]
   set was_score [expr { abs([dict get $was fast]) + 0.1 * abs([dict get $was slow]) }]
   set input [$buffer findITerm A]
-  if { $best == "" || $best_score >= $was_score } {
-    set original [$input getNet]
-    set iterm [$inst findITerm clk]
-    set net [$iterm getNet]
-    $iterm disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    $iterm connect $original
-    puts "partition clock: [$inst getName]/clk kept on [$original getName]"
+  if { $best == "" } {
+    puts "partition clock: [$inst getName]/clk by [$buffer getName] from [[$input getNet] getName], no tree net within reach"
     continue
   }
   $input disconnect
   $input connect $best
-  puts "partition clock: [$inst getName]/clk by [$buffer getName] from [$best getName]"
+  puts [format "partition clock: %s/clk by %s from %s (score %.1f ps, %.1f ps unbuffered)" [$inst getName] \
+    [$buffer getName] [$best getName] [expr { $best_score * 1e12 }] [expr { $was_score * 1e12 }]]
 }
 
 # Remove the tree's buffers that drive nothing now, branch by branch
