@@ -183,16 +183,19 @@ Power
 The partition brings VDD and VSS out as M6 straps (0.288 µm wide, one pair every
 5.4 µm), which are its supply pins in the abstract. Its grid has M1 and M2
 rails, M5 straps and a denser M5 grid over the two SRAMs. The top crosses the
-partitions' M6 straps with M7 straps (0.544 µm, one pair every 10.8 µm) and runs
-an M8 and M9 mesh of 1.6 µm straps over the whole die. The straps of each supply
-repeat every 25 µm on M9. The top's supply pins are its M9 straps.
+partitions' M6 straps with M7 straps (0.544 µm, the layer's widest, one pair every
+5.4 µm) and runs an M8 and M9 mesh over the whole die: each supply has two 2.0 µm
+M8 straps (the layer's widest) 2.5 µm apart and one 8 µm M9 strap every 25 µm.
+The top's supply pins are its M9 straps.
 
 The top is meant to be fed at the bumps of the chip's flip-chip array, VDD and
-VSS each on a 50 µm grid, on every other M9 strap of their supply. The sign-off
-configuration of the top holds the feed points, 90 for each supply. The VDD
-bumps stand at x = 17.5 + 50i µm and y = 25 + 50j µm, the VSS bumps at
-x = 30 + 50i µm and y = 50 + 50j µm (i = 0 to 9, j = 0 to 8), from the
-die's lower left corner.
+VSS each on a 50 µm grid, on every other M9 strap of their supply, with a pad
+16 µm across over the 8 µm strap. The sign-off configuration of the top holds
+the feed points: each bump feeds its strap at three points 6 µm apart along the
+pad, 270 points for each supply. The VDD bumps stand at x = 17.5 + 50i µm and
+y = 25 + 50j µm, the VSS bumps at x = 30 + 50i µm and y = 50 + 50j µm (i = 0 to
+9, j = 0 to 8), from the die's lower left corner. ``scripts/power_sources.tcl``
+writes them from the routed database.
 
 The static drop allowed on each rail is 2.5% of the supply. The drops of the two
 levels add, so it is shared out as below. The plan counts each SRAM at 2 mW; the

@@ -76,7 +76,13 @@ if { [info exists ::env(FIORD_CTS_SKIP_GATES)] && $::env(FIORD_CTS_SKIP_GATES) !
       continue
     }
     set net [[$inst findITerm GCLK] getNet]
-    incr flattened [fiord_flatten $net]
+    set removed [fiord_flatten $net]
+    incr flattened $removed
+    # The buffers came out by odb, behind the parasitics' back: estimate them again before insert_buffer,
+    # which otherwise stops with EST-0104 (inconsistent parasitics state; T28's tree)
+    if { $removed > 0 } {
+      estimate_parasitics -placement
+    }
     set sinks {}
     foreach iterm [$net getITerms] {
       if { [$iterm isInputSignal] } {
