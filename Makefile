@@ -51,7 +51,8 @@ TOP_VIEWS = $(addprefix $(SUBNET_OUT)/views/,fiord_subnet.lef fiord_subnet_slow.
 TOP_ROUTE_SCRIPTS := flow/fiord_slv/cts_pre.tcl flow/fiord_slv/cts_post.tcl flow/fiord_slv/partition_clock.tcl flow/fiord_slv/detail_route_pre.tcl \
                      flow/fiord_slv/global_route_pre.tcl flow/fiord_slv/clock_ndr.tcl flow/fiord_slv/gated_clock.tcl flow/fiord_slv/clock_spread.tcl \
                      flow/fiord_slv/clock_leaf.tcl flow/scripts/scan_order.tcl
-TOP_ECO_SCRIPTS := flow/fiord_slv/route_eco.tcl flow/fiord_slv/timing_eco.tcl flow/fiord_slv/port_skew.tcl
+TOP_ECO_SCRIPTS := flow/fiord_slv/route_eco.tcl flow/fiord_slv/timing_eco.tcl flow/fiord_slv/port_skew.tcl \
+                   flow/fiord_slv/clock_slew_eco.tcl
 TOP_PLACE_INPUTS = $(FLOW_BASE) $(PLACE_SCRIPTS) $(filter-out $(TOP_ROUTE_SCRIPTS) $(TOP_ECO_SCRIPTS),$(wildcard flow/fiord_slv/*)) $(TOP_SDC) \
                    $(TOP_OUT)/synth/1_synth.v $(TOP_VIEWS)
 TOP_ROUTE_INPUTS = $(FLOW_BASE) $(ROUTE_SCRIPTS) $(TOP_ROUTE_SCRIPTS) flow/fiord_slv/config.mk $(TOP_SDC) $(BUILD)/stamps/place-top \
@@ -224,14 +225,24 @@ route-top: place-top
 # routed again (flow/fiord_slv/route_eco.tcl), then fill, final report and GDS follow again. With a
 # clean route it keeps route-top's results.
 TOP_ECO_INPUTS = $(TOP_ECO_SCRIPTS) $(BUILD)/stamps/route-top
+# The typical corner's Liberty for the clock-pin slew ECO: the restricted cells, the SRAM and the partition's view
+TOP_TT_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(CURDIR)/$(BUILD)/kit/asap7sc7p5t_,AO_$(vt)_TT_nldm_211120.lib.gz \
+                INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+                SEQ_$(vt)_TT_nldm_220123.lib)) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib \
+              $(CURDIR)/$(SUBNET_OUT)/views/fiord_subnet_typical.lib
 eco-top: route-top
 	$(call stage,eco-top,$(TOP_ECO_INPUTS),\
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fiord_slv/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco && \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fiord_slv/timing_eco.tcl RUN_LOG_NAME_STEM=5_5_timing_eco \
 	    FIORD_ECO_SPEF=$(CURDIR)/$(TOP_OUT)/final/6_final.spef && \
 	  cat $(TOP_RESULTS)/timing_eco.txt && \
-	  if grep -q "^violations 0 before" $(TOP_RESULTS)/route_eco.txt && grep -q "^unchanged" $(TOP_RESULTS)/timing_eco.txt; then \
-	    echo "eco-top: no router violation and no timing miss: the routed results of route-top are kept"; \
+	  TYPICAL_LIB_FILES="$(TOP_TT_LIBS)" \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fiord_slv/clock_slew_eco.tcl RUN_LOG_NAME_STEM=5_6_clock_slew_eco \
+	    CORNERS=typical FIORD_ECO_SPEF=$(CURDIR)/$(TOP_OUT)/final/6_final.spef && \
+	  cat $(TOP_RESULTS)/clock_slew_eco.txt && \
+	  if grep -q "^violations 0 before" $(TOP_RESULTS)/route_eco.txt && grep -q "^unchanged" $(TOP_RESULTS)/timing_eco.txt \
+	      && grep -q "^unchanged" $(TOP_RESULTS)/clock_slew_eco.txt; then \
+	    echo "eco-top: no router violation and no timing miss or slow clock pin: the routed results of route-top are kept"; \
 	  else \
 	    $(TOP_ORFS) clean_finish && rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb && \
 	    $(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \

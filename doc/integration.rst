@@ -185,17 +185,17 @@ The partition brings VDD and VSS out as M6 straps (0.288 µm wide, one pair ever
 rails, M5 straps and a denser M5 grid over the two SRAMs. The top crosses the
 partitions' M6 straps with M7 straps (0.544 µm, the layer's widest, one pair every
 5.4 µm) and runs an M8 and M9 mesh over the whole die: each supply has two 2.0 µm
-M8 straps (the layer's widest) 2.5 µm apart and one 8 µm M9 strap every 25 µm.
-The top's supply pins are its M9 straps.
+straps (the widest that the technology and the DRC deck allow on either layer)
+2.5 µm apart on M8 and on M9 every 25 µm. The top's supply pins are its M9 straps.
 
 The top is meant to be fed at the bumps of the chip's flip-chip array, VDD and
-VSS each on a 50 µm grid, on every other M9 strap of their supply, with a pad
-16 µm across over the 8 µm strap. The sign-off configuration of the top holds
-the feed points: each bump feeds its strap at three points 6 µm apart along the
-pad, 270 points for each supply. The VDD bumps stand at x = 17.5 + 50i µm and
-y = 25 + 50j µm, the VSS bumps at x = 30 + 50i µm and y = 50 + 50j µm (i = 0 to
-9, j = 0 to 8), from the die's lower left corner. ``scripts/power_sources.tcl``
-writes them from the routed database.
+VSS each on a 50 µm grid, on every other M9 strap pair of their supply, with a pad
+16 µm across over the pair's 6.5 µm. The sign-off configuration of the top holds
+the feed points: each bump feeds both straps under its pad at three points 6 µm
+apart along the pad, 540 points for each supply. The VDD bumps stand at
+x = 19.75 + 50i µm and y = 25 + 50j µm, the VSS bumps at x = 32.25 + 50i µm and
+y = 50 + 50j µm (i = 0 to 9, j = 0 to 8), from the die's lower left corner.
+``scripts/power_sources.tcl`` writes them from the routed database.
 
 The static drop allowed on each rail is 2.5% of the supply. The drops of the two
 levels add, so it is shared out as below. The plan counts each SRAM at 2 mW; the

@@ -622,7 +622,7 @@ reciprocal near 13,500 cells and the lane near 9,000. The
 plan's first estimate of 26,000 cells for the partition counted two lanes before
 either arithmetic unit was synthesized; the corrected plan is 80,000.
 
-Top, from the final database of run T27 (commit 67c5881, after its timing ECO;
+Top, from the final database of run T28 (commit e47d630, after its timing ECO;
 ``scripts/unit_area.tcl``, written with the hand-off views as ``fiord_slv_units.txt``):
 
 .. list-table::
@@ -633,60 +633,60 @@ Top, from the final database of run T27 (commit 67c5881, after its timing ECO;
      - Area (µm²)
      - Contents
    * - ``u_schur``
-     - 49,782
-     - 6,101.0
+     - 49,817
+     - 6,103.4
      - Schur unit: intake, flop store, sequencer with its lane and reciprocal
    * - ``g_port.u_port``
-     - 20,043
-     - 2,848.7
+     - 19,882
+     - 2,836.7
      - the eight partition ports with their FIFOs
    * - ``u_regfile``
-     - 3,977
-     - 498.0
+     - 3,975
+     - 498.2
      - APB register file and inverse access
    * - ``u_distributor``
-     - 2,109
-     - 217.9
+     - 2,120
+     - 217.8
      - injection distribution to the partitions
    * - ``u_stream_out``
-     - 2,005
-     - 283.0
+     - 2,003
+     - 282.8
      - voltage stream out
    * - ``u_collector``
-     - 950
+     - 949
      - 117.3
      - collection of the partitions' results
    * - ``u_cross_apb``, ``u_cross_core``
-     - 1,009
-     - 133.3
+     - 1,010
+     - 133.4
      - the two halves of the register crossing
    * - ``u_stream_in``
-     - 445
-     - 80.9
+     - 444
+     - 79.1
      - injection stream in
    * - ``u_sequencer``, ``u_up_router``, ``u_reset``, ``u_apb_slave``
-     - 475
-     - 65.9
+     - 473
+     - 65.6
      - step sequencing, up-port routing, resets, APB slave
    * - top-level logic and ties
-     - 97
-     - 14.8
+     - 95
+     - 14.5
      - glue at the top level, tie cells
    * - clock tree
-     - 1,473
-     - 280.9
+     - 1,486
+     - 281.8
      - tree buffers, the store's group buffers, partition clock buffers, far-sink buffers
    * - hold, repair and port buffers
-     - 3,284
-     - 353.0
-     - added by the flow and its ECO (467 hold buffers, 754 port buffers)
+     - 3,327
+     - 356.5
+     - added by the flow and its ECO (525 hold buffers, 756 port buffers)
    * - logic cells in all
-     - 85,649
-     - 10,994.7
+     - 85,581
+     - 10,987.1
      - planned about 80,000
    * - taps, fillers
-     - 228,894
-     - 42,722.7
+     - 228,477
+     - 42,730.3
      - physical cells
    * - partitions
      - 8
@@ -696,7 +696,7 @@ Top, from the final database of run T27 (commit 67c5881, after its timing ECO;
 The top is 7% over its planned 80,000 cells. The Schur unit holds more than half
 of them: its flop store alone is 49 words of 32 bits with a clock gate each, and
 its lane and reciprocal are a copy of the partition's arithmetic. The flow adds
-4,757 cells (clock tree, hold, repair and port buffers); the port buffers between
+4,813 cells (clock tree, hold, repair and port buffers); the port buffers between
 the scan ports and the partitions, taken out up to T26, are among them. The
 figures count instances by the first level of their names; the buffers added after
 synthesis carry no unit and have rows of their own.
@@ -728,10 +728,10 @@ Top
 
 The top is a 3 × 3 grid of partition tiles with 11.9 µm channels (the limit is
 12 µm; rounded to the placement grid, channels set at 12 µm came out 12.01 to
-12.02 µm wide in T26, and set at 11.9 µm at most 11.93 µm in T27), a 42.7 µm strip
+12.02 µm wide in T26, and set at 11.9 µm at most 11.93 µm in T27 and T28), a 42.7 µm strip
 along the west edge (the 40 µm keep-out and a 2.7 µm routing margin) and a 2.7 µm
 routing margin along the north, south and east edges. With the 143.96 µm tile
-the die is 501.12 × 461.43 µm (T27; the core the die but for two rows, 0.54 µm, on
+the die is 501.12 × 461.43 µm (T27 and T28; the core the die but for two rows, 0.54 µm, on
 the south and north edges), an aspect of 1.09, against the planned 340 × 300 µm. The margins are where
 the partitions' scan pins meet the top's scan ports: with the partitions flush
 with the die edge, or with the keep-out, those pins lie under obstructions with no
@@ -768,9 +768,12 @@ has no metal from M1 to M7.
 
 At the top the cell grid of the partition (M1 and M2 rails, M5 and M6 straps at a
 5.4 µm pitch) covers the centre tile, the channels and the west strip. M7 straps
-of 0.544 µm run in pairs every 10.8 µm over the whole core and meet the
-partitions' M6 pins through a macro grid. M8 and M9 straps of 1.6 µm run in pairs
-every 25 µm, so that each supply has an M9 strap every 50 µm. The bumps sit on
-every other strap of their supply, VDD at y = 25 + 50k µm and VSS at
-y = 50 + 50k µm, 90 of each, and ``scripts/power_sources.tcl`` writes them from
+of 0.544 µm (the layer's widest) run in pairs every 5.4 µm over the whole core and
+meet the partitions' M6 pins through a macro grid. Each supply has two 2.0 µm
+straps 2.5 µm apart on M8 and on M9 every 25 µm (2.0 µm is the widest strap on
+either layer), so that it has an M9 pair under every bump column. The bumps sit on
+every other M9 pair of their supply, VDD at y = 25 + 50k µm and VSS at
+y = 50 + 50k µm, 90 of each; a bump's 16 µm pad covers both straps of its pair and
+feeds each at three points 6 µm apart, 540 points a supply, and
+``scripts/power_sources.tcl`` writes them from
 the top's database into ``signoff/fiord_slv.power.toml``.

@@ -18,13 +18,15 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # pair every 10.8 um those vias alone dropped about 0.5% of VSS; 0.544 um is the layer's widest strap.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
 # M8 and M9: a pair every 25 um, so that each net's M9 strap lies under its bump column on the 50 um grid.
-# The eight partitions draw 208 mW through them, and single 1.6 um straps dropped 5.1% (T27). M8 allows
-# 2.0 um a strap, and pdngen keeps two of them 2.5 um apart but not closer, so each net has two on M8;
-# M9 has no width limit, so each net has one 8 um strap there, under the bump's 16 um pad.
-foreach offset {5.0 9.5} {
-  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 10.5 -pitch 25.0 -offset $offset
+# The eight partitions draw 208 mW through them, and single 1.6 um straps dropped 5.1% (T27). M8 and M9
+# allow 2.0 um a strap (M8 in the technology LEF, M9 in the DRC deck, whose M9.W.5 failed T28's 8 um M9
+# straps), and pdngen keeps two such straps 2.5 um apart but not closer, so each net has two on each
+# layer, 6.5 um across, under the bump's 16 um pad.
+foreach layer {M8 M9} {
+  foreach offset {5.0 9.5} {
+    add_pdn_stripe -grid core -layer $layer -width 2.0 -spacing 10.5 -pitch 25.0 -offset $offset
+  }
 }
-add_pdn_stripe -grid core -layer M9 -width 8.0 -spacing 4.5 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -15,14 +15,14 @@ The picture is the routed partition of run P8 (one lane): cells coloured by unit
 grey, the two SRAMs at the north-east corner with eight free rows between them and their
 pin edges facing the logic. P9's layout has the same floorplan.
 
-![Routed top, T27](runs/fiord_slv-t27.png)
+![Routed top, T28](runs/fiord_slv-t28.png)
 
-The routed top of run T27 after its timing ECO (`flow/scripts/layout_raster.tcl` on the
-final database of commit 67c5881): the eight partitions dark grey, the top's cells coloured
+The routed top of run T28 after its timing ECO (`flow/scripts/layout_raster.tcl` on the
+final database of commit e47d630): the eight partitions dark grey, the top's cells coloured
 by unit (u_schur blue, the stream ports' g_port green, cells at the top level such as tree
 and hold buffers orange, u_regfile purple, u_distributor red, u_stream_out teal,
 u_collector brown, u_cross_apb pink, u_cross_core light green, u_stream_in dark blue),
-ports black and scan ports red.
+ports black and scan ports red; `runs/fiord_slv-t28.legend.txt` lists the colours.
 
 **State.** The partition is signed off: P10d gives SIGNOFF PASS (28 checks) at commit 67c5881 on P10's layout, built under `make` from an empty build folder at 3ed53fa, with the bench of fabb71a; P9 (5d81104) and P10c (603c2ed) passed before on the earlier bench. The top is not signed off: run T27 (`make route-top eco-top` at 894bd2b and 67c5881, 11 threads) gives SIGNOFF OPEN with 28 checks passed and one open, `ir`. It passes gate simulation, power, clocks, electrical, equivalence, rtl, mutants, slack at every mode and corner (setup +13.2 ps at SS, hold +10.2 ps at FF), drc and lvs, among others. Its static drop is 5.10% on VDD and 3.41% on VSS against 1.5%: the M8 and M9 mesh of 1.6 µm straps is too weak for the 226 mW that crosses it, most of it the partitions' (8 × 26.02 mW). Widened in a copy of T27's database, 9.6 µm straps brought the top's own cells to 1.11% but the partitions' pins, where the analysis draws each partition's power at one node, only to 1.78% (1.58% with M7 strengthened as well); the technology allows 2.0 µm a strap on M8, so the fix is a mesh of parallel straps, not yet drawn or run. T26's gate-simulation miss traced to the bench, which wrote the design's inputs at the clock edge that was to sample them, so that Verilator took them one edge apart in the RTL and the routed netlist; the bench now drives every input 0.1 ns after the edge (fabb71a), and the step counts are 621 (ring) and 723 (star) cycles at every level. All of T27's own checks that ended pass: cell-list audit (0 banned, SLVT 1.13%), floorplan check (channels at most 11.93 µm), bump feed points, four-state gate simulation and the scan flush through all 360 chains of both final netlists. Flat timing on T27 misses hold on scan paths only: −22.1 ps at slow from scan ports into partition and store chain heads, which sign-off, timing the partitions by their views, passes, and −2.3 ps at fast on scan hops inside two partitions (the same in both modes; 3,896 s). Records: runs/top-route.rst (T26 gate simulation, T27).
 
