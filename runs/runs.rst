@@ -459,6 +459,30 @@ routing.
      - 0 router violations; sign-off drc and lvs passed
      - 85,649 placed (sign-off)
      - 10,994.7 (sign-off)
+   * - T28
+     - 1c33627 (place-top), e47d630 (route-top, eco-top and the sign-off run)
+     - ``fiord_slv``
+     - 1
+     - to GDS under ``make`` (M7 pairs every 5.4 µm, two 2.0 µm M8 straps and one 8 µm M9 strap a net, every partition clock pin buffered); whole sign-off run: SIGNOFF FAIL, 26 passed (ir at 0.86% VDD and 1.07% VSS, gatesim, power, electrical, slack, lvs among them); drc failed (M9.W.5: M9 over 2.0 µm), clocks failed (two pins 60.99 ps at TT), ir's pending row to remove
+     - +22.0 (sign-off, SS)
+     - 0
+     - +12.2 ps (sign-off, FF)
+     - 0
+     - 0 router violations; sign-off drc: 40 markers of M9.W.5; lvs passed
+     - 85,581 placed (final database)
+     - 10,987.1 (sign-off)
+   * - T28b
+     - 6b25b05
+     - ``fiord_slv``
+     - 1
+     - T28 with ``eco-top`` again, its new clock-pin slew pass swapping one group buffer from L to SL; ``signoff run --only clocks``: passed (58.58 ps at most)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - 85,581
+     - not read
    * - T22 [#hand]_
      - a4b681b (working tree)
      - ``fiord_slv``
@@ -495,4 +519,4 @@ routing.
 Records: ``first-synthesis.rst`` (P1, P2, T1 and the lane count),
 ``partition-placement.rst`` (P3 and P4), ``shorter-step.rst`` (P5 and T3),
 ``top-floorplan.rst`` (the top's floorplan on T3, through tap cells) and
-``partition-route.rst`` (P6 to P10) and ``top-route.rst`` (T6 to T27).
+``partition-route.rst`` (P6 to P10) and ``top-route.rst`` (T6 to T28).

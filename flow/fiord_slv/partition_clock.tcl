@@ -116,8 +116,11 @@ proc fiord_partition_error { inst internal mean corners } {
 # Give each partition a clock buffer beside its pin, so that its branch ends like the registers'
 # leaves, in a cell and not in a long wire whose delay does not scale with the corner. Feed the
 # buffer from the tree net whose driver's arrival, plus the buffer's delay, the wire to it and the
-# partition's latency, comes nearest the registers' mean at the fast corner, where hold is checked;
-# the slow corner counts a tenth, since the boundary paths are short and have setup to spare.
+# partition's latency, comes nearest the registers' mean at the slow and the fast corner alike. Hold
+# is checked at both: with the slow corner counted a tenth (up to T28), u_subnet_3's first flops stood
+# 49 ps before the mean at slow, and in flat timing one of its outputs missed hold at slow by 2.9 ps
+# into a port register 44 ps after the mean (its view's one clock-to-output arc is about 30 ps
+# slower than that flop's early path, so sign-off by the views passed it).
 set dbu [[ord::get_db] getDbuPerMicron]
 set reach [expr { round($::env(FIORD_PARTITION_CLOCK_REACH) * $dbu) }]
 # Count a candidate's wire by its length squared, 20 ps at 100 um, about an unbuffered M5 clock wire
@@ -189,7 +192,7 @@ foreach entry $buffers {
         + [dict get $internal $corner] - [dict get $mean $corner]) }]
     }
     lassign $offsets slow fast
-    set score [expr { $fast + 0.1 * $slow + $wire_cost * pow(double($distance) / $dbu, 2) }]
+    set score [expr { $fast + $slow + $wire_cost * pow(double($distance) / $dbu, 2) }]
     if { $best == "" || $score < $best_score } {
       set best $candidate_net
       set best_score $score
@@ -200,7 +203,7 @@ foreach entry $buffers {
   # reconvergence credit does not reach: in T27 the two partitions left on their nets (100 ps of wire
   # at the fast corner) missed hold by up to 2.3 ps inside them in flat timing, against +7.2 ps alone.
   set was [dict get $before [$inst getName]]
-  set was_score [expr { abs([dict get $was fast]) + 0.1 * abs([dict get $was slow]) }]
+  set was_score [expr { abs([dict get $was fast]) + abs([dict get $was slow]) }]
   set input [$buffer findITerm A]
   if { $best == "" } {
     puts "partition clock: [$inst getName]/clk by [$buffer getName] from [[$input getNet] getName], no tree net within reach"

@@ -24,7 +24,7 @@ and hold buffers orange, u_regfile purple, u_distributor red, u_stream_out teal,
 u_collector brown, u_cross_apb pink, u_cross_core light green, u_stream_in dark blue),
 ports black and scan ports red; `runs/fiord_slv-t28.legend.txt` lists the colours.
 
-**State.** The partition is signed off: P10d gives SIGNOFF PASS (28 checks) at commit 67c5881 on P10's layout, built under `make` from an empty build folder at 3ed53fa, with the bench of fabb71a; P9 (5d81104) and P10c (603c2ed) passed before on the earlier bench. The top is not signed off: run T27 (`make route-top eco-top` at 894bd2b and 67c5881, 11 threads) gives SIGNOFF OPEN with 28 checks passed and one open, `ir`. It passes gate simulation, power, clocks, electrical, equivalence, rtl, mutants, slack at every mode and corner (setup +13.2 ps at SS, hold +10.2 ps at FF), drc and lvs, among others. Its static drop is 5.10% on VDD and 3.41% on VSS against 1.5%: the M8 and M9 mesh of 1.6 µm straps is too weak for the 226 mW that crosses it, most of it the partitions' (8 × 26.02 mW). Widened in a copy of T27's database, 9.6 µm straps brought the top's own cells to 1.11% but the partitions' pins, where the analysis draws each partition's power at one node, only to 1.78% (1.58% with M7 strengthened as well); the technology allows 2.0 µm a strap on M8, so the fix is a mesh of parallel straps, not yet drawn or run. T26's gate-simulation miss traced to the bench, which wrote the design's inputs at the clock edge that was to sample them, so that Verilator took them one edge apart in the RTL and the routed netlist; the bench now drives every input 0.1 ns after the edge (fabb71a), and the step counts are 621 (ring) and 723 (star) cycles at every level. All of T27's own checks that ended pass: cell-list audit (0 banned, SLVT 1.13%), floorplan check (channels at most 11.93 µm), bump feed points, four-state gate simulation and the scan flush through all 360 chains of both final netlists. Flat timing on T27 misses hold on scan paths only: −22.1 ps at slow from scan ports into partition and store chain heads, which sign-off, timing the partitions by their views, passes, and −2.3 ps at fast on scan hops inside two partitions (the same in both modes; 3,896 s). Records: runs/top-route.rst (T26 gate simulation, T27).
+**State.** The partition is signed off: P10d gives SIGNOFF PASS (28 checks) at commit 67c5881 on P10's layout, built under `make` from an empty build folder at 3ed53fa, with the bench of fabb71a; P9 (5d81104) and P10c (603c2ed) passed before on the earlier bench. The top is not signed off. Run T28 (`make place-top route-top eco-top` at 1c33627 and e47d630, 11 threads) met the static drop that T27 missed (0.86% VDD, 1.07% VSS against 1.5%; T27 5.10% and 3.41%) with M7 pairs every 5.4 µm, two 2.0 µm M8 straps and one 8 µm M9 strap a net, and bumps that feed their strap over the pad; its whole `signoff run` gives SIGNOFF FAIL with 26 checks passed (ir, gatesim, power, electrical, equivalence, lvs, mutants, slack at every mode and corner: setup +22.0 ps at SS, hold +12.2 ps at FF) and two failed: drc, since the DRC deck caps M9 at 2.0 µm a strap (M9.W.5, 40 markers), which the technology LEF does not say, and clocks, two store flops' clock pins at 60.99 ps at the typical corner against 60 ps. Both are fixed in 6b25b05 and neither fix has been through a whole sign-off run: M9 is now drawn as M8, two 2.0 µm straps a net (a trial on T28's database with that grid read 0.94% VDD and 1.28% VSS), and `eco-top` has a clock-pin slew pass at the typical corner, which on T28 (T28b) swapped the flops' buffer to its faster flavour, after which `signoff run --only clocks` passed. T29, the top on 6b25b05 under `make`, has not finished. Own checks on T28 passed: cell-list audit (0 banned, SLVT 1.06%), floorplan (channels at most 11.93 µm), bump feed points, four-state gate simulation, the scan flush through all 360 chains of both final netlists, and the hand-off views. Flat timing (its port budgets now counted from the top's registers, as sign-off counts them, and every partition's clock pin with a buffer beside it since 3aec41a) met setup and hold at slow in mode func on T28 (FLAT_SLOW); the fast corner FLAT_FAST; mode shift was not run on T28 (on T27 it gave the same figures as func). Records: runs/top-route.rst (T27, T28).
 
 **RTL freeze.** The RTL is frozen at commit c2fb75b. Its logic is that of 5c40f5b with
 the Schur unit's reciprocal split into seven cycles, because the top's worst placed
