@@ -215,12 +215,14 @@ more.
      - P9 and P10d sign-off
    * - ``fiord_slv``, fed at the bumps
      - 1.5%
-     - 5.10% VDD, 3.41% VSS: not met (the M8 and M9 mesh; see the design's open items)
-     - T27 sign-off
+     - 0.86% VDD, 1.07% VSS on T28's grid (8 µm M9 straps, which the DRC deck refuses);
+       0.94% VDD, 1.28% VSS with the committed grid (two 2.0 µm M9 straps a net), in a
+       trial on T28's database
+     - T28 sign-off; trial with ``signoff run --only power,ir``
 
 The partition draws 26.02 mW at the typical corner over the workload's steps
 (P10d sign-off; P9 gave 20.81 mW over its whole run, 8.56 mW of it in the SRAMs),
-and the whole top 225.6 mW, 208.2 mW of it the eight partitions (T27 sign-off). These figures rest on the SRAMs' typical-only
+and the whole top 225.55 mW, 208.2 mW of it the eight partitions (T28 sign-off). These figures rest on the SRAMs' typical-only
 view, so they are estimates.
 
 Clocks
