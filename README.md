@@ -24,7 +24,7 @@ and hold buffers orange, u_regfile purple, u_distributor red, u_stream_out teal,
 u_collector brown, u_cross_apb pink, u_cross_core light green, u_stream_in dark blue),
 ports black and scan ports red; `runs/fiord_slv-t28.legend.txt` lists the colours.
 
-**State.** The partition is signed off: P10d gives SIGNOFF PASS (28 checks) at commit 67c5881 on P10's layout, built under `make` from an empty build folder at 3ed53fa, with the bench of fabb71a; P9 (5d81104) and P10c (603c2ed) passed before on the earlier bench. The top is not signed off. Run T28 (`make place-top route-top eco-top` at 1c33627 and e47d630, 11 threads) met the static drop that T27 missed (0.86% VDD, 1.07% VSS against 1.5%; T27 5.10% and 3.41%) with M7 pairs every 5.4 µm, two 2.0 µm M8 straps and one 8 µm M9 strap a net, and bumps that feed their strap over the pad; its whole `signoff run` gives SIGNOFF FAIL with 26 checks passed (ir, gatesim, power, electrical, equivalence, lvs, mutants, slack at every mode and corner: setup +22.0 ps at SS, hold +12.2 ps at FF) and two failed: drc, since the DRC deck caps M9 at 2.0 µm a strap (M9.W.5, 40 markers), which the technology LEF does not say, and clocks, two store flops' clock pins at 60.99 ps at the typical corner against 60 ps. Both are fixed in 6b25b05 and neither fix has been through a whole sign-off run: M9 is now drawn as M8, two 2.0 µm straps a net (a trial on T28's database with that grid read 0.94% VDD and 1.28% VSS), and `eco-top` has a clock-pin slew pass at the typical corner, which on T28 (T28b) swapped the flops' buffer to its faster flavour, after which `signoff run --only clocks` passed. T29, the top under `make` on 6b25b05 (grid) and 0f797cc (clock tree), stopped at global route with 20 overflows (M4 and M6, gcells of zero capacity at the keep-out's east edge, x 42 to 47 µm, on three partitions' scan outputs and one other net), where T28 had none; not yet diagnosed. Own checks on T28 passed: cell-list audit (0 banned, SLVT 1.06%), floorplan (channels at most 11.93 µm), bump feed points, four-state gate simulation, the scan flush through all 360 chains of both final netlists, and the hand-off views. Flat timing (its port budgets now counted from the top's registers, as sign-off counts them, and every partition's clock pin with a buffer beside it since 3aec41a) gives, in mode func on T28, setup met (+22.0 ps), hold inside the partitions met at both corners (+35.8 ps slow, +9.4 ps fast; T27 −2.3 ps at fast) and one boundary path missing hold by 2.9 ps at slow and 2.8 ps at fast (u_subnet_3's up_data[33] into its port register), which sign-off by the views passes because a view's clock-to-output arc is one table for early and late; 0f797cc weighs the slow corner as the fast one where the partitions' clock buffers are fed, but in T29's tree u_subnet_3 stayed where it was (−49.0 ps at slow, −7.1 ps at fast from the registers' mean), so a mend that reads flat timing is still needed, and is not written yet. Mode shift was not run on T28 (on T27 it gave the same figures as func). Records: runs/top-route.rst (T27, T28).
+**State.** The partition is signed off: P10d gives SIGNOFF PASS (28 checks) at commit 67c5881 on P10's layout, built under `make` from an empty build folder at 3ed53fa, with the bench of fabb71a; P9 (5d81104) and P10c (603c2ed) passed before on the earlier bench. The top is not signed off. Run T28 (`make place-top route-top eco-top` at 1c33627 and e47d630, 11 threads) met the static drop that T27 missed (0.86% VDD, 1.07% VSS against 1.5%; T27 5.10% and 3.41%) with M7 pairs every 5.4 µm, two 2.0 µm M8 straps and one 8 µm M9 strap a net, and bumps that feed their strap over the pad; its whole `signoff run` gives SIGNOFF FAIL with 26 checks passed (ir, gatesim, power, electrical, equivalence, lvs, mutants, slack at every mode and corner: setup +22.0 ps at SS, hold +12.2 ps at FF) and two failed: drc, since the DRC deck caps M9 at 2.0 µm a strap (M9.W.5, 40 markers), which the technology LEF does not say, and clocks, two store flops' clock pins at 60.99 ps at the typical corner against 60 ps. Both are fixed in 6b25b05 and neither fix has been through a whole sign-off run: M9 is now drawn as M8, two 2.0 µm straps a net (a trial on T28's database with that grid read 0.94% VDD and 1.28% VSS), and `eco-top` has a clock-pin slew pass at the typical corner, which on T28 (T28b) swapped the flops' buffer to its faster flavour, after which `signoff run --only clocks` passed. T29, the top under `make` on 6b25b05 (grid) and 0f797cc (clock tree), stopped at global route with 20 overflows (M4 and M6, gcells of zero capacity at the keep-out's east edge, x 42 to 47 µm, on the nets of four scan port buffers that placement stacked in the 2.7 µm column between the keep-out and u_subnet_7), where T28 had none; not yet mended. Own checks on T28 passed: cell-list audit (0 banned, SLVT 1.06%), floorplan (channels at most 11.93 µm), bump feed points, four-state gate simulation, the scan flush through all 360 chains of both final netlists, and the hand-off views. Flat timing (its port budgets now counted from the top's registers, as sign-off counts them, and every partition's clock pin with a buffer beside it since 3aec41a) gives, in mode func on T28, setup met (+22.0 ps), hold inside the partitions met at both corners (+35.8 ps slow, +9.4 ps fast; T27 −2.3 ps at fast) and one boundary path missing hold by 2.9 ps at slow and 2.8 ps at fast (u_subnet_3's up_data[33] into its port register), which sign-off by the views passes because a view's clock-to-output arc is one table for early and late; 0f797cc weighs the slow corner as the fast one where the partitions' clock buffers are fed, but in T29's tree u_subnet_3 stayed where it was (−49.0 ps at slow, −7.1 ps at fast from the registers' mean), so a mend that reads flat timing is still needed, and is not written yet. Mode shift was not run on T28 (on T27 it gave the same figures as func). Records: runs/top-route.rst (T27, T28).
 
 **RTL freeze.** The RTL is frozen at commit c2fb75b. Its logic is that of 5c40f5b with
 the Schur unit's reciprocal split into seven cycles, because the top's worst placed
