@@ -54,8 +54,12 @@ foreach name {M1 M2 M3 M4 M5 M6 M7} {
 }
 puts "floorplan: keep-out of $::env(FIORD_KEEP_OUT) um at the south-west corner"
 
-# Shorten the rows that cross the keep-out, because tap insertion fills whole rows and ignores blockages
-set x_end [expr { $x0 + $keep_out }]
+# Shorten the rows that cross the keep-out, because tap insertion fills whole rows and ignores
+# blockages. They start at the strip's east edge, not at the keep-out's: the pocket between the
+# keep-out and the south-west partition held one site column once the partition's halo had cut the
+# rows, and placement stacked 56 port and hold buffers in it, one a row, in gcells that the keep-out
+# and the partition block on M4 and M6 (run T29 overflowed there in global routing).
+set x_end [expr { $x0 + $strip }]
 set y_end [expr { $y0 + $keep_out }]
 foreach row [$block getRows] {
   set box [$row getBBox]

@@ -246,6 +246,51 @@ while { $again } {
 estimate_parasitics -placement
 puts "partition clock: removed $removed clock buffers left without loads"
 
+# Where a partition's first flops still stand before the mean at both corners, no tree net within
+# reach is late enough: add buffers in series ahead of its clock buffer, one at a time, measured after
+# each, while the worse corner's distance from the mean shrinks (at most three). T28 and T29 left
+# u_subnet_3 49 ps early at slow and 7 ps early at fast, and one of its outputs missed hold in flat
+# timing by 2.9 ps into a port register.
+set added 0
+foreach entry $buffers {
+  lassign $entry inst buffer bx by
+  for { set stage 0 } { $stage < 3 } { incr stage } {
+    lassign [fiord_partition_error $inst $internal $mean $corners] error offsets
+    if { [dict get $offsets slow] >= 0 || [dict get $offsets fast] >= 0 } {
+      break
+    }
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    set delay_buffer [odb::dbInst_create $block $master [$buffer getName]_delay$stage]
+    $delay_buffer setLocation $bx $by
+    $delay_buffer setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $block [$buffer getName]_delay$stage]
+    $delay_net setSigType CLOCK
+    $input disconnect
+    $input connect $delay_net
+    [$delay_buffer findITerm Y] connect $delay_net
+    [$delay_buffer findITerm A] connect $feed
+    estimate_parasitics -placement
+    lassign [fiord_partition_error $inst $internal $mean $corners] new_error new_offsets
+    if { $new_error >= $error } {
+      # Take the stage out again
+      [$delay_buffer findITerm A] disconnect
+      [$delay_buffer findITerm Y] disconnect
+      $input disconnect
+      $input connect $feed
+      odb::dbInst_destroy $delay_buffer
+      odb::dbNet_destroy $delay_net
+      estimate_parasitics -placement
+      break
+    }
+    incr added
+    puts [format "partition clock: %s/clk one buffer later, %+.1f ps at slow and %+.1f ps at fast (were %+.1f and %+.1f)" \
+      [$inst getName] [expr { [dict get $new_offsets slow] * 1e12 }] [expr { [dict get $new_offsets fast] * 1e12 }] \
+      [expr { [dict get $offsets slow] * 1e12 }] [expr { [dict get $offsets fast] * 1e12 }]]
+  }
+}
+puts "partition clock: $added buffers added in series for partitions early at both corners"
+
 # Report where the partitions' first flops now stand
 foreach inst $partitions {
   lassign [fiord_partition_error $inst $internal $mean $corners] error after

@@ -8,10 +8,32 @@ set height [expr { double([[$block getDieArea] dy]) / $dbu }]
 set west {}
 set apb {}
 set scan {}
+set corner {}
+set keep_out [expr { round($::env(FIORD_KEEP_OUT) * $dbu) }]
 foreach port [$block getBTerms] {
   set name [$port getName]
   if { [regexp {^scan_(in|out)\[(\d+)\]$} $name -> kind chain] && $chain >= 320 } {
     lappend scan $name
+    continue
+  }
+  # A partition's scan pins that face the keep-out, in the pocket between it and the south-west
+  # partition: their ports go on the west edge just above the keep-out, so that the wires leave the
+  # pocket northwards and the port buffers stand in the open strip. Placed freely, 36 such ports
+  # came to 3.4 um of the south edge beside the keep-out, their buffers were stacked one a row in
+  # the pocket's single site column, and global routing overflowed there (run T29: 20 overflows on
+  # M4 and M6 in the gcells between the keep-out and the partition, which neither layer can cross).
+  if { [regexp {^scan_(in|out)\[(\d+)\]$} $name] && [$port getNet] != "NULL" } {
+    foreach iterm [[$port getNet] getITerms] {
+      if { [[[$iterm getInst] getMaster] getName] != "fiord_subnet" } {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      if { $ok && $x < $keep_out + round(5 * $dbu) && $y < $keep_out } {
+        lappend corner $name
+      }
+    }
+  }
+  if { [lsearch -exact $corner $name] >= 0 } {
     continue
   }
   switch -glob -- $name {
@@ -51,10 +73,15 @@ if { [llength $mouths] != 2 } {
 # landed under the south-west partition, and its port buffer found no free site (run T7). Split by
 # count, the APB clock went to the other mouth than the APB slave's flops, and its tree's skew left
 # hold misses of 77 ps that repair could not mend (run T8).
-set_io_pin_constraint -pin_names $west -region left:$::env(FIORD_KEEP_OUT)-[expr { round($height) }]
+set corner_top [expr { $::env(FIORD_KEEP_OUT) + 30 }]
+set_io_pin_constraint -pin_names $west -region left:$corner_top-[expr { round($height) }]
+if { [llength $corner] > 0 } {
+  set_io_pin_constraint -pin_names $corner -region left:$::env(FIORD_KEEP_OUT)-$corner_top
+}
 foreach mouth $mouths names [list [lsort -dictionary $apb] [lsort -dictionary $scan]] {
   lassign $mouth x0 x1
   set_io_pin_constraint -pin_names $names -region top:[format %.2f $x0]-[format %.2f $x1]
 }
 
-puts "pins: [llength $west] west, [llength $apb] APB and [llength $scan] scan in the channel mouths $mouths"
+puts "pins: [llength $west] west, [llength $apb] APB and [llength $scan] scan in the channel mouths $mouths,\
+  [llength $corner] partition scan pins beside the keep-out on the west edge up to $corner_top um"
