@@ -18,9 +18,13 @@ export PYTHON_EXE ?= python3
 # ORFS calls, one work area for both levels. Each runs its goals in order (-j 1), since under
 # make -j the jobserver would otherwise run one call's steps side by side.
 ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
-ORFS := $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(THREADS)
-SUBNET_ORFS := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fiord_subnet/config.mk
-TOP_ORFS := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fiord_slv/config.mk
+# The partition's flow runs alone but for the top's synthesis, and the top's beside the partition's
+# sign-off run, so each level has a thread count of its own (both THREADS by default).
+SUBNET_THREADS ?= $(THREADS)
+TOP_THREADS ?= $(THREADS)
+ORFS := $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(VARIANT)
+SUBNET_ORFS := $(ORFS) NUM_CORES=$(SUBNET_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/fiord_subnet/config.mk
+TOP_ORFS := $(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/fiord_slv/config.mk
 SUBNET_RESULTS := $(ORFS_WORK)/results/asap7/fiord_subnet/$(VARIANT)
 SUBNET_REPORTS := $(ORFS_WORK)/reports/asap7/fiord_subnet/$(VARIANT)
 TOP_RESULTS := $(ORFS_WORK)/results/asap7/fiord_slv/$(VARIANT)
@@ -334,6 +338,7 @@ VERDICTS := $(BUILD)/verdicts
 SIGNOFF_ITEMS := signoff-subnet xsim-rtl scan-subnet audit-subnet floorplan-subnet handoff-subnet \
                  signoff-top flat-timing xsim-gate scan-top audit-top floorplan-top bump-sources handoff-top
 HANDOFF_THREADS ?= 2
+SIGNOFF_MAKE_JOBS ?= 4
 
 # Run a check, record PASS or FAIL with its time, and go on (1: item, 2: command)
 define verdict
@@ -345,7 +350,8 @@ define verdict
 	echo "$(1): $$(cat $(VERDICTS)/$(1))"
 endef
 
-.PHONY: signoff-subnet own-checks-subnet signoff-top own-checks-top handoff-subnet handoff-top handoff
+.PHONY: signoff-subnet own-checks-subnet signoff-top own-checks-top handoff-subnet handoff-top handoff layout-top \
+        flat-timing xsim-gate scan-top audit-top check-floorplan-top bump-sources
 signoff-subnet: views-subnet
 	$(call verdict,signoff-subnet,signoff run signoff/fiord_subnet.toml -j $(SUBNET_SIGNOFF_JOBS))
 
@@ -360,24 +366,46 @@ own-checks-subnet: signoff-subnet
 	  CHECK_LEVEL=fiord_subnet CHECK_ODB=$(SUBNET_OUT)/final/6_final.odb CHECK_SETTINGS=flow/fiord_subnet/config.mk \
 	    $(OPENROAD) scripts/check_floorplan.tcl)
 
-signoff-top: eco-top
+signoff-top: eco-top signoff-subnet
 	$(call verdict,signoff-top,signoff run signoff/fiord_slv.toml -j $(SIGNOFF_JOBS))
 
-own-checks-top: signoff-top signoff-subnet
-	$(call verdict,flat-timing,scripts/flat_timing.sh --jobs 2)
-	$(call verdict,xsim-gate,tests/xsim/run.sh gate $(TOP_SIGNOFF)/layout/final.v $(SUBNET_SIGNOFF)/layout/final.v)
-	$(call verdict,scan-top,tests/scan/run.sh fiord_slv $(TOP_SIGNOFF)/layout/final.v $(SUBNET_SIGNOFF)/layout/final.v)
+# The top's exported netlist and extraction from the sign-off command alone, so that the own checks
+# run beside the whole sign-off run, whose DRC takes most of its hour; it exports and extracts the
+# same database again
+TOP_LAYOUT := $(BUILD)/signoff-layout/fiord_slv
+layout-top: eco-top
+	signoff run signoff/fiord_slv.toml --only parasitics -j 2 --out $(TOP_LAYOUT)
+	test -s $(TOP_LAYOUT)/layout/final.v && test -s $(TOP_LAYOUT)/parasitics/SS.spef && test -s $(TOP_LAYOUT)/parasitics/FF.spef
+
+# The top's own checks, each a target of its own so that make -j runs them side by side
+FLAT_JOBS ?= 2
+flat-timing: layout-top signoff-subnet
+	$(call verdict,flat-timing,scripts/flat_timing.sh --top $(TOP_LAYOUT) --jobs $(FLAT_JOBS))
+
+xsim-gate: layout-top signoff-subnet
+	$(call verdict,xsim-gate,tests/xsim/run.sh gate $(TOP_LAYOUT)/layout/final.v $(SUBNET_SIGNOFF)/layout/final.v)
+
+scan-top: layout-top signoff-subnet
+	$(call verdict,scan-top,tests/scan/run.sh fiord_slv $(TOP_LAYOUT)/layout/final.v $(SUBNET_SIGNOFF)/layout/final.v)
+
+audit-top: eco-top synth-top
 	$(call verdict,audit-top,\
 	  tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit --top fiord_slv $(TOP_OUT)/synth/1_synth.v && \
 	  tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit --top fiord_slv $(TOP_OUT)/final/6_final.v && \
 	  tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit $(TOP_OUT)/final/6_final.odb)
+
+check-floorplan-top: eco-top
 	$(call verdict,floorplan-top,\
 	  CHECK_LEVEL=fiord_slv CHECK_ODB=$(TOP_OUT)/final/6_final.odb CHECK_SETTINGS=flow/fiord_slv/config.mk \
 	    $(OPENROAD) scripts/check_floorplan.tcl)
+
+bump-sources: eco-top
 	$(call verdict,bump-sources,\
 	  SOURCES_ODB=$(TOP_OUT)/final/6_final.odb SOURCES_OUT=$(BUILD)/fiord_slv.power.toml \
 	    $(OPENROAD) scripts/power_sources.tcl && \
 	  cmp $(BUILD)/fiord_slv.power.toml signoff/fiord_slv.power.toml)
+
+own-checks-top: flat-timing xsim-gate scan-top audit-top check-floorplan-top bump-sources
 
 # The project's own checks alone, on the sign-off runs already made
 own-checks: own-checks-subnet own-checks-top
@@ -393,7 +421,8 @@ handoff: handoff-subnet handoff-top
 
 signoff:
 	@rm -rf $(VERDICTS); start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j 3 own-checks-subnet own-checks-top handoff-subnet handoff-top || true; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_MAKE_JOBS) own-checks-subnet handoff-subnet signoff-top own-checks-top handoff-top \
+	  || true; \
 	status=0; \
 	echo "signoff: verdicts after $$(( $$(date +%s) - start )) s"; \
 	for item in $(SIGNOFF_ITEMS); do \
@@ -405,4 +434,5 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf $(ORFS_WORK) $(SUBNET_OUT) $(TOP_OUT) $(BUILD)/kit $(BUILD)/stamps $(BUILD)/handoff $(VERDICTS)
+	rm -rf $(ORFS_WORK) $(SUBNET_OUT) $(TOP_OUT) $(BUILD)/kit $(BUILD)/stamps $(BUILD)/handoff $(VERDICTS) \
+	  $(BUILD)/signoff-layout
