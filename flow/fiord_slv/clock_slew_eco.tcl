@@ -43,10 +43,15 @@ proc fiord_slow_clock_pins { threshold } {
   return [lsort -real -decreasing -index 1 $found]
 }
 
+# Read every register clock pin once, so that the worst figure is a measured one
+set all_pins [fiord_slow_clock_pins -1.0]
+if { [llength $all_pins] == 0 } {
+  utl::error FLW 998 "clock_slew_eco: no register clock pin has a slew at the typical corner"
+}
 set before [fiord_slow_clock_pins $target]
-set worst_before [expr { [llength $before] ? [lindex $before 0 1] : 0.0 }]
-puts [format "clock_slew_eco: %d register clock pins over %.1f ps at the typical corner, worst %.2f ps" \
-  [llength $before] $target $worst_before]
+set worst_before [lindex $all_pins 0 1]
+puts [format "clock_slew_eco: %d of %d register clock pins over %.1f ps at the typical corner, worst %.2f ps" \
+  [llength $before] [llength $all_pins] $target $worst_before]
 
 # Swap each such pin's driver for the next faster flavour of the same cell
 set flavours {_R _L _SL}
@@ -92,7 +97,7 @@ foreach item $before {
 
 set after [fiord_slow_clock_pins $target]
 set over [fiord_slow_clock_pins $limit]
-set worst_after [expr { [llength $after] ? [lindex $after 0 1] : 0.0 }]
+set worst_after [lindex [fiord_slow_clock_pins -1.0] 0 1]
 puts [format "clock_slew_eco: after the swaps %d pins over %.1f ps, %d over the %.0f ps limit, worst %.2f ps" \
   [llength $after] $target [llength $over] $limit $worst_after]
 

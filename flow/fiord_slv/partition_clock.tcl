@@ -264,7 +264,9 @@ foreach entry $buffers {
     set delay_buffer [odb::dbInst_create $block $master [$buffer getName]_delay$stage]
     $delay_buffer setLocation $bx $by
     $delay_buffer setPlacementStatus PLACED
-    set delay_net [odb::dbNet_create $block [$buffer getName]_delay$stage]
+    # Name the net apart from its buffer: with the two alike (T30), OpenSTA found no pin of the net
+    # in the extraction (STA-1652), so the net lost its parasitics
+    set delay_net [odb::dbNet_create $block [string map {clkbuf_ clknet_} [$buffer getName]]_delay$stage]
     $delay_net setSigType CLOCK
     $input disconnect
     $input connect $delay_net

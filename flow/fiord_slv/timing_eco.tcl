@@ -6,16 +6,17 @@
 # 17 ps missed hold by 31.6 ps at the slow corner (sign-off gave the same figure), and 401 pins
 # broke the slew limit at the slow or fast corner on about ten nets that global routing had drawn
 # long in the Schur intake's multiplier. This stage mends them on the routed database with the
-# flow's own extraction of the routed top: one round of repair_design and hold repair, only the new
-# and resized cells legalized, the touched nets' wires taken off, then incremental global and
-# detailed routing. A routed top that meets hold and every slew and capacitance limit at both
-# corners, and whose port registers are clocked within the port skew, is left as it is.
+# flow's own extraction of the routed top: one round of repair_design, setup repair where setup is
+# missed, and hold repair, only the new and resized cells legalized, the touched nets' wires taken
+# off, then incremental global and detailed routing. A routed top that meets setup, hold and every
+# slew and capacitance limit at both corners, and whose port registers are clocked within the port
+# skew, is left as it is.
 #
 # Environment (the flow's): RESULTS_DIR, REPORTS_DIR, CORNERS, DONT_USE_CELLS, FASTROUTE_TCL,
 # PRE_DETAIL_ROUTE_TCL, DETAILED_ROUTE_END_ITERATION, CELL_PAD_IN_SITES_DETAIL_PLACEMENT.
-# FIORD_ECO_SPEF: the extraction of the routed top. FIORD_ECO_HOLD_MARGIN: hold margin of the
-# repair in ps (default 10). Writes timing_eco.txt (the figures before and after, and whether the
-# database changed) and, when it changed, 5_2_route.odb.
+# FIORD_ECO_SPEF: the extraction of the routed top. FIORD_ECO_HOLD_MARGIN and
+# FIORD_ECO_SETUP_MARGIN: margins of the repairs in ps (default 10 each). Writes timing_eco.txt (the
+# figures before and after, and whether the database changed) and, when it changed, 5_2_route.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -23,6 +24,7 @@ if { ![info exists ::env(FIORD_ECO_SPEF)] || ![file readable $::env(FIORD_ECO_SP
   utl::error FLW 980 "timing_eco: no readable extraction in FIORD_ECO_SPEF"
 }
 set margin [expr { [info exists ::env(FIORD_ECO_HOLD_MARGIN)] ? $::env(FIORD_ECO_HOLD_MARGIN) : 10 }]
+set setup_margin [expr { [info exists ::env(FIORD_ECO_SETUP_MARGIN)] ? $::env(FIORD_ECO_SETUP_MARGIN) : 10 }]
 set summary $::env(RESULTS_DIR)/timing_eco.txt
 file delete -force $summary
 
@@ -214,7 +216,7 @@ set before [fiord_figures]
 set late [fiord_mend_port_skew $skew_corner 1]
 puts "timing_eco: before: [fiord_text $before], $late late port registers"
 lassign $before hold setup slew cap
-if { $hold >= 0 && $slew == 0 && $cap == 0 && $late == 0 } {
+if { $hold >= 0 && $setup >= 0 && $slew == 0 && $cap == 0 && $late == 0 } {
   set fh [open $summary w]
   puts $fh "unchanged: [fiord_text $before], no late port register"
   close $fh
@@ -244,6 +246,12 @@ set moved [fiord_mend_port_skew $skew_corner]
 repair_design -verbose
 fiord_mend_slews BUFx6f_ASAP7_75t_L
 fiord_mend_caps
+# Repair setup where the routed extraction misses it, ahead of hold, whose repair keeps setup. In
+# T30 global routing's repair had met setup by 0.9 ps, and the routed top missed it by 44.3 ps on a
+# Schur path between the register tree and the sequencer's gated clock, 147 ps apart at slow.
+if { $setup < 0 } {
+  repair_timing -setup -setup_margin $setup_margin -verbose
+}
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 # Cells that the repairs resized are free to move again
 foreach inst [$block getInsts] {
