@@ -107,12 +107,16 @@ machine. Before this change the function runs went one after the other, and `mak
 took 51 minutes (a204a82, `THREADS=3 SIGNOFF_JOBS=3`, machine shared).
 
 `make signoff` rebuilds both levels to GDS (the stages below, each redone only when the
-content of its inputs changes), and runs, with `make -k -j 3`, the partition's `signoff
-run` (`SUBNET_SIGNOFF_JOBS`, default 4 cores) and own checks and its hand-off views beside
-the top's flow, then the top's `signoff run` (`SIGNOFF_JOBS`), the top's own checks and
-its hand-off views. Each check writes its verdict and time to `build/verdicts`, every
-check runs, and the target fails if any check failed or did not run. It has not yet run
-end to end. Stage times from an empty build folder (P10 on 8 threads; T14 on 10 threads):
+content of its inputs changes), and runs, with `make -k -j 4` (`SIGNOFF_MAKE_JOBS`), the
+partition's `signoff run` (`SUBNET_SIGNOFF_JOBS`, default 4 cores) and own checks and its
+hand-off views beside the top's flow, then the top's `signoff run` (`SIGNOFF_JOBS`), the
+top's own checks and its hand-off views side by side. The top's own checks read the netlist
+and extraction that `signoff run --only parasitics` writes into `build/signoff-layout`
+(`make layout-top`, 7 minutes on T28), so that they need not wait for the whole sign-off
+run, whose DRC takes most of its hour; each is a target of its own (`flat-timing`,
+`xsim-gate`, `scan-top`, `audit-top`, `check-floorplan-top`, `bump-sources`). Each check
+writes its verdict and time to `build/verdicts`, every check runs, and the target fails if
+any check failed or did not run. It has not yet run end to end. Stage times from an empty build folder (P10 on 8 threads; T14 on 10 threads):
 partition synthesis 161 s, placement 465 s, clock tree to GDS 3,602 s (detailed route
 42 minutes), ECO round 1,389 s, views 128 s; top synthesis 157 s, placement 630 s, clock
 tree 9.4 minutes, global route 15.3 minutes (failed on congestion in T14); the
@@ -149,7 +153,8 @@ detailed route 47.0 minutes (clean after seven passes, peak 27.9 GB), final repo
 | `make handoff` | hand-off views of both levels into `build/handoff` (doc/integration.rst) |
 | `make signoff` | all of the above and `signoff run` on both levels |
 
-Set `THREADS` to pin the thread count of the flow (default 6); the runs recorded here used 10.
+Set `THREADS` to pin the thread count of the flow (default 6), or `SUBNET_THREADS` and
+`TOP_THREADS` for each level; the top's runs recorded here used 11.
 `build/` holds every result.
 
 The project's own checks (`make own-checks`), which stand beside the sign-off command
