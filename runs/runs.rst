@@ -483,6 +483,42 @@ routing.
      - not run
      - 85,581
      - not read
+   * - T29
+     - 6b25b05, 0f797cc
+     - ``fiord_slv``
+     - 1
+     - ``make eco-top`` from placement with the DRC-clean M9 grid; stopped at global route (GRT-0116: 20 overflows on M4 and M6 in the pocket between the keep-out and ``u_subnet_7``, where placement stacked scan port buffers)
+     - not read
+     - not read
+     - not read
+     - 20
+     - not routed
+     - not read
+     - not read
+   * - T30
+     - d38b2ad
+     - ``fiord_slv``
+     - 1
+     - to the timing ECO under ``make`` (those scan ports on the west edge above the keep-out, no rows in the pocket, two partitions' clocks one buffer later); routed setup missed (−44.3 ps on the flow's extraction, a Schur path), two delay nets' parasitics lost to a name clash; stopped in ``eco-top``
+     - −44.3 (flow's extraction)
+     - not read
+     - +11.7 ps (flow's extraction)
+     - 0
+     - 0 router violations
+     - not read
+     - not read
+   * - T31
+     - 3915d60
+     - ``fiord_slv``
+     - 1
+     - to GDS under ``make`` on T30's placement, the timing ECO with its setup repair; whole sign-off run: **SIGNOFF PASS**, 29 checks; flat timing func at slow: one crossing hold miss (−11.6 ps)
+     - +14.0 (sign-off, SS)
+     - 0
+     - +0.3 ps (sign-off, FF)
+     - 0
+     - 0 and 0; lvs passed
+     - 86,200 placed
+     - 11,039.3 (sign-off)
    * - T22 [#hand]_
      - a4b681b (working tree)
      - ``fiord_slv``
@@ -519,4 +555,4 @@ routing.
 Records: ``first-synthesis.rst`` (P1, P2, T1 and the lane count),
 ``partition-placement.rst`` (P3 and P4), ``shorter-step.rst`` (P5 and T3),
 ``top-floorplan.rst`` (the top's floorplan on T3, through tap cells) and
-``partition-route.rst`` (P6 to P10) and ``top-route.rst`` (T6 to T28).
+``partition-route.rst`` (P6 to P10) and ``top-route.rst`` (T6 to T31).

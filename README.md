@@ -15,16 +15,16 @@ The picture is the routed partition of run P8 (one lane): cells coloured by unit
 grey, the two SRAMs at the north-east corner with eight free rows between them and their
 pin edges facing the logic. P9's layout has the same floorplan.
 
-![Routed top, T28](runs/fiord_slv-t28.png)
+![Routed top, T31](runs/fiord_slv-t31.png)
 
-The routed top of run T28 after its timing ECO (`flow/scripts/layout_raster.tcl` on the
-final database of commit e47d630): the eight partitions dark grey, the top's cells coloured
+The routed top of run T31 after its timing ECO (`flow/scripts/layout_raster.tcl` on the
+final database of commit 3915d60): the eight partitions dark grey, the top's cells coloured
 by unit (u_schur blue, the stream ports' g_port green, cells at the top level such as tree
 and hold buffers orange, u_regfile purple, u_distributor red, u_stream_out teal,
 u_collector brown, u_cross_apb pink, u_cross_core light green, u_stream_in dark blue),
-ports black and scan ports red; `runs/fiord_slv-t28.legend.txt` lists the colours.
+ports black and scan ports red; `runs/fiord_slv-t31.legend.txt` lists the colours.
 
-**State.** The partition is signed off: P10d gives SIGNOFF PASS (28 checks) at commit 67c5881 on P10's layout, built under `make` from an empty build folder at 3ed53fa, with the bench of fabb71a; P9 (5d81104) and P10c (603c2ed) passed before on the earlier bench. The top is not signed off. Run T28 (`make place-top route-top eco-top` at 1c33627 and e47d630, 11 threads) met the static drop that T27 missed (0.86% VDD, 1.07% VSS against 1.5%; T27 5.10% and 3.41%) with M7 pairs every 5.4 µm, two 2.0 µm M8 straps and one 8 µm M9 strap a net, and bumps that feed their strap over the pad; its whole `signoff run` gives SIGNOFF FAIL with 26 checks passed (ir, gatesim, power, electrical, equivalence, lvs, mutants, slack at every mode and corner: setup +22.0 ps at SS, hold +12.2 ps at FF) and two failed: drc, since the DRC deck caps M9 at 2.0 µm a strap (M9.W.5, 40 markers), which the technology LEF does not say, and clocks, two store flops' clock pins at 60.99 ps at the typical corner against 60 ps. Both are fixed in 6b25b05 and neither fix has been through a whole sign-off run: M9 is now drawn as M8, two 2.0 µm straps a net (a trial on T28's database with that grid read 0.94% VDD and 1.28% VSS), and `eco-top` has a clock-pin slew pass at the typical corner, which on T28 (T28b) swapped the flops' buffer to its faster flavour, after which `signoff run --only clocks` passed. T29, the top under `make` on 6b25b05 (grid) and 0f797cc (clock tree), stopped at global route with 20 overflows (M4 and M6, gcells of zero capacity at the keep-out's east edge, x 42 to 47 µm, on the nets of four scan port buffers that placement stacked in the 2.7 µm column between the keep-out and u_subnet_7), where T28 had none; not yet mended. Own checks on T28 passed: cell-list audit (0 banned, SLVT 1.06%), floorplan (channels at most 11.93 µm), bump feed points, four-state gate simulation, the scan flush through all 360 chains of both final netlists, and the hand-off views. Flat timing (its port budgets now counted from the top's registers, as sign-off counts them, and every partition's clock pin with a buffer beside it since 3aec41a) gives, in mode func on T28, setup met (+22.0 ps), hold inside the partitions met at both corners (+35.8 ps slow, +9.4 ps fast; T27 −2.3 ps at fast) and one boundary path missing hold by 2.9 ps at slow and 2.8 ps at fast (u_subnet_3's up_data[33] into its port register), which sign-off by the views passes because a view's clock-to-output arc is one table for early and late; 0f797cc weighs the slow corner as the fast one where the partitions' clock buffers are fed, but in T29's tree u_subnet_3 stayed where it was (−49.0 ps at slow, −7.1 ps at fast from the registers' mean), so a mend that reads flat timing is still needed, and is not written yet. Mode shift was not run on T28 (on T27 it gave the same figures as func). Records: runs/top-route.rst (T27, T28).
+**State.** Both levels have passed their whole `signoff run`, each on a layout built under `make`, and neither from one clean `make signoff` yet. The partition: P10d gives SIGNOFF PASS (28 checks) at commit 67c5881 on P10's layout, built under `make` from an empty build folder at 3ed53fa, with the bench of fabb71a; P9 (5d81104) and P10c (603c2ed) passed before on the earlier bench. The top: T31 (`make place-top` at d38b2ad, then `make route-top eco-top` at 3915d60, 11 threads) gives SIGNOFF PASS with 29 checks (setup +14.0 ps at SS, hold +0.3 ps at FF, static drop 1.28% against 1.5%, drc 0, clock-pin slew 46.45 ps at TT). It carries the fixes of T28's misses (M9 drawn as two 2.0 µm straps a net for the DRC deck's M9.W.5, and the clock-pin slew pass), the mend of T29's global-route overflow (the scan ports of the partition pins that face the keep-out now stand on the west edge above it, and the pocket beside the keep-out has no rows), partitions clocked later where every tree net within reach was early, and a setup repair in the timing ECO (T30's routed top missed setup by 44.3 ps on a Schur path between the register tree and the sequencer's gated clock). Own checks on T31 passed: four-state gate simulation, cell-list audit (0 banned, SLVT 1.35%), floorplan (channels at most 11.93 µm) and bump feed points. Flat timing is the one open miss: in mode func at slow, setup and hold inside the partitions and in the top are met, and one crossing path misses hold by 11.6 ps (u_subnet_3's up_data[35] into its port register in g_port[3], clocked 67 ps after the registers' mean); the views pass it, because a view's clock-to-output arc is one table for early and late, so its mend has to read flat timing and is not written yet. Records: runs/top-route.rst (T28 to T31).
 
 **RTL freeze.** The RTL is frozen at commit c2fb75b. Its logic is that of 5c40f5b with
 the Schur unit's reciprocal split into seven cycles, because the top's worst placed
@@ -39,7 +39,7 @@ runs/signoff.csv the figures that `signoff run --record` wrote.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Solve cycles, every link map | 800 (one lane) | 621 ring, 723 star (620 and 722 on the bench before fabb71a, which wrote inputs at the sampling edge) | signoff bench, P10d (67c5881) and T28 (e47d630) sign-off runs | met |
+| Solve cycles, every link map | 800 (one lane) | 621 ring, 723 star (620 and 722 on the bench before fabb71a, which wrote inputs at the sampling edge) | signoff bench, P10d (67c5881) and T31 (3915d60) sign-off runs | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the bench of fabb71a (P10d); before it P9, and P10c under the command's version 1.6d | P10d, 67c5881; P9, 5d81104; P10c, 603c2ed | met |
 | Partition size | 160,000 cells | 82,770 after synthesis, 75,035 logic cells (buffers and ties aside), 84,232 placed | P9, 5d81104; the same in P10 | met; about 80,000 planned |
 | Partition outline | die at most 20,730 µm² | 143.938 µm square (20,718 µm²), core 141.75 µm square; utilization 55.9% routed | P9, 5d81104 | met |
@@ -48,19 +48,19 @@ runs/signoff.csv the figures that `signoff run --record` wrote.
 | Partition static IR drop | 1.0% | 0.26% | P9 sign-off, 5d81104 | met |
 | Partition DRC, router markers | 0 | 0 and 0 | P9 sign-off, 5d81104 | met |
 | Partition power (workload, TT) | reported | 26.02 mW over the workload's steps (P10d; P9 gave 20.81 mW, 8.56 mW of it in the SRAMs, over its whole run) | P10d sign-off, 67c5881 | |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass (ir, gatesim, power, electrical, equiv, rtl, mutants, slack, lvs among them); drc failed (M9.W.5: M9 straps over 2.0 µm) and clocks (two clock pins at 60.99 ps at TT against 60), both fixed in 6b25b05 and not yet through a whole run (T28b: `--only clocks` passed) | T28, e47d630 | open |
-| Top size | 160,000 cells | 83,437 cells after synthesis, 75,489 logic cells; 85,581 placed, partitions apart | T28 sign-off, e47d630 | met |
-| Top setup and hold | slack ≥ 0 | setup +22.0 ps (SS, func), hold +12.2 ps (FF), every mode and corner met, after the timing ECO (13 hold buffers; 525 in all) | T28 sign-off, e47d630 | met |
-| Top static IR drop | 1.5% | 0.86% VDD, 1.07% VSS (the partitions drawn at their own runs' 26.02 mW each; T27 5.10% and 3.41%); with the DRC-clean M9 of 6b25b05, 0.94% and 1.28% in a trial on T28's database | T28 sign-off, e47d630; trial with `signoff run --only power,ir` | met on T28 |
-| Top power (workload, TT) | reported | 225.55 mW over the workload's steps, 208.2 mW of it the eight partitions at their own run's 26.02 mW | T28 sign-off, e47d630 | |
-| Top outline | die at most 231,500 µm², aspect at most 1.2 | die 501.12 × 461.43 µm (231,232 µm²), aspect 1.09; the core the die but for two rows (0.54 µm) on the south and north edges | T28 sign-off, e47d630 | met |
-| Channels between partitions | at most 12 µm | widest 11.93 µm (set at 11.9 µm since 894bd2b; T26's four of 12.01 to 12.02 µm) | floorplan check on T28 | met |
-| Banned masters | 0 | 0 in both levels' synthesized and final netlists and routed databases | own checks on P10 and T28 | met |
-| SLVT share | at most 28% | partition 2.66%, top 1.06% of the routed databases' instances | own checks on P10 and T28 | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (frozen, antenna, rebuilt, faults and record not applicable); T28 failed drc (M9.W.5) and clocks (60.99 ps at TT), both fixed in 6b25b05 | T31, 3915d60 | met, not yet from a clean `make signoff` |
+| Top size | 160,000 cells | 83,437 cells after synthesis, 75,489 logic cells; 86,200 placed, partitions apart | T31 sign-off, 3915d60 | met |
+| Top setup and hold | slack ≥ 0 | setup +14.0 ps (SS, func), hold +0.3 ps (FF; +20.1 ps at SS), every mode and corner met, after the timing ECO (62 cells resized for setup) | T31 sign-off, 3915d60 | met |
+| Top static IR drop | 1.5% | 1.28% (the partitions drawn at their own runs' 26.02 mW each; T28, with an 8 µm M9 strap that the DRC deck forbids, 0.86% VDD and 1.07% VSS) | T31 sign-off, 3915d60 | met |
+| Top power (workload, TT) | reported | 225.61 mW over the workload's steps, 208.1 mW of it the eight partitions at their own run's 26.02 mW | T31 sign-off, 3915d60 | |
+| Top outline | die at most 231,500 µm², aspect at most 1.2 | die 501.12 × 461.43 µm (231,232 µm²), aspect 1.09; the core the die but for two rows (0.54 µm) on the south and north edges | T31 sign-off, 3915d60 | met |
+| Channels between partitions | at most 12 µm | widest 11.93 µm (set at 11.9 µm since 894bd2b; T26's four of 12.01 to 12.02 µm) | floorplan check on T31 | met |
+| Banned masters | 0 | 0 in both levels' synthesized and final netlists and routed databases | own checks on P10 and T31 | met |
+| SLVT share | at most 28% | partition 2.66%, top 1.35% of the routed databases' instances | own checks on P10 and T31 | met |
 | Scan chains | at most 250 flops, flushed | partition: 40 chains of 206 to 207 flops, flush passed on the final netlist; top: 360 chains of 92 to 229 flops (320 through the partitions), flush passed on both final netlists (75,117 flops, 0 failing chains) | own checks on P10; T28 (e47d630) | met |
-| Lines and branches covered | 90% | partition 99.93% and 99.64%; top 99.80% and 99.38% | P10d (67c5881) and T28 (e47d630) sign-off runs | met |
-| Mutants caught | 26 of 30, 14 of 20 | partition 30 of 30 and 19 of 20; top 30 of 30 and 19 of 20 | P10d (67c5881) and T28 (e47d630) sign-off runs | met |
-| Flat timing, both levels | slack ≥ 0 | func: setup met (+22.0 ps slow, +319.3 fast); hold met inside the partitions (+35.8 slow, +9.4 fast) and in the top (+27.0, +12.6); one boundary path −2.9 ps at slow and −2.8 ps at fast (u_subnet_3 up_data[33] into its port register); shift not run on T28 | T28, e47d630 | open |
+| Lines and branches covered | 90% | partition 99.93% and 99.64%; top 99.80% and 99.38% | P10d (67c5881) and T31 (3915d60) sign-off runs | met |
+| Mutants caught | 26 of 30, 14 of 20 | partition 30 of 30 and 19 of 20; top 30 of 30 and 19 of 20 | P10d (67c5881) and T31 (3915d60) sign-off runs | met |
+| Flat timing, both levels | slack ≥ 0 | func at slow: setup met (+14.0 ps); hold met inside the partitions (+35.8 ps) and in the top (+22.3 ps); one crossing path −11.6 ps (u_subnet_3 up_data[35] into its port register); fast and mode shift not yet run on T31 (T28: fast hold +9.4 ps inside the partitions, one crossing path −2.8 ps) | T31, 3915d60 | open |
 
 `LANES` (FMA lanes per partition) is 1. The first synthesis on the restricted view gave
 97,353 partition cells with two lanes and 79,448 with one, and one lane is the nearer to
@@ -112,7 +112,7 @@ partition's `signoff run` (`SUBNET_SIGNOFF_JOBS`, default 4 cores) and own check
 hand-off views beside the top's flow, then the top's `signoff run` (`SIGNOFF_JOBS`), the
 top's own checks and its hand-off views side by side. The top's own checks read the netlist
 and extraction that `signoff run --only parasitics` writes into `build/signoff-layout`
-(`make layout-top`, 7 minutes on T28), so that they need not wait for the whole sign-off
+(`make layout-top`, 6 to 7 minutes), so that they need not wait for the whole sign-off
 run, whose DRC takes most of its hour; each is a target of its own (`flat-timing`,
 `xsim-gate`, `scan-top`, `audit-top`, `check-floorplan-top`, `bump-sources`). Each check
 writes its verdict and time to `build/verdicts`, every check runs, and the target fails if
@@ -135,7 +135,10 @@ on 10 cores, the partition's 59 minutes on 3 (P10d). T28 (11 threads, the machin
 timing and drop trials): floorplan and placement 876 s, tree 812 s, global route and repair 617 s,
 detailed route 47.0 minutes (clean after seven passes, peak 27.9 GB), final report 6.0 minutes;
 `route-top` 4,656 s, `eco-top` 2,343 s; the top's whole `signoff run` 61 minutes on 10 cores, drc
-3,641 s of it.
+3,641 s of it. T30 and T31 (11 threads, the machine shared with scan and flat-timing trials):
+floorplan and placement 1,021 s; `route-top` 3,986 s and 3,743 s (detailed route 36.4 and
+34.9 minutes, peak 26.5 GB); T31's `eco-top` with the setup repair 1,953 s, `make layout-top`
+362 s, and the top's whole `signoff run` 52 minutes on 10 cores, drc 3,147 s of it.
 
 | Target | Does |
 |---|---|
@@ -191,12 +194,10 @@ for what it does not judge:
 ## Open items
 
 `signoff/pending` is empty: no target is held open as missed after three attempts. For the
-top (runs/top-route.rst, T28): a whole sign-off run on a layout with the DRC-clean M9 grid and
-the clock-pin slew pass of 6b25b05 (T28 failed drc on its 8 µm M9 straps and clocks by 0.99 ps
-on two pins; the drop, which T27 missed, is met); flat timing's one boundary hold miss (−2.9 ps at
-slow, −2.8 ps at fast on u_subnet_3's up_data[33]), which the views cannot show, so its mend has to
-read flat timing; flat timing in mode shift on the final layout; and one `make signoff` from an
-empty build folder, timed, and release 1.0. The partition's signed-off
+top (runs/top-route.rst, T31): flat timing's one crossing hold miss (−11.6 ps at slow on
+u_subnet_3's up_data[35] into its port register), which the views cannot show, so its mend has
+to read flat timing; flat timing at the fast corner and in mode shift on T31; and one `make
+signoff` from an empty build folder, timed, and release 1.0. The partition's signed-off
 IR figure counts each SRAM at its Liberty view's power (4.28 mW each in P9), more than the 2 mW an
 SRAM that the plan counts for the budget; its 0.26% is within the 1.0% share.
 
