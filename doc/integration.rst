@@ -11,9 +11,7 @@ interface document, and the floorplan and power grid are derived in the
 specification (sections Floorplan and Power).
 
 Figures below name the run that measured them (run table in the repository's
-run records). A figure that is not measured yet is marked as such. The top has
-no routed database yet, so its insertion delay, its static IR drop and its
-routed outline are not measured.
+run records). A figure that is not measured yet is marked as such.
 
 Levels
 ------
@@ -98,8 +96,8 @@ Outlines
      - the die but for two rows (0.54 µm) on the south and north edges
      - 1.09
      - 76.8% after routing
-     - 85,649, partitions apart
-     - T27
+     - 86,200, partitions apart
+     - T31
 
 The outlines are goals on the die area, at most 20,730 µm² for the partition and
 231,500 µm² for the top. The top's die is the partition tile three times in each
@@ -215,14 +213,14 @@ more.
      - P9 and P10d sign-off
    * - ``fiord_slv``, fed at the bumps
      - 1.5%
-     - 0.86% VDD, 1.07% VSS on T28's grid (8 µm M9 straps, which the DRC deck refuses);
-       0.94% VDD, 1.28% VSS with the committed grid (two 2.0 µm M9 straps a net), in a
-       trial on T28's database
-     - T28 sign-off; trial with ``signoff run --only power,ir``
+     - 1.28% with the committed grid (two 2.0 µm M8 and M9 straps a net, M7 pairs
+       every 5.4 µm); T28's grid with 8 µm M9 straps, which the DRC deck refuses, read
+       0.86% VDD and 1.07% VSS
+     - T31 sign-off; T28 sign-off
 
 The partition draws 26.02 mW at the typical corner over the workload's steps
 (P10d sign-off; P9 gave 20.81 mW over its whole run, 8.56 mW of it in the SRAMs),
-and the whole top 225.55 mW, 208.2 mW of it the eight partitions (T28 sign-off). These figures rest on the SRAMs' typical-only
+and the whole top 225.61 mW, 208.1 mW of it the eight partitions (T31 sign-off). These figures rest on the SRAMs' typical-only
 view, so they are estimates.
 
 Clocks
@@ -253,8 +251,9 @@ uncertainty 8 ps in both modes, with a 5% derate on cells and nets.
 The partition's clock insertion delay is 0.276 ns, the largest mean arrival
 at its registers over the modes and corners (P9 sign-off). Its timing models
 carry that delay inside their arcs, and the top's clock tree takes it from them
-for each partition's clock pin. The top's own insertion delay from the ``clk``
-and ``pclk`` pins is not measured yet.
+for each partition's clock pin. The top's insertion delay, the mean arrival at its
+own registers, is 0.685 ns on ``clk`` and 0.104 ns on ``pclk`` at the slow corner
+(0.432 ns and 0.061 ns at the fast one), with 103 ps of skew (T31 sign-off).
 
 Port timing
 -----------

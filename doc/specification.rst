@@ -622,7 +622,7 @@ reciprocal near 13,500 cells and the lane near 9,000. The
 plan's first estimate of 26,000 cells for the partition counted two lanes before
 either arithmetic unit was synthesized; the corrected plan is 80,000.
 
-Top, from the final database of run T28 (commit e47d630, after its timing ECO;
+Top, from the final database of run T31 (commit 3915d60, after its timing ECO;
 ``scripts/unit_area.tcl``, written with the hand-off views as ``fiord_slv_units.txt``):
 
 .. list-table::
@@ -633,70 +633,70 @@ Top, from the final database of run T28 (commit e47d630, after its timing ECO;
      - Area (µm²)
      - Contents
    * - ``u_schur``
-     - 49,817
-     - 6,103.4
+     - 50,478
+     - 6,160.0
      - Schur unit: intake, flop store, sequencer with its lane and reciprocal
    * - ``g_port.u_port``
-     - 19,882
-     - 2,836.7
+     - 19,909
+     - 2,835.0
      - the eight partition ports with their FIFOs
    * - ``u_regfile``
-     - 3,975
-     - 498.2
+     - 3,971
+     - 498.7
      - APB register file and inverse access
    * - ``u_distributor``
-     - 2,120
-     - 217.8
+     - 2,099
+     - 219.0
      - injection distribution to the partitions
    * - ``u_stream_out``
-     - 2,003
-     - 282.8
+     - 2,011
+     - 283.3
      - voltage stream out
    * - ``u_collector``
      - 949
-     - 117.3
+     - 117.2
      - collection of the partitions' results
    * - ``u_cross_apb``, ``u_cross_core``
-     - 1,010
-     - 133.4
+     - 1,011
+     - 133.5
      - the two halves of the register crossing
    * - ``u_stream_in``
-     - 444
-     - 79.1
+     - 425
+     - 76.0
      - injection stream in
    * - ``u_sequencer``, ``u_up_router``, ``u_reset``, ``u_apb_slave``
-     - 473
+     - 472
      - 65.6
      - step sequencing, up-port routing, resets, APB slave
    * - top-level logic and ties
-     - 95
-     - 14.5
+     - 96
+     - 14.6
      - glue at the top level, tie cells
    * - clock tree
-     - 1,486
-     - 281.8
+     - 1,468
+     - 280.4
      - tree buffers, the store's group buffers, partition clock buffers, far-sink buffers
    * - hold, repair and port buffers
-     - 3,327
-     - 356.5
-     - added by the flow and its ECO (525 hold buffers, 756 port buffers)
+     - 3,311
+     - 356.2
+     - added by the flow and its ECO (526 hold buffers, 749 port buffers)
    * - logic cells in all
-     - 85,581
-     - 10,987.1
+     - 86,200
+     - 11,039.3
      - planned about 80,000
    * - taps, fillers
-     - 228,477
-     - 42,730.3
+     - 228,581
+     - 42,652.3
      - physical cells
    * - partitions
      - 8
      - 165,745.2
      - ``fiord_subnet``
 
-The top is 7% over its planned 80,000 cells. The Schur unit holds more than half
+The top is 8% over its planned 80,000 cells. The Schur unit holds more than half
 of them: its flop store alone is 49 words of 32 bits with a clock gate each, and
 its lane and reciprocal are a copy of the partition's arithmetic. The flow adds
-4,813 cells (clock tree, hold, repair and port buffers); the port buffers between
+4,779 cells (clock tree, hold, repair and port buffers); the port buffers between
 the scan ports and the partitions, taken out up to T26, are among them. The
 figures count instances by the first level of their names; the buffers added after
 synthesis carry no unit and have rows of their own.
@@ -728,10 +728,10 @@ Top
 
 The top is a 3 × 3 grid of partition tiles with 11.9 µm channels (the limit is
 12 µm; rounded to the placement grid, channels set at 12 µm came out 12.01 to
-12.02 µm wide in T26, and set at 11.9 µm at most 11.93 µm in T27 and T28), a 42.7 µm strip
+12.02 µm wide in T26, and set at 11.9 µm at most 11.93 µm from T27 to T31), a 42.7 µm strip
 along the west edge (the 40 µm keep-out and a 2.7 µm routing margin) and a 2.7 µm
 routing margin along the north, south and east edges. With the 143.96 µm tile
-the die is 501.12 × 461.43 µm (T27 and T28; the core the die but for two rows, 0.54 µm, on
+the die is 501.12 × 461.43 µm (T27 to T31; the core the die but for two rows, 0.54 µm, on
 the south and north edges), an aspect of 1.09, against the planned 340 × 300 µm. The margins are where
 the partitions' scan pins meet the top's scan ports: with the partitions flush
 with the die edge, or with the keep-out, those pins lie under obstructions with no
