@@ -5,12 +5,13 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
 if [ $# -lt 2 ]; then
-  echo "usage: $0 fiord_subnet|fiord_slv NETLIST [PARTITION_NETLIST]" >&2
+  echo "usage: [SCAN_PARTS=N] $0 fiord_subnet|fiord_slv NETLIST [PARTITION_NETLIST]" >&2
   exit 2
 fi
 level=$1
 netlist=$2
 build=${SCAN_BUILD:-$root/build/tests/scan}/$level
+parts=${SCAN_PARTS:-4}
 
 # Check the level and its netlists
 case $level in
@@ -37,6 +38,15 @@ for file in $netlists; do
     exit 2
   fi
 done
+case $parts in
+  ''|*[!0-9]*|0)
+    echo "scan: SCAN_PARTS must be a whole number above 0, not '$parts'" >&2
+    exit 2
+    ;;
+esac
+if [ "$parts" -gt $chains ]; then
+  parts=$chains
+fi
 rm -rf "$build"
 mkdir -p "$build"
 started=$(date +%s)
@@ -66,16 +76,57 @@ iverilog -g2012 -o "$build/scan_flush.vvp" \
   > "$build/compile.log" 2>&1 || { tail -40 "$build/compile.log"; exit 1; }
 compiled=$(date +%s)
 
-# Shift through every chain, showing the progress lines; the comparison below gives the verdict
-echo "scan: simulating"
-{ vvp -n "$build/scan_flush.vvp" 2>&1; echo $? > "$build/simulation.status"; } | tee "$build/simulation.log" |
-  grep --line-buffered -v "^scan: chain\|^$" || true
-status=$(cat "$build/simulation.status")
+# Run one part, with its time and peak memory where GNU time is installed
+run_part() {
+  if [ -x /usr/bin/time ]; then
+    /usr/bin/time -f "%e %M" -o "$build/simulation_$1.time" vvp -n "$build/scan_flush.vvp" +part=$1 +parts=$parts
+  else
+    vvp -n "$build/scan_flush.vvp" +part=$1 +parts=$parts
+  fi
+}
+
+# Shift the chains in parts side by side, showing the progress lines; the comparison below gives the verdict.
+# Each part loads the whole netlist, so each takes the memory of a single run. The group turns off set -e,
+# which would otherwise end it on a failing part before the status is written.
+echo "scan: simulating in $parts parts of contiguous chains"
+part=0
+while [ $part -lt $parts ]; do
+  rm -f "$build/simulation_$part.status" "$build/simulation_$part.time"
+  { set +e; run_part $part 2>&1; echo $? > "$build/simulation_$part.status"; } |
+    tee "$build/simulation_$part.log" | grep --line-buffered -v "^scan: chain\|^$" &
+  part=$((part + 1))
+done
+wait
 simulated=$(date +%s)
 
-# Compare the simulated lengths with the flops counted in the netlist
+# Fail a part that crashed or stopped before its summary
+status=0
+logs=""
+part=0
+while [ $part -lt $parts ]; do
+  log=$build/simulation_$part.log
+  logs="$logs --log $log"
+  result=$(cat "$build/simulation_$part.status" 2>/dev/null || echo none)
+  usage=""
+  if [ -s "$build/simulation_$part.time" ]; then
+    usage=$(tail -1 "$build/simulation_$part.time" | awk '{printf ", %d s, peak %.2f GB", $1, $2 / 1048576}')
+  fi
+  if [ "$result" != 0 ]; then
+    echo "scan: part $part of $parts ended with status $result$usage"
+    status=1
+  elif ! grep -q "^scan: summary " "$log"; then
+    echo "scan: part $part of $parts wrote no summary$usage"
+    status=1
+  else
+    echo "scan: part $part of $parts done$usage"
+  fi
+  part=$((part + 1))
+done
+
+# Compare the simulated lengths of all parts with the flops counted in the netlist
 python3 "$root/tests/scan/scan_netlist.py" compare --level "$level" --chains "$build/chains.txt" \
-  --log "$build/simulation.log" --expect $chains > "$build/chains_report.txt" || status=1
+  $logs --expect $chains > "$build/chains_report.txt" || status=1
 cat "$build/chains_report.txt"
-echo "scan: walk $((walked - started)) s, compile $((compiled - walked)) s, simulation $((simulated - compiled)) s"
+echo "scan: walk $((walked - started)) s, compile $((compiled - walked)) s, simulation $((simulated - compiled)) s" \
+  "in $parts parts"
 exit $status

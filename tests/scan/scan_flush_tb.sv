@@ -19,6 +19,10 @@ module scan_flush_tb;
   logic [CHAINS-1:0] stimulus [CYCLES];
   logic [CHAINS-1:0] response [CYCLES];
 
+  // Part under test, from +part= and +parts=
+  int part;
+  int parts;
+
   // Drive clk and pclk from one tester clock. They are asynchronous in function, but
   // both shift at the 10 ns shift period here, so one waveform serves both domains.
   initial tester_clock = 1'b0;
@@ -85,10 +89,25 @@ module scan_flush_tb;
     return (state >> 1) ^ (state[0] ? 32'h8020_0003 : 32'h0);
   endfunction
 
+  // Take a contiguous range of chains, which at the top keeps the other partitions still
+  function automatic bit under_test(input int c);
+    return c * parts / CHAINS == part;
+  endfunction
+
+  // Count the chains of this part
+  function automatic int chains_under_test();
+    int count = 0;
+    for (int c = 0; c < CHAINS; c++) begin
+      count += under_test(c);
+    end
+    return count;
+  endfunction
+
   // Build each chain's pattern: zeros, then a one that marks the start, then its own sequence.
   // The input toggles on about one shift in four, which keeps the logic behind the flops
   // quieter so that the top simulates in reasonable time, and still leaves about 100
-  // transitions a chain to check.
+  // transitions a chain to check. Chains of other parts take zeros throughout, so that
+  // they settle to known values and stay still.
   task automatic build_stimulus();
     logic [31:0] state [CHAINS];
     for (int c = 0; c < CHAINS; c++) begin
@@ -99,7 +118,7 @@ module scan_flush_tb;
     end
     for (int t = 0; t < CYCLES; t++) begin
       for (int c = 0; c < CHAINS; c++) begin
-        if (t < FILL) begin
+        if (t < FILL || !under_test(c)) begin
           stimulus[t][c] = 1'b0;
         end else if (t == FILL) begin
           stimulus[t][c] = 1'b1;
@@ -119,11 +138,12 @@ module scan_flush_tb;
       response[t] = scan_out;
       scan_in = stimulus[t];
       if (t == 0) begin
-        $display("scan: shifting %0d zeros into %0d chains", FILL, CHAINS);
+        $display("scan: part %0d of %0d: shifting %0d zeros into %0d of %0d chains", part, parts, FILL,
+                 chains_under_test(), CHAINS);
       end else if (t == FILL) begin
-        $display("scan: shifting %0d pattern bits", SEQUENCE);
+        $display("scan: part %0d of %0d: shifting %0d pattern bits", part, parts, SEQUENCE);
       end else if (t % 160 == 0) begin
-        $display("scan: cycle %0d of %0d at %0t", t, CYCLES, $time);
+        $display("scan: part %0d of %0d: cycle %0d of %0d at %0t", part, parts, t, CYCLES, $time);
       end
       $fflush();
     end
@@ -186,13 +206,21 @@ module scan_flush_tb;
     status = "ok";
   endtask
 
-  // Run the flush and report each chain
+  // Run the flush and report each chain of this part
   initial begin
     int length;
     int failures;
     int shortest;
     int longest;
     string status;
+
+    part = 0;
+    parts = 1;
+    void'($value$plusargs("part=%d", part));
+    void'($value$plusargs("parts=%d", parts));
+    if (parts < 1 || part < 0 || part >= parts) begin
+      $fatal(1, "scan: part %0d of %0d does not exist", part, parts);
+    end
 
     build_stimulus();
     shift();
@@ -201,6 +229,9 @@ module scan_flush_tb;
     shortest = MAX_LENGTH + SEQUENCE;
     longest = 0;
     for (int c = 0; c < CHAINS; c++) begin
+      if (!under_test(c)) begin
+        continue;
+      end
       check_chain(c, length, status);
       if (status == "ok") begin
         shortest = length < shortest ? length : shortest;
@@ -213,11 +244,12 @@ module scan_flush_tb;
     end
 
     if (failures == 0) begin
-      $display("scan: summary %s %0d chains pass, lengths %0d to %0d, %0d shifts", LEVEL, CHAINS, shortest, longest,
-               CYCLES);
+      $display("scan: summary %s part %0d of %0d: %0d chains pass, lengths %0d to %0d, %0d shifts", LEVEL, part, parts,
+               chains_under_test(), shortest, longest, CYCLES);
       $finish;
     end
-    $fatal(1, "scan: summary %s %0d of %0d chains fail", LEVEL, failures, CHAINS);
+    $fatal(1, "scan: summary %s part %0d of %0d: %0d of %0d chains fail", LEVEL, part, parts, failures,
+           chains_under_test());
   end
 
 endmodule

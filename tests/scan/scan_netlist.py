@@ -440,9 +440,13 @@ def walk(design, chains, max_length, keep):
     return results, scan_flops, stray
 
 
-# Copy a netlist with a delay on every SDFH SI pin
+# Copy a netlist with a delay on every SDFH SI pin. Each delayed copy is a scalar wire of its
+# own: as bits of one wide vector, every change sent the whole vector to every SI pin in the
+# module, which made the flush four to five times slower.
 def write_simulation_netlist(source, target):
     text = Path(source).read_text()
+    if "scan_flush_si_hop_" in text:
+        fail(f"netlist copies: {source} already uses the name scan_flush_si_hop_")
     pieces = []
     position = 0
     hops = 0
@@ -455,15 +459,15 @@ def write_simulation_netlist(source, target):
             nonlocal count
             sources.append(match.group(2).strip())
             count += 1
-            return f"{match.group(1)}.SI(scan_flush_si_hop[{count - 1}])"
+            return f"{match.group(1)}.SI(scan_flush_si_hop_{count - 1})"
 
         body = INSTANCE_SI.sub(replace, body)
         if count:
             header_end = body.index(");") + 2
-            assigns = "".join(f" assign #({SI_DELAY}) scan_flush_si_hop[{i}] = {net} ;\n"
+            wires = "".join(f"\n wire scan_flush_si_hop_{i};" for i in range(count))
+            assigns = "".join(f" assign #({SI_DELAY}) scan_flush_si_hop_{i} = {net} ;\n"
                               for i, net in enumerate(sources))
-            body = (body[:header_end] + f"\n wire [{count - 1}:0] scan_flush_si_hop;" + body[header_end:-len("endmodule")]
-                    + assigns + "endmodule")
+            body = body[:header_end] + wires + body[header_end:-len("endmodule")] + assigns + "endmodule"
         pieces.append(text[position:module.start()])
         pieces.append(body)
         position = module.end()
@@ -541,10 +545,17 @@ def compare(arguments):
         fields = line.split(" ", 6)
         walked[int(fields[0])] = fields
     simulated = {}
-    for line in Path(arguments.log).read_text().splitlines():
-        match = re.match(r"scan: chain (\d+) length (-?\d+) (.*)$", line)
-        if match:
-            simulated[int(match.group(1))] = (int(match.group(2)), match.group(3))
+    repeated = set()
+    for log in arguments.log:
+        if not Path(log).exists():
+            continue
+        for line in Path(log).read_text().splitlines():
+            match = re.match(r"scan: chain (\d+) length (-?\d+) (.*)$", line)
+            if match:
+                c = int(match.group(1))
+                if c in simulated:
+                    repeated.add(c)
+                simulated[c] = (int(match.group(2)), match.group(3))
 
     # Compare each chain's simulated length with its flops in the netlist
     failures = 0
@@ -558,6 +569,8 @@ def compare(arguments):
             problems.append(f"netlist walk: {walk_status}")
         if status != "ok":
             problems.append(f"simulation: {status}")
+        if c in repeated:
+            problems.append("simulated in more than one part")
         if length != int(flops):
             problems.append(f"simulated length {length} differs from {flops} flops in the netlist")
         if int(inverters):
@@ -596,7 +609,7 @@ def main():
     compare_command = commands.add_parser("compare")
     compare_command.add_argument("--level", required=True)
     compare_command.add_argument("--chains", required=True)
-    compare_command.add_argument("--log", required=True)
+    compare_command.add_argument("--log", action="append", required=True)
     compare_command.add_argument("--expect", type=int, required=True)
     arguments = parser.parse_args()
     if arguments.command == "prepare":

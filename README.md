@@ -168,7 +168,9 @@ for what it does not judge:
 - a four-state Icarus simulation (`tests/xsim/run.sh`) of the RTL and of both final
   netlists, in which no control output is unknown after reset;
 - the scan flush (`tests/scan/run.sh`), which walks every chain of each level's final
-  netlist and shifts a pattern through all of them;
+  netlist and shifts a pattern through all of them, in `SCAN_PARTS` simulations side by
+  side (default 4, each on a contiguous range of chains, about 4 GB each at the top): on
+  T31's netlists it took 350 s in all, where one simulation had taken 2,407 s on T28's;
 - the cell-list audit (`scripts/audit_cells.tcl`) of every netlist and routed database:
   no banned master, SLVT at most 28% a level;
 - the floorplan check (`scripts/check_floorplan.tcl`) on both routed databases:
