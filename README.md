@@ -24,7 +24,7 @@ and hold buffers orange, u_regfile purple, u_distributor red, u_stream_out teal,
 u_collector brown, u_cross_apb pink, u_cross_core light green, u_stream_in dark blue),
 ports black and scan ports red; `runs/fiord_slv-t31.legend.txt` lists the colours.
 
-**State.** Both levels have passed their whole `signoff run`, each on a layout built under `make`, and neither from one clean `make signoff` yet. The partition: P10d gives SIGNOFF PASS (28 checks) at commit 67c5881 on P10's layout, built under `make` from an empty build folder at 3ed53fa, with the bench of fabb71a; P9 (5d81104) and P10c (603c2ed) passed before on the earlier bench. The top: T31 (`make place-top` at d38b2ad, then `make route-top eco-top` at 3915d60, 11 threads) gives SIGNOFF PASS with 29 checks (setup +14.0 ps at SS, hold +0.3 ps at FF, static drop 1.28% against 1.5%, drc 0, clock-pin slew 46.45 ps at TT). It carries the fixes of T28's misses (M9 drawn as two 2.0 µm straps a net for the DRC deck's M9.W.5, and the clock-pin slew pass), the mend of T29's global-route overflow (the scan ports of the partition pins that face the keep-out now stand on the west edge above it, and the pocket beside the keep-out has no rows), partitions clocked later where every tree net within reach was early, and a setup repair in the timing ECO (T30's routed top missed setup by 44.3 ps on a Schur path between the register tree and the sequencer's gated clock). Own checks on T31 passed: four-state gate simulation, cell-list audit (0 banned, SLVT 1.35%), floorplan (channels at most 11.93 µm) and bump feed points. Flat timing is the one open miss: in mode func, setup and hold inside the partitions and in the top are met at both corners, and crossing paths miss hold, at slow one by 11.6 ps (u_subnet_3's up_data[35] into its port register in g_port[3], clocked 67 ps after the registers' mean) and at fast 81, by 13.2 ps at worst (scan inputs into the partitions' first scan flops, which are clocked 55 ps after the mean there). The views pass them, because a view gives one arc for early and late timing alike, so their mend has to read flat timing (a hold ECO on the routed top fed by a flat run), and is not written yet. Records: runs/top-route.rst (T28 to T31).
+**State.** Both levels have passed their whole `signoff run`, each on a layout built under `make`, and neither from one clean `make signoff` yet. The partition: P10d gives SIGNOFF PASS (28 checks) at commit 67c5881 on P10's layout, built under `make` from an empty build folder at 3ed53fa, with the bench of fabb71a; P9 (5d81104) and P10c (603c2ed) passed before on the earlier bench. The top: T31 (`make place-top` at d38b2ad, then `make route-top eco-top` at 3915d60, 11 threads) gives SIGNOFF PASS with 29 checks (setup +14.0 ps at SS, hold +0.3 ps at FF, static drop 1.28% against 1.5%, drc 0, clock-pin slew 46.45 ps at TT). It carries the fixes of T28's misses (M9 drawn as two 2.0 µm straps a net for the DRC deck's M9.W.5, and the clock-pin slew pass), the mend of T29's global-route overflow (the scan ports of the partition pins that face the keep-out now stand on the west edge above it, and the pocket beside the keep-out has no rows), partitions clocked later where every tree net within reach was early, and a setup repair in the timing ECO (T30's routed top missed setup by 44.3 ps on a Schur path between the register tree and the sequencer's gated clock). Own checks on T31 passed: four-state gate simulation, cell-list audit (0 banned, SLVT 1.35%), floorplan (channels at most 11.93 µm), bump feed points, the scan flush through all 360 chains of both final netlists, and the hand-off views. Flat timing is the one open miss: in mode func, setup and hold inside the partitions and in the top are met at both corners, and crossing paths miss hold, at slow one by 11.6 ps (u_subnet_3's up_data[35] into its port register in g_port[3], clocked 67 ps after the registers' mean) and at fast 81, by 13.2 ps at worst (scan inputs into the partitions' first scan flops, which are clocked 55 ps after the mean there). The views pass them, because a view gives one arc for early and late timing alike, so their mend has to read flat timing (a hold ECO on the routed top fed by a flat run), and is not written yet. Records: runs/top-route.rst (T28 to T31).
 
 **RTL freeze.** The RTL is frozen at commit c2fb75b. Its logic is that of 5c40f5b with
 the Schur unit's reciprocal split into seven cycles, because the top's worst placed
@@ -57,7 +57,7 @@ runs/signoff.csv the figures that `signoff run --record` wrote.
 | Channels between partitions | at most 12 µm | widest 11.93 µm (set at 11.9 µm since 894bd2b; T26's four of 12.01 to 12.02 µm) | floorplan check on T31 | met |
 | Banned masters | 0 | 0 in both levels' synthesized and final netlists and routed databases | own checks on P10 and T31 | met |
 | SLVT share | at most 28% | partition 2.66%, top 1.35% of the routed databases' instances | own checks on P10 and T31 | met |
-| Scan chains | at most 250 flops, flushed | partition: 40 chains of 206 to 207 flops, flush passed on the final netlist; top: 360 chains of 92 to 229 flops (320 through the partitions), flush passed on both final netlists (75,117 flops, 0 failing chains) | own checks on P10; T28 (e47d630) | met |
+| Scan chains | at most 250 flops, flushed | partition: 40 chains of 206 to 207 flops, flush passed on the final netlist; top: 360 chains of 92 to 229 flops (320 through the partitions), flush passed on both final netlists (75,117 flops, 0 failing chains) | own checks on P10; T31 (3915d60) | met |
 | Lines and branches covered | 90% | partition 99.93% and 99.64%; top 99.80% and 99.38% | P10d (67c5881) and T31 (3915d60) sign-off runs | met |
 | Mutants caught | 26 of 30, 14 of 20 | partition 30 of 30 and 19 of 20; top 30 of 30 and 19 of 20 | P10d (67c5881) and T31 (3915d60) sign-off runs | met |
 | Flat timing, both levels | slack ≥ 0 | func: setup met (+14.0 ps slow, +270.2 ps fast); hold met inside the partitions (+35.8, +9.3 ps) and in the top (+22.3, +11.9 ps); crossings miss hold, one path −11.6 ps at slow (u_subnet_3 up_data[35] into its port register) and 81 endpoints at fast, −13.2 ps at worst (scan inputs into partitions' first scan flops); mode shift not run on T31 | T31, 3915d60 | open |
