@@ -100,9 +100,9 @@ flow, and the early runs write to folders of their own. From a fresh clone of
 7d2a2b6, with a HOME folder of its own and only `PATH` passed in, `make ci CI_JOBS=2
 CI_THREADS=2 SIGNOFF_JOBS=2` passed in 35.7 minutes while a top trial on 8 threads and a
 sign-off run on 3 cores shared the machine; the top's function run took 31 minutes of it
-on its 2 cores. From a fresh clone of 794e11a, with a HOME of its own and only `PATH` passed in,
-`.ci/run` (the default split of 5, 5 and 4 cores) passed in 971 s (16 minutes) while a
-flat-timing run and an IR trial shared the machine; it has not been timed on a quiet
+on its 2 cores. From a fresh clone of e917e85, with a HOME of its own and only `PATH` passed in,
+`.ci/run` (the default split of 5, 5 and 4 cores) passed in 15 minutes while a
+flat-timing run shared the machine (794e11a: 16 minutes); it has not been timed on a quiet
 machine. Before this change the function runs went one after the other, and `make ci`
 took 51 minutes (a204a82, `THREADS=3 SIGNOFF_JOBS=3`, machine shared).
 
