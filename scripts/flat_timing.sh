@@ -148,6 +148,25 @@ finish() {
     fi
 }
 
+# Start no more runs side by side than the available memory holds, counting 10 bytes a run for each byte
+# of parasitics read and 1 GB more (T31 peaked at 13.1 GB on 1.28 GB), since the kernel kills a run that
+# outgrows it
+spef_bytes=0
+for spef_name in SS FF; do
+    bytes=$(stat -L -c %s "${top_spef:-$top_dir/parasitics/$spef_name.spef}" 2>/dev/null || echo 0)
+    part=$(stat -L -c %s "${partition_spef:-$partition_dir/parasitics/$spef_name.spef}" 2>/dev/null || echo 0)
+    bytes=$((bytes + copies * part))
+    [ $bytes -gt $spef_bytes ] && spef_bytes=$bytes
+done
+need_kb=$((spef_bytes * 10 / 1024 + 1048576))
+available_kb=$(awk '/^MemAvailable:/ { print $2 }' /proc/meminfo)
+fit=$((available_kb / need_kb))
+[ $fit -lt 1 ] && fit=1
+if [ "$jobs" -gt $fit ]; then
+    echo "flat: $(((available_kb + 524288) / 1048576)) GB available and about $(((need_kb + 524288) / 1048576)) GB a run, so $fit side by side, not $jobs"
+    jobs=$fit
+fi
+
 # Start the modes and corners side by side, one thread each, at most jobs at a time
 declare -A pids
 running=()

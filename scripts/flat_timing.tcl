@@ -15,9 +15,18 @@ set copies [expr {[info exists ::env(FLAT_COPIES)] ? $::env(FLAT_COPIES) : 8}]
 set worst_count 10
 file mkdir $out
 
+# Log each phase's time
+set run_start [clock milliseconds]
+set phase_start $run_start
+proc phase_done {what} {
+    set now [clock milliseconds]
+    puts [format "flat: %s in %.1f s" $what [expr {($now - $::phase_start) / 1000.0}]]
+    set ::phase_start $now
+}
+
 if {[catch {
 
-# Keep the session on one thread, because OpenSTA 3.1 crashed in a filtered hold search on two
+# Keep OpenSTA on one thread, because version 3.1 crashed in a filtered hold search on two
 sta::set_thread_count 1
 
 # Read the cells and the SRAM
@@ -26,6 +35,7 @@ foreach lib $::env(FLAT_LIBERTY) {
     puts "flat: reading $lib"
     read_liberty $lib
 }
+phase_done "Liberty read"
 
 # Link both levels flat, so the partition is its netlist and not its Liberty
 puts "flat: reading $::env(FLAT_PARTITION_NETLIST)"
@@ -37,7 +47,17 @@ set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fio
 if {[llength $partitions] != $copies} {
     error "the top holds [llength $partitions] partition instances, not $copies"
 }
+foreach instance $partitions {
+    set partition_names($instance) 1
+    set children [[sta::find_instance $instance] child_iterator]
+    set empty [expr {![$children has_next]}]
+    $children finish
+    if {$empty} {
+        error "$instance holds no cells, so the partition netlist did not link in"
+    }
+}
 puts "flat: linked fiord_slv with [sta::network_leaf_instance_count] cells, partitions [join $partitions {, }]"
+phase_done "netlists read and linked"
 
 # Read the top's parasitics, then each partition instance's
 set spef_read {}
@@ -60,6 +80,7 @@ foreach {name path} [list FLAT_TOP_SPEF {} FLAT_PARTITION_SPEF $partitions] {
     }
     lappend spef_read $name
 }
+phase_done "parasitics read"
 
 # Keep clock ports without a driving cell in a development run. In a netlist without a clock tree the cell
 # drives tens of thousands of sinks, and OpenSTA did not finish that delay calculation in five minutes.
@@ -114,21 +135,26 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
     }
     puts "flat: port budgets of $clock count from $pin"
 }
+
+# Propagate only the clocks still ideal. The port budgets' clock measure has propagated the others,
+# and setting one again makes OpenSTA time the whole design anew.
 foreach clock [all_clocks] {
-    if {![$clock is_virtual]} {
+    if {![$clock is_virtual] && ![$clock is_propagated]} {
         set_propagated_clock $clock
     }
 }
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
+phase_done "constraints read"
 
 # Check that every loaded net has parasitics
 sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
+report_parasitic_annotation -report_unannotated
+set listing [sta::redirect_string_end]
+set annotation [join [regexp -all -inline -line {^Found .*$} $listing] "\n"]
 if {![string match "*unannotated drivers*" $annotation]} {
-    error "report_parasitic_annotation gave no count:\n$annotation"
+    error "report_parasitic_annotation gave no count:\n$listing"
 }
 set unannotated 0
 foreach {line count} [regexp -all -inline -line {^Found (\d+) (?:partially )?unannotated drivers} $annotation] {
@@ -139,9 +165,6 @@ foreach {line count} [regexp -all -inline -line {^Found (\d+) (?:partially )?una
 # and are counted apart; any other driver fails the check
 set constant 0
 if {$unannotated} {
-    sta::redirect_string_begin
-    report_parasitic_annotation -report_unannotated
-    set listing [sta::redirect_string_end]
     set groups [dict create]
     set examples {}
     foreach line [split $listing "\n"] {
@@ -153,20 +176,25 @@ if {$unannotated} {
         if {$pin ne ""} {
             set cell [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
             set kind [lindex [split $cell /] end]
+            # Take NULL as no net, because get_nets -of_objects gives it for an unconnected pin
             set net [get_nets -quiet -of_objects $pin]
-            if {[string match TIE* $kind] || $net eq ""
+            if {[string match TIE* $kind] || $net in {"" NULL}
                 || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0} {
                 incr constant
                 continue
             }
         } else {
-            set port [get_ports -quiet $name]
-            set net [get_nets -quiet [get_full_name $port]]
-            if {$port ne "" && ($net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0)} {
-                incr constant
-                continue
-            }
             set kind port
+            set port [get_ports -quiet $name]
+            if {$port eq ""} {
+                set kind unknown
+            } else {
+                set net [get_nets -quiet [get_full_name $port]]
+                if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0} {
+                    incr constant
+                    continue
+                }
+            }
         }
         dict incr groups $kind
         if {[llength $examples] < 20} {
@@ -182,51 +210,65 @@ if {$unannotated} {
 if {!$development && $unannotated} {
     error "$unannotated drivers lack parasitics:\n$annotation"
 }
+phase_done "annotation checked"
+
+# Format a slack in ps
+proc ps {seconds} {
+    if {$seconds eq "none"} {
+        return none
+    }
+    return [format %.1f [expr {$seconds * 1e12}]]
+}
 
 # Time the whole design
 puts "flat: timing the whole design"
-set start [clock seconds]
 set figures {}
 foreach {check side} {setup max hold min} {
     dict set figures $check all [list [sta::worst_slack_cmd $side] [sta::total_negative_slack_cmd $side] \
         [sta::endpoint_violation_count $side]]
 }
-puts "flat: whole design timed in [expr {[clock seconds] - $start}] s"
-
-# Split the leaf cells by level
-set partition_cells {}
-set top_cells {}
-foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
-    set owner [lindex [split [get_full_name $cell] /] 0]
-    if {$owner in $partitions} {
-        lappend partition_cells $cell
-    } else {
-        lappend top_cells $cell
-    }
-}
-set boundary [get_pins [lmap instance $partitions { string cat $instance /* }]]
-if {![llength $partition_cells]} {
-    error "the partition instances hold no cells, so the partition netlist did not link in"
-}
-puts "flat: [llength $partition_cells] partition cells, [llength $top_cells] top cells, [llength $boundary] boundary pins"
+phase_done "whole design timed"
 
 # Name the level that owns a pin
-proc owner {pin} {
-    set name [get_full_name $pin]
+proc owner {name} {
     set first [lindex [split $name /] 0]
-    if {$first in $::partitions && [string first / $name] > 0} {
+    if {[string first / $name] > 0 && [info exists ::partition_names($first)]} {
         return $first
     }
     return top
 }
 
-# Give the slack, start, end and class of each path. The timer frees these paths at its next search.
-proc describe {path_ends} {
-    set found {}
+# Class each endpoint by the worst path that reaches it: partition when that path starts and ends in one
+# partition instance, top when both its ends are the top's cells or ports, crossing otherwise. This takes
+# one unfiltered search per check, where a search filtered by class timed the whole design again; a path
+# of another class behind the endpoint's worst one is not counted.
+proc class_figures {side} {
+    global worst_count
+    set figures {}
+    set listings {}
+    foreach class {partition crossing top} {
+        dict set figures $class [list none 0.0 0]
+        dict set listings $class {}
+    }
+    set seen {}
+    set full 0
+    set path_ends [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 \
+        -sort_by_slack]
     foreach path_end $path_ends {
-        set start [[[$path_end path] start_path] pin]
+        set slack [$path_end slack]
+        if {$slack >= 0 && $full == 3} {
+            break
+        }
+
+        # Take each endpoint once, at its worst path
+        set end [get_full_name [$path_end pin]]
+        if {[dict exists $seen $end]} {
+            continue
+        }
+        dict set seen $end 1
+        set start [get_full_name [[[$path_end path] start_path] pin]]
         set from [owner $start]
-        set to [owner [$path_end pin]]
+        set to [owner $end]
         if {$from eq "top" && $to eq "top"} {
             set class top
         } elseif {$from eq $to} {
@@ -234,64 +276,46 @@ proc describe {path_ends} {
         } else {
             set class crossing
         }
-        lappend found [list [$path_end slack] [get_full_name $start] [get_full_name [$path_end pin]] $class]
+
+        # Add the endpoint to its class
+        lassign [dict get $figures $class] wns tns count
+        if {$wns eq "none"} {
+            set wns $slack
+        }
+        if {$slack < 0} {
+            set tns [expr {$tns + $slack}]
+            incr count
+        }
+        dict set figures $class [list $wns $tns $count]
+        if {[llength [dict get $listings $class]] < $worst_count} {
+            dict lappend listings $class [list $slack $start $end]
+            if {[llength [dict get $listings $class]] == $worst_count} {
+                incr full
+            }
+        }
     }
-    return [lsort -real -index 0 $found]
+    return [list $figures $listings [llength $path_ends]]
 }
 
-# Collect the paths of one class: the worst ones and every violating endpoint
-proc class_paths {class side filter} {
-    global worst_count
-    set worst [describe [find_timing_paths -path_delay $side {*}$filter -group_path_count $worst_count \
-        -endpoint_path_count 1 -sort_by_slack]]
-    set worst [lrange $worst 0 [expr {$worst_count - 1}]]
-    set failing $worst
-    if {[llength $worst] && [lindex $worst 0 0] < 0} {
-        set failing [describe [find_timing_paths -path_delay $side {*}$filter -group_path_count 10000000 \
-            -endpoint_path_count 1 -slack_max 0 -sort_by_slack]]
-    }
-    set by_endpoint {}
-    set stray 0
-    foreach item $failing {
-        lassign $item slack start end found
-        if {$found ne $class} {
-            incr stray
-        }
-        if {$slack >= 0} {
-            continue
-        }
-        if {![dict exists $by_endpoint $end] || $slack < [dict get $by_endpoint $end]} {
-            dict set by_endpoint $end $slack
-        }
-    }
-    set tns 0.0
-    foreach slack [dict values $by_endpoint] {
-        set tns [expr {$tns + $slack}]
-    }
-    set wns [expr {[llength $worst] ? [lindex $worst 0 0] : "none"}]
-    return [list $wns $tns [dict size $by_endpoint] $stray $worst]
-}
-
-# Time each class of path
-set filters [dict create \
-    partition [list -from $partition_cells -to $partition_cells] \
-    crossing [list -through $boundary] \
-    top [list -from [concat $top_cells [all_inputs]] -to [concat $top_cells [all_outputs]]]]
+# Time each class of path, and check that the classes add up to the whole design
 set listings {}
-set strays {}
+set notes {}
 foreach {check side} {setup max hold min} {
-    dict for {class filter} $filters {
-        puts "flat: finding $check paths, class $class"
-        set start [clock seconds]
-        lassign [class_paths $class $side $filter] wns tns count stray lines
-        dict set figures $check $class [list $wns $tns $count]
-        dict set listings $check $class $lines
-        if {$stray} {
-            lappend strays "$stray $check paths found as class $class start or end in another level"
-            puts "flat: [lindex $strays end]"
-        }
-        puts "flat: $check $class took [expr {[clock seconds] - $start}] s"
+    lassign [class_figures $side] found lines ends
+    set count 0
+    set tns 0.0
+    foreach class {partition crossing top} {
+        dict set figures $check $class [dict get $found $class]
+        dict set listings $check $class [dict get $lines $class]
+        incr count [lindex [dict get $found $class] 2]
+        set tns [expr {$tns + [lindex [dict get $found $class] 1]}]
     }
+    lassign [dict get $figures $check all] all_wns all_tns all_count
+    if {$count != $all_count || [ps $tns] ne [ps $all_tns]} {
+        lappend notes "the $check classes hold $count violating endpoints, [ps $tns] ps, and the whole design $all_count, [ps $all_tns] ps"
+        puts "flat: [lindex $notes end]"
+    }
+    phase_done "$check paths of $ends endpoints classed"
 }
 
 # Write the worst hold path of each class in full, with the clock paths expanded, so that a miss can be
@@ -324,14 +348,7 @@ foreach class {partition crossing top} {
     puts $paths $text
 }
 close $paths
-
-# Format a slack in ps
-proc ps {seconds} {
-    if {$seconds eq "none"} {
-        return none
-    }
-    return [format %.1f [expr {$seconds * 1e12}]]
-}
+phase_done "worst hold paths written"
 
 # Write the figures and the worst paths
 set report [open $out/report.txt w]
@@ -358,8 +375,8 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
     puts $report "Port budgets of [lindex [split $key ,] 0] count from [lindex [split $key ,] 1]"
 }
 puts $report ""
-puts $report "Class partition holds paths that start and end in one partition instance, crossing those through a"
-puts $report "partition's boundary pins, and top those that start and end in the top's own cells or ports."
+puts $report "Each endpoint counts in the class of its worst path: partition when that path starts and ends in one"
+puts $report "partition instance, top when it starts and ends in the top's own cells or ports, crossing otherwise."
 puts $report ""
 puts $report [format "%-6s %-10s %12s %14s %10s" check class "worst (ps)" "TNS (ps)" violating]
 set summary [open $out/summary.tsv w]
@@ -381,7 +398,7 @@ foreach check {setup hold} {
         }
     }
 }
-foreach line $strays {
+foreach line $notes {
     puts $report ""
     puts $report "Note: $line."
 }
@@ -394,4 +411,4 @@ puts "flat: wrote $out/report.txt"
     puts "flat: FAIL $message"
     exit 1
 }
-puts "flat: finished"
+puts [format "flat: finished in %.1f s" [expr {([clock milliseconds] - $run_start) / 1000.0}]]

@@ -164,7 +164,10 @@ The project's own checks (`make own-checks`), which stand beside the sign-off co
 for what it does not judge:
 
 - flat timing across the hierarchy in OpenSTA (`scripts/flat_timing.sh`): both final
-  netlists, each partition's extraction read by instance, both modes, slow and fast corners;
+  netlists, each partition's extraction read by instance, both modes, slow and fast corners,
+  each endpoint counted in the class (partition, crossing, top) of its worst path; a run of
+  one mode and corner took 525 to 594 s and 12.5 to 13.1 GB on T31 (1,736 to 1,838 s and
+  15 GB before its class searches were merged into one), with the same figures;
 - a four-state Icarus simulation (`tests/xsim/run.sh`) of the RTL and of both final
   netlists, in which no control output is unknown after reset;
 - the scan flush (`tests/scan/run.sh`), which walks every chain of each level's final
