@@ -201,9 +201,9 @@ for what it does not judge:
 `signoff/pending` is empty: no target is held open as missed after three attempts. For the
 top (runs/top-route.rst, T31): flat timing's crossing hold misses (−11.6 ps at slow on
 u_subnet_3's up_data[35] into its port register; 81 scan inputs into the partitions at fast,
-−13.2 ps at worst), which the views cannot show, so their mend has to read flat timing; flat
-timing in mode shift on T31; and one `make signoff` from an empty build folder, timed, and
-release 1.0. The partition's signed-off
+−13.2 ps at worst, the same in mode shift), which the views cannot show, so their mend has
+to read flat timing; flat timing in mode shift at slow on T31; and one `make signoff` from an
+empty build folder, timed, and release 1.0. The partition's signed-off
 IR figure counts each SRAM at its Liberty view's power (4.28 mW each in P9), more than the 2 mW an
 SRAM that the plan counts for the budget; its 0.26% is within the 1.0% share.
 
