@@ -60,7 +60,7 @@ runs/signoff.csv the figures that `signoff run --record` wrote.
 | Scan chains | at most 250 flops, flushed | partition: 40 chains of 206 to 207 flops, flush passed on the final netlist; top: 360 chains of 92 to 229 flops (320 through the partitions), flush passed on both final netlists (75,117 flops, 0 failing chains) | own checks on P10; T31 (3915d60) | met |
 | Lines and branches covered | 90% | partition 99.93% and 99.64%; top 99.80% and 99.38% | P10d (67c5881) and T31 (3915d60) sign-off runs | met |
 | Mutants caught | 26 of 30, 14 of 20 | partition 30 of 30 and 19 of 20; top 30 of 30 and 19 of 20 | P10d (67c5881) and T31 (3915d60) sign-off runs | met |
-| Flat timing, both levels | slack ≥ 0 | func: setup met (+14.0 ps slow, +270.2 ps fast); hold met inside the partitions (+35.8, +9.3 ps) and in the top (+22.3, +11.9 ps); crossings miss hold, one path −11.6 ps at slow (u_subnet_3 up_data[35] into its port register) and 81 endpoints at fast, −13.2 ps at worst (scan inputs into partitions' first scan flops), the same in mode shift at fast; shift at slow not run on T31 | T31, 3915d60 | open |
+| Flat timing, both levels | slack ≥ 0 | func: setup met (+14.0 ps slow, +270.2 ps fast); hold met inside the partitions (+35.8, +9.3 ps) and in the top (+22.3, +11.9 ps); crossings miss hold, one path −11.6 ps at slow (u_subnet_3 up_data[35] into its port register) and 81 endpoints at fast, −13.2 ps at worst (scan inputs into partitions' first scan flops), the same in mode shift | T31, 3915d60 | open |
 
 `LANES` (FMA lanes per partition) is 1. The first synthesis on the restricted view gave
 97,353 partition cells with two lanes and 79,448 with one, and one lane is the nearer to
@@ -201,9 +201,8 @@ for what it does not judge:
 `signoff/pending` is empty: no target is held open as missed after three attempts. For the
 top (runs/top-route.rst, T31): flat timing's crossing hold misses (−11.6 ps at slow on
 u_subnet_3's up_data[35] into its port register; 81 scan inputs into the partitions at fast,
-−13.2 ps at worst, the same in mode shift), which the views cannot show, so their mend has
-to read flat timing; flat timing in mode shift at slow on T31; and one `make signoff` from an
-empty build folder, timed, and release 1.0. The partition's signed-off
+−13.2 ps at worst, the same in mode shift), which the views cannot show; and one `make
+signoff` from an empty build folder, timed, and release 1.0. The partition's signed-off
 IR figure counts each SRAM at its Liberty view's power (4.28 mW each in P9), more than the 2 mW an
 SRAM that the plan counts for the budget; its 0.26% is within the 1.0% share.
 
