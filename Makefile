@@ -36,7 +36,8 @@ OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 KIT_INPUTS := scripts/cell_list.tcl
 FLOW_BASE := flow/asap7.mk
 SYNTH_SCRIPTS := flow/scripts/synth.tcl
-PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_replace.tcl scan_stitch.tcl report_placed.tcl layout_image.tcl write_views.tcl)
+PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_replace.tcl scan_stitch.tcl report_placed.tcl layout_image.tcl)
+VIEW_SCRIPTS := $(addprefix flow/scripts/,write_views.tcl view_corrections.tcl)
 ROUTE_SCRIPTS := $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl)
 ECO_SCRIPTS := flow/scripts/eco.tcl
 SUBNET_RTL := rtl/fiord_pkg.sv $(filter-out rtl/fiord_pkg.sv rtl/fiord_slv.sv,$(wildcard rtl/fiord_*.sv)) $(wildcard rtl/subnet_*.sv)
@@ -45,7 +46,8 @@ SUBNET_SYNTH_INPUTS = $(FLOW_BASE) $(SYNTH_SCRIPTS) flow/fiord_subnet/config.mk 
 SUBNET_PLACE_INPUTS = $(FLOW_BASE) $(PLACE_SCRIPTS) $(wildcard flow/fiord_subnet/*) $(SUBNET_SDC) $(SUBNET_OUT)/synth/1_synth.v
 SUBNET_ROUTE_INPUTS = $(FLOW_BASE) $(ROUTE_SCRIPTS) flow/fiord_subnet/config.mk $(SUBNET_SDC) $(BUILD)/stamps/place-subnet
 SUBNET_ECO_INPUTS = $(FLOW_BASE) $(ECO_SCRIPTS) flow/fiord_subnet/config.mk $(SUBNET_SDC) $(BUILD)/stamps/route-subnet
-SUBNET_VIEW_INPUTS = flow/scripts/write_views.tcl $(SUBNET_SDC) $(BUILD)/stamps/eco-subnet
+SUBNET_VIEW_INPUTS = $(VIEW_SCRIPTS) $(SUBNET_SDC) $(BUILD)/stamps/eco-subnet
+SUBNET_PLACED_VIEW_INPUTS = $(VIEW_SCRIPTS) $(SUBNET_SDC) $(BUILD)/stamps/place-subnet
 # The partition enters top synthesis as a black box through its Liberty view, so neither its RTL nor
 # its views are inputs of that stage
 TOP_RTL := $(filter-out rtl/fiord_subnet.sv $(wildcard rtl/subnet_*.sv),$(wildcard rtl/*.sv))
@@ -91,7 +93,7 @@ define stage
 	fi
 endef
 
-.PHONY: kit synth-subnet place-subnet route-subnet eco-subnet views-subnet synth-top floorplan-top place-top route-top eco-top \
+.PHONY: kit synth-subnet place-subnet placed-views-subnet route-subnet eco-subnet views-subnet synth-top floorplan-top place-top route-top eco-top \
         audit check ci signoff own-checks clean
 
 # Restricted cell view
@@ -107,7 +109,7 @@ synth-subnet: kit
 	  cp $(SUBNET_RESULTS)/1_2_yosys.v $(SUBNET_OUT)/synth/1_synth.v && \
 	  cp $(ORFS_WORK)/reports/asap7/fiord_subnet/$(VARIANT)/synth_stat.txt $(SUBNET_OUT)/synth/synth_stat.txt)
 
-# Partition floorplan, scan and placement, then the placed timing report and an abstract for the top
+# Partition floorplan, scan and placement, then the placed timing report
 place-subnet: synth-subnet
 	$(call stage,place-subnet,$(SUBNET_PLACE_INPUTS),\
 	  $(SUBNET_ORFS) clean_floorplan clean_place && \
@@ -115,7 +117,12 @@ place-subnet: synth-subnet
 	  cp $(SUBNET_RESULTS)/3_place.odb $(SUBNET_OUT)/placed.odb && \
 	  cp $(SUBNET_RESULTS)/3_place.sdc $(SUBNET_OUT)/placed.sdc && \
 	  $(SUBNET_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_6_report \
-	    FIORD_REPORT=$(CURDIR)/$(SUBNET_OUT)/placed_report.txt FIORD_IMAGE=$(CURDIR)/$(SUBNET_OUT)/placed.png && \
+	    FIORD_REPORT=$(CURDIR)/$(SUBNET_OUT)/placed_report.txt FIORD_IMAGE=$(CURDIR)/$(SUBNET_OUT)/placed.png)
+
+# Abstract and timing views of the placed partition, for the top's floorplan; a stage of its own,
+# so that a change in the view scripts does not place the partition again
+placed-views-subnet: place-subnet
+	$(call stage,placed-views-subnet,$(SUBNET_PLACED_VIEW_INPUTS),\
 	  $(call views,$(SUBNET_OUT)/placed.odb,,$(SUBNET_OUT)/placed_views))
 
 # Partition clock tree, timing repair at both corners, routing and GDS; the routed database, its
@@ -196,7 +203,7 @@ check: $(CHECK_SUBNET_STAGE)
 	fi
 
 # Top floorplan through tap cells, with its picture, on the placed partition's views (for CI)
-floorplan-top: place-subnet synth-top
+floorplan-top: placed-views-subnet synth-top
 	$(TOP_ORFS) FIORD_SUBNET_VIEWS=$(CURDIR)/$(SUBNET_OUT)/placed_views clean_floorplan
 	$(TOP_ORFS) FIORD_SUBNET_VIEWS=$(CURDIR)/$(SUBNET_OUT)/placed_views \
 	  do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell

@@ -456,6 +456,31 @@ and without the case analysis on ``scan_en`` and ``test_mode``, so that they
 hold the shift paths as well. ``make views-subnet`` also writes a typical model
 of the partition, which the top's power analysis reads.
 
+OpenROAD's model writer leaves out the constraints' derates and the slew at the
+clock port, and gives each output's clock-to-output arc from its latest path.
+The top derates the model's delay arcs itself, but not its setup and hold
+constraints. Read so, the views of T31 were kinder to hold than flat timing on
+both sides of the boundary: a scan input's hold requirement at the fast corner
+stood about 24 ps over the model's constraint, and one output's earliest
+arrival at the slow corner 31.7 ps under the top's reading of its arc. Each
+model is therefore corrected in the session that writes it, by the differences
+that the session measures port by port and transition by transition:
+
+- hold constraints: with the constraints' derates, and the clock port at the
+  slew budget of the level's clock pins (60 ps at slow, 50 ps at typical,
+  40 ps at fast; T31's tree delivered at most 50 ps and 26 ps at the partition
+  pins), since hold sees the late capture clock;
+- setup constraints: with the derates, the clock port at ideal slew;
+- clock-to-output arcs: set at each table's second load to the earliest path's
+  arrival without derate, and the rest of the table shifted with it.
+
+Hold through a block's outputs is then read as flat timing reads it; setup
+through them is read kinder by the difference between the latest and the
+earliest path, which the session prints (up to 24.1 ps at fast on the
+partition's final database), and flat timing checks those paths in full. A
+top that delivers more than the slew budget at a block's clock pin reads that
+block's hold constraints too kind.
+
 The hand-off constraints differ from the working ones in the repository in
 these ways:
 

@@ -51,7 +51,8 @@ for level in "$@"; do
 
     # Check every input before the first session
     for file in "$final/6_final.odb" "$final/6_final.spef" "$final/6_final.gds" "$func_sdc" "$shift_sdc" \
-            "$root/flow/$level/config.mk" "$writer" "$root/flow/scripts/write_views.tcl"; do
+            "$root/flow/$level/config.mk" "$writer" "$root/flow/scripts/write_views.tcl" \
+            "$root/flow/scripts/view_corrections.tcl"; do
         [ -s "$file" ] || fail "$level: $file is missing or empty"
     done
 

@@ -1,5 +1,7 @@
 # Hand-off views of a hardened block, one corner a session: with several corners loaded,
 # write_timing_model gives the fast view the slow clock-to-output, which hides hold at the top.
+# write_timing_model ignores the derates and the clock pin's slew, and gives each output the late
+# path only: view_corrections.tcl then mends the written view (see there).
 #
 # Environment: FIORD_VIEW_ODB (database), FIORD_VIEW_SPEF (parasitics, or empty before routing),
 # FIORD_VIEW_LIBS (Liberty of one corner; default the flow's SLOW_LIB_FILES or FAST_LIB_FILES), FIORD_VIEW_CORNER (slow or fast), FIORD_VIEW_SDC,
@@ -65,7 +67,10 @@ set_clock_latency -source 0 [all_clocks]
 
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name ${design}_${corner} [file join $::env(FIORD_VIEW_OUT) ${design}_${corner}.lib]
+set lib_file [file join $::env(FIORD_VIEW_OUT) ${design}_${corner}.lib]
+write_timing_model -library_name ${design}_${corner} $lib_file
+source [file join [file dirname [info script]] view_corrections.tcl]
+fiord_correct_view $lib_file $corner
 if { [info exists ::env(FIORD_VIEW_LEF)] && $::env(FIORD_VIEW_LEF) eq "1" } {
   write_abstract_lef -bloat_occupied_layers [file join $::env(FIORD_VIEW_OUT) ${design}.lef]
 }
