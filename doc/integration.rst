@@ -471,13 +471,21 @@ that the session measures port by port and transition by transition:
   40 ps at fast; T31's tree delivered at most 50 ps and 26 ps at the partition
   pins), since hold sees the late capture clock;
 - setup constraints: with the derates, the clock port at ideal slew;
-- clock-to-output arcs: set at each table's second load to the earliest path's
-  arrival without derate, and the rest of the table shifted with it.
+- clock-to-output arcs: shifted so that each table's value at 10 fF (the
+  functional constraints' output load) is the earliest path's arrival there
+  without derate. The load is set before the session's first timing update,
+  because OpenSTA kept an output's earlier arrival when its load was lowered
+  after one.
+
+The inputs' delays are set to count from the clock's edge at the port while the
+differences are measured, as the model's constraints do; the working
+constraints count them from a register's clock pin, whose arrival moves with
+the derates and the slew.
 
 Hold through a block's outputs is then read as flat timing reads it; setup
 through them is read kinder by the difference between the latest and the
-earliest path, which the session prints (up to 24.1 ps at fast on the
-partition's final database), and flat timing checks those paths in full. A
+earliest path, which the session prints (up to 22.4 ps at fast and 46.4 ps
+at slow on the partition's final database), and flat timing checks those paths in full. A
 top that delivers more than the slew budget at a block's clock pin reads that
 block's hold constraints too kind.
 

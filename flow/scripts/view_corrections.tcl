@@ -18,7 +18,34 @@
 #     the arc itself). Hold through the outputs is then read as flat timing reads it, and setup
 #     through them reads up to that difference kind; the figure is printed, and flat timing checks
 #     those paths.
-# The tables keep their load indices; each gets the difference measured at the SDC's output load.
+# The tables keep their load indices; each is shifted so that its value at the arc load (below,
+# linear between the two nearest indices) is the arrival measured there. The arc load is set on the
+# outputs before the session's first timing update (fiord_view_load), since OpenSTA kept an
+# output's earlier arrival when its load was lowered after one.
+
+# Output load at which the arcs are measured, in fF (the functional constraints' own load)
+set fiord_view_arc_load 10.0
+
+proc fiord_view_load {} {
+  set_load $::fiord_view_arc_load [all_outputs]
+}
+
+# A table's value at load, linear between the two nearest indices (or the first or last two)
+proc fiord_table_at { index values load } {
+  set n [llength $index]
+  if { $n < 2 || $n != [llength $values] } {
+    error "view corrections: a table with [llength $index] indices and [llength $values] values"
+  }
+  set i 1
+  while { $i < $n - 1 && [lindex $index $i] < $load } {
+    incr i
+  }
+  set x0 [lindex $index [expr { $i - 1 }]]
+  set x1 [lindex $index $i]
+  set y0 [lindex $values [expr { $i - 1 }]]
+  set y1 [lindex $values $i]
+  return [expr { $y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0) }]
+}
 
 # Clock slew budget at a block's clock pins, in ps, by corner: the most that the top's tree
 # may deliver there (T31 delivered at most 50 ps at slow and 26 ps at fast)
@@ -65,27 +92,43 @@ proc fiord_correct_view { lib_file corner } {
   }
 
   # Read the written view: the ports that it constrains, the outputs that it times, each
-  # constraint's value and each clock-to-output table's second load index and value there
+  # constraint's value and each clock-to-output table's value at the arc load
   set file [open $lib_file]
   set text [read $file]
   close $file
   set written {}
   set loads {}
+  set related {}
   set pin ""
   set type ""
   set table ""
+  set clock_pin ""
   foreach line [split $text "\n"] {
     if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
       set type ""
+    } elseif { [regexp {^\s*timing\(\) \{} $line] } {
+      set type ""
+      set clock_pin ""
+    } elseif { [regexp {^\s*related_pin : "([^"]+)";} $line -> clock_pin] } {
     } elseif { [regexp {timing_type : (\w+);} $line -> type] } {
+      if { $type in {hold_rising setup_rising} } {
+        if { [dict exists $related $pin] && [dict get $related $pin] ne $clock_pin } {
+          error "view corrections: $pin is constrained against [dict get $related $pin] and $clock_pin"
+        }
+        dict set related $pin $clock_pin
+      }
     } elseif { [regexp {^\s*(\w+)\((scalar|\w+)\) \{} $line -> table] } {
     } elseif { $type in {hold_rising setup_rising} && [regexp {^\s*values\("([^"]*)"\)} $line -> values] } {
       dict set written $pin $type $table [string trim $values]
     } elseif { $type eq "rising_edge" && $table in {cell_rise cell_fall} } {
       if { [regexp {^\s*index_1\("([^"]*)"\)} $line -> index] } {
-        dict set loads $pin $table [string trim [lindex [split $index ","] 1]]
+        dict set loads $pin $table [lmap value [split $index ","] { string trim $value }]
       } elseif { [regexp {^\s*values\("([^"]*)"\)} $line -> values] } {
-        dict set written $pin $type $table [string trim [lindex [split $values ","] 1]]
+        if { ![dict exists $loads $pin $table] } {
+          error "view corrections: $pin's $table has values before its index"
+        }
+        dict set written $pin $type $table [fiord_table_at [dict get $loads $pin $table] \
+          [lmap value [split $values ","] { string trim $value }] $::fiord_view_arc_load]
       }
     }
   }
@@ -106,9 +149,6 @@ proc fiord_correct_view { lib_file corner } {
           error "view corrections: $pin's clock-to-output arc has no $table table"
         }
       }
-      if { [dict get $loads $pin cell_rise] != [dict get $loads $pin cell_fall] } {
-        error "view corrections: $pin's cell_rise and cell_fall tables have other load indices"
-      }
       lappend timed $pin
     }
   }
@@ -117,9 +157,16 @@ proc fiord_correct_view { lib_file corner } {
   }
   set inputs [get_ports $constrained]
   set outputs [get_ports $timed]
-  # Each output loaded as its tables' second index, so that its arrival stands beside that entry
-  foreach pin $timed {
-    set_load [dict get $loads $pin cell_rise] [get_ports $pin]
+
+  # The inputs' delays count from the clock's edge at the port, as the view's constraints do: the
+  # constraints' own delays count from a register's clock pin, whose arrival moves with the derates
+  # and the clock slew, which would be counted into the differences
+  foreach pin $constrained {
+    set clock [get_clocks -quiet [dict get $related $pin]]
+    if { [llength $clock] != 1 } {
+      error "view corrections: $pin is constrained against [dict get $related $pin], which is no clock of this session"
+    }
+    set_input_delay 0 -clock $clock [get_ports $pin]
   }
 
   # As the view stands for them: derated, the clock port at its budget for hold and ideal for setup

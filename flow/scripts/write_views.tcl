@@ -59,6 +59,8 @@ close $file
 
 set ::clock_tree_built [expr { [llength [get_cells -quiet clkbuf_*]] > 0 }]
 source $view_sdc
+source [file join [file dirname [info script]] view_corrections.tcl]
+fiord_view_load
 if { $::clock_tree_built } {
   set_propagated_clock [all_clocks]
 }
@@ -69,7 +71,6 @@ report_worst_slack -max
 report_worst_slack -min
 set lib_file [file join $::env(FIORD_VIEW_OUT) ${design}_${corner}.lib]
 write_timing_model -library_name ${design}_${corner} $lib_file
-source [file join [file dirname [info script]] view_corrections.tcl]
 fiord_correct_view $lib_file $corner
 if { [info exists ::env(FIORD_VIEW_LEF)] && $::env(FIORD_VIEW_LEF) eq "1" } {
   write_abstract_lef -bloat_occupied_layers [file join $::env(FIORD_VIEW_OUT) ${design}.lef]
