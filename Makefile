@@ -201,6 +201,8 @@ check: $(CHECK_SUBNET_STAGE)
 	else \
 	  grep "flat: FAIL" $(BUILD)/flat_case.log; echo "check: hold case failed as it must"; \
 	fi
+	@echo "check: a corrected timing view must time the hold case's crossings no kinder than flat timing, and the uncorrected one kinder"
+	VIEW_TEST_OUT=$(BUILD)/tests/views tests/views/run.sh
 
 # Top floorplan through tap cells, with its picture, on the placed partition's views (for CI)
 floorplan-top: placed-views-subnet synth-top
