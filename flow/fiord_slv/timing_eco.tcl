@@ -72,6 +72,8 @@ proc fiord_load_slew { net } {
   }
   return $worst
 }
+# Buffers that the slew passes add are numbered across the passes
+set ::fiord_slew_index 0
 proc fiord_mend_slews { buffer } {
   set limit 320.0
   set goal [expr { 0.85 * $limit }]
@@ -84,7 +86,6 @@ proc fiord_mend_slews { buffer } {
   }
   set sized 0
   set buffered 0
-  set index 0
   dict for {net_name pins} $nets {
     set net [get_nets $net_name]
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
@@ -142,9 +143,18 @@ proc fiord_mend_slews { buffer } {
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]
       set cx [expr { $sx / [llength $pins] / $dbu }]
       set cy [expr { $sy / [llength $pins] / $dbu }]
+      # Loads far from their driver get the buffer halfway along the wire, since at their centre
+      # it would leave the long wire behind a weak driver (T32: one load 168 um from a BUFx2)
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok dx dy
+      set dx [expr { $dx / double($dbu) }]
+      set dy [expr { $dy / double($dbu) }]
+      if { abs($cx - $dx) + abs($cy - $dy) > 50.0 } {
+        set cx [expr { ($cx + $dx) / 2.0 }]
+        set cy [expr { ($cy + $dy) / 2.0 }]
+      }
       insert_buffer -buffer_cell $buffer -net $net -load_pins $load_pins -location [list $cx $cy] \
-        -buffer_name fiord_slew_buf$index -net_name fiord_slew_net$index
-      incr index
+        -buffer_name fiord_slew_buf$::fiord_slew_index -net_name fiord_slew_net$::fiord_slew_index
+      incr ::fiord_slew_index
       incr buffered
       puts "timing_eco: [llength $pins] loads of $net_name behind $buffer at ([format %.2f $cx], [format %.2f $cy])"
     }
@@ -269,6 +279,40 @@ foreach name $locked {
     $inst setPlacementStatus PLACED
   }
 }
+# Slew misses on the legalized placement, which the repairs' new nets can bring: in T32 a BUFx2 that
+# repair_design put on a 168 um wire in u_stream_in left 490 ps at the slow corner, after the slew
+# pass above had run. Up to three more rounds, each legalizing only what it adds or resizes.
+for { set round 1 } { $round <= 3 } { incr round } {
+  set misses [lindex [fiord_figures] 2]
+  if { $misses == 0 } {
+    break
+  }
+  puts "timing_eco: slew round $round: $misses misses on the legalized placement"
+  set masters {}
+  set relock {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend relock [$inst getName]
+    }
+  }
+  fiord_mend_slews BUFx6f_ASAP7_75t_L
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "LOCKED" && [dict exists $masters [$inst getName]]
+         && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName] } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach name $relock {
+    set inst [$block findInst $name]
+    if { $inst != "NULL" && [$inst getPlacementStatus] eq "LOCKED" } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
 # The figures after the repair, on the old nets' extraction and the new nets' estimate; the final
 # report's extraction and sign-off judge the routed result
 set after [fiord_figures]
