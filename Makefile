@@ -28,6 +28,7 @@ TOP_ORFS := $(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/fiord_
 SUBNET_RESULTS := $(ORFS_WORK)/results/asap7/fiord_subnet/$(VARIANT)
 SUBNET_REPORTS := $(ORFS_WORK)/reports/asap7/fiord_subnet/$(VARIANT)
 TOP_RESULTS := $(ORFS_WORK)/results/asap7/fiord_slv/$(VARIANT)
+TOP_REPORTS := $(ORFS_WORK)/reports/asap7/fiord_slv/$(VARIANT)
 SUBNET_OUT := $(BUILD)/fiord_subnet
 TOP_OUT := $(BUILD)/fiord_slv
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
@@ -230,13 +231,15 @@ route-top: place-top
 	$(call stage,route-top,$(TOP_ROUTE_INPUTS),\
 	  $(TOP_ORFS) clean_cts clean_route clean_finish && \
 	  $(TOP_ORFS) do-cts do-route do-finish do-gds && \
-	  mkdir -p $(TOP_OUT)/final && \
+	  mkdir -p $(TOP_OUT)/final $(TOP_OUT)/routed && \
 	  cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
-	    $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_OUT)/final/)
+	    $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_OUT)/final/ && \
+	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/6_final.spef $(TOP_REPORTS)/5_route_drc.rpt $(TOP_OUT)/routed/)
 
 # The scripted ECO on the top's routed database: the violations that the detailed route left are
 # routed again (flow/fiord_slv/route_eco.tcl), then fill, final report and GDS follow again. With a
-# clean route it keeps route-top's results.
+# clean route it keeps route-top's results. It starts from the routed database, extraction and router
+# report that route-top keeps in build/fiord_slv/routed, so that it runs again from the same state.
 TOP_ECO_INPUTS = $(TOP_ECO_SCRIPTS) $(BUILD)/stamps/route-top
 # The typical corner's Liberty for the clock-pin slew ECO: the restricted cells, the SRAM and the partition's view
 TOP_TT_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(CURDIR)/$(BUILD)/kit/asap7sc7p5t_,AO_$(vt)_TT_nldm_211120.lib.gz \
@@ -245,13 +248,16 @@ TOP_TT_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(CURDIR)/$(BUILD)/kit/asap7
               $(CURDIR)/$(SUBNET_OUT)/views/fiord_subnet_typical.lib
 eco-top: route-top
 	$(call stage,eco-top,$(TOP_ECO_INPUTS),\
+	  test -s $(TOP_OUT)/routed/5_2_route.odb -a -s $(TOP_OUT)/routed/6_final.spef -a -s $(TOP_OUT)/routed/5_route_drc.rpt && \
+	  cp $(TOP_OUT)/routed/5_2_route.odb $(TOP_RESULTS)/ && cp $(TOP_OUT)/routed/5_route_drc.rpt $(TOP_REPORTS)/ && \
+	  rm -f $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_REPORTS)/5_route_drc_drt.rpt && \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fiord_slv/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco && \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fiord_slv/timing_eco.tcl RUN_LOG_NAME_STEM=5_5_timing_eco \
-	    FIORD_ECO_SPEF=$(CURDIR)/$(TOP_OUT)/final/6_final.spef && \
+	    FIORD_ECO_SPEF=$(CURDIR)/$(TOP_OUT)/routed/6_final.spef && \
 	  cat $(TOP_RESULTS)/timing_eco.txt && \
 	  TYPICAL_LIB_FILES="$(TOP_TT_LIBS)" \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fiord_slv/clock_slew_eco.tcl RUN_LOG_NAME_STEM=5_6_clock_slew_eco \
-	    CORNERS=typical FIORD_ECO_SPEF=$(CURDIR)/$(TOP_OUT)/final/6_final.spef && \
+	    CORNERS=typical FIORD_ECO_SPEF=$(CURDIR)/$(TOP_OUT)/routed/6_final.spef && \
 	  cat $(TOP_RESULTS)/clock_slew_eco.txt && \
 	  if grep -q "^violations 0 before" $(TOP_RESULTS)/route_eco.txt && grep -q "^unchanged" $(TOP_RESULTS)/timing_eco.txt \
 	      && grep -q "^unchanged" $(TOP_RESULTS)/clock_slew_eco.txt; then \
