@@ -112,10 +112,9 @@ proc fiord_correct_view { lib_file corner } {
     } elseif { [regexp {^\s*related_pin : "([^"]+)";} $line -> clock_pin] } {
     } elseif { [regexp {timing_type : (\w+);} $line -> type] } {
       if { $type in {hold_rising setup_rising} } {
-        if { [dict exists $related $pin] && [dict get $related $pin] ne $clock_pin } {
-          error "view corrections: $pin is constrained against [dict get $related $pin] and $clock_pin"
+        if { ![dict exists $related $pin] || $clock_pin ni [dict get $related $pin] } {
+          dict lappend related $pin $clock_pin
         }
-        dict set related $pin $clock_pin
       }
     } elseif { [regexp {^\s*(\w+)\((scalar|\w+)\) \{} $line -> table] } {
     } elseif { $type in {hold_rising setup_rising} && [regexp {^\s*values\("([^"]*)"\)} $line -> values] } {
@@ -134,6 +133,19 @@ proc fiord_correct_view { lib_file corner } {
   }
   set constrained {}
   set timed {}
+  # A pin constrained against several clocks (the top's rst_n, on clk and pclk) has one group a
+  # clock, which a port's slack cannot tell apart: it is left as written, and named
+  set several {}
+  dict for {pin clocks} $related {
+    if { [llength $clocks] > 1 } {
+      lappend several $pin
+      dict unset written $pin hold_rising
+      dict unset written $pin setup_rising
+    }
+  }
+  if { [llength $several] > 0 } {
+    puts "views: note: [llength $several] inputs constrained against several clocks left as written: [join $several {, }]"
+  }
   dict for {pin types} $written {
     if { [dict exists $types hold_rising] } {
       foreach key {{hold_rising rise_constraint} {hold_rising fall_constraint} {setup_rising rise_constraint} {setup_rising fall_constraint}} {
@@ -182,34 +194,36 @@ proc fiord_correct_view { lib_file corner } {
   set setup_plain [fiord_port_values $inputs slack_max]
   set early_plain [fiord_output_arrivals $outputs min]
 
-  # A constraint as written is the underated one up to a constant of its check (the clock
-  # uncertainty), which must be the same at every port, or the view was not written as understood
+  # A constraint as written is the non-derated one up to a constant of its check and clock (the
+  # clock's period and uncertainty), which must be the same at every port on that clock, or the
+  # view was not written as understood
   set add {}
   set worst {hold 0 setup 0 arc 0}
   foreach type {hold_rising setup_rising} check {hold setup} {
     set constants {}
-    set listed {}
     foreach pin $constrained {
+      set clock [dict get $related $pin]
       foreach rf {rise fall} {
         set plain [dict get [set ${check}_plain] $pin $rf]
         set derated [dict get [set ${check}_derated] $pin $rf]
-        set constant [expr { [dict get $written $pin $type ${rf}_constraint] + $plain }]
-        lappend constants $constant
-        lappend listed [list $constant "$pin $rf"]
+        dict lappend constants $clock [list [expr { [dict get $written $pin $type ${rf}_constraint] + $plain }] "$pin $rf"]
         set offset [expr { $plain - $derated }]
         dict set add $pin $type ${rf}_constraint $offset
         dict set worst $check [expr { max([dict get $worst $check], $offset) }]
       }
     }
-    set spread [expr { [tcl::mathfunc::max {*}$constants] - [tcl::mathfunc::min {*}$constants] }]
-    if { $spread > 0.5 } {
+    dict for {clock listed} $constants {
       set listed [lsort -real -index 0 $listed]
-      puts "view corrections: $check constants, lowest [lrange $listed 0 4], highest [lrange $listed end-4 end]"
-      error [format "view corrections: the written %s constraints differ from the session's underated slack by %.2f to %.2f ps" \
-               $check [tcl::mathfunc::min {*}$constants] [tcl::mathfunc::max {*}$constants]]
+      set low [lindex $listed 0 0]
+      set high [lindex $listed end 0]
+      if { $high - $low > 0.5 } {
+        puts "view corrections: $check constants on $clock, lowest [lrange $listed 0 4], highest [lrange $listed end-4 end]"
+        error [format "view corrections: the written %s constraints on %s differ from the session's non-derated slack by %.2f to %.2f ps" \
+                 $check $clock $low $high]
+      }
     }
   }
-  # An arc is set to the earliest underated arrival at its load; the top derates it
+  # An arc is set to the earliest non-derated arrival at its load; the top derates it
   foreach pin $timed {
     foreach rf {rise fall} {
       set offset [expr { [dict get $early_plain $pin $rf] - [dict get $written $pin rising_edge cell_$rf] }]
