@@ -477,6 +477,10 @@ that the session measures port by port and transition by transition:
   because OpenSTA kept an output's earlier arrival when its load was lowered
   after one.
 
+An input constrained against more than one clock (the top's ``rst_n`` and
+``scan_en``, on ``clk`` and ``pclk``) is left as written, and the session names
+it, because a port's slack does not tell its clocks apart.
+
 The inputs' delays are set to count from the clock's edge at the port while the
 differences are measured, as the model's constraints do; the working
 constraints count them from a register's clock pin, whose arrival moves with

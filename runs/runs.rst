@@ -519,6 +519,30 @@ routing.
      - 0 and 0; lvs passed
      - 86,200 placed
      - 11,039.3 (sign-off)
+   * - T32
+     - 9f6bc92
+     - ``fiord_slv``
+     - 1
+     - to GDS under ``make`` on the corrected partition views (placement, route, ECO); whole sign-off run: failed electrical only (4 pins over the slew limit, 490.1 ps at SS on a 168 µm wire behind a BUFx2 that the ECO added)
+     - +18.6 (sign-off, SS)
+     - 0
+     - +5.9 ps (sign-off, FF)
+     - 0
+     - 0 and 0; lvs passed
+     - not read
+     - 11,070.6 (sign-off)
+   * - T32b
+     - f72fbd3
+     - ``fiord_slv``
+     - 1
+     - a second round of ``eco-top`` on T32's ECO'd database, slew mended again on the legalized placement; whole sign-off run: **SIGNOFF PASS**, 29 checks; flat timing passed in both modes at both corners
+     - +18.7 (sign-off, SS)
+     - 0
+     - +5.4 ps (sign-off, FF)
+     - 0
+     - 0 and 0; lvs passed
+     - 86,637 placed
+     - 11,071.1 (sign-off)
    * - T22 [#hand]_
      - a4b681b (working tree)
      - ``fiord_slv``
@@ -555,4 +579,4 @@ routing.
 Records: ``first-synthesis.rst`` (P1, P2, T1 and the lane count),
 ``partition-placement.rst`` (P3 and P4), ``shorter-step.rst`` (P5 and T3),
 ``top-floorplan.rst`` (the top's floorplan on T3, through tap cells) and
-``partition-route.rst`` (P6 to P10) and ``top-route.rst`` (T6 to T31).
+``partition-route.rst`` (P6 to P10) and ``top-route.rst`` (T6 to T32b).

@@ -24,7 +24,7 @@ and hold buffers orange, u_regfile purple, u_distributor red, u_stream_out teal,
 u_collector brown, u_cross_apb pink, u_cross_core light green, u_stream_in dark blue),
 ports black and scan ports red; `runs/fiord_slv-t31.legend.txt` lists the colours.
 
-**State.** Both levels have passed their whole `signoff run`, each on a layout built under `make`, and neither from one clean `make signoff` yet. The partition: P10d gives SIGNOFF PASS (28 checks) at commit 67c5881 on P10's layout, built under `make` from an empty build folder at 3ed53fa, with the bench of fabb71a; P9 (5d81104) and P10c (603c2ed) passed before on the earlier bench. The top: T31 (`make place-top` at d38b2ad, then `make route-top eco-top` at 3915d60, 11 threads) gives SIGNOFF PASS with 29 checks (setup +14.0 ps at SS, hold +0.3 ps at FF, static drop 1.28% against 1.5%, drc 0, clock-pin slew 46.45 ps at TT). It carries the fixes of T28's misses (M9 drawn as two 2.0 µm straps a net for the DRC deck's M9.W.5, and the clock-pin slew pass), the mend of T29's global-route overflow (the scan ports of the partition pins that face the keep-out now stand on the west edge above it, and the pocket beside the keep-out has no rows), partitions clocked later where every tree net within reach was early, and a setup repair in the timing ECO (T30's routed top missed setup by 44.3 ps on a Schur path between the register tree and the sequencer's gated clock). Own checks on T31 passed: four-state gate simulation, cell-list audit (0 banned, SLVT 1.35%), floorplan (channels at most 11.93 µm), bump feed points, the scan flush through all 360 chains of both final netlists, and the hand-off views. Flat timing is the one open miss: in mode func, setup and hold inside the partitions and in the top are met at both corners, and crossing paths miss hold, at slow one by 11.6 ps (u_subnet_3's up_data[35] into its port register in g_port[3], clocked 67 ps after the registers' mean) and at fast 81, by 13.2 ps at worst (scan inputs into the partitions' first scan flops, which are clocked 55 ps after the mean there). The views pass them, because a view gives one arc for early and late timing alike, so their mend has to read flat timing (a hold ECO on the routed top fed by a flat run), and is not written yet. Records: runs/top-route.rst (T28 to T31).
+**State.** Both levels have passed their whole `signoff run`, each on a layout built under `make`, and neither from one clean `make signoff` yet. The partition: P10d gives SIGNOFF PASS (28 checks) at commit 67c5881 on P10's layout, built under `make` from an empty build folder at 3ed53fa, with the bench of fabb71a. The top: T32b gives SIGNOFF PASS with 29 checks (setup +18.7 ps at SS, hold +5.4 ps at FF and +18.5 ps at SS, static drop 1.28% against 1.5%, drc 0, clock-pin slew 48.24 ps at TT), and flat timing across both levels passes in both modes at both corners (crossing hold +20.3 ps at slow and +12.6 ps at fast). T32 rebuilt the top under `make` (`views-subnet place-top route-top eco-top`, 11 threads, at 9f6bc92) on partition views that are corrected where OpenROAD's model writer leaves out the derates, the clock pin's slew and the earliest clock-to-output path (b7a3bdd, 9f6bc92): T31's views had passed crossing paths that flat timing failed by up to 13.2 ps, and the corrected views read them 3 to 5 ps harder than flat timing, so the flow's hold repair mends them. T32's sign-off failed only the electrical check (a slew miss that the ECO's own repair left), and T32b is a second round of the ECO stage at f72fbd3, which mends slew again on the legalized placement. Own checks on T32b passed: flat timing, four-state gate simulation, cell-list audit (0 banned, SLVT 1.40%), floorplan (channels at most 11.93 µm), bump feed points, the scan flush through all 360 chains of both final netlists, and the hand-off views. T32b's ECO round ran on T32's ECO'd database, as the stage then did; since cb5ee91 it starts from the routed database that `route-top` keeps. Records: runs/top-route.rst (T28 to T32b).
 
 **RTL freeze.** The RTL is frozen at commit c2fb75b. Its logic is that of 5c40f5b with
 the Schur unit's reciprocal split into seven cycles, because the top's worst placed
@@ -48,19 +48,19 @@ runs/signoff.csv the figures that `signoff run --record` wrote.
 | Partition static IR drop | 1.0% | 0.26% | P9 sign-off, 5d81104 | met |
 | Partition DRC, router markers | 0 | 0 and 0 | P9 sign-off, 5d81104 | met |
 | Partition power (workload, TT) | reported | 26.02 mW over the workload's steps (P10d; P9 gave 20.81 mW, 8.56 mW of it in the SRAMs, over its whole run) | P10d sign-off, 67c5881 | |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (frozen, antenna, rebuilt, faults and record not applicable); T28 failed drc (M9.W.5) and clocks (60.99 ps at TT), both fixed in 6b25b05 | T31, 3915d60 | met, not yet from a clean `make signoff` |
-| Top size | 160,000 cells | 83,437 cells after synthesis, 75,489 logic cells; 86,200 placed, partitions apart | T31 sign-off, 3915d60 | met |
-| Top setup and hold | slack ≥ 0 | setup +14.0 ps (SS, func), hold +0.3 ps (FF; +20.1 ps at SS), every mode and corner met, after the timing ECO (62 cells resized for setup) | T31 sign-off, 3915d60 | met |
-| Top static IR drop | 1.5% | 1.28% (the partitions drawn at their own runs' 26.02 mW each; T28, with an 8 µm M9 strap that the DRC deck forbids, 0.86% VDD and 1.07% VSS) | T31 sign-off, 3915d60 | met |
-| Top power (workload, TT) | reported | 225.61 mW over the workload's steps, 208.1 mW of it the eight partitions at their own run's 26.02 mW | T31 sign-off, 3915d60 | |
-| Top outline | die at most 231,500 µm², aspect at most 1.2 | die 501.12 × 461.43 µm (231,232 µm²), aspect 1.09; the core the die but for two rows (0.54 µm) on the south and north edges | T31 sign-off, 3915d60 | met |
-| Channels between partitions | at most 12 µm | widest 11.93 µm (set at 11.9 µm since 894bd2b; T26's four of 12.01 to 12.02 µm) | floorplan check on T31 | met |
-| Banned masters | 0 | 0 in both levels' synthesized and final netlists and routed databases | own checks on P10 and T31 | met |
-| SLVT share | at most 28% | partition 2.66%, top 1.35% of the routed databases' instances | own checks on P10 and T31 | met |
-| Scan chains | at most 250 flops, flushed | partition: 40 chains of 206 to 207 flops, flush passed on the final netlist; top: 360 chains of 92 to 229 flops (320 through the partitions), flush passed on both final netlists (75,117 flops, 0 failing chains) | own checks on P10; T31 (3915d60) | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (frozen, antenna, rebuilt, faults and record not applicable); T32 failed electrical (one slew miss left by the ECO), mended in f72fbd3; T31 passed before on the uncorrected views | T32b, f72fbd3 | met, not yet from a clean `make signoff` |
+| Top size | 160,000 cells | 83,437 cells after synthesis, 75,489 logic cells; 86,637 placed, partitions apart | T32b sign-off, f72fbd3 | met |
+| Top setup and hold | slack ≥ 0 | setup +18.7 ps (SS, func), hold +5.4 ps (FF; +18.5 ps at SS), every mode and corner met, on the corrected partition views | T32b sign-off, f72fbd3 | met |
+| Top static IR drop | 1.5% | 1.28% (the partitions drawn at their own runs' 26.02 mW each) | T32b sign-off, f72fbd3 | met |
+| Top power (workload, TT) | reported | 225.61 mW over the workload's steps, 208.1 mW of it the eight partitions at their own run's 26.02 mW | T32b sign-off, f72fbd3 | |
+| Top outline | die at most 231,500 µm², aspect at most 1.2 | die 501.12 × 461.43 µm (231,232 µm²), aspect 1.09; the core the die but for two rows (0.54 µm) on the south and north edges | T32b sign-off, f72fbd3 | met |
+| Channels between partitions | at most 12 µm | widest 11.93 µm (set at 11.9 µm since 894bd2b; T26's four of 12.01 to 12.02 µm) | floorplan check on T32b | met |
+| Banned masters | 0 | 0 in both levels' synthesized and final netlists and routed databases | own checks on P10 and T32b | met |
+| SLVT share | at most 28% | partition 2.66%, top 1.40% of the routed databases' instances | own checks on P10 and T32b | met |
+| Scan chains | at most 250 flops, flushed | partition: 40 chains of 206 to 207 flops, flush passed on the final netlist; top: 360 chains of 92 to 229 flops (320 through the partitions), flush passed on both final netlists (0 failing chains) | own checks on P10; T32b (f72fbd3), before it T31 | met |
 | Lines and branches covered | 90% | partition 99.93% and 99.64%; top 99.80% and 99.38% | P10d (67c5881) and T31 (3915d60) sign-off runs | met |
 | Mutants caught | 26 of 30, 14 of 20 | partition 30 of 30 and 19 of 20; top 30 of 30 and 19 of 20 | P10d (67c5881) and T31 (3915d60) sign-off runs | met |
-| Flat timing, both levels | slack ≥ 0 | func: setup met (+14.0 ps slow, +270.2 ps fast); hold met inside the partitions (+35.8, +9.3 ps) and in the top (+22.3, +11.9 ps); crossings miss hold, one path −11.6 ps at slow (u_subnet_3 up_data[35] into its port register) and 81 endpoints at fast, −13.2 ps at worst (scan inputs into partitions' first scan flops), the same in mode shift | T31, 3915d60 | open |
+| Flat timing, both levels | slack ≥ 0 | met in func and shift at slow and fast: setup +18.7 ps (slow), hold inside the partitions +35.8 / +9.4 ps, across the boundary +20.3 / +12.6 ps, in the top +18.5 / +10.8 ps (slow / fast); T31 missed crossing hold (−11.6 ps at slow, 81 endpoints to −13.2 ps at fast) on the uncorrected views | T32b, f72fbd3 | met, not yet from a clean `make signoff` |
 
 `LANES` (FMA lanes per partition) is 1. The first synthesis on the restricted view gave
 97,353 partition cells with two lanes and 79,448 with one, and one lane is the nearer to
@@ -93,7 +93,7 @@ database with such faults must fail that check. The top is synthesized on views 
 global placement and gets `signoff run --early` on them. The cell-list audit and the
 floorplan and scan check then read the global placement, and the latter is also shown to
 fail on a bad settings file. A broken scan netlist must fail the scan flush, and a hold
-miss across the partition boundary must fail flat timing. The two function-check runs and
+miss across the partition boundary must fail flat timing. A partition view written and corrected as the flow does must time the same case's crossings no kinder than flat timing, and the uncorrected view must be kinder (`tests/views/run.sh`). The two function-check runs and
 the partition's flow run side by side (`make -j 3`, output grouped by target), with
 `CI_JOBS` (default 5) cores for each function run and `CI_THREADS` (default 4) for the
 flow, and the early runs write to folders of their own. From a fresh clone of
@@ -138,7 +138,7 @@ detailed route 47.0 minutes (clean after seven passes, peak 27.9 GB), final repo
 3,641 s of it. T30 and T31 (11 threads, the machine shared with scan and flat-timing trials):
 floorplan and placement 1,021 s; `route-top` 3,986 s and 3,743 s (detailed route 36.4 and
 34.9 minutes, peak 26.5 GB); T31's `eco-top` with the setup repair 1,953 s, `make layout-top`
-362 s, and the top's whole `signoff run` 52 minutes on 10 cores, drc 3,147 s of it.
+362 s, and the top's whole `signoff run` 52 minutes on 10 cores, drc 3,147 s of it. T32 (11 threads): partition views 155 s, floorplan and placement 1,091 s, `route-top` 4,270 s (detailed route 43.2 minutes, peak 27.1 GB), `eco-top` 2,090 s; T32b's `eco-top` 2,833 s; `make layout-top` 397 s; the top's whole `signoff run` 54 minutes on 10 cores (drc 3,209 s), beside flat timing on one job (2,311 s for both modes and corners, 12.5 to 13.1 GB a run).
 
 | Target | Does |
 |---|---|
@@ -198,11 +198,13 @@ for what it does not judge:
 
 ## Open items
 
-`signoff/pending` is empty: no target is held open as missed after three attempts. For the
-top (runs/top-route.rst, T31): flat timing's crossing hold misses (−11.6 ps at slow on
-u_subnet_3's up_data[35] into its port register; 81 scan inputs into the partitions at fast,
-−13.2 ps at worst, the same in mode shift), which the views cannot show; and one `make
-signoff` from an empty build folder, timed, and release 1.0. The partition's signed-off
+`signoff/pending` is empty: no target is held open as missed after three attempts. Open:
+one `make signoff` from an empty build folder, timed, and release 1.0. T32b's figures come
+from stages that ran at different commits (the partition's at 3ed53fa to 67c5881 with
+stage stamps written by hand after b7a3bdd, the top's at 9f6bc92 and f72fbd3), and its ECO
+ran twice, so they are not yet those of one clean run. The partition's views are corrected
+against a clock-slew budget at its clock pin (60 ps at slow, 40 ps at fast); the top's
+tree keeps it on T32b, but no check of the top compares the two. The partition's signed-off
 IR figure counts each SRAM at its Liberty view's power (4.28 mW each in P9), more than the 2 mW an
 SRAM that the plan counts for the budget; its 0.26% is within the 1.0% share.
 
