@@ -15,14 +15,14 @@ The picture is the routed partition of run P8 (one lane): cells coloured by unit
 grey, the two SRAMs at the north-east corner with eight free rows between them and their
 pin edges facing the logic. P9's layout has the same floorplan.
 
-![Routed top, T31](runs/fiord_slv-t31.png)
+![Routed top, T32b](runs/fiord_slv-t32b.png)
 
-The routed top of run T31 after its timing ECO (`flow/scripts/layout_raster.tcl` on the
-final database of commit 3915d60): the eight partitions dark grey, the top's cells coloured
+The routed top of run T32b after its timing ECO rounds (`flow/scripts/layout_raster.tcl` on the
+final database of commit f72fbd3): the eight partitions dark grey, the top's cells coloured
 by unit (u_schur blue, the stream ports' g_port green, cells at the top level such as tree
 and hold buffers orange, u_regfile purple, u_distributor red, u_stream_out teal,
 u_collector brown, u_cross_apb pink, u_cross_core light green, u_stream_in dark blue),
-ports black and scan ports red; `runs/fiord_slv-t31.legend.txt` lists the colours.
+ports black and scan ports red; `runs/fiord_slv-t32b.legend.txt` lists the colours.
 
 **State.** Both levels have passed their whole `signoff run`, each on a layout built under `make`, and neither from one clean `make signoff` yet. The partition: P10d gives SIGNOFF PASS (28 checks) at commit 67c5881 on P10's layout, built under `make` from an empty build folder at 3ed53fa, with the bench of fabb71a. The top: T32b gives SIGNOFF PASS with 29 checks (setup +18.7 ps at SS, hold +5.4 ps at FF and +18.5 ps at SS, static drop 1.28% against 1.5%, drc 0, clock-pin slew 48.24 ps at TT), and flat timing across both levels passes in both modes at both corners (crossing hold +20.3 ps at slow and +12.6 ps at fast). T32 rebuilt the top under `make` (`views-subnet place-top route-top eco-top`, 11 threads, at 9f6bc92) on partition views that are corrected where OpenROAD's model writer leaves out the derates, the clock pin's slew and the earliest clock-to-output path (b7a3bdd, 9f6bc92): T31's views had passed crossing paths that flat timing failed by up to 13.2 ps, and the corrected views read them 3 to 5 ps harder than flat timing, so the flow's hold repair mends them. T32's sign-off failed only the electrical check (a slew miss that the ECO's own repair left), and T32b is a second round of the ECO stage at f72fbd3, which mends slew again on the legalized placement. Own checks on T32b passed: flat timing, four-state gate simulation, cell-list audit (0 banned, SLVT 1.40%), floorplan (channels at most 11.93 µm), bump feed points, the scan flush through all 360 chains of both final netlists, and the hand-off views. T32b's ECO round ran on T32's ECO'd database, as the stage then did; since cb5ee91 it starts from the routed database that `route-top` keeps. Records: runs/top-route.rst (T28 to T32b).
 
