@@ -155,8 +155,11 @@ views-subnet: eco-subnet
 	  $(call views,$(SUBNET_OUT)/final/6_final.odb,$(SUBNET_OUT)/final/6_final.spef,$(SUBNET_OUT)/views))
 
 # Top synthesis, with the partition as a black box. Yosys-slang gives the black box the partition's
-# genvar as a parameter, which no netlist reader accepts, so the copy drops it.
-synth-top: kit
+# genvar as a parameter, which no netlist reader accepts, so the copy drops it. The flow reads the
+# black box's ports from the partition's Liberty view, so synthesis waits for the placed partition's
+# views (the routed one's where they exist); CI names its own views and empties SYNTH_TOP_VIEWS.
+SYNTH_TOP_VIEWS ?= placed-views-subnet
+synth-top: kit $(SYNTH_TOP_VIEWS)
 	$(call stage,synth-top,$(TOP_SYNTH_INPUTS),\
 	  $(TOP_ORFS) clean_synth && \
 	  $(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v && \
@@ -315,7 +318,7 @@ ci-function-subnet:
 
 ci-flow:
 	$(MAKE) --no-print-directory ci-place-subnet THREADS=$(CI_THREADS)
-	$(MAKE) --no-print-directory synth-top THREADS=$(CI_THREADS) FIORD_SUBNET_VIEWS=$(CURDIR)/$(CI_OUT)/views
+	$(MAKE) --no-print-directory synth-top THREADS=$(CI_THREADS) FIORD_SUBNET_VIEWS=$(CURDIR)/$(CI_OUT)/views SYNTH_TOP_VIEWS=
 
 ci:
 	@start=$$(date +%s); \
@@ -340,7 +343,7 @@ ci:
 	echo "ci: bad macro and supply case failed as it must"
 	signoff run signoff/fiord_slv.toml --early $(TOP_OUT)/synth/1_synth.v -D subnet_views=ci/views -j $(SIGNOFF_JOBS) \
 	  --out $(CI_EARLY)/fiord_slv
-	$(MAKE) --no-print-directory audit check CHECK_SUBNET_STAGE= CHECK_SUBNET_ODB=$(CI_OUT)/global_placed.odb
+	$(MAKE) --no-print-directory audit check CHECK_SUBNET_STAGE= SYNTH_TOP_VIEWS= CHECK_SUBNET_ODB=$(CI_OUT)/global_placed.odb
 
 # Full sign-off: both levels to GDS, the sign-off command on each level, the project's own checks and
 # the hand-off views. The partition's sign-off and own checks run beside the top's flow; every step
