@@ -354,7 +354,7 @@ TOP_SIGNOFF := $(BUILD)/signoff/fiord_slv
 SUBNET_SIGNOFF_JOBS ?= 4
 VERDICTS := $(BUILD)/verdicts
 SIGNOFF_ITEMS := signoff-subnet xsim-rtl scan-subnet audit-subnet floorplan-subnet handoff-subnet \
-                 signoff-top flat-timing xsim-gate scan-top audit-top floorplan-top bump-sources handoff-top
+                 signoff-top flat-timing xsim-gate scan-top audit-top floorplan-top bump-sources clock-pin-slew handoff-top
 HANDOFF_THREADS ?= 2
 SIGNOFF_MAKE_JOBS ?= 4
 
@@ -369,7 +369,7 @@ define verdict
 endef
 
 .PHONY: signoff-subnet own-checks-subnet signoff-top own-checks-top handoff-subnet handoff-top handoff layout-top \
-        flat-timing xsim-gate scan-top audit-top check-floorplan-top bump-sources
+        flat-timing xsim-gate scan-top audit-top check-floorplan-top bump-sources clock-pin-slew
 signoff-subnet: views-subnet
 	$(call verdict,signoff-subnet,signoff run signoff/fiord_subnet.toml -j $(SUBNET_SIGNOFF_JOBS))
 
@@ -423,7 +423,20 @@ bump-sources: eco-top
 	    $(OPENROAD) scripts/power_sources.tcl && \
 	  cmp $(BUILD)/fiord_slv.power.toml signoff/fiord_slv.power.toml)
 
-own-checks-top: flat-timing xsim-gate scan-top audit-top check-floorplan-top bump-sources
+# Clock slew at the partitions' clock pins against the budget that their timing views are corrected
+# for, at slow, typical and fast; then a budget below the delivered slew, which must fail
+clock-pin-slew: layout-top
+	$(call verdict,clock-pin-slew,\
+	  scripts/clock_pin_slew.sh --top $(TOP_LAYOUT) --views $(SUBNET_OUT)/views --out $(BUILD)/clock_pin_slew && \
+	  if scripts/clock_pin_slew.sh --top $(TOP_LAYOUT) --views $(SUBNET_OUT)/views --corners slow \
+	      --budgets tests/cases/clock_slew_budget_low.tcl --out $(BUILD)/clock_pin_slew_case \
+	      > $(BUILD)/clock_pin_slew_case.log 2>&1; then \
+	    echo "clock-pin-slew: the low budget case passed so the check cannot fail"; false; \
+	  else \
+	    grep "^clock-pin slew: FAIL slow" $(BUILD)/clock_pin_slew_case.log && echo "clock-pin-slew: low budget case failed as it must"; \
+	  fi)
+
+own-checks-top: flat-timing xsim-gate scan-top audit-top check-floorplan-top bump-sources clock-pin-slew
 
 # The project's own checks alone, on the sign-off runs already made
 own-checks: own-checks-subnet own-checks-top
