@@ -491,7 +491,12 @@ through them is read kinder by the difference between the latest and the
 earliest path, which the session prints (up to 22.4 ps at fast and 46.4 ps
 at slow on the partition's final database), and flat timing checks those paths in full. A
 top that delivers more than the slew budget at a block's clock pin reads that
-block's hold constraints too kind.
+block's hold constraints too kind. The own check ``make clock-pin-slew``
+(``scripts/clock_pin_slew.sh``) reads the routed top's slew at the eight
+partitions' clock pins at each corner against the budget; on T32b's layout it
+read at most 48.36 ps at slow, 33.21 ps at typical and 25.46 ps at fast. A chip
+that places the partition under its own tree must keep the budget too, or write
+the views again with a budget that its tree meets.
 
 The hand-off constraints differ from the working ones in the repository in
 these ways:

@@ -107,7 +107,9 @@ machine. Before this change the function runs went one after the other, and `mak
 took 51 minutes (a204a82, `THREADS=3 SIGNOFF_JOBS=3`, machine shared).
 
 `make signoff` rebuilds both levels to GDS (the stages below, each redone only when the
-content of its inputs changes), and runs, with `make -k -j 4` (`SIGNOFF_MAKE_JOBS`), the
+content of its inputs changes; the top's synthesis waits for the placed partition's views,
+whose Liberty gives it the partition's ports, since d0d1929: before it, from an empty build
+folder, the top's synthesis stopped for want of that view), and runs, with `make -k -j 4` (`SIGNOFF_MAKE_JOBS`), the
 partition's `signoff run` (`SUBNET_SIGNOFF_JOBS`, default 4 cores) and own checks and its
 hand-off views beside the top's flow, then the top's `signoff run` (`SIGNOFF_JOBS`), the
 top's own checks and its hand-off views side by side. The top's own checks read the netlist
@@ -179,7 +181,13 @@ for what it does not judge:
 - the floorplan check (`scripts/check_floorplan.tcl`) on both routed databases:
   utilization, channel widths, keep-out, pin edges, aspect ratio and scan chains;
 - the bump feed points, regenerated from the routed top and compared with
-  `signoff/fiord_slv.power.toml`.
+  `signoff/fiord_slv.power.toml`;
+- the clock slew at the partitions' clock pins of the routed top
+  (`scripts/clock_pin_slew.sh`, `make clock-pin-slew`), at the slow, typical and fast corners
+  in OpenSTA with the top's extraction, against the budget that the partition's timing views
+  are corrected for (60, 50 and 40 ps, `flow/scripts/view_corrections.tcl`); a budget below the
+  delivered slew (`tests/cases/clock_slew_budget_low.tcl`) must fail it. On T32b's layout it
+  read at most 48.36, 33.21 and 25.46 ps (8628eee, 102 s with the failing case).
 
 ## Layout of the repository
 
@@ -203,8 +211,9 @@ one `make signoff` from an empty build folder, timed, and release 1.0. T32b's fi
 from stages that ran at different commits (the partition's at 3ed53fa to 67c5881 with
 stage stamps written by hand after b7a3bdd, the top's at 9f6bc92 and f72fbd3), and its ECO
 ran twice, so they are not yet those of one clean run. The partition's views are corrected
-against a clock-slew budget at its clock pin (60 ps at slow, 40 ps at fast); the top's
-tree keeps it on T32b, but no check of the top compares the two. The partition's signed-off
+against a clock-slew budget at its clock pin (60 ps at slow, 50 at typical, 40 at fast); since
+8628eee the own check `clock-pin-slew` compares the routed top's slew there with it (T32b: at
+most 48.36, 33.21 and 25.46 ps). The partition's signed-off
 IR figure counts each SRAM at its Liberty view's power (4.28 mW each in P9), more than the 2 mW an
 SRAM that the plan counts for the budget; its 0.26% is within the 1.0% share.
 
