@@ -242,7 +242,8 @@ route-top: place-top
 # The scripted ECO on the top's routed database: the violations that the detailed route left are
 # routed again (flow/fiord_slv/route_eco.tcl), then fill, final report and GDS follow again. With a
 # clean route it keeps route-top's results. It starts from the routed database, extraction and router
-# report that route-top keeps in build/fiord_slv/routed, so that it runs again from the same state.
+# report that route-top keeps in build/fiord_slv/routed, so that it runs again from the same state
+# (the router's report is there but empty after a clean route).
 TOP_ECO_INPUTS = $(TOP_ECO_SCRIPTS) $(BUILD)/stamps/route-top
 # The typical corner's Liberty for the clock-pin slew ECO: the restricted cells, the SRAM and the partition's view
 TOP_TT_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(CURDIR)/$(BUILD)/kit/asap7sc7p5t_,AO_$(vt)_TT_nldm_211120.lib.gz \
@@ -251,7 +252,7 @@ TOP_TT_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(CURDIR)/$(BUILD)/kit/asap7
               $(CURDIR)/$(SUBNET_OUT)/views/fiord_subnet_typical.lib
 eco-top: route-top
 	$(call stage,eco-top,$(TOP_ECO_INPUTS),\
-	  test -s $(TOP_OUT)/routed/5_2_route.odb -a -s $(TOP_OUT)/routed/6_final.spef -a -s $(TOP_OUT)/routed/5_route_drc.rpt && \
+	  test -s $(TOP_OUT)/routed/5_2_route.odb -a -s $(TOP_OUT)/routed/6_final.spef -a -f $(TOP_OUT)/routed/5_route_drc.rpt && \
 	  cp $(TOP_OUT)/routed/5_2_route.odb $(TOP_RESULTS)/ && cp $(TOP_OUT)/routed/5_route_drc.rpt $(TOP_REPORTS)/ && \
 	  rm -f $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_REPORTS)/5_route_drc_drt.rpt && \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fiord_slv/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco && \
