@@ -72,6 +72,10 @@ proc fiord_load_slew { net } {
   }
   return $worst
 }
+# A pin by its full name, its brackets escaped so that they never read as a pattern
+proc fiord_pin { name } {
+  return [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+}
 # Buffers that the slew passes add are numbered across the passes
 set ::fiord_slew_index 0
 proc fiord_mend_slews { buffer } {
@@ -79,7 +83,11 @@ proc fiord_mend_slews { buffer } {
   set goal [expr { 0.85 * $limit }]
   set nets {}
   foreach name [fiord_slew_pins] {
-    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    set pin [fiord_pin $name]
+    if { $pin == "" } {
+      error "timing_eco: slew miss on $name, which names no pin"
+    }
+    set net [get_nets -quiet -of_objects $pin]
     if { $net != "" } {
       dict lappend nets [get_full_name $net] $name
     }
@@ -127,13 +135,27 @@ proc fiord_mend_slews { buffer } {
       if { $best ne "" } {
         incr sized
         puts "timing_eco: [get_full_name $inst] [get_name $cell] -> [get_name $best], loads' slew [format %.1f [fiord_load_slew $net]] ps"
+      } else {
+        # No larger cell of the same function that the flow may use (the scan flops are all on the
+        # don't-use list): every load goes behind a buffer beside the driver, which then drives only
+        # that buffer's input. The clean run after 3b4a068 left an SDFHx1 at 323.4 ps at the slow
+        # corner behind a wire buffer that repair_design had put on its net.
+        set load_pins [get_pins -quiet -of_objects $net -filter "direction==input"]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok dx dy
+        insert_buffer -buffer_cell $buffer -net $net -load_pins $load_pins \
+          -location [list [expr { $dx / double($dbu) }] [expr { $dy / double($dbu) }]] \
+          -buffer_name fiord_slew_buf$::fiord_slew_index -net_name fiord_slew_net$::fiord_slew_index
+        incr ::fiord_slew_index
+        incr buffered
+        puts "timing_eco: [get_full_name $inst] ([get_name $cell]) has no larger cell that the flow may use; its [llength $load_pins] loads behind $buffer beside it"
       }
     } else {
       set sx 0.0
       set sy 0.0
       set load_pins {}
       foreach name $pins {
-        set pin [get_pins $name]
+        set pin [fiord_pin $name]
         set iterm [sta::sta_to_db_pin $pin]
         lassign [$iterm getAvgXY] ok x y
         set sx [expr { $sx + $x }]
