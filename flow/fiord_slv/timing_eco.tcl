@@ -78,9 +78,8 @@ proc fiord_pin { name } {
 }
 # Buffers that the slew passes add are numbered across the passes
 set ::fiord_slew_index 0
-proc fiord_mend_slews { buffer } {
-  set limit 320.0
-  set goal [expr { 0.85 * $limit }]
+# With only, a dict whose keys are net names: misses on other nets are left
+proc fiord_slew_nets { {only ""} } {
   set nets {}
   foreach name [fiord_slew_pins] {
     set pin [fiord_pin $name]
@@ -88,10 +87,16 @@ proc fiord_mend_slews { buffer } {
       error "timing_eco: slew miss on $name, which names no pin"
     }
     set net [get_nets -quiet -of_objects $pin]
-    if { $net != "" } {
+    if { $net != "" && ($only eq "" || [dict exists $only [get_full_name $net]]) } {
       dict lappend nets [get_full_name $net] $name
     }
   }
+  return $nets
+}
+proc fiord_mend_slews { buffer {only ""} } {
+  set limit 320.0
+  set goal [expr { 0.85 * $limit }]
+  set nets [fiord_slew_nets $only]
   set sized 0
   set buffered 0
   dict for {net_name pins} $nets {
@@ -256,6 +261,27 @@ if { $hold >= 0 && $setup >= 0 && $slew == 0 && $cap == 0 && $late == 0 } {
   exit 0
 }
 
+# Nets that meet a new, resized or moved cell (name -> dbNet), against the masters and places in cells
+proc fiord_changed_nets { block cells } {
+  set changed 0
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if { [dict exists $cells $name] && [dict get $cells $name] eq $now } {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [list $changed $nets]
+}
+
 set block [ord::get_db_block]
 # Each instance's master and place, and the placed cells locked, so that legalization moves only
 # the cells that the repair adds or resizes
@@ -301,15 +327,29 @@ foreach name $locked {
     $inst setPlacementStatus PLACED
   }
 }
+# The figures after the repair, on the old nets' extraction; the new nets have none (EST-0027)
+set after [fiord_figures]
+puts "timing_eco: after the repair: [fiord_text $after]"
+
 # Slew misses on the legalized placement, which the repairs' new nets can bring: in T32 a BUFx2 that
 # repair_design put on a 168 um wire in u_stream_in left 490 ps at the slow corner, after the slew
-# pass above had run. Up to three more rounds, each legalizing only what it adds or resizes.
+# pass above had run. The new and changed nets have no extraction, and the timer gave them no wire
+# (EST-0027), so it could not see that wire: each round therefore estimates every net from the
+# legalized placement and mends the misses on the nets that the ECO changed, which the detailed
+# route will wire anew; the other nets keep their routed wires, judged above on the extraction.
+# Up to three rounds, each legalizing only what it adds or resizes.
 for { set round 1 } { $round <= 3 } { incr round } {
-  set misses [lindex [fiord_figures] 2]
+  lassign [fiord_changed_nets $block $cells] changed_cells changed_nets
+  estimate_parasitics -placement
+  set missing [fiord_slew_nets $changed_nets]
+  set misses 0
+  dict for {net_name pins} $missing {
+    incr misses [llength $pins]
+  }
+  puts "timing_eco: slew round $round: $misses misses on [dict size $missing] of the [dict size $changed_nets] changed nets, estimated on the legalized placement"
   if { $misses == 0 } {
     break
   }
-  puts "timing_eco: slew round $round: $misses misses on the legalized placement"
   set masters {}
   set relock {}
   foreach inst [$block getInsts] {
@@ -319,7 +359,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
       lappend relock [$inst getName]
     }
   }
-  fiord_mend_slews BUFx6f_ASAP7_75t_L
+  fiord_mend_slews BUFx6f_ASAP7_75t_L $changed_nets
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] eq "LOCKED" && [dict exists $masters [$inst getName]]
          && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName] } {
@@ -335,28 +375,12 @@ for { set round 1 } { $round <= 3 } { incr round } {
   }
 }
 
-# The figures after the repair, on the old nets' extraction and the new nets' estimate; the final
-# report's extraction and sign-off judge the routed result
-set after [fiord_figures]
-puts "timing_eco: after the repair: [fiord_text $after]"
+# The figures on the placement's estimate of every net; the final report's extraction and sign-off
+# judge the routed result
+puts "timing_eco: after the slew rounds (every net estimated from the placement): [fiord_text [fiord_figures]]"
 
 # The wires of every net that meets a new, resized or moved cell come off
-set changed 0
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if { [dict exists $cells $name] && [dict get $cells $name] eq $now } {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      dict set nets [$net getName] $net
-    }
-  }
-}
+lassign [fiord_changed_nets $block $cells] changed nets
 # and those of the nets whose clock pins port_skew.tcl moved
 foreach name $::fiord_port_skew_nets {
   set net [$block findNet $name]
@@ -390,7 +414,7 @@ close $fh
 set fh [open $summary w]
 puts $fh "changed: $changed cells, $moved port register clock pins moved, $wires nets rerouted, $violations router violations"
 puts $fh "before: [fiord_text $before]"
-puts $fh "after the repair (new nets estimated): [fiord_text $after]"
+puts $fh "after the repair (old nets extracted, new nets without wire): [fiord_text $after]"
 close $fh
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 file copy -force $::env(REPORTS_DIR)/5_5_timing_eco_drc.rpt $::env(REPORTS_DIR)/5_route_drc.rpt
