@@ -94,7 +94,7 @@ define stage
 	fi
 endef
 
-.PHONY: kit synth-subnet place-subnet placed-views-subnet route-subnet eco-subnet views-subnet synth-top floorplan-top place-top route-top eco-top \
+.PHONY: kit synth-subnet place-subnet placed-views-subnet route-subnet eco-subnet views-subnet synth-top floorplan-top place-top route-top eco-top eco2-top \
         audit check ci signoff own-checks clean
 
 # Restricted cell view
@@ -271,6 +271,35 @@ eco-top: route-top
 	    $(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
 	    cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
 	      $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_OUT)/final/; \
+	  fi && \
+	  mkdir -p $(TOP_OUT)/eco && cp $(TOP_RESULTS)/5_2_route.odb $(TOP_OUT)/final/6_final.spef $(TOP_OUT)/eco/)
+
+# A second round of the timing and clock-slew ECOs, on the flow's extraction of the first round's
+# routed result, which eco-top keeps in build/fiord_slv/eco. The first round times its new and
+# changed nets without extraction: in T32 and again in the clean run after b7b6252 it left four
+# slew misses up to 490 ps at SS behind a BUFx2 that its repair_design had put 168 um from its load,
+# which the placement's estimate of that wire had read under the limit. T32b's second round, on the
+# routed extraction, mended them with four buffers. With no miss on that extraction the first
+# round's results are kept.
+TOP_ECO2_INPUTS = $(TOP_ECO_SCRIPTS) $(BUILD)/stamps/eco-top
+eco2-top: eco-top
+	$(call stage,eco2-top,$(TOP_ECO2_INPUTS),\
+	  test -s $(TOP_OUT)/eco/5_2_route.odb -a -s $(TOP_OUT)/eco/6_final.spef && \
+	  cp $(TOP_OUT)/eco/5_2_route.odb $(TOP_RESULTS)/ && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fiord_slv/timing_eco.tcl RUN_LOG_NAME_STEM=5_7_timing_eco2 \
+	    FIORD_ECO_SPEF=$(CURDIR)/$(TOP_OUT)/eco/6_final.spef && \
+	  cat $(TOP_RESULTS)/timing_eco.txt && \
+	  TYPICAL_LIB_FILES="$(TOP_TT_LIBS)" \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fiord_slv/clock_slew_eco.tcl RUN_LOG_NAME_STEM=5_8_clock_slew_eco2 \
+	    CORNERS=typical FIORD_ECO_SPEF=$(CURDIR)/$(TOP_OUT)/eco/6_final.spef && \
+	  cat $(TOP_RESULTS)/clock_slew_eco.txt && \
+	  if grep -q "^unchanged" $(TOP_RESULTS)/timing_eco.txt && grep -q "^unchanged" $(TOP_RESULTS)/clock_slew_eco.txt; then \
+	    echo "eco2-top: no timing miss or slow clock pin on the first round's extraction: its results are kept"; \
+	  else \
+	    $(TOP_ORFS) clean_finish && rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb && \
+	    $(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
+	    cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
+	      $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_OUT)/final/; \
 	  fi)
 
 # Cell-list audit of every netlist and database the flow has written
@@ -385,14 +414,14 @@ own-checks-subnet: signoff-subnet
 	  CHECK_LEVEL=fiord_subnet CHECK_ODB=$(SUBNET_OUT)/final/6_final.odb CHECK_SETTINGS=flow/fiord_subnet/config.mk \
 	    $(OPENROAD) scripts/check_floorplan.tcl)
 
-signoff-top: eco-top signoff-subnet
+signoff-top: eco2-top signoff-subnet
 	$(call verdict,signoff-top,signoff run signoff/fiord_slv.toml -j $(SIGNOFF_JOBS))
 
 # The top's exported netlist and extraction from the sign-off command alone, so that the own checks
 # run beside the whole sign-off run, whose DRC takes most of its hour; it exports and extracts the
 # same database again
 TOP_LAYOUT := $(BUILD)/signoff-layout/fiord_slv
-layout-top: eco-top
+layout-top: eco2-top
 	signoff run signoff/fiord_slv.toml --only parasitics -j 2 --out $(TOP_LAYOUT)
 	test -s $(TOP_LAYOUT)/layout/final.v && test -s $(TOP_LAYOUT)/parasitics/SS.spef && test -s $(TOP_LAYOUT)/parasitics/FF.spef
 
@@ -407,18 +436,18 @@ xsim-gate: layout-top signoff-subnet
 scan-top: layout-top signoff-subnet
 	$(call verdict,scan-top,tests/scan/run.sh fiord_slv $(TOP_LAYOUT)/layout/final.v $(SUBNET_SIGNOFF)/layout/final.v)
 
-audit-top: eco-top synth-top
+audit-top: eco2-top synth-top
 	$(call verdict,audit-top,\
 	  tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit --top fiord_slv $(TOP_OUT)/synth/1_synth.v && \
 	  tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit --top fiord_slv $(TOP_OUT)/final/6_final.v && \
 	  tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit $(TOP_OUT)/final/6_final.odb)
 
-check-floorplan-top: eco-top
+check-floorplan-top: eco2-top
 	$(call verdict,floorplan-top,\
 	  CHECK_LEVEL=fiord_slv CHECK_ODB=$(TOP_OUT)/final/6_final.odb CHECK_SETTINGS=flow/fiord_slv/config.mk \
 	    $(OPENROAD) scripts/check_floorplan.tcl)
 
-bump-sources: eco-top
+bump-sources: eco2-top
 	$(call verdict,bump-sources,\
 	  SOURCES_ODB=$(TOP_OUT)/final/6_final.odb SOURCES_OUT=$(BUILD)/fiord_slv.power.toml \
 	    $(OPENROAD) scripts/power_sources.tcl && \
@@ -446,7 +475,7 @@ own-checks: own-checks-subnet own-checks-top
 handoff-subnet: eco-subnet
 	$(call verdict,handoff-subnet,THREADS=$(HANDOFF_THREADS) VARIANT=$(VARIANT) scripts/handoff.sh fiord_subnet)
 
-handoff-top: eco-top
+handoff-top: eco2-top
 	$(call verdict,handoff-top,THREADS=$(HANDOFF_THREADS) VARIANT=$(VARIANT) scripts/handoff.sh fiord_slv)
 
 handoff: handoff-subnet handoff-top
