@@ -433,7 +433,11 @@ flat-timing: layout-top signoff-subnet
 xsim-gate: layout-top signoff-subnet
 	$(call verdict,xsim-gate,tests/xsim/run.sh gate $(TOP_LAYOUT)/layout/final.v $(SUBNET_SIGNOFF)/layout/final.v)
 
-scan-top: layout-top signoff-subnet
+# Under make signoff the scan flush waits for flat timing: beside the top's sign-off run (up to
+# 14 GB) and a flat-timing run (13 GB), the flush's two Icarus compilations (8.8 GB each) ran the
+# machine out of memory in the clean run, and the kernel stopped one
+SCAN_TOP_AFTER ?=
+scan-top: layout-top signoff-subnet | $(SCAN_TOP_AFTER)
 	$(call verdict,scan-top,tests/scan/run.sh fiord_slv $(TOP_LAYOUT)/layout/final.v $(SUBNET_SIGNOFF)/layout/final.v)
 
 audit-top: eco2-top synth-top
@@ -482,7 +486,8 @@ handoff: handoff-subnet handoff-top
 
 signoff:
 	@rm -rf $(VERDICTS); start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_MAKE_JOBS) own-checks-subnet handoff-subnet signoff-top own-checks-top handoff-top \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_MAKE_JOBS) SCAN_TOP_AFTER=flat-timing \
+	  own-checks-subnet handoff-subnet signoff-top own-checks-top handoff-top \
 	  || true; \
 	status=0; \
 	echo "signoff: verdicts after $$(( $$(date +%s) - start )) s"; \

@@ -543,6 +543,30 @@ routing.
      - 0 and 0; lvs passed
      - 86,637 placed
      - 11,071.1 (sign-off)
+   * - C1
+     - 8628eee to 080049a
+     - ``fiord_subnet``
+     - 1
+     - ``make signoff`` from an empty build folder: the partition rebuilt to GDS (P10's layout again, its views byte-identical); whole sign-off run **SIGNOFF PASS**, and ``signoff run --release`` **SIGNOFF PASS**, 29 checks
+     - +35.2 (sign-off, SS)
+     - 0
+     - +7.2 ps (sign-off, FF)
+     - 0
+     - 0 and 0; lvs passed
+     - 84,232 placed
+     - 10,434.3 (sign-off)
+   * - C1
+     - 8628eee to 080049a
+     - ``fiord_slv``
+     - 1
+     - the same run, in four invocations with the flow mended between them (synthesis waiting for the partition's views, the ECO's router report test, the slew pass, ``eco2-top``); whole sign-off run **SIGNOFF PASS**, 30 checks; own checks passed, the scan flush after a second start (the first stopped by the kernel for memory)
+     - +18.7 (sign-off, SS)
+     - 0
+     - +4.6 ps (sign-off, FF)
+     - 0
+     - 0 and 0; lvs passed
+     - 86,638 placed
+     - 11,071.3 (sign-off)
    * - T22 [#hand]_
      - a4b681b (working tree)
      - ``fiord_slv``
@@ -579,4 +603,4 @@ routing.
 Records: ``first-synthesis.rst`` (P1, P2, T1 and the lane count),
 ``partition-placement.rst`` (P3 and P4), ``shorter-step.rst`` (P5 and T3),
 ``top-floorplan.rst`` (the top's floorplan on T3, through tap cells) and
-``partition-route.rst`` (P6 to P10) and ``top-route.rst`` (T6 to T32b).
+``partition-route.rst`` (P6 to P10) and ``top-route.rst`` (T6 to T32b, and C1).

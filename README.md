@@ -24,7 +24,7 @@ and hold buffers orange, u_regfile purple, u_distributor red, u_stream_out teal,
 u_collector brown, u_cross_apb pink, u_cross_core light green, u_stream_in dark blue),
 ports black and scan ports red; `runs/fiord_slv-t32b.legend.txt` lists the colours.
 
-**State.** Both levels have passed their whole `signoff run`, each on a layout built under `make`, and neither from one clean `make signoff` yet. The partition: P10d gives SIGNOFF PASS (28 checks) at commit 67c5881 on P10's layout, built under `make` from an empty build folder at 3ed53fa, with the bench of fabb71a. The top: T32b gives SIGNOFF PASS with 29 checks (setup +18.7 ps at SS, hold +5.4 ps at FF and +18.5 ps at SS, static drop 1.28% against 1.5%, drc 0, clock-pin slew 48.24 ps at TT), and flat timing across both levels passes in both modes at both corners (crossing hold +20.3 ps at slow and +12.6 ps at fast). T32 rebuilt the top under `make` (`views-subnet place-top route-top eco-top`, 11 threads, at 9f6bc92) on partition views that are corrected where OpenROAD's model writer leaves out the derates, the clock pin's slew and the earliest clock-to-output path (b7a3bdd, 9f6bc92): T31's views had passed crossing paths that flat timing failed by up to 13.2 ps, and the corrected views read them 3 to 5 ps harder than flat timing, so the flow's hold repair mends them. T32's sign-off failed only the electrical check (a slew miss that the ECO's own repair left), and T32b is a second round of the ECO stage at f72fbd3, which mends slew again on the legalized placement. Own checks on T32b passed: flat timing, four-state gate simulation, cell-list audit (0 banned, SLVT 1.40%), floorplan (channels at most 11.93 µm), bump feed points, the scan flush through all 360 chains of both final netlists, and the hand-off views. T32b's ECO round ran on T32's ECO'd database, as the stage then did; since cb5ee91 it starts from the routed database that `route-top` keeps. Records: runs/top-route.rst (T28 to T32b).
+**State.** Both levels pass their whole `signoff run` on layouts that `make signoff` rebuilt from an empty build folder (run C1, commits 8628eee to 080049a), but not yet in one uninterrupted `make signoff`: C1 took four invocations, with the flow mended between them, and its scan flush of the top had to be started again. The partition: SIGNOFF PASS (29 checks), and `signoff run --release` SIGNOFF PASS (29 checks) on the same layout, which is P10's again (its timing views came out byte-identical); setup +35.2 ps at SS, hold +7.2 ps at FF. The top: SIGNOFF PASS with 30 checks (setup +18.65 ps at SS, hold +4.59 ps at FF and +18.53 ps at SS, static drop 1.28% against 1.5%, drc 0, clock-pin slew 48.22 ps at TT, power 225.61 mW); its record check passed against T32b's. Flat timing across both levels passes in both modes at both corners (crossing hold +20.0 ps at slow and +12.2 ps at fast). The own checks passed: four-state simulation of the RTL and of both final netlists, the scan flush through all 360 chains (on its second start), the cell-list audit (0 banned, SLVT 1.40% at the top), the floorplan check, the bump feed points, the new clock-pin slew check and the hand-off views. The faults that stopped C1 and their fixes: the top's synthesis did not wait for the partition's views (d0d1929); the ECO stage rejected the empty report of a clean route (3b4a068); the timing ECO's slew pass could not size up a scan flop (796c9a0) and could not see a new wire that its own repair had made (b7b6252, then a second ECO round on the routed extraction, `eco2-top`, 080049a); the scan flush ran the machine out of memory beside the sign-off run and flat timing (it now waits for flat timing). Not yet done: one uninterrupted `make signoff` from an empty build folder at the final commit, the top's `signoff run --release`, and release 1.0. Records: runs/top-route.rst (T28 to T32b, C1).
 
 **RTL freeze.** The RTL is frozen at commit c2fb75b. Its logic is that of 5c40f5b with
 the Schur unit's reciprocal split into seven cycles, because the top's worst placed
@@ -40,7 +40,7 @@ runs/signoff.csv the figures that `signoff run --record` wrote.
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Solve cycles, every link map | 800 (one lane) | 621 ring, 723 star (620 and 722 on the bench before fabb71a, which wrote inputs at the sampling edge) | signoff bench, P10d (67c5881) and T31 (3915d60) sign-off runs | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the bench of fabb71a (P10d); before it P9, and P10c under the command's version 1.6d | P10d, 67c5881; P9, 5d81104; P10c, 603c2ed | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and `signoff run --release` SIGNOFF PASS, 29 checks, on the layout that C1 rebuilt from an empty build folder (P10's again); before it P10d (28 checks; its record check not applicable, since that run wrote the record), P9 | C1 (the partition's stages at 8628eee; the sign-off run at 080049a, the release run at 8628eee; no partition input changed between) | met |
 | Partition size | 160,000 cells | 82,770 after synthesis, 75,035 logic cells (buffers and ties aside), 84,232 placed | P9, 5d81104; the same in P10 | met; about 80,000 planned |
 | Partition outline | die at most 20,730 µm² | 143.938 µm square (20,718 µm²), core 141.75 µm square; utilization 55.9% routed | P9, 5d81104 | met |
 | Partition setup, SS, 800 MHz | slack ≥ 0 | +35.2 ps (func), +6.19 ns (shift) | P9 sign-off, 5d81104 | met |
@@ -48,19 +48,19 @@ runs/signoff.csv the figures that `signoff run --record` wrote.
 | Partition static IR drop | 1.0% | 0.26% | P9 sign-off, 5d81104 | met |
 | Partition DRC, router markers | 0 | 0 and 0 | P9 sign-off, 5d81104 | met |
 | Partition power (workload, TT) | reported | 26.02 mW over the workload's steps (P10d; P9 gave 20.81 mW, 8.56 mW of it in the SRAMs, over its whole run) | P10d sign-off, 67c5881 | |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (frozen, antenna, rebuilt, faults and record not applicable); T32 failed electrical (one slew miss left by the ECO), mended in f72fbd3; T31 passed before on the uncorrected views | T32b, f72fbd3 | met, not yet from a clean `make signoff` |
-| Top size | 160,000 cells | 83,437 cells after synthesis, 75,489 logic cells; 86,637 placed, partitions apart | T32b sign-off, f72fbd3 | met |
-| Top setup and hold | slack ≥ 0 | setup +18.7 ps (SS, func), hold +5.4 ps (FF; +18.5 ps at SS), every mode and corner met, on the corrected partition views | T32b sign-off, f72fbd3 | met |
-| Top static IR drop | 1.5% | 1.28% (the partitions drawn at their own runs' 26.02 mW each) | T32b sign-off, f72fbd3 | met |
-| Top power (workload, TT) | reported | 225.61 mW over the workload's steps, 208.1 mW of it the eight partitions at their own run's 26.02 mW | T32b sign-off, f72fbd3 | |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (frozen, antenna, rebuilt and faults not applicable); T32b passed before with 29 (its record check not applicable, since that run wrote the record) | C1, 080049a | met, not yet from one uninterrupted `make signoff` |
+| Top size | 160,000 cells | 83,437 cells after synthesis, 75,489 logic cells; 86,638 placed, partitions apart (T32b: 86,637) | C1 sign-off, 080049a | met |
+| Top setup and hold | slack ≥ 0 | setup +18.65 ps (SS, func), hold +4.59 ps (FF; +18.53 ps at SS), every mode and corner met, on the corrected partition views | C1 sign-off, 080049a | met |
+| Top static IR drop | 1.5% | 1.28% (the partitions drawn at their own runs' 26.02 mW each) | C1 sign-off, 080049a | met |
+| Top power (workload, TT) | reported | 225.61 mW over the workload's steps, 208.1 mW of it the eight partitions at their own run's 26.02 mW | C1 sign-off, 080049a | |
 | Top outline | die at most 231,500 µm², aspect at most 1.2 | die 501.12 × 461.43 µm (231,232 µm²), aspect 1.09; the core the die but for two rows (0.54 µm) on the south and north edges | T32b sign-off, f72fbd3 | met |
 | Channels between partitions | at most 12 µm | widest 11.93 µm (set at 11.9 µm since 894bd2b; T26's four of 12.01 to 12.02 µm) | floorplan check on T32b | met |
-| Banned masters | 0 | 0 in both levels' synthesized and final netlists and routed databases | own checks on P10 and T32b | met |
-| SLVT share | at most 28% | partition 2.66%, top 1.40% of the routed databases' instances | own checks on P10 and T32b | met |
-| Scan chains | at most 250 flops, flushed | partition: 40 chains of 206 to 207 flops, flush passed on the final netlist; top: 360 chains of 92 to 229 flops (320 through the partitions), flush passed on both final netlists (0 failing chains) | own checks on P10; T32b (f72fbd3), before it T31 | met |
+| Banned masters | 0 | 0 in both levels' synthesized and final netlists and routed databases | own checks on P10, T32b and C1 | met |
+| SLVT share | at most 28% | partition 2.66%, top 1.40% of the routed databases' instances | own checks on P10, T32b and C1 | met |
+| Scan chains | at most 250 flops, flushed | partition: 40 chains of 206 to 207 flops, flush passed on the final netlist; top: 360 chains of 92 to 229 flops (320 through the partitions), flush passed on both final netlists (0 failing chains) | own checks on P10; C1 (080049a), before it T32b and T31 | met |
 | Lines and branches covered | 90% | partition 99.93% and 99.64%; top 99.80% and 99.38% | P10d (67c5881) and T31 (3915d60) sign-off runs | met |
 | Mutants caught | 26 of 30, 14 of 20 | partition 30 of 30 and 19 of 20; top 30 of 30 and 19 of 20 | P10d (67c5881) and T31 (3915d60) sign-off runs | met |
-| Flat timing, both levels | slack ≥ 0 | met in func and shift at slow and fast: setup +18.7 ps (slow), hold inside the partitions +35.8 / +9.4 ps, across the boundary +20.3 / +12.6 ps, in the top +18.5 / +10.8 ps (slow / fast); T31 missed crossing hold (−11.6 ps at slow, 81 endpoints to −13.2 ps at fast) on the uncorrected views | T32b, f72fbd3 | met, not yet from a clean `make signoff` |
+| Flat timing, both levels | slack ≥ 0 | met in func and shift at slow and fast: setup +18.7 ps (slow), hold inside the partitions +35.8 / +9.4 ps, across the boundary +20.0 / +12.2 ps, in the top +18.8 / +10.8 ps (slow / fast); T31 missed crossing hold (−11.6 ps at slow, 81 endpoints to −13.2 ps at fast) on the uncorrected views | C1, 080049a | met |
 
 `LANES` (FMA lanes per partition) is 1. The first synthesis on the restricted view gave
 97,353 partition cells with two lanes and 79,448 with one, and one lane is the nearer to
@@ -118,7 +118,7 @@ and extraction that `signoff run --only parasitics` writes into `build/signoff-l
 run, whose DRC takes most of its hour; each is a target of its own (`flat-timing`,
 `xsim-gate`, `scan-top`, `audit-top`, `check-floorplan-top`, `bump-sources`). Each check
 writes its verdict and time to `build/verdicts`, every check runs, and the target fails if
-any check failed or did not run. It has not yet run end to end. Stage times from an empty build folder (P10 on 8 threads; T14 on 10 threads):
+any check failed or did not run. Under it the scan flush of the top waits for flat timing (`SCAN_TOP_AFTER`), since the three side by side ran the machine out of memory in C1. It has not yet run end to end in one invocation. C1 (`make signoff SUBNET_THREADS=8 TOP_THREADS=11 SIGNOFF_JOBS=10 SUBNET_SIGNOFF_JOBS=4 SIGNOFF_MAKE_JOBS=3 FLAT_JOBS=1 SCAN_PARTS=2`, from an empty build folder at 8628eee, resumed three times up to 080049a) gave these stage times on the critical path: partition synthesis 145 s, placement 404 s, clock tree to GDS 3,416 s, ECO round 1,527 s, views 182 s (5,685 s with the kit); top synthesis 158 s beside the partition's route; top placement 1,148 s, `route-top` 4,396 s (detailed route clean after seven passes), `eco-top` 2,426 s, `eco2-top` 2,396 s, `layout-top` about 400 s, the top's whole `signoff run` 3,679 s on 10 cores: about 5.6 hours, over the five-hour aim. Beside them: the partition's `signoff run` 2,556 to 2,677 s on 4 cores, its hand-off views 499 to 598 s, flat timing 2,701 s on one job, the scan flush 519 s, the top's hand-off views 695 s. Stage times from an empty build folder (P10 on 8 threads; T14 on 10 threads):
 partition synthesis 161 s, placement 465 s, clock tree to GDS 3,602 s (detailed route
 42 minutes), ECO round 1,389 s, views 128 s; top synthesis 157 s, placement 630 s, clock
 tree 9.4 minutes, global route 15.3 minutes (failed on congestion in T14); the
@@ -152,6 +152,7 @@ floorplan and placement 1,021 s; `route-top` 3,986 s and 3,743 s (detailed route
 | `make floorplan-top` | top floorplan through tap cells, with its picture (on the placed partition's views) |
 | `make place-top`, `make route-top` | top floorplan, grid, scan and placement, then clock tree, routing, fill and GDS with the partitions merged |
 | `make eco-top` | the scripted ECOs on the top's routed database: the nets of the violations that the detailed route left are routed again (`route_eco.tcl`), then the hold, slew and capacitance misses on the flow's extraction are repaired and the touched nets rerouted (`timing_eco.tcl`), then fill, final report and GDS again (kept as route-top left it when neither finds anything) |
+| `make eco2-top` | a second round of the timing and clock-slew ECOs on the flow's extraction of the first round's routed result (the first round times its new nets without extraction and has left slew misses that only the routed wires show), then fill, final report and GDS again (kept as `eco-top` left it when it finds nothing) |
 | `make audit` | cell-list audit of both synthesized netlists and the placed partition |
 | `make check` | floorplan and scan targets on the placed partition and the settings, with the failing cases |
 | `make own-checks` | the project's own checks on the final layouts, listed below |
@@ -207,12 +208,15 @@ for what it does not judge:
 ## Open items
 
 `signoff/pending` is empty: no target is held open as missed after three attempts. Open:
-one `make signoff` from an empty build folder, timed, and release 1.0. T32b's figures come
-from stages that ran at different commits (the partition's at 3ed53fa to 67c5881 with
-stage stamps written by hand after b7a3bdd, the top's at 9f6bc92 and f72fbd3), and its ECO
-ran twice, so they are not yet those of one clean run. The partition's views are corrected
+one uninterrupted `make signoff` from an empty build folder at the final commit, within the
+five-hour aim (C1's stages add up to about 5.6 hours, 40 minutes of it the second ECO round),
+the top's `signoff run --release`, and release 1.0. C1's figures come from four invocations
+with the flow mended between them, and from a hand-made copy of the first ECO round's results
+for `eco2-top`'s first run. The timing ECO's first round still judges its new wires by the
+placement's estimate, which read a 168 µm wire under the slew limit that the routed
+extraction put at 490 ps; the second round mends what the first leaves. The partition's views are corrected
 against a clock-slew budget at its clock pin (60 ps at slow, 50 at typical, 40 at fast); since
-8628eee the own check `clock-pin-slew` compares the routed top's slew there with it (T32b: at
+8628eee the own check `clock-pin-slew` compares the routed top's slew there with it (T32b and C1: at
 most 48.36, 33.21 and 25.46 ps). The partition's signed-off
 IR figure counts each SRAM at its Liberty view's power (4.28 mW each in P9), more than the 2 mW an
 SRAM that the plan counts for the budget; its 0.26% is within the 1.0% share.
