@@ -43,9 +43,9 @@ module top_apb_slave (
   assign access_write = apb_pwrite;
   assign access_wdata = apb_pwdata;
 
-  // End the transfer in the cycle of the done pulse. The error takes the core
-  // reset as late as the synchronizer allows, so a reset two cycles before the
-  // end always turns the access into an error.
+  // End the transfer in the cycle of the done pulse. The error also follows the
+  // synchronized core reset, so an access that ends four or more pclk cycles
+  // after rst_n falls always ends as an error.
   assign apb_pready = access_done & async_rst_n;
   assign apb_prdata = access_rdata;
   assign apb_pslverr = access_error | !core_ready;

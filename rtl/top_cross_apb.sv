@@ -40,23 +40,19 @@ module top_cross_apb (
   logic core_ready_s;
   logic tag_match;
 
-  // Synchronize the acknowledge
+  // Synchronize the acknowledge and the core reset pin. Every flop of this half
+  // and apb_pslverr read the core reset only through this synchronizer, so they
+  // all see its fall on the same edge, the second or third pclk edge after the
+  // pin falls, and its release on the second or third edge after the pin rises,
+  // so that an access in the first pclk cycle after the core reset ends is not
+  // refused.
   fiord_sync #(
-    .WIDTH(1)
+    .WIDTH(2)
   ) u_sync (
     .clk(pclk),
     .rst_n(rst_n),
-    .async_in(ack),
-    .sync_out(ack_s)
-  );
-
-  // Follow the core reset pin with its own reset synchronizer. Its fall is seen
-  // at once, and its release two pclk edges after the pin rises, so an access
-  // in the first pclk cycle after the core reset ends is not refused.
-  fiord_reset_sync u_core_state (
-    .clk(pclk),
-    .async_rst_n(core_async_rst_n),
-    .sync_rst_n(core_ready_s)
+    .async_in({core_async_rst_n, ack}),
+    .sync_out({core_ready_s, ack_s})
   );
 
   // The tag is returned as data, stable whenever the synchronized acknowledge is seen
@@ -77,7 +73,9 @@ module top_cross_apb (
       access_rdata <= '0;
       access_error <= 1'b0;
     end else begin
+      // The request is high exactly while the state is WAIT
       access_done <= 1'b0;
+      req <= 1'b0;
       case (state_q)
         // Wait for the synchronizer to fill and for a late acknowledge to fall, then take the tag the core did not last see
         WAKE: begin
@@ -121,13 +119,11 @@ module top_cross_apb (
         // End on an acknowledge with this tag, retry on any other
         WAIT: begin
           if (!core_ready_s) begin
-            req <= 1'b0;
             access_done <= 1'b1;
             access_rdata <= '0;
             access_error <= 1'b1;
             state_q <= DRAIN;
           end else if (ack_s) begin
-            req <= 1'b0;
             if (tag_match) begin
               access_done <= 1'b1;
               access_rdata <= ack_rdata;
@@ -136,6 +132,8 @@ module top_cross_apb (
             end else begin
               state_q <= ARM;
             end
+          end else begin
+            req <= 1'b1;
           end
         end
 

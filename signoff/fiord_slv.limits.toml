@@ -83,12 +83,14 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# Throughput with one FMA lane a partition, the lane count that the first synthesis set: a full solve
-# with one switch event per subnetwork in at most 800 cycles (1 MS/s at 800 MHz), on every link map,
-# as the largest solve_cycles that any bench run prints. Two lanes would be held to 400 cycles (2 MS/s).
+# Throughput with one FMA lane a partition, the lane count that the first synthesis set: one full solve
+# with one switch event per subnetwork in every 800-cycle model step (1 MS/s at 800 MHz), on every link
+# map, as the largest solve_cycles that any bench run prints. A strobe sampled at the edge that takes a
+# step's last word finds that step running, so a strobe every 800 cycles needs steps of at most 799.
+# Two lanes would be held to 399 cycles (2 MS/s).
 [[goal]]
 figure = "bench_max_solve_cycles"
-max = 800
+max = 799
 
 # Outline at RTL freeze: the 3 x 3 partition grid with 12 um channels and the west strip with its keep-out,
 # 501.34 x 461.70 um (aspect 1.09)

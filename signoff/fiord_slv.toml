@@ -85,11 +85,12 @@ scheme = "qualified"
 from = ["u_cross_core.ack_rdata", "u_cross_core.ack_error", "u_cross_core.ack_tag"]
 reason = "held by the core half from before the acknowledge rises until the next request; the APB half takes them only on its synchronized acknowledge (high to end an access, low to take the tag after reset)"
 
-# Asynchronous resets, each released through a two-stage reset synchronizer of each domain it reaches
+# Asynchronous resets: each is released through a two-stage reset synchronizer of its own domain, and
+# the APB half reads the core reset as data through a two-stage synchronizer on pclk
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "core reset: released through a reset synchronizer on clk and through one on pclk for the APB half's view of the core"
+reason = "core reset: asserted at once and released through a two-stage reset synchronizer on clk; the APB half reads it only through bit 1 of its two-stage synchronizer on pclk (u_cross_apb.u_sync), so that its state machine and apb_pslverr see the assertion on one pclk edge"
 
 [[crossing]]
 scheme = "reset"
