@@ -212,7 +212,7 @@ check: $(CHECK_SUBNET_STAGE)
 floorplan-top: placed-views-subnet synth-top
 	$(TOP_ORFS) FIORD_SUBNET_VIEWS=$(CURDIR)/$(SUBNET_OUT)/placed_views clean_floorplan
 	$(TOP_ORFS) FIORD_SUBNET_VIEWS=$(CURDIR)/$(SUBNET_OUT)/placed_views \
-	  do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
+	  do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
 	cp $(TOP_RESULTS)/2_3_floorplan_tapcell.odb $(TOP_OUT)/floorplan.odb
 	echo 'read_db $(TOP_OUT)/floorplan.odb; source flow/scripts/layout_image.tcl' > $(TOP_OUT)/floorplan_image.tcl
 	FIORD_IMAGE=$(CURDIR)/$(TOP_OUT)/floorplan.png $(OPENROAD) $(TOP_OUT)/floorplan_image.tcl
