@@ -374,6 +374,24 @@ ci:
 	signoff run signoff/fiord_slv.toml --early $(TOP_OUT)/synth/1_synth.v -D subnet_views=ci/views -j $(SIGNOFF_JOBS) \
 	  --out $(CI_EARLY)/fiord_slv
 	$(MAKE) --no-print-directory audit check CHECK_SUBNET_STAGE= SYNTH_TOP_VIEWS= CHECK_SUBNET_ODB=$(CI_OUT)/global_placed.odb
+	$(MAKE) --no-print-directory cross-test
+
+# Register crossing bench on the RTL, then on an APB half that reads the reset state unsynchronized,
+# which must fail by carrying a write out after the core reset and hanging the next access
+.PHONY: cross-test
+cross-test:
+	CROSS_BUILD=$(CURDIR)/$(BUILD)/tests/cross tests/cross/run.sh
+	@echo "cross-test: the unsynchronized APB half must fail"
+	@if CROSS_BUILD=$(CURDIR)/$(BUILD)/tests/cross_case tests/cross/run.sh --apb-half tests/cases/cross_apb_unsynchronized.sv \
+	    > $(BUILD)/cross_case.log 2>&1; then \
+	  echo "cross-test: the unsynchronized case passed, so the bench cannot fail"; exit 1; \
+	fi; \
+	for check in core-write next-access; do \
+	  grep -q "^cross: ERROR \[$$check\]" $(BUILD)/cross_case.log \
+	    || { tail -5 $(BUILD)/cross_case.log; echo "cross-test: the unsynchronized case did not fail on $$check"; exit 1; }; \
+	done; \
+	grep -E "^cross: (variant req-hold:|[0-9]+ of [0-9]+ seeds failed)" $(BUILD)/cross_case.log | tail -2; \
+	echo "cross-test: unsynchronized case failed as it must"
 
 # Full sign-off: both levels to GDS, the sign-off command on each level, the project's own checks and
 # the hand-off views. The partition's sign-off and own checks run beside the top's flow; every step
