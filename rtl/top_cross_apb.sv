@@ -37,26 +37,29 @@ module top_cross_apb (
   logic [1:0] wake_q;
   logic tag_q;
   logic ack_s;
+  logic ack_tag_s;
   logic core_ready_s;
   logic tag_match;
 
-  // Synchronize the acknowledge and the core reset pin. Every flop of this half
-  // and apb_pslverr read the core reset only through this synchronizer, so they
-  // all see its fall on the same edge, the second or third pclk edge after the
-  // pin falls, and its release on the second or third edge after the pin rises,
-  // so that an access in the first pclk cycle after the core reset ends is not
-  // refused.
+  // Synchronize the acknowledge, its tag and the core reset pin. Every flop of
+  // this half and apb_pslverr read the core reset only through this
+  // synchronizer, so they all see its fall on the same edge, the second or third
+  // pclk edge after the pin falls, and its release on the second or third edge
+  // after the pin rises, so that an access in the first pclk cycle after the
+  // core reset ends is not refused. The tag passes beside the acknowledge,
+  // because the core reset clears both while an acknowledge synchronized before
+  // it can still be seen.
   fiord_sync #(
-    .WIDTH(2)
+    .WIDTH(3)
   ) u_sync (
     .clk(pclk),
     .rst_n(rst_n),
-    .async_in({core_async_rst_n, ack}),
-    .sync_out({core_ready_s, ack_s})
+    .async_in({core_async_rst_n, ack_tag, ack}),
+    .sync_out({core_ready_s, ack_tag_s, ack_s})
   );
 
-  // The tag is returned as data, stable whenever the synchronized acknowledge is seen
-  assign tag_match = ack_tag == tag_q;
+  // The core sets the tag before it raises the acknowledge, so both arrive on one edge
+  assign tag_match = ack_tag_s == tag_q;
   assign req_tag = tag_q;
   assign core_ready = core_ready_s;
 
@@ -82,7 +85,7 @@ module top_cross_apb (
           if (wake_q != 2'd3) begin
             wake_q <= wake_q + 2'd1;
           end else if (!ack_s) begin
-            tag_q <= ~ack_tag;
+            tag_q <= ~ack_tag_s;
             state_q <= IDLE;
           end
         end

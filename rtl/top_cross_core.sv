@@ -43,6 +43,15 @@ module top_cross_core (
     .sync_out(req_s)
   );
 
+  // Keep the result through a core reset, because the APB half can still take it on an
+  // acknowledge that it synchronized before the reset cleared ack
+  always_ff @(posedge clk) begin
+    if (state_q == ACCESS && access_done) begin
+      ack_rdata <= access_rdata;
+      ack_error <= access_error;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
@@ -52,8 +61,6 @@ module top_cross_core (
       access_wdata <= '0;
       ack <= 1'b0;
       ack_tag <= 1'b0;
-      ack_rdata <= '0;
-      ack_error <= 1'b0;
     end else begin
       access_valid <= 1'b0;
       case (state_q)
@@ -72,8 +79,6 @@ module top_cross_core (
         // Hold the result one cycle ahead of the acknowledge
         ACCESS: begin
           if (access_done) begin
-            ack_rdata <= access_rdata;
-            ack_error <= access_error;
             state_q <= RAISE;
           end
         end

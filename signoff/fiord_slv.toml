@@ -68,12 +68,12 @@ names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "APB registers are 32 bits wide and apb_paddr[1:0] is ignored (interface description, APB registers)"
 
 # The register crossing between pclk and clk (Fiord-SLV specification, Clocks, resets and modes):
-# request and acknowledge each pass a two-stage synchronizer, and the four-phase handshake holds
-# the address, data and tag stable while the other side samples them.
+# request and acknowledge each pass a two-stage synchronizer, the acknowledge with its tag, and the
+# four-phase handshake holds the address, data and request tag stable while the other side samples them.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cross_apb.req", "u_cross_core.ack"]
-reason = "request and acknowledge of the four-phase register handshake, each into a two-stage synchronizer of the other clock"
+from = ["u_cross_apb.req", "u_cross_core.ack", "u_cross_core.ack_tag"]
+reason = "request and acknowledge of the four-phase register handshake, each into a two-stage synchronizer of the other clock; the acknowledge's tag beside it, since the core reset clears both while the APB half may still see an acknowledge synchronized before it"
 
 [[crossing]]
 scheme = "qualified"
@@ -82,8 +82,8 @@ reason = "held by the APB half from before the request rises until the acknowled
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cross_core.ack_rdata", "u_cross_core.ack_error", "u_cross_core.ack_tag"]
-reason = "held by the core half from before the acknowledge rises until the next request; the APB half takes them only on its synchronized acknowledge (high to end an access, low to take the tag after reset)"
+from = ["u_cross_core.ack_rdata", "u_cross_core.ack_error"]
+reason = "held by the core half from before the acknowledge rises until its next access ends, with no reset, so a core reset leaves them as they were; the APB half takes them only on its synchronized acknowledge with a matching synchronized tag"
 
 # Asynchronous resets: each is released through a two-stage reset synchronizer of its own domain, and
 # the APB half reads the core reset as data through a two-stage synchronizer on pclk

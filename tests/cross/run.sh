@@ -44,7 +44,7 @@ echo "cross: APB half $apb_half, building in $build"
 # A replaced APB half need not read rst_n through the RTL's synchronizer, so leave out the variant that holds its bit
 if [ -n "$replaced" ]; then
   defines="-DCROSS_NO_SYNC_BIT"
-  echo "cross: variant sync-hold left out (CROSS_NO_SYNC_BIT), since a replaced APB half need not have u_sync.stage_1[1]"
+  echo "cross: variant sync-hold left out (CROSS_NO_SYNC_BIT), since a replaced APB half need not have the rst_n bit of u_sync.stage_1"
 fi
 
 echo "cross: compiling"

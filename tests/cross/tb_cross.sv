@@ -464,16 +464,16 @@ module tb_cross;
 
 `ifndef CROSS_NO_SYNC_BIT
   // Keep the rst_n synchronizer bit at its old value across the next edges. Icarus cannot force one bit
-  // of a variable, so force the whole first stage; its acknowledge bit keeps the value it took on the edge.
+  // of a variable, so force the whole first stage; its acknowledge and tag bits keep the values they took on the edge.
   task hold_sync_bit(input int edges);
     logic held;
-    logic ack_stage;
+    logic [1:0] ack_stage;
 
     repeat (edges) begin
       @(posedge pclk);
-      held = u_cross_apb.u_sync.stage_1[1];
+      held = u_cross_apb.u_sync.stage_1[2];
       #1;
-      ack_stage = u_cross_apb.u_sync.stage_1[0];
+      ack_stage = u_cross_apb.u_sync.stage_1[1:0];
       force u_cross_apb.u_sync.stage_1 = {held, ack_stage};
       #(PCLK_PERIOD / 2);
       release u_cross_apb.u_sync.stage_1;
