@@ -11,7 +11,7 @@ benches are run by hand (``tests/model``, ``tests/schur``, ``tests/subnet``,
 
 The cases O1, O3, L1, B1 and B2 were found against the planned 400-cycle step
 with two lanes. Since the RTL freeze the partition has one lane, and the goal
-that binds the runs covering these cases is at most 800 cycles. The measured
+that binds the runs covering these cases is at most 799 cycles. The measured
 counts are in the specification, section Cycle counts.
 
 .. list-table::
@@ -44,7 +44,7 @@ counts are in the specification, section Cycle counts.
      - serious
      - Z formed from the old copy before the sweep, factoring starts as soon as
        the first pivot is final and waits entry by entry, the star map has its
-       own run, and the goal (now 800 cycles with one lane) binds the largest
+       own run, and the goal (now 799 cycles with one lane) binds the largest
        count over all runs.
      - Schedule model (star), bench run ``star``
    * - L1

@@ -331,7 +331,8 @@ Resets
      - Release
      - Minimum length
    * - ``rst_n``
-     - the core domain, the partitions and the APB half of the crossing
+     - the core domain and the partitions; in the APB half of the crossing
+       it ends an access in flight
      - asynchronous
      - through a two-stage synchronizer on ``clk``, then a two-register
        pipeline to each partition

@@ -187,14 +187,17 @@ Step timing
 
 A step starts at a rising edge of ``clk`` that samples ``step_strobe`` high while
 all of these hold: ``CTRL.run`` is 1, no step is running and a complete frame is
-staged. The step ends when its last output word is taken. ``CYCLES`` then holds
-the number of clock cycles from the starting edge to the edge that takes the last
-word. With ``out_ready`` held high, that is at most 800 cycles (1 µs at 800 MHz)
-for every link map.
+staged. The step ends when its last output word is taken, and a strobe sampled
+at the edge that takes the last output word finds the step still running.
+``CYCLES`` then holds the number of clock cycles from the starting edge to the
+edge that takes the last word. With ``out_ready`` held high, that is at most 799
+cycles for every link map, so a strobe every 800 cycles (1 µs at 800 MHz) always
+finds the solver idle.
 
 The frame staged for step n+1 may be sent while step n runs. A frame is staged
 when its 72nd word has been taken. ``in_ready`` is low while a complete frame is
-staged and not yet used by a step, so at most one frame waits.
+staged and not yet used by a step, so at most one frame waits. It is high at
+every other time once the core is out of reset.
 
 .. list-table:: Outcomes at the step strobe
    :header-rows: 1
@@ -210,8 +213,8 @@ staged and not yet used by a step, so at most one frame waits.
        ``STATUS.missing_frame`` is set. The words of a partial frame stay
        and the frame completes as usual for a later strobe.
    * - Run, idle, frame staged
-     - The step starts on that frame, and the stage is free again in the next
-       cycle.
+     - The step starts on that frame. The stage is free again from the fourth
+       edge after the sampling edge, which can take the next frame's first word.
 
 ``step_strobe`` is sampled as a level in every cycle, so a strobe held high for
 two cycles starts a step and then sets ``STATUS.overrun``. A strobe sampled at
@@ -230,10 +233,11 @@ The solver must be stopped (``CTRL.run`` = 0 and no step running) for a write to
 the inverse window, a read of the inverse window, a write to a link register or a
 write to ``INV_VALID``. Otherwise the access ends at once with ``apb_pslverr`` and
 has no effect. Clearing ``CTRL.run`` while a step runs lets that step finish. The
-solver is stopped from the cycle after the step's last output word is taken.
+solver is stopped from the second edge after the one that takes the step's last
+output word.
 
-Setting ``CTRL.run`` to 1 while any bit of ``INV_VALID`` is 0 is refused with
-``apb_pslverr``, and ``run`` stays 0.
+When a write to ``CTRL`` sets ``run`` to 1 while any bit of ``INV_VALID`` is 0,
+the whole write is refused with ``apb_pslverr``, and ``CTRL`` keeps its value.
 
 APB registers
 -------------
@@ -243,10 +247,15 @@ APB registers
 
 Every register is 32 bits wide, and ``apb_paddr[1:0]`` is ignored. Every access
 takes several ``pclk`` cycles, because every register lives in the core clock
-domain. An access to an address that is not listed below ends with
-``apb_pslverr``, reads 0 and has no effect. Writes to read-only registers and
-bits are ignored and end without error. A flag that is raised in the cycle of
-its clearing write stays set.
+domain. With ``clk`` at 800 MHz, ``apb_pready`` is high at the latest in the
+tenth ``pclk`` cycle after the setup phase. An access that ``rst_n`` interrupts,
+or one that starts while the APB half is still leaving its own reset, can take
+up to 18 cycles. A write that ends without ``apb_pslverr`` has taken effect in
+the core when its access ends. An access to an address that is not listed below
+ends with ``apb_pslverr``, reads 0 and has no effect. Writes to read-only
+registers and bits are ignored and end without error. Bits that a register does
+not list read 0, and writes to them are ignored. A flag that is raised in the
+cycle of its clearing write stays set.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -323,10 +332,11 @@ Inverse window
 Address ``0x8000 + 0x400*s + 8*w + 4*h`` reaches half ``h`` of word ``w`` (0 to
 127) of subnetwork ``s``. Word ``8*i + j/2`` holds ``H[i,j]`` in its low half for
 even ``j`` and ``H[i,j+1]`` in its high half. A write to the low half (``h`` = 0)
-is held in the top. A write to the high half writes the whole word into the
-current copy of the subnetwork's inverse, with the held low half. A read of
-either half reads the word from the current copy and returns that half. You must
-load a symmetric inverse.
+is held in one register for the whole window, which ``rst_n`` clears to 0. A
+write to the high half writes the whole word into the current copy of the
+subnetwork's inverse, with the held low half. A read of either half reads the
+word from the current copy and returns that half. You must load a symmetric
+inverse.
 
 Status conditions
 ~~~~~~~~~~~~~~~~~
@@ -337,7 +347,7 @@ Status conditions
    * - Flag
      - Set when
    * - ``overrun``
-     - A strobe is sampled while a step runs
+     - A strobe is sampled with run set while a step runs
    * - ``missing_frame``
      - A strobe is sampled with run set, no step running and no complete frame
    * - ``frame_length``
@@ -357,6 +367,9 @@ Status conditions
        ``DRIFT_LIMIT``. Its ``reload`` bit is set. A stiff close and open pair
        sets it at the reset limit too
 
+A step's flags and ``reload`` bits are set by the time its last output word is
+taken.
+
 Clocks, resets and requests that meet
 -------------------------------------
 
@@ -372,6 +385,7 @@ once the reset has reached every partition.
 running step, the registers and the streams are not disturbed. Hold it low for at
 least 20 ns, while ``pclk`` runs. ``apb_pready`` is low while the APB slave is in
 reset. An access can start in the first ``pclk`` cycle after ``presetn`` rises.
+``pclk`` may stop while no APB access is in progress.
 
 .. list-table:: Requests that meet
    :header-rows: 1
@@ -382,9 +396,14 @@ reset. An access can start in the first ``pclk`` cycle after ``presetn`` rises.
      - The access ends with ``apb_pslverr``, has no effect and, when it starts
        while ``rst_n`` is low, reads 0. A write that was
        already carried out in the core before the reset keeps no effect, since
-       the reset clears it. The APB half sees the fall of ``rst_n`` at once, so only an access that
-       ends less than one ``pclk`` cycle after the fall may still end without
-       ``apb_pslverr``, and its effect is then cleared by the reset
+       the reset clears it. The APB half sees the fall of ``rst_n`` through a
+       two-stage synchronizer on ``pclk``, so only an access that ends less than
+       four ``pclk`` cycles after the fall may still end without
+       ``apb_pslverr``, and its effect is then cleared by the reset. An access
+       that starts while the APB half is still leaving its own reset (about
+       eight ``pclk`` cycles after ``presetn`` rises) waits for it. If ``rst_n``
+       has risen by then, the access is either carried out as usual or ends
+       with ``apb_pslverr`` and no effect, and ``apb_pslverr`` tells which
    * - ``presetn`` falls during an access
      - The access is abandoned. A register write that had reached the core
        may or may not take effect, so you must repeat it. Its late completion
@@ -404,7 +423,7 @@ reset. An access can start in the first ``pclk`` cycle after ``presetn`` rises.
    * - APB access that starts at the first ``pclk`` edge after ``rst_n``
        rises
      - Carried out as usual. The release reaches the APB half through a
-       two-stage reset synchronizer on ``pclk`` before the access needs it
+       two-stage synchronizer on ``pclk`` before the access needs it
 
 Partition ports
 ---------------

@@ -189,7 +189,7 @@ not supported in this release.
 Errors that stay under the limit still add up over many events. A pair of
 Δg = +30 and −30 on one node loses 5 bits at the opening and leaves the inverse
 about 3·10⁻⁵ wrong, and later updates keep such errors. The partition therefore
-keeps a drift estimate, in units of one rounding (2⁻²⁴ relative)::
+keeps a drift estimate, in units of 2⁻²⁴ of the inverse's largest entry::
 
     drift = min(2³² − 1, drift + 2^min(2·loss, 31))
 
@@ -313,9 +313,11 @@ all final before that link's current arrives, starts its corrections as the
 current arrives and finishes a fixed time later. When two such partitions hold
 their ends at the same local node and the lower-numbered one holds the higher
 link, its current arrives first, so it leaves first. The idle leaves of a star
-whose hub applies its update are such partitions, because the hub's e words
-wait for its ``cj`` sum, and the link currents come after the leaves' v0 values
-are final.
+need not be such partitions, since the link currents can arrive before their v0
+values are final (for example when the hub applies a ground event), so their
+order is not fixed. In the testbench's step of this kind the other leaves of the
+star apply their updates, and the two idle leaves' v0 values are final long
+before the link currents arrive.
 
 Cycle counts
 ~~~~~~~~~~~~
@@ -364,24 +366,28 @@ yet found.
 The first synthesis of the partition on the restricted view gave 97,353 cells
 with two lanes and 79,448 with one, so ``LANES`` is 1, the count nearest the
 planned size of about 80,000 cells. The requirements accept one lane with a
-1 MS/s model step, so the throughput goal is at most 800 cycles for a full solve
-on every link map, taken as the largest count of any bench run. Both maps meet
-it. Two lanes would be held to 400 cycles (2 MS/s), which their figures above
-also meet. The model shows where the plan's phase estimates are missed. The
-Schur lane carries 225 operations rather than about 183, so the link currents
-leave near cycles 265 to 305 rather than 165 to 240.
+1 MS/s model step. A strobe sampled at the edge that takes a step's last word
+finds that step still running (interface document, Step timing), so the
+throughput goal is at most 799 cycles for a full solve on every link map, taken
+as the largest count of any bench run. Both maps meet it. Two lanes would be
+held to 399 cycles (2 MS/s), which their figures above also meet. The model
+shows where the plan's phase estimates are missed. The Schur lane carries 225
+operations rather than about 183, so the link currents leave near cycles 265 to
+305 rather than 165 to 240.
 
 On a map without links no partition waits for the Schur unit, and when no
 partition applies its update the count follows exactly from the partitions'
 beats. The reference model replays the beat rules above for an event with
 ``valid`` = 0 or a singular one, and adds the fixed path around the partitions:
 
-- The partitions leave reset five cycles after ``rst_n`` rises. They compose a
-  beat in their second cycle out of reset and then in every other cycle with one
-  lane, or in every cycle with two.
+- With R the first ``clk`` edge that samples ``rst_n`` high, the partitions
+  compose their beats in the cycles that end at R+6, R+8, R+10 and so on with
+  one lane, or in every cycle from the one that ends at R+6 with two.
 - The first beat of a step is the first one that ends six or more cycles after
   the sampling edge (three cycles to the partitions' pins, then the pin register
   and the start of the sequencer).
+- Without links, a partition composes its voltage words 0 to 7 on its last
+  eight beats.
 - A voltage word is taken at the port eight cycles after the end of the cycle
   that composes it. It reaches the operand stage three cycles after its
   composition, passes the result queue and the pin register, and reaches
@@ -410,10 +416,10 @@ The reference model gives these counts, with the same event in every partition:
      - 468
      - 292
 
-With one lane the count is one cycle longer when the first beat of the step can
-only end seven cycles after the sampling edge. The bench checks the count and
-the order of the partitions in every such step that runs without output
-backpressure, including a step that mixes the three events.
+With one lane the step is one cycle longer when its sampling edge lies an odd
+number of edges after R. The bench checks the count and the order of the
+partitions in every such step that runs without output backpressure, including
+a step that mixes the three events.
 
 Clocks, resets and modes
 ------------------------
@@ -438,21 +444,28 @@ Clocks, resets and modes
      - APB slave and its half of the crossing
 
 The two clocks are asynchronous. The only paths between them are the request
-and acknowledge of the register crossing, each through a two-stage synchronizer,
-and the address, data and tag that the four-phase handshake holds stable while
-they are sampled. These paths are bounded by ``set_max_delay`` of 1.25 ns and
-have no hold check.
+and acknowledge of the register crossing, each through a two-stage synchronizer
+(the acknowledge with its tag), and the address, data and request tag that the
+four-phase handshake holds stable while they are sampled. The core half sets the
+acknowledge's tag before it raises the acknowledge, and a core reset clears both
+but leaves the read data and error flag as they were, so an acknowledge that the
+APB half synchronized before the reset still ends its access with the access's
+own result. These paths are bounded by ``set_max_delay`` of 1.25 ns and have no
+hold check.
 
 ``rst_n`` is asserted asynchronously and released through a two-stage reset
 synchronizer on ``clk``. A pipeline of two registers then carries a synchronous
 reset to each partition, where it is registered at the pin like every other
 input, so every partition leaves reset in the same cycle, five cycles after
-``rst_n`` rises. The APB half follows ``rst_n`` through a reset synchronizer
-of its own on ``pclk``, which sees the fall at once and the release two ``pclk``
-edges later. The minimum length of 40 ns covers the core synchronizer, the
-pipeline and the four-phase handshake, whose acknowledge the reset clears, and
-it spans at least three ``pclk`` edges, so the APB half ends an access in
-flight with an error. ``presetn`` is released
+``rst_n`` rises. The APB half reads ``rst_n`` only through a two-stage
+synchronizer of its own on ``pclk``, so that its state machine and
+``apb_pslverr`` see the fall on one edge, the second or third ``pclk`` edge
+after it, and the release two or three edges after it. The APB half's request
+is high only in its wait state. The minimum length of 40 ns covers the core
+synchronizer, the pipeline and the four-phase handshake, whose acknowledge the
+reset clears, and it spans at least four ``pclk`` edges, so the APB half ends an
+access in flight with an error and lowers its request before the core half
+leaves reset. ``presetn`` is released
 through its own synchronizer on ``pclk``. Its minimum length of 20 ns covers two
 ``pclk`` cycles, and the core half of the crossing sees the low request long
 before the APB half raises a new one. A reset of one domain alone leaves the

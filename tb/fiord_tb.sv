@@ -180,7 +180,7 @@ module fiord_tb;
   int partition_order [SUBNETS];
   int partitions_seen = 0;
 
-  // Idle leaves that must leave in the order of their links
+  // Idle leaves whose order the twin star checks
   bit twin_check = 1'b0;
   int twin_first = -1;
   int twin_second = -1;
@@ -574,6 +574,18 @@ module fiord_tb;
 
   // APB master
 
+  // Fail an access that takes more than 18 pclk cycles of 10 ns after its setup phase, the
+  // longest that the crossing allows. The core half's share is fixed in time, so a faster
+  // pclk (bulk transfers) gets as much time.
+  localparam int APB_ACCESS_CYCLES = 18;
+
+  function automatic int apb_access_limit();
+    if (pclk_period_ns < 10.0) begin
+      return int'($ceil(real'(APB_ACCESS_CYCLES) * 10.0 / pclk_period_ns));
+    end
+    return APB_ACCESS_CYCLES;
+  endfunction
+
   // One driver process serves every access, so the protocol code exists once.
   // Called right at the edge that ended the previous access, it drives the
   // next setup phase with no idle cycle.
@@ -625,8 +637,9 @@ module fiord_tb;
         if (apb_pready === 1'b1) begin
           break;
         end
-        if (edges > 400) begin
-          fail($sformatf("APB access to %04h never ended", apb_request_address));
+        if (edges > apb_access_limit()) begin
+          fail($sformatf("APB access to %04h did not end within %0d pclk cycles", apb_request_address,
+                         apb_access_limit()));
           apb_response_abandoned = 1'b1;
           break;
         end
@@ -1115,9 +1128,10 @@ module fiord_tb;
     run_rotations("idle star on high nodes", links, events, 0, 0);
   endtask
 
-  // A star whose hub applies its update, with two idle leaves that differ only in their
-  // link. The hub's e words wait for its c.j sum, so the link currents reach the idle
-  // leaves after their v0 values are final.
+  // A star whose hub and other leaves apply their updates, with two idle leaves that differ
+  // only in their link. In this step the link currents reach the idle leaves long after
+  // their v0 values are final (cycle 387 against 454 or later), which their order needs.
+  // With the other leaves idle too, the currents can come first and the order is free.
   task automatic run_twin_star();
     frame_t frame;
     int leaf_of [LINKS] = '{7, 7, 6, 5, 2, 4, 3, 1};
@@ -2069,7 +2083,7 @@ module fiord_tb;
         @(posedge pclk);
         apb_penable <= 1'b1;
         edges = 1;
-        while (!completed && edges < 400) begin
+        while (!completed && edges <= apb_access_limit()) begin
           @(posedge pclk);
           edges++;
           if (apb_pready === 1'b1) begin
@@ -2083,8 +2097,9 @@ module fiord_tb;
       end
     join
     if (!completed) begin
-      fail($sformatf("rst_n in cycle %0d of a write: the access never ended", offset));
-    end else if (fall_time < end_time - 2.0 * apb_period_ns && error !== 1'b1) begin
+      fail($sformatf("rst_n in cycle %0d of a write: the access did not end within %0d pclk cycles", offset,
+                     apb_access_limit()));
+    end else if (fall_time < end_time - 4.0 * apb_period_ns && error !== 1'b1) begin
       fail($sformatf("rst_n in cycle %0d of a write: the access ended without pslverr", offset));
     end
     @(posedge pclk);
@@ -2145,7 +2160,7 @@ module fiord_tb;
     fork
       begin
         apb_access(1'b1, ADDR_DRIFT_LIMIT, 32'h0000_5555, data, error, abandoned);
-        if (core_reset_time < $realtime - 2.0 * pclk_period_ns && error !== 1'b1) begin
+        if (core_reset_time < $realtime - 4.0 * pclk_period_ns && error !== 1'b1) begin
           fail("a write that rst_n interrupted ended without pslverr");
         end else if (error !== 1'b1) begin
           note("the write ended about when rst_n fell, so its pslverr is not checked");

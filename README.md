@@ -39,7 +39,7 @@ runs/signoff.csv the figures that `signoff run --record` wrote.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Solve cycles, every link map | 800 (one lane) | 621 ring, 723 star (620 and 722 on the bench before fabb71a, which wrote inputs at the sampling edge) | signoff bench, P10d (67c5881) and T31 (3915d60) sign-off runs | met |
+| Solve cycles, every link map | 799 (one lane) | 621 ring, 723 star (620 and 722 on the bench before fabb71a, which wrote inputs at the sampling edge) | signoff bench, P10d (67c5881) and T31 (3915d60) sign-off runs | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and `signoff run --release` SIGNOFF PASS, 29 checks, on the layout that C1 rebuilt from an empty build folder (P10's again); before it P10d (28 checks; its record check not applicable, since that run wrote the record), P9 | C1 (the partition's stages at 8628eee; the sign-off run at 080049a, the release run at 8628eee; no partition input changed between) | met |
 | Partition size | 160,000 cells | 82,770 after synthesis, 75,035 logic cells (buffers and ties aside), 84,232 placed | P9, 5d81104; the same in P10 | met; about 80,000 planned |
 | Partition outline | die at most 20,730 µm² | 143.938 µm square (20,718 µm²), core 141.75 µm square; utilization 55.9% routed | P9, 5d81104 | met |
@@ -65,8 +65,9 @@ runs/signoff.csv the figures that `signoff run --record` wrote.
 `LANES` (FMA lanes per partition) is 1. The first synthesis on the restricted view gave
 97,353 partition cells with two lanes and 79,448 with one, and one lane is the nearer to
 the planned size of about 80,000 cells. The requirements accept an 800-cycle (1 MS/s)
-step with one lane, which the design meets on every link map. Two lanes would be held to
-400 cycles, and the same RTL measures 371 (ring) and 367 (star) with two.
+model step with one lane, so a step may take at most 799 cycles (interface document, Step
+timing), which the design meets on every link map. Two lanes would be held to
+399 cycles, and the same RTL measures 371 (ring) and 367 (star) with two.
 
 ## Using the repository
 
@@ -250,7 +251,8 @@ every cycle, which differs only before the first reciprocal, whose only reader c
 later) and partition 91 (the reset value of the block buffer's write bank, set again at
 every step start before any block is written, so only the disabled SRAM's address and
 data pins differ). The check that catches partition 108 rests on the link currents
-arriving after the idle leaves' v0 values are final, which the specification argues and
-simulation shows (v0 at cycle 386, the first current at 442) but the bench does not
-assert. The eight bench runs of a level take 27 to 36 s together under load, near the
+arriving after the idle leaves' v0 values are final in the bench's step with two idle
+leaves, whose other leaves apply their updates (v0 at cycle 387, the idle leaves'
+currents at 454 or later for seeds 1 to 28), which the bench does not assert. The order of
+idle leaves is not fixed in general (specification, Output order). The eight bench runs of a level take 27 to 36 s together under load, near the
 40 s that the sign-off command asks for.
