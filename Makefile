@@ -376,22 +376,32 @@ ci:
 	$(MAKE) --no-print-directory audit check CHECK_SUBNET_STAGE= SYNTH_TOP_VIEWS= CHECK_SUBNET_ODB=$(CI_OUT)/global_placed.odb
 	$(MAKE) --no-print-directory cross-test
 
-# Register crossing bench on the RTL, then on an APB half that reads the reset state unsynchronized,
-# which must fail by carrying a write out after the core reset and hanging the next access
+# Register crossing bench on the RTL, then on halves that must fail (1: name, 2: run.sh options,
+# 3: checks that the log must show failing)
+define cross_case
+	@echo "cross-test: the $(1) case must fail"
+	@if CROSS_BUILD=$(CURDIR)/$(BUILD)/tests/cross_$(1) tests/cross/run.sh $(2) > $(BUILD)/cross_$(1).log 2>&1; then \
+	  echo "cross-test: the $(1) case passed, so the bench cannot fail"; exit 1; \
+	fi; \
+	for check in $(3); do \
+	  grep -q "^cross: ERROR \[$$check\]" $(BUILD)/cross_$(1).log \
+	    || { tail -5 $(BUILD)/cross_$(1).log; echo "cross-test: the $(1) case did not fail on $$check"; exit 1; }; \
+	done; \
+	grep -E "^cross: (check .* failed|[0-9]+ of [0-9]+ seeds failed)" $(BUILD)/cross_$(1).log | tail -3; \
+	echo "cross-test: the $(1) case failed as it must"
+endef
+
+# The cases: an APB half that reads the reset state unsynchronized (the aborted write is carried out
+# after the core reset and the next access hangs); one that compares the acknowledge's tag
+# unsynchronized; a core half that clears its result on a core reset (a read ends without
+# apb_pslverr and returns 0); and the last two together
 .PHONY: cross-test
 cross-test:
 	CROSS_BUILD=$(CURDIR)/$(BUILD)/tests/cross tests/cross/run.sh
-	@echo "cross-test: the unsynchronized APB half must fail"
-	@if CROSS_BUILD=$(CURDIR)/$(BUILD)/tests/cross_case tests/cross/run.sh --apb-half tests/cases/cross_apb_unsynchronized.sv \
-	    > $(BUILD)/cross_case.log 2>&1; then \
-	  echo "cross-test: the unsynchronized case passed, so the bench cannot fail"; exit 1; \
-	fi; \
-	for check in core-write next-access; do \
-	  grep -q "^cross: ERROR \[$$check\]" $(BUILD)/cross_case.log \
-	    || { tail -5 $(BUILD)/cross_case.log; echo "cross-test: the unsynchronized case did not fail on $$check"; exit 1; }; \
-	done; \
-	grep -E "^cross: (variant req-hold:|[0-9]+ of [0-9]+ seeds failed)" $(BUILD)/cross_case.log | tail -2; \
-	echo "cross-test: unsynchronized case failed as it must"
+	$(call cross_case,unsynchronized,--apb-half tests/cases/cross_apb_unsynchronized.sv,core-write next-access)
+	$(call cross_case,unsynchronized_tag,--apb-half tests/cases/cross_apb_unsynchronized_tag.sv,tag-stable)
+	$(call cross_case,result_reset,--core-half tests/cases/cross_core_result_reset.sv,read-kept)
+	$(call cross_case,tag_and_result,--apb-half tests/cases/cross_apb_unsynchronized_tag.sv --core-half tests/cases/cross_core_result_reset.sv,read-kept tag-stable)
 
 # Full sign-off: both levels to GDS, the sign-off command on each level, the project's own checks and
 # the hand-off views. The partition's sign-off and own checks run beside the top's flow; every step

@@ -115,8 +115,10 @@ module tb_cross;
   localparam int CHECK_REQ_WAIT = 8;
   localparam int CHECK_FIRST_EDGE = 9;
   localparam int CHECK_COVERAGE = 10;
-  localparam int CHECK_BRING_UP = 11;
-  localparam int CHECKS = 12;
+  localparam int CHECK_READ_KEPT = 11;
+  localparam int CHECK_TAG_STABLE = 12;
+  localparam int CHECK_BRING_UP = 13;
+  localparam int CHECKS = 14;
 
   // faults
   localparam int FAULT_NONE = 0;
@@ -125,6 +127,8 @@ module tb_cross;
   localparam int FAULT_DOUBLE_DONE = 3;
   localparam int FAULT_LATE_RELEASE = 4;
   localparam int FAULT_STAND_IN = 5;
+  localparam int FAULT_RESULT_RESET = 6;
+  localparam int FAULT_RAW_TAG = 7;
 
   // pins
   logic clk = 1'b0;
@@ -275,6 +279,7 @@ module tb_cross;
   longint pclk_phase;
   longint clk_phase;
   int sweep_cycles;
+  int read_sweep_cycles;
 
   // results
   int errors = 0;
@@ -296,6 +301,15 @@ module tb_cross;
   int req_holds_in_wait;
   int latest_clean_end;
 
+  // read state
+  logic [31:0] kept_data;
+  int read_tag;
+  longint core_clear_time;
+  int tag_reads [2];
+  int exposed_reads [2];
+  int all_tag_reads [2];
+  int all_exposed_reads [2];
+
   // write measurement
   bit measuring = 1'b0;
   longint measure_start;
@@ -315,6 +329,8 @@ module tb_cross;
       CHECK_REQ_WAIT: return "req-wait";
       CHECK_FIRST_EDGE: return "first-edge";
       CHECK_COVERAGE: return "coverage";
+      CHECK_READ_KEPT: return "read-kept";
+      CHECK_TAG_STABLE: return "tag-stable";
       default: return "bring-up";
     endcase
   endfunction
@@ -334,7 +350,7 @@ module tb_cross;
   task automatic fail(input int check, input string message);
     errors++;
     check_errors[check]++;
-    if (errors <= printed) begin
+    if (check_errors[check] <= printed) begin
       $display("cross: ERROR [%s] at %0.3f ns, %s: %s", check_name(check), ns($time), trial_name, message);
     end
   endtask
@@ -364,10 +380,9 @@ module tb_cross;
 
   function automatic logic [31:0] fresh_data();
     logic [31:0] data;
-    data = $random(rng_state);
-    if (data == u_core.reset_value(TARGET) || data == u_core.register_q[TARGET]) begin
-      data = ~data;
-    end
+    do begin
+      data = $random(rng_state);
+    end while (data == '0 || data == u_core.reset_value(TARGET) || data == u_core.register_q[TARGET]);
     return data;
   endfunction
 
@@ -424,7 +439,24 @@ module tb_cross;
     end
   end
 
-  // Record the cycles of a write in which req is high
+  // Note the clk edge on which the core reset first clears the core half in a trial
+  always @(posedge clk) begin
+    if (core_rst_n === 1'b0 && core_clear_time < 0) begin
+      core_clear_time = $time;
+    end
+  end
+
+  // Check that the tag match the APB half decides on in WAIT changes only on pclk edges. A change between
+  // edges, such as the core reset clearing ack_tag under an acknowledge synchronized before it, lets the
+  // flops of one edge take different sides, which a zero-delay simulation never shows by itself.
+  always @(u_cross_apb.tag_match) begin
+    if (monitoring && !recovering && !on_edge($time) && u_cross_apb.state_q === u_cross_apb.WAIT
+        && u_cross_apb.ack_s === 1'b1) begin
+      fail(CHECK_TAG_STABLE, "the APB half's tag match changed between pclk edges while it waited with ack_s high");
+    end
+  end
+
+  // Record the cycles of an access in which req is high
   always @(posedge pclk) begin
     if (measuring && req === 1'b1) begin
       if (req_first < 0) begin
@@ -463,18 +495,22 @@ module tb_cross;
   endtask
 
 `ifndef CROSS_NO_SYNC_BIT
-  // Keep the rst_n synchronizer bit at its old value across the next edges. Icarus cannot force one bit
-  // of a variable, so force the whole first stage; its acknowledge and tag bits keep the values they took on the edge.
+  // Keep the rst_n synchronizer bit, the top bit of u_sync, at its old value across the next edges. Icarus
+  // cannot force one bit of a variable, so force the whole first stage; its other bits keep the values they
+  // took on the edge. The top bit is found from the width, 3 in the RTL and 2 in a half that leaves the tag out.
   task hold_sync_bit(input int edges);
+    int top;
     logic held;
-    logic [1:0] ack_stage;
+    logic [7:0] stage;
 
+    top = $bits(u_cross_apb.u_sync.stage_1) - 1;
     repeat (edges) begin
       @(posedge pclk);
-      held = u_cross_apb.u_sync.stage_1[2];
+      held = u_cross_apb.u_sync.stage_1[top];
       #1;
-      ack_stage = u_cross_apb.u_sync.stage_1[1:0];
-      force u_cross_apb.u_sync.stage_1 = {held, ack_stage};
+      stage = u_cross_apb.u_sync.stage_1;
+      stage[top] = held;
+      force u_cross_apb.u_sync.stage_1 = stage;
       #(PCLK_PERIOD / 2);
       release u_cross_apb.u_sync.stage_1;
     end
@@ -507,6 +543,26 @@ module tb_cross;
     end
 `endif
   endtask
+
+  // Clear the core half's result a clk edge after the core reset falls, as flops with a reset would
+  always @(negedge core_rst_n) begin
+    if (fault_code == FAULT_RESULT_RESET) begin
+      @(posedge clk);
+      force u_cross_core.ack_rdata = '0;
+      force u_cross_core.ack_error = 1'b0;
+      @(posedge core_rst_n);
+      release u_cross_core.ack_rdata;
+      release u_cross_core.ack_error;
+    end
+  end
+
+  // Compare the tag as it leaves the core half, as an APB half without the tag's synchronizer would. Icarus
+  // refuses a force by expression on this variable, so force its value again at each change.
+  always @(u_cross_apb.ack_tag or u_cross_apb.tag_q) begin
+    if (fault_code == FAULT_RAW_TAG) begin
+      force u_cross_apb.tag_match = u_cross_apb.ack_tag == u_cross_apb.tag_q;
+    end
+  end
 
   // Extend the done pulse of the APB half by one pclk cycle
   task double_done();
@@ -590,8 +646,47 @@ module tb_cross;
     end
   endtask
 
-  // Pulse rst_n once during a write, with one injection
-  task run_trial(input int variant, input int cycle, input int placement);
+  // Wait for the APB half to close the last handshake, after which its tag holds until the next access
+  task quiet();
+    int cycles;
+
+    cycles = 0;
+    while (u_cross_apb.state_q !== u_cross_apb.IDLE && cycles < BOUND) begin
+      @(posedge pclk);
+      cycles++;
+    end
+  endtask
+
+  // Write the register that the read will find, then make one more access if the tag is not the one wanted
+  task automatic prepare_read(input logic tag);
+    bit ended;
+    logic [31:0] rdata;
+    logic error;
+    longint end_time;
+    int count;
+
+    @(posedge pclk);
+    kept_data = fresh_data();
+    count = u_core.write_count;
+    apb_transfer(1'b1, kept_data, ended, rdata, error, end_time);
+    if (!ended || error !== 1'b0 || u_core.write_count != count + 1 || u_core.register_q[TARGET] !== kept_data) begin
+      fail(CHECK_WRITE_LANDS, $sformatf("write of %h before the read ended %0d, error %b, made %0d writes and left %h",
+                                        kept_data, ended, error, u_core.write_count - count, u_core.register_q[TARGET]));
+    end
+    quiet();
+
+    if (req_tag !== tag) begin
+      @(posedge pclk);
+      apb_transfer(1'b0, '0, ended, rdata, error, end_time);
+      if (!ended || error !== 1'b0 || rdata !== kept_data) begin
+        fail(CHECK_READ_DATA, $sformatf("read before the trial gave %h, error %b, expected %h", rdata, error, kept_data));
+      end
+      quiet();
+    end
+  endtask
+
+  // Pulse rst_n once during a write or a read, with one injection
+  task automatic run_trial(input int variant, input int cycle, input int placement, input bit write);
     longint start;
     longint offset;
     int errors_before;
@@ -600,6 +695,18 @@ module tb_cross;
     logic error;
     longint end_time;
     int edges;
+    string access;
+    string when;
+
+    // Name the access, and for a read write the register and set the tag, alternating it so that every
+    // cycle and every placement sees both
+    if (write) begin
+      access = "write";
+    end else begin
+      prepare_read(1'((cycle + placement) % 2));
+      read_tag = int'(req_tag === 1'b1);
+      access = $sformatf("read with tag %0d", read_tag);
+    end
 
     @(posedge pclk);
     start = $time;
@@ -610,11 +717,12 @@ module tb_cross;
       rise_time++;
     end
     rise_seen = 1'b0;
+    core_clear_time = -1;
     req_skip_time = -1;
     req_reported = 1'b0;
     errors_before = errors;
-    trial_name = $sformatf("seed %0d %s, fall in cycle %0d %0d ps before its end edge, low %0.3f ns",
-                           seed, variant_name(variant), cycle, offset, ns(rise_time - fall_time));
+    trial_name = $sformatf("seed %0d %s %s, fall in cycle %0d %0d ps before its end edge, low %0.3f ns",
+                           seed, variant_name(variant), access, cycle, offset, ns(rise_time - fall_time));
 
     fork
       drive_reset();
@@ -624,30 +732,46 @@ module tb_cross;
         if (fault_code == FAULT_STUCK_DONE) begin
           force u_cross_apb.access_done = 1'b0;
         end
-        apb_transfer(1'b1, fresh_data(), ended, rdata, error, end_time);
+        apb_transfer(write, write ? fresh_data() : '0, ended, rdata, error, end_time);
         if (fault_code == FAULT_STUCK_DONE) begin
           release u_cross_apb.access_done;
         end
 
-        // Check the write in flight
+        // Check the access in flight
         if (!ended) begin
-          fail(CHECK_END, $sformatf("the write in flight got no apb_pready in %0d pclk cycles", BOUND));
+          fail(CHECK_END, $sformatf("the %s in flight got no apb_pready in %0d pclk cycles", access, BOUND));
         end else begin
           if (fault_code == FAULT_DOUBLE_DONE) begin
             double_done();
           end
+          when = "before the fall";
           if (fall_time < end_time) begin
             edges = (end_time - next_edge(fall_time)) / PCLK_PERIOD + 1;
+            when = $sformatf("on pclk edge %0d after the fall", edges);
             if (error === 1'b0 && edges > latest_clean_end) begin
               latest_clean_end = edges;
             end
+
+            // Count a clean read that the APB half took after the core reset had reached the core half
+            if (!write && error === 1'b0 && core_clear_time >= 0 && core_clear_time < end_time - PCLK_PERIOD) begin
+              exposed_reads[read_tag]++;
+            end
             if (edges >= 4 && error !== 1'b1) begin
-              fail(CHECK_PSLVERR, $sformatf("the write in flight ended on pclk edge %0d after the fall without apb_pslverr", edges));
+              fail(CHECK_PSLVERR, $sformatf("the %s in flight ended %s without apb_pslverr", access, when));
             end
           end
+
+          // A read that ends without apb_pslverr returns the register as the reset found it
+          if (!write && error === 1'b0 && rdata !== kept_data) begin
+            fail(CHECK_READ_KEPT, $sformatf("the %s in flight ended %s without apb_pslverr and gave %h, not the value %h written before the reset",
+                                            access, when, rdata, kept_data));
+          end
+        end
+        if (!write) begin
+          tag_reads[read_tag]++;
         end
 
-        // Start at the first pclk edge after the rise, or at once when the write ends later
+        // Start at the first pclk edge after the rise, or at once when the access ends later
         if (!rise_seen) begin
           wait (rise_seen);
           @(posedge pclk);
@@ -738,14 +862,15 @@ module tb_cross;
     end
   endtask
 
-  // Time a write with no reset, which sets the span of the sweep
-  task measure_write();
+  // Time a write and a read with no reset, which set the spans of the sweeps
+  task measure_accesses();
     bit ended;
     logic [31:0] rdata;
     logic error;
     longint end_time;
     logic [31:0] data;
-    int cycles;
+    int write_cycles;
+    int read_cycles;
 
     @(posedge pclk);
     data = fresh_data();
@@ -755,21 +880,38 @@ module tb_cross;
     measuring = 1'b1;
     apb_transfer(1'b1, data, ended, rdata, error, end_time);
     measuring = 1'b0;
-    cycles = (end_time - measure_start) / PCLK_PERIOD;
+    write_cycles = (end_time - measure_start) / PCLK_PERIOD;
     if (!ended || error !== 1'b0 || u_core.register_q[TARGET] !== data) begin
       fail(CHECK_BRING_UP, "a write with no reset did not end normally or did not land");
     end
-    apb_transfer(1'b0, '0, ended, rdata, error, end_time);
-    if (!ended || error !== 1'b0 || rdata !== data) begin
-      fail(CHECK_BRING_UP, $sformatf("a read with no reset gave %h, expected %h", rdata, data));
-    end
-    sweep_cycles = IDLE_CYCLES + cycles + 4;
+    sweep_cycles = IDLE_CYCLES + write_cycles + 4;
     if (cycle_limit > 0 && cycle_limit < sweep_cycles) begin
       sweep_cycles = cycle_limit;
     end
-    $display("cross: a write takes %0d pclk cycles, req high in cycles %0d to %0d of it", cycles, req_first, req_last);
-    $display("cross: sweeping the fall over pclk cycles 1 to %0d: idle 1 to %0d, write %0d to %0d, req high %0d to %0d",
-             sweep_cycles, IDLE_CYCLES, IDLE_CYCLES + 1, IDLE_CYCLES + cycles,
+    $display("cross: a write takes %0d pclk cycles, req high in cycles %0d to %0d of it", write_cycles, req_first, req_last);
+    $display("cross: sweeping the fall over pclk cycles 1 to %0d of a write: idle 1 to %0d, write %0d to %0d, req high %0d to %0d",
+             sweep_cycles, IDLE_CYCLES, IDLE_CYCLES + 1, IDLE_CYCLES + write_cycles,
+             IDLE_CYCLES + req_first, IDLE_CYCLES + req_last);
+
+    quiet();
+    @(posedge pclk);
+    measure_start = $time;
+    req_first = -1;
+    req_last = -1;
+    measuring = 1'b1;
+    apb_transfer(1'b0, '0, ended, rdata, error, end_time);
+    measuring = 1'b0;
+    read_cycles = (end_time - measure_start) / PCLK_PERIOD;
+    if (!ended || error !== 1'b0 || rdata !== data) begin
+      fail(CHECK_BRING_UP, $sformatf("a read with no reset gave %h, expected %h", rdata, data));
+    end
+    read_sweep_cycles = IDLE_CYCLES + read_cycles + 4;
+    if (cycle_limit > 0 && cycle_limit < read_sweep_cycles) begin
+      read_sweep_cycles = cycle_limit;
+    end
+    $display("cross: a read takes %0d pclk cycles, req high in cycles %0d to %0d of it", read_cycles, req_first, req_last);
+    $display("cross: sweeping the fall over pclk cycles 1 to %0d of a read: idle 1 to %0d, read %0d to %0d, req high %0d to %0d",
+             read_sweep_cycles, IDLE_CYCLES, IDLE_CYCLES + 1, IDLE_CYCLES + read_cycles,
              IDLE_CYCLES + req_first, IDLE_CYCLES + req_last);
   endtask
 
@@ -783,8 +925,13 @@ module tb_cross;
       fault_code = FAULT_DOUBLE_DONE;
     end else if (fault == "late_release") begin
       fault_code = FAULT_LATE_RELEASE;
+    end else if (fault == "result_reset") begin
+      fault_code = FAULT_RESULT_RESET;
+    end else if (fault == "raw_tag") begin
+      fault_code = FAULT_RAW_TAG;
     end else if (fault == "narrow_sweep") begin
       sweep_cycles = IDLE_CYCLES + 2;
+      read_sweep_cycles = IDLE_CYCLES + 2;
     end else if (fault == "rdata" || fault == "lost_write" || fault == "no_reset") begin
       fault_code = FAULT_STAND_IN;
     end else if (fault != "none") begin
@@ -823,6 +970,8 @@ module tb_cross;
     for (int i = 0; i < CHECKS; i++) begin
       check_errors[i] = 0;
     end
+    all_tag_reads = '{0, 0};
+    all_exposed_reads = '{0, 0};
 
     // Start both clocks at phases drawn from the seed, never on a common edge
     rng_state = seed;
@@ -862,10 +1011,10 @@ module tb_cross;
     rst_n = 1'b1;
     settle();
     monitoring = 1'b1;
-    measure_write();
+    measure_accesses();
     apply_fault();
 
-    // Sweep the fall over every pclk cycle of a write, once for each injection
+    // Sweep the fall over every pclk cycle of a write, then of a read, once for each injection
     for (int variant = 0; variant < VARIANTS; variant++) begin
       if (variant_mask[variant]) begin
 `ifdef CROSS_NO_SYNC_BIT
@@ -880,10 +1029,10 @@ module tb_cross;
         latest_clean_end = 0;
         for (int cycle = 1; cycle <= sweep_cycles; cycle++) begin
           for (int placement = 0; placement < placements; placement++) begin
-            run_trial(variant, cycle, placement);
+            run_trial(variant, cycle, placement, 1'b1);
           end
         end
-        $display("cross: variant %s: %0d trials, %0d failed", variant_name(variant),
+        $display("cross: variant %s: %0d writes, %0d failed", variant_name(variant),
                  trials - variant_trials, failed_trials - variant_failed);
         if (latest_clean_end == 0) begin
           $display("cross: variant %s: no write ended after the fall without apb_pslverr", variant_name(variant));
@@ -899,6 +1048,45 @@ module tb_cross;
             trial_name = "req-hold sweep";
             fail(CHECK_COVERAGE, "no trial held req while it was high in WAIT");
           end
+        end
+
+        // Sweep the reads
+        variant_trials = trials;
+        variant_failed = failed_trials;
+        latest_clean_end = 0;
+        tag_reads = '{0, 0};
+        exposed_reads = '{0, 0};
+        for (int cycle = 1; cycle <= read_sweep_cycles; cycle++) begin
+          for (int placement = 0; placement < placements; placement++) begin
+            run_trial(variant, cycle, placement, 1'b0);
+          end
+        end
+        $display("cross: variant %s: %0d reads, %0d failed, %0d with tag 0 and %0d with tag 1", variant_name(variant),
+                 trials - variant_trials, failed_trials - variant_failed, tag_reads[0], tag_reads[1]);
+        if (latest_clean_end == 0) begin
+          $display("cross: variant %s: no read ended after the fall without apb_pslverr", variant_name(variant));
+        end else begin
+          $display("cross: variant %s: the latest read to end without apb_pslverr ended on pclk edge %0d after the fall",
+                   variant_name(variant), latest_clean_end);
+        end
+        $display("cross: variant %s: reads taken without apb_pslverr after the core reset reached the core half: %0d with tag 0, %0d with tag 1",
+                 variant_name(variant), exposed_reads[0], exposed_reads[1]);
+        for (int tag = 0; tag < 2; tag++) begin
+          all_tag_reads[tag] += tag_reads[tag];
+          all_exposed_reads[tag] += exposed_reads[tag];
+        end
+      end
+    end
+    $display("cross: reads swept: %0d with tag 0, %0d with tag 1", all_tag_reads[0], all_tag_reads[1]);
+
+    // Only a read taken after the core reset reached the core half tests the result kept through it. The
+    // window is a few ns inside one cycle, which only the drawn placements from 4 on reach, so count it
+    // over all variants of a run that draws them.
+    if (placements > 4 && all_tag_reads[0] + all_tag_reads[1] > 0) begin
+      for (int tag = 0; tag < 2; tag++) begin
+        if (all_exposed_reads[tag] == 0) begin
+          trial_name = "read sweep";
+          fail(CHECK_COVERAGE, $sformatf("no read with tag %0d was taken without apb_pslverr after the core reset reached the core half", tag));
         end
       end
     end
