@@ -217,9 +217,11 @@ floorplan-top: placed-views-subnet synth-top
 	echo 'read_db $(TOP_OUT)/floorplan.odb; source flow/scripts/layout_image.tcl' > $(TOP_OUT)/floorplan_image.tcl
 	FIORD_IMAGE=$(CURDIR)/$(TOP_OUT)/floorplan.png $(OPENROAD) $(TOP_OUT)/floorplan_image.tcl
 
-# Top floorplan, grid, scan and placement on the routed partition's views
+# Top floorplan, grid, scan and placement on the routed partition's views. The flow's database of
+# the netlist is made again first, since floorplan-top makes it with the placed partition's abstract.
 place-top: views-subnet synth-top
 	$(call stage,place-top,$(TOP_PLACE_INPUTS),\
+	  rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc && \
 	  $(TOP_ORFS) clean_floorplan clean_place && \
 	  $(TOP_ORFS) place && \
 	  cp $(TOP_RESULTS)/3_place.odb $(TOP_OUT)/placed.odb && \
