@@ -518,9 +518,14 @@ reports the banned masters (there must be none) and the SLVT share.
 RTL freeze and measured outlines
 --------------------------------
 
-The RTL is frozen at commit c2fb75b. Its logic is that of 5c40f5b, the previous
-freeze, with the Schur unit's reciprocal split into seven cycles. The partition
-keeps the six-cycle reciprocal, so its logic is that of 5c40f5b. The logic of
+The RTL is frozen at commit 743635b. Its logic is that of c2fb75b, the previous
+freeze, with the register crossing changed in the top alone: the APB half reads
+``rst_n`` and the acknowledge's tag only through its two-stage synchronizer, its
+request is high only in its wait state, and the core half keeps its result
+through a core reset. The partition's RTL is that of c2fb75b. The logic of
+c2fb75b is that of 5c40f5b with the Schur unit's reciprocal split into seven
+cycles. The partition keeps the six-cycle reciprocal, so its logic is that of
+5c40f5b. The logic of
 5c40f5b is in turn that of 63accb0, since 5c40f5b only keeps the top's assertions
 from judging state before the reset has acted, with a flag that only they read
 and that synthesis removes. A later RTL change needs a new entry here.
@@ -546,6 +551,8 @@ in the repository's run table):
   equal to the die; the partitions' lower left corners stand at x = 42.71,
   198.67 and 354.58 µm and y = 2.73, 158.64 and 314.59 µm (the centre tile empty
   of partitions). The routed top is not measured yet.
+- Top at 743635b (run C2): 83,343 cells after synthesis, against 83,437 in
+  run C1 at c2fb75b with the same flow.
 
 Cells and area by unit
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -26,10 +26,15 @@ ports black and scan ports red; `runs/fiord_slv-t32b.legend.txt` lists the colou
 
 **State.** Both levels pass their whole `signoff run` on layouts that `make signoff` rebuilt from an empty build folder (run C1, commits 8628eee to 080049a), but not yet in one uninterrupted `make signoff`: C1 took four invocations, with the flow mended between them, and its scan flush of the top had to be started again. The partition: SIGNOFF PASS (29 checks), and `signoff run --release` SIGNOFF PASS (29 checks) on the same layout, which is P10's again (its timing views came out byte-identical); setup +35.2 ps at SS, hold +7.2 ps at FF. The top: SIGNOFF PASS with 30 checks (setup +18.65 ps at SS, hold +4.59 ps at FF and +18.53 ps at SS, static drop 1.28% against 1.5%, drc 0, clock-pin slew 48.22 ps at TT, power 225.61 mW); its record check passed against T32b's. Flat timing across both levels passes in both modes at both corners (crossing hold +20.0 ps at slow and +12.2 ps at fast). The own checks passed: four-state simulation of the RTL and of both final netlists, the scan flush through all 360 chains (on its second start), the cell-list audit (0 banned, SLVT 1.40% at the top), the floorplan check, the bump feed points, the new clock-pin slew check and the hand-off views. The faults that stopped C1 and their fixes: the top's synthesis did not wait for the partition's views (d0d1929); the ECO stage rejected the empty report of a clean route (3b4a068); the timing ECO's slew pass could not size up a scan flop (796c9a0) and could not see a new wire that its own repair had made (b7b6252, then a second ECO round on the routed extraction, `eco2-top`, 080049a); the scan flush ran the machine out of memory beside the sign-off run and flat timing (it now waits for flat timing). Not yet done: one uninterrupted `make signoff` from an empty build folder at the final commit, the top's `signoff run --release`, and release 1.0. Records: runs/top-route.rst (T28 to T32b, C1).
 
-**RTL freeze.** The RTL is frozen at commit c2fb75b. Its logic is that of 5c40f5b with
-the Schur unit's reciprocal split into seven cycles, because the top's worst placed
-paths were an adder and a multiplier deep in one stage (T9, −173.3 ps; −70.8 ps in T12).
-The partition keeps the six-cycle reciprocal. Any later RTL change needs a new freeze
+**RTL freeze.** The RTL is frozen at commit 743635b. Its logic is that of c2fb75b with the
+register crossing changed in the top alone: the APB half reads `rst_n` and the
+acknowledge's tag only through its two-stage synchronizer, so that every flop of one `pclk`
+edge sees the core reset alike, its request is high only in its wait state, and the core
+half keeps its result through a core reset (runs/register-crossing.rst). The logic of
+c2fb75b is that of 5c40f5b with the Schur unit's reciprocal split into seven cycles, because
+the top's worst placed paths were an adder and a multiplier deep in one stage (T9,
+−173.3 ps; −70.8 ps in T12). The partition's RTL is that of c2fb75b, with the six-cycle
+reciprocal. Any later RTL change needs a new freeze
 entry here and in the specification (RTL freeze and measured outlines).
 
 ## Targets and measured results
