@@ -1,0 +1,99 @@
+Register crossing and the core reset
+====================================
+
+Cause
+-----
+
+Up to 1738183 the APB half of the register crossing followed ``rst_n`` with a
+reset synchronizer of its own on ``pclk``, whose output fell at once with the
+pin. That asynchronous edge fed, as plain data, the next state of ``state_q``,
+``req``, ``access_done``, ``access_error`` and ``access_rdata``, and went
+through gates alone onto ``apb_pslverr``. The flops of one ``pclk`` edge could
+therefore take different sides of the fall. With ``req`` holding 1 while
+``state_q`` aborted the access, the write ended with ``apb_pslverr``, the core
+carried it out once it left reset, and then held ``ack`` high while the APB half
+waited for it to fall, so every later access waited for ``apb_pready`` until
+``presetn``.
+
+Fix
+---
+
+0e25eb2 feeds the ``rst_n`` pin into the APB half's two-stage synchronizer
+``u_cross_apb.u_sync`` beside ``ack``, so the state machine and
+``apb_pslverr`` see the fall on one edge (the second or third ``pclk`` edge
+after it) and the release two or three edges after the rise, as before. ``req``
+is low in every state but ``WAIT``.
+
+A probe of the top bench on 0e25eb2 then showed what the old abort had hidden.
+It swept the fall of ``rst_n`` over a ``DRIFT_LIMIT`` read in 0.25 ns steps (480
+reads). An acknowledge that the APB half had synchronized before the reset
+could still end the read after the core reset had cleared ``ack_tag``,
+``ack_rdata`` and ``ack_error``. A read with tag 0 then matched the cleared tag
+and ended without ``apb_pslverr``, reading 0 (34 of the 480 reads). The cleared
+tag also changed under the APB half's comparison, the same split of one edge.
+743635b passes ``ack_tag`` through ``u_sync`` beside ``ack`` (the core sets it
+two ``clk`` cycles before it raises ``ack``), and leaves ``ack_rdata`` and
+``ack_error`` without a reset, so they change only when the core's next access
+ends. On 743635b the same probe gave 280 reads without ``apb_pslverr``, each
+with the register's value, and 200 with it.
+
+Tests
+-----
+
+``make cross-test`` (in ``make ci``) runs the crossing bench
+(``tests/cross``: the four crossing modules and a stand-in core register file
+in Icarus, ten seeds, writes and reads, the fall of ``rst_n`` swept over every
+``pclk`` cycle, the split of one edge injected by force) on the RTL and on four
+cases that must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Result of the bench
+   * - 1738183 (APB half kept as ``tests/cases/cross_apb_unsynchronized.sv``)
+     - FAIL on all ten seeds: with ``req`` held across the edge, the core carries
+       the aborted write out after its reset (``core-write``, ``reset-value``)
+       and the next read gets no ``apb_pready`` in 64 ``pclk`` cycles
+       (``next-access``); also ``req-wait``, ``tag-stable``
+   * - 0e25eb2 (both halves, ``cross_apb_unsynchronized_tag.sv`` and
+       ``cross_core_result_reset.sv``)
+     - FAIL on all ten seeds: tag-0 reads end without ``apb_pslverr`` and return
+       0 (``read-kept``, 89 times), the tag match changes between edges
+       (``tag-stable``)
+   * - 0e25eb2's core half alone
+     - FAIL: ``read-kept`` with both tags (175 times)
+   * - 0e25eb2's APB half alone
+     - FAIL: ``tag-stable``
+   * - 743635b
+     - PASS, 25 s: 1,752 reads with each tag; the latest write to end without
+       ``apb_pslverr`` ended on the second ``pclk`` edge after the fall, the
+       third with the synchronizer's first stage held
+
+The bench cannot make flops disagree on an asynchronous compare, so
+``tag-stable`` checks the structure (the APB half's tag match is stable between
+edges while it waits with ``ack_s`` high) rather than a split decision. Reads
+that end with ``apb_pslverr`` are not checked for their data.
+
+Checks on 743635b
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run --only lock,design,bench,coverage,mutants`` (top, -j 4,
+       at 527235c)
+     - PASS: eight bench runs (solve cycles 621 to 723), lines 99.80% and
+       branches 99.38%, mutants 30 of 30 and 19 of 20 (survivor 93, as before)
+   * - ``signoff run --only crossings`` on the top's floorplan netlist (a copy
+       of the configuration naming ``build/fiord_slv/floorplan.odb``, with the
+       placed partition's views)
+     - PASS, 7 of 7: ``rst_n`` into ``u_cross_apb.u_sync.stage_1[2]`` under its
+       reset entry, ``ack_tag`` into ``stage_1[1]`` as a synchronizer,
+       ``ack_rdata`` and ``ack_error`` qualified
+   * - Four-state simulation of the RTL (``tests/xsim/run.sh rtl``)
+     - PASS
+   * - Top unit bench (``tests/top/run.sh``)
+     - PASS

@@ -40,11 +40,13 @@ entry here and in the specification (RTL freeze and measured outlines).
 ## Targets and measured results
 
 Each figure names its run and commit; runs/runs.rst has the table and the records, and
-runs/signoff.csv the figures that `signoff run --record` wrote.
+runs/signoff.csv the figures that `signoff run --record` wrote. The top's layout figures
+below (C1, T32b) are of the RTL of c2fb75b, before the register crossing changed at
+743635b; the top's layout at 743635b is not signed off yet.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Solve cycles, every link map | 799 (one lane) | 621 ring, 723 star (620 and 722 on the bench before fabb71a, which wrote inputs at the sampling edge) | signoff bench, P10d (67c5881) and T31 (3915d60) sign-off runs | met |
+| Solve cycles, every link map | 799 (one lane) | 621 ring, 723 star (620 and 722 on the bench before fabb71a, which wrote inputs at the sampling edge) | signoff bench, P10d (67c5881) and T31 (3915d60) sign-off runs; the same at 743635b (function checks at 527235c) | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and `signoff run --release` SIGNOFF PASS, 29 checks, on the layout that C1 rebuilt from an empty build folder (P10's again); before it P10d (28 checks; its record check not applicable, since that run wrote the record), P9 | C1 (the partition's stages at 8628eee; the sign-off run at 080049a, the release run at 8628eee; no partition input changed between) | met |
 | Partition size | 160,000 cells | 82,770 after synthesis, 75,035 logic cells (buffers and ties aside), 84,232 placed | P9, 5d81104; the same in P10 | met; about 80,000 planned |
 | Partition outline | die at most 20,730 µm² | 143.938 µm square (20,718 µm²), core 141.75 µm square; utilization 55.9% routed | P9, 5d81104 | met |
@@ -53,19 +55,19 @@ runs/signoff.csv the figures that `signoff run --record` wrote.
 | Partition static IR drop | 1.0% | 0.26% | P9 sign-off, 5d81104 | met |
 | Partition DRC, router markers | 0 | 0 and 0 | P9 sign-off, 5d81104 | met |
 | Partition power (workload, TT) | reported | 26.02 mW over the workload's steps (P10d; P9 gave 20.81 mW, 8.56 mW of it in the SRAMs, over its whole run) | P10d sign-off, 67c5881 | |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (frozen, antenna, rebuilt and faults not applicable); T32b passed before with 29 (its record check not applicable, since that run wrote the record) | C1, 080049a | met, not yet from one uninterrupted `make signoff` |
-| Top size | 160,000 cells | 83,437 cells after synthesis, 75,489 logic cells; 86,638 placed, partitions apart (T32b: 86,637) | C1 sign-off, 080049a | met |
-| Top setup and hold | slack ≥ 0 | setup +18.65 ps (SS, func), hold +4.59 ps (FF; +18.53 ps at SS), every mode and corner met, on the corrected partition views | C1 sign-off, 080049a | met |
-| Top static IR drop | 1.5% | 1.28% (the partitions drawn at their own runs' 26.02 mW each) | C1 sign-off, 080049a | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (frozen, antenna, rebuilt and faults not applicable); T32b passed before with 29 (its record check not applicable, since that run wrote the record) | C1, 080049a | met at c2fb75b's RTL; open at 743635b |
+| Top size | 160,000 cells | 83,437 cells after synthesis, 75,489 logic cells; 86,638 placed, partitions apart (T32b: 86,637) | C1 sign-off, 080049a | met at c2fb75b's RTL; 83,343 cells after synthesis at 743635b (C2) |
+| Top setup and hold | slack ≥ 0 | setup +18.65 ps (SS, func), hold +4.59 ps (FF; +18.53 ps at SS), every mode and corner met, on the corrected partition views | C1 sign-off, 080049a | met at c2fb75b's RTL; open at 743635b |
+| Top static IR drop | 1.5% | 1.28% (the partitions drawn at their own runs' 26.02 mW each) | C1 sign-off, 080049a | met at c2fb75b's RTL; open at 743635b |
 | Top power (workload, TT) | reported | 225.61 mW over the workload's steps, 208.1 mW of it the eight partitions at their own run's 26.02 mW | C1 sign-off, 080049a | |
 | Top outline | die at most 231,500 µm², aspect at most 1.2 | die 501.12 × 461.43 µm (231,232 µm²), aspect 1.09; the core the die but for two rows (0.54 µm) on the south and north edges | T32b sign-off, f72fbd3 | met |
 | Channels between partitions | at most 12 µm | widest 11.93 µm (set at 11.9 µm since 894bd2b; T26's four of 12.01 to 12.02 µm) | floorplan check on T32b | met |
 | Banned masters | 0 | 0 in both levels' synthesized and final netlists and routed databases | own checks on P10, T32b and C1 | met |
 | SLVT share | at most 28% | partition 2.66%, top 1.40% of the routed databases' instances | own checks on P10, T32b and C1 | met |
 | Scan chains | at most 250 flops, flushed | partition: 40 chains of 206 to 207 flops, flush passed on the final netlist; top: 360 chains of 92 to 229 flops (320 through the partitions), flush passed on both final netlists (0 failing chains) | own checks on P10; C1 (080049a), before it T32b and T31 | met |
-| Lines and branches covered | 90% | partition 99.93% and 99.64%; top 99.80% and 99.38% | P10d (67c5881) and T31 (3915d60) sign-off runs | met |
-| Mutants caught | 26 of 30, 14 of 20 | partition 30 of 30 and 19 of 20; top 30 of 30 and 19 of 20 | P10d (67c5881) and T31 (3915d60) sign-off runs | met |
-| Flat timing, both levels | slack ≥ 0 | met in func and shift at slow and fast: setup +18.7 ps (slow), hold inside the partitions +35.8 / +9.4 ps, across the boundary +20.0 / +12.2 ps, in the top +18.8 / +10.8 ps (slow / fast); T31 missed crossing hold (−11.6 ps at slow, 81 endpoints to −13.2 ps at fast) on the uncorrected views | C1, 080049a | met |
+| Lines and branches covered | 90% | partition 99.93% and 99.64%; top 99.80% and 99.38% (the same at 743635b) | P10d (67c5881) and T31 (3915d60) sign-off runs; top function checks at 527235c | met |
+| Mutants caught | 26 of 30, 14 of 20 | partition 30 of 30 and 19 of 20; top 30 of 30 and 19 of 20 (the same at 743635b) | P10d (67c5881) and T31 (3915d60) sign-off runs; top function checks at 527235c | met |
+| Flat timing, both levels | slack ≥ 0 | met in func and shift at slow and fast: setup +18.7 ps (slow), hold inside the partitions +35.8 / +9.4 ps, across the boundary +20.0 / +12.2 ps, in the top +18.8 / +10.8 ps (slow / fast); T31 missed crossing hold (−11.6 ps at slow, 81 endpoints to −13.2 ps at fast) on the uncorrected views | C1, 080049a | met at c2fb75b's RTL; open at 743635b |
 
 `LANES` (FMA lanes per partition) is 1. The first synthesis on the restricted view gave
 97,353 partition cells with two lanes and 79,448 with one, and one lane is the nearer to
@@ -99,7 +101,7 @@ database with such faults must fail that check. The top is synthesized on views 
 global placement and gets `signoff run --early` on them. The cell-list audit and the
 floorplan and scan check then read the global placement, and the latter is also shown to
 fail on a bad settings file. A broken scan netlist must fail the scan flush, and a hold
-miss across the partition boundary must fail flat timing. A partition view written and corrected as the flow does must time the same case's crossings no kinder than flat timing, and the uncorrected view must be kinder (`tests/views/run.sh`). The two function-check runs and
+miss across the partition boundary must fail flat timing. A partition view written and corrected as the flow does must time the same case's crossings no kinder than flat timing, and the uncorrected view must be kinder (`tests/views/run.sh`). Last, `make cross-test` runs the register crossing's bench (`tests/cross`, Icarus, about 25 s), which sweeps the fall of `rst_n` over every `pclk` cycle of a write and a read with the split of one edge injected, and four older crossing halves in `tests/cases` that it must fail on (runs/register-crossing.rst). The two function-check runs and
 the partition's flow run side by side (`make -j 3`, output grouped by target), with
 `CI_JOBS` (default 5) cores for each function run and `CI_THREADS` (default 4) for the
 flow, and the early runs write to folders of their own. From a fresh clone of
@@ -109,7 +111,7 @@ sign-off run on 3 cores shared the machine; the top's function run took 31 minut
 on its 2 cores. From a fresh clone of e917e85, with a HOME of its own and only `PATH` passed in,
 `.ci/run` (the default split of 5, 5 and 4 cores) passed in 15 minutes while a
 flat-timing run shared the machine (794e11a: 16 minutes); on a quiet machine, from a fresh clone
-of 86b89e8 with a HOME of its own and only `PATH` passed in, `.ci/run` passed in 988 s (16 minutes). Before this change the function runs went one after the other, and `make ci`
+of 86b89e8 with a HOME of its own and only `PATH` passed in, `.ci/run` passed in 988 s (16 minutes). From a fresh clone of f253684 (with `make cross-test`), a HOME of its own and only `PATH` passed in, `make ci CI_JOBS=2 CI_THREADS=2 SIGNOFF_JOBS=2` passed in 2,782 s on a slower machine, shared with the partition's sign-off run, its hand-off views and the top's placement. Before this change the function runs went one after the other, and `make ci`
 took 51 minutes (a204a82, `THREADS=3 SIGNOFF_JOBS=3`, machine shared).
 
 `make signoff` rebuilds both levels to GDS (the stages below, each redone only when the
@@ -203,7 +205,7 @@ for what it does not judge:
 | `rtl/` | SystemVerilog, one module per file |
 | `models/` | simulation models of the SRAM macro and the clock-gate cell |
 | `tb/` | the reference model, the schedule model and the top testbench |
-| `tests/` | unit benches of the arithmetic, the partition, the Schur unit and the top, the cell-list and audit tests, the scan flush, the four-state simulation, the model checks, and `cases/` |
+| `tests/` | unit benches of the arithmetic, the partition, the Schur unit, the top and the register crossing, the cell-list and audit tests, the scan flush, the four-state simulation, the model checks, and `cases/` |
 | `constraints/` | SDC by level and mode (`func`, `shift`), and the flow's SDC |
 | `flow/` | ORFS configuration and the flow's own Tcl hooks |
 | `scripts/` | cell list, audit, floorplan check, flat timing, bump feed points, and the generators of the reciprocal seed table and the Schur lane program |
