@@ -24,7 +24,7 @@ and hold buffers orange, u_regfile purple, u_distributor red, u_stream_out teal,
 u_collector brown, u_cross_apb pink, u_cross_core light green, u_stream_in dark blue),
 ports black and scan ports red; `runs/fiord_slv-t32b.legend.txt` lists the colours.
 
-**State.** Both levels pass their whole `signoff run` on layouts that `make signoff` rebuilt from an empty build folder (run C1, commits 8628eee to 080049a), but not yet in one uninterrupted `make signoff`: C1 took four invocations, with the flow mended between them, and its scan flush of the top had to be started again. The partition: SIGNOFF PASS (29 checks), and `signoff run --release` SIGNOFF PASS (29 checks) on the same layout, which is P10's again (its timing views came out byte-identical); setup +35.2 ps at SS, hold +7.2 ps at FF. The top: SIGNOFF PASS with 30 checks (setup +18.65 ps at SS, hold +4.59 ps at FF and +18.53 ps at SS, static drop 1.28% against 1.5%, drc 0, clock-pin slew 48.22 ps at TT, power 225.61 mW); its record check passed against T32b's. Flat timing across both levels passes in both modes at both corners (crossing hold +20.0 ps at slow and +12.2 ps at fast). The own checks passed: four-state simulation of the RTL and of both final netlists, the scan flush through all 360 chains (on its second start), the cell-list audit (0 banned, SLVT 1.40% at the top), the floorplan check, the bump feed points, the new clock-pin slew check and the hand-off views. The faults that stopped C1 and their fixes: the top's synthesis did not wait for the partition's views (d0d1929); the ECO stage rejected the empty report of a clean route (3b4a068); the timing ECO's slew pass could not size up a scan flop (796c9a0) and could not see a new wire that its own repair had made (b7b6252, then a second ECO round on the routed extraction, `eco2-top`, 080049a); the scan flush ran the machine out of memory beside the sign-off run and flat timing (it now waits for flat timing). Not yet done: one uninterrupted `make signoff` from an empty build folder at the final commit, the top's `signoff run --release`, and release 1.0. Records: runs/top-route.rst (T28 to T32b, C1).
+**State.** The RTL changed at 743635b (the register crossing, in the top alone), so the top's signed-off layout (run C1, 080049a, SIGNOFF PASS with 30 checks) is of the previous RTL, c2fb75b, and the top at 743635b is not signed off yet. Run C2 (`make signoff` from an empty build folder at f253684, on a machine about 1.65 times slower than C1's) rebuilt the partition to P10's layout again (84,232 placed cells, setup +35.2 ps at SS, hold +7.2 ps at FF, 26.02 mW, drop 0.26%): its whole `signoff run` gave SIGNOFF PASS with 29 checks, and its hand-off views, four-state simulation and scan flush passed. C2's top layout at 743635b was still in detailed routing when this was written (placement 2,488 s, placed estimate WNS −90.1 ps; after the tree the flow read setup +39.5 ps and hold +13.7 ps with 874 hold buffers; global route without overflow). At 743635b the top passes its function checks (bench, coverage 99.80% and 99.38%, mutants 30 of 30 and 19 of 20), the crossing bench and its four failing cases, `signoff run --early` on its synthesized netlist, the four-state simulation of the RTL, and the crossings check on its floorplan netlist. Open: the top's layout, ECO rounds and whole `signoff run` at 743635b, with flat timing and its own checks, then the top's `signoff run --release` and release 1.0. Records: runs/register-crossing.rst (the crossing and C2), runs/top-route.rst (T28 to T32b, C1).
 
 **RTL freeze.** The RTL is frozen at commit 743635b. Its logic is that of c2fb75b with the
 register crossing changed in the top alone: the APB half reads `rst_n` and the
@@ -216,13 +216,17 @@ for what it does not judge:
 ## Open items
 
 `signoff/pending` is empty: no target is held open as missed after three attempts. Open:
-one uninterrupted `make signoff` from an empty build folder at the final commit, within the
-five-hour aim (C1's stages add up to about 5.6 hours, 40 minutes of it the second ECO round),
-the top's `signoff run --release`, and release 1.0. C1's figures come from four invocations
-with the flow mended between them, and from a hand-made copy of the first ECO round's results
-for `eco2-top`'s first run. The timing ECO's first round still judges its new wires by the
-placement's estimate, which read a 168 µm wire under the slew limit that the routed
-extraction put at 490 ps; the second round mends what the first leaves. The partition's views are corrected
+the top's layout at the RTL of 743635b, its whole `signoff run` (with the crossings and
+equivalence checks), flat timing and its own checks; one uninterrupted `make signoff` from
+an empty build folder within the five-hour aim (C1's stages added up to about 5.6 hours, 40
+minutes of it the second ECO round, and C2's partition stages alone took 9,485 s on a slower
+machine); the top's `signoff run --release`; and release 1.0. The timing ECO's first round
+still judges its new wires by the placement's estimate, which read a 168 µm wire under the
+slew limit that the routed extraction put at 490 ps; the second round mends what the first
+leaves. The crossing bench's `tag-stable` check reads the structure (the APB half's tag match
+is stable between `pclk` edges while it waits), since no simulation makes flops disagree on
+an asynchronous compare, and it does not check the data of reads that end with
+`apb_pslverr`. The partition's views are corrected
 against a clock-slew budget at its clock pin (60 ps at slow, 50 at typical, 40 at fast); since
 8628eee the own check `clock-pin-slew` compares the routed top's slew there with it (T32b and C1: at
 most 48.36, 33.21 and 25.46 ps). The partition's signed-off
