@@ -97,3 +97,28 @@ Checks on 743635b
      - PASS
    * - Top unit bench (``tests/top/run.sh``)
      - PASS
+
+Run C2
+------
+
+``make signoff SUBNET_THREADS=8 TOP_THREADS=11 SIGNOFF_JOBS=10
+SUBNET_SIGNOFF_JOBS=4 SIGNOFF_MAKE_JOBS=3 FLAT_JOBS=1 SCAN_PARTS=2`` from an
+empty build folder at f253684, the partition's stages started first by
+``make placed-views-subnet views-subnet`` at 1738183 (no partition input has
+changed since). The machine was slower than C1's, by about 1.65 times on
+every stage (partition synthesis 239 s against 145, placement 662 s against
+404, clock tree to GDS 5,646 s against 3,416, ECO round 2,514 s against 1,527,
+views 325 s against 182).
+
+The partition came out as P10 again: 84,232 placed cells, 10,434.3 µm² of
+cells, and the whole ``signoff run`` (4,901 s on 4 cores) **SIGNOFF PASS**, 29
+checks passed and 5 not applicable, with setup +35.2 ps at SS, hold +7.2 ps at
+FF, 26.02 mW, drop 0.26% and drc 0. Its hand-off views (914 s), the RTL's
+four-state simulation and the scan flush passed beside the top's flow.
+
+The top at 743635b: synthesis 83,343 cells (C1: 83,437). Placement 2,488 s,
+82,978 cells (taps and partitions apart), placed estimate WNS −90.1 ps with
+139 violations, the worst in the Schur unit's reciprocal. The tree's repair found 473 hold endpoints and
+inserted 874 hold buffers (C1: 890), and left setup +39.5 ps and hold
++13.7 ps on the flow's estimate; global route ended without overflow, and its
+repair inserted 74 hold buffers.
