@@ -567,6 +567,30 @@ routing.
      - 0 and 0; lvs passed
      - 86,638 placed
      - 11,071.3 (sign-off)
+   * - C2
+     - f253684 (stages at 1738183)
+     - ``fiord_subnet``
+     - 1
+     - ``make signoff`` from an empty build folder: the partition rebuilt to P10's layout again; whole sign-off run **SIGNOFF PASS**, 29 checks
+     - +35.2 (sign-off, SS)
+     - 0
+     - +7.2 ps (sign-off, FF)
+     - 0
+     - 0 and 0; lvs passed
+     - 84,232 placed
+     - 10,434.3 (sign-off)
+   * - C2
+     - f253684 (RTL of 743635b)
+     - ``fiord_slv``
+     - 1
+     - the same run, the top at the new register crossing: placement, tree and global route; detailed route in progress at this record
+     - −90.1 [#est]_
+     - −5.29 [#est]_
+     - +13.7 ps (flow, after the tree)
+     - 0
+     - not routed
+     - 82,978 placed
+     - 10,993.3 (placed)
    * - T22 [#hand]_
      - a4b681b (working tree)
      - ``fiord_slv``
