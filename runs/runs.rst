@@ -627,4 +627,5 @@ routing.
 Records: ``first-synthesis.rst`` (P1, P2, T1 and the lane count),
 ``partition-placement.rst`` (P3 and P4), ``shorter-step.rst`` (P5 and T3),
 ``top-floorplan.rst`` (the top's floorplan on T3, through tap cells) and
-``partition-route.rst`` (P6 to P10) and ``top-route.rst`` (T6 to T32b, and C1).
+``partition-route.rst`` (P6 to P10), ``top-route.rst`` (T6 to T32b, and C1) and
+``register-crossing.rst`` (the register crossing's mend and C2).
