@@ -122,3 +122,16 @@ The top at 743635b: synthesis 83,343 cells (C1: 83,437). Placement 2,488 s,
 inserted 874 hold buffers (C1: 890), and left setup +39.5 ps and hold
 +13.7 ps on the flow's estimate; global route ended without overflow, and its
 repair inserted 74 hold buffers.
+Detailed route took 67.4 minutes and was clean after eight passes (22,195 /
+2,931 / 2,211 / 63 / 16 / 7 / 7 / 0, peak 27.1 GB; C1: clean after seven);
+``route-top`` 7,068 s. ``eco-top`` then read the flow's extraction of that
+result and repaired it on the placement's estimate::
+
+    timing_eco: before: hold 1.96 ps, setup 17.29 ps, 368 slew and 2 capacitance misses, 0 late port registers
+    timing_eco: after the repair: hold 10.55 ps, setup 17.29 ps, 0 slew and 0 capacitance misses
+
+(T32 before its round: hold −14.82 ps, setup −38.41 ps, 298 slew misses.) The
+run was stopped there, in ``eco-top``'s detailed route, to land this record:
+``eco-top``, ``eco2-top``, the top's whole ``signoff run`` at 743635b, flat
+timing and the top's own checks have not run. The partition's and the top's
+stages up to ``route-top`` are stamped in the build folder.

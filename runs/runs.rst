@@ -583,12 +583,12 @@ routing.
      - f253684 (RTL of 743635b)
      - ``fiord_slv``
      - 1
-     - the same run, the top at the new register crossing: placement, tree and global route; detailed route in progress at this record
-     - −90.1 [#est]_
-     - −5.29 [#est]_
-     - +13.7 ps (flow, after the tree)
+     - the same run, the top at the new register crossing: to GDS (detailed route clean after eight passes); the first ECO round's repair, then stopped before its route; not signed off
+     - +17.29 (flow's extraction, SS)
+     - not read
+     - +1.96 ps (flow's extraction, before the ECO)
      - 0
-     - not routed
+     - 0 router markers; sign-off DRC not run
      - 82,978 placed
      - 10,993.3 (placed)
    * - T22 [#hand]_

@@ -24,7 +24,7 @@ and hold buffers orange, u_regfile purple, u_distributor red, u_stream_out teal,
 u_collector brown, u_cross_apb pink, u_cross_core light green, u_stream_in dark blue),
 ports black and scan ports red; `runs/fiord_slv-t32b.legend.txt` lists the colours.
 
-**State.** The RTL changed at 743635b (the register crossing, in the top alone), so the top's signed-off layout (run C1, 080049a, SIGNOFF PASS with 30 checks) is of the previous RTL, c2fb75b, and the top at 743635b is not signed off yet. Run C2 (`make signoff` from an empty build folder at f253684, on a machine about 1.65 times slower than C1's) rebuilt the partition to P10's layout again (84,232 placed cells, setup +35.2 ps at SS, hold +7.2 ps at FF, 26.02 mW, drop 0.26%): its whole `signoff run` gave SIGNOFF PASS with 29 checks, and its hand-off views, four-state simulation and scan flush passed. C2's top layout at 743635b was still in detailed routing when this was written (placement 2,488 s, placed estimate WNS −90.1 ps; after the tree the flow read setup +39.5 ps and hold +13.7 ps with 874 hold buffers; global route without overflow). At 743635b the top passes its function checks (bench, coverage 99.80% and 99.38%, mutants 30 of 30 and 19 of 20), the crossing bench and its four failing cases, `signoff run --early` on its synthesized netlist, the four-state simulation of the RTL, and the crossings check on its floorplan netlist. Open: the top's layout, ECO rounds and whole `signoff run` at 743635b, with flat timing and its own checks, then the top's `signoff run --release` and release 1.0. Records: runs/register-crossing.rst (the crossing and C2), runs/top-route.rst (T28 to T32b, C1).
+**State.** The RTL changed at 743635b (the register crossing, in the top alone), so the top's signed-off layout (run C1, 080049a, SIGNOFF PASS with 30 checks) is of the previous RTL, c2fb75b, and the top at 743635b is not signed off yet. Run C2 (`make signoff` from an empty build folder at f253684, on a machine about 1.65 times slower than C1's) rebuilt the partition to P10's layout again (84,232 placed cells, setup +35.2 ps at SS, hold +7.2 ps at FF, 26.02 mW, drop 0.26%): its whole `signoff run` gave SIGNOFF PASS with 29 checks, and its hand-off views, four-state simulation and scan flush passed. C2's top layout at 743635b reached GDS (`route-top` 7,068 s, detailed route clean after eight passes; on the flow's extraction setup +17.29 ps and hold +1.96 ps with 368 slew and 2 capacitance misses, which the first ECO round's repair took to 0 on its estimate), and the run was stopped in that round's detailed route to land. At 743635b the top passes its function checks (bench, coverage 99.80% and 99.38%, mutants 30 of 30 and 19 of 20), the crossing bench and its four failing cases, `signoff run --early` on its synthesized netlist, the four-state simulation of the RTL, and the crossings check on its floorplan netlist. Open: the top's layout, ECO rounds and whole `signoff run` at 743635b, with flat timing and its own checks, then the top's `signoff run --release` and release 1.0. Records: runs/register-crossing.rst (the crossing and C2), runs/top-route.rst (T28 to T32b, C1).
 
 **RTL freeze.** The RTL is frozen at commit 743635b. Its logic is that of c2fb75b with the
 register crossing changed in the top alone: the APB half reads `rst_n` and the
