@@ -135,3 +135,9 @@ run was stopped there, in ``eco-top``'s detailed route, to land this record:
 ``eco-top``, ``eco2-top``, the top's whole ``signoff run`` at 743635b, flat
 timing and the top's own checks have not run. The partition's and the top's
 stages up to ``route-top`` are stamped in the build folder.
+
+.. image:: fiord_slv-c2-placed.png
+
+The top's placement in C2 (``flow/scripts/report_placed.tcl``): the eight
+partitions dark grey, the top's cells light grey in the centre tile and the
+channels, the pclk registers of the APB slave and crossing green, ports red.
