@@ -138,6 +138,7 @@ stages up to ``route-top`` are stamped in the build folder.
 
 .. image:: fiord_slv-c2-placed.png
 
-The top's placement in C2 (``flow/scripts/report_placed.tcl``): the eight
+The top's placement in C2 (``flow/scripts/layout_image.tcl``): the eight
 partitions dark grey, the top's cells light grey in the centre tile and the
-channels, the pclk registers of the APB slave and crossing green, ports red.
+channels, the step sequencer (``u_sequencer``) green, scan ports red and the
+other ports black.
