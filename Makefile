@@ -94,7 +94,7 @@ define stage
 	fi
 endef
 
-.PHONY: kit synth-subnet place-subnet placed-views-subnet route-subnet eco-subnet views-subnet synth-top floorplan-top place-top route-top eco-top eco2-top \
+.PHONY: kit synth-subnet place-subnet placed-views-subnet route-subnet eco-subnet views-subnet synth-top floorplan-top place-top route-top eco-top eco2-top eco3-top \
         audit check ci signoff own-checks clean
 
 # Restricted cell view
@@ -302,6 +302,34 @@ eco2-top: eco-top
 	    $(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
 	    cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
 	      $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_OUT)/final/; \
+	  fi && \
+	  mkdir -p $(TOP_OUT)/eco2 && cp $(TOP_RESULTS)/5_2_route.odb $(TOP_OUT)/eco2/)
+
+# A third round of the timing ECO, on the sign-off command's own extraction of the second round's
+# result (its netlist and parasitics alone, as layout-top makes them, into a folder of its own). The
+# flow's extraction reads some nets lighter than the sign-off command's: in C2 the second round left
+# u_schur/u_store/_14206_/Y (NAND2x1p5, SLVT) at 23.73 fF at FF on sign-off's extraction, over its
+# limit of 23.04 fF, where the flow's extraction had it under. The sign-off command extracts one set
+# of RC for the slow and fast corners, so its SS.spef serves both. With no miss on that extraction
+# the second round's results are kept.
+TOP_ECO3_INPUTS = $(TOP_ECO_SCRIPTS) signoff/fiord_slv.toml $(BUILD)/stamps/eco2-top
+TOP_ECO3_LAYOUT := $(BUILD)/signoff-eco3/fiord_slv
+eco3-top: eco2-top
+	$(call stage,eco3-top,$(TOP_ECO3_INPUTS),\
+	  test -s $(TOP_OUT)/eco2/5_2_route.odb && \
+	  signoff run signoff/fiord_slv.toml --only parasitics -j 2 --out $(TOP_ECO3_LAYOUT) && \
+	  test -s $(TOP_ECO3_LAYOUT)/parasitics/SS.spef && cmp $(TOP_ECO3_LAYOUT)/parasitics/SS.spef $(TOP_ECO3_LAYOUT)/parasitics/FF.spef && \
+	  cp $(TOP_OUT)/eco2/5_2_route.odb $(TOP_RESULTS)/ && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fiord_slv/timing_eco.tcl RUN_LOG_NAME_STEM=5_9_timing_eco3 \
+	    FIORD_ECO_SPEF=$(CURDIR)/$(TOP_ECO3_LAYOUT)/parasitics/SS.spef && \
+	  cat $(TOP_RESULTS)/timing_eco.txt && \
+	  if grep -q "^unchanged" $(TOP_RESULTS)/timing_eco.txt; then \
+	    echo "eco3-top: no timing miss on the sign-off command's extraction: the second round's results are kept"; \
+	  else \
+	    $(TOP_ORFS) clean_finish && rm -f $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb && \
+	    $(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
+	    cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
+	      $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_OUT)/final/; \
 	  fi)
 
 # Cell-list audit of every netlist and database the flow has written
@@ -444,14 +472,14 @@ own-checks-subnet: signoff-subnet
 	  CHECK_LEVEL=fiord_subnet CHECK_ODB=$(SUBNET_OUT)/final/6_final.odb CHECK_SETTINGS=flow/fiord_subnet/config.mk \
 	    $(OPENROAD) scripts/check_floorplan.tcl)
 
-signoff-top: eco2-top signoff-subnet
+signoff-top: eco3-top signoff-subnet
 	$(call verdict,signoff-top,signoff run signoff/fiord_slv.toml -j $(SIGNOFF_JOBS))
 
 # The top's exported netlist and extraction from the sign-off command alone, so that the own checks
 # run beside the whole sign-off run, whose DRC takes most of its hour; it exports and extracts the
 # same database again
 TOP_LAYOUT := $(BUILD)/signoff-layout/fiord_slv
-layout-top: eco2-top
+layout-top: eco3-top
 	signoff run signoff/fiord_slv.toml --only parasitics -j 2 --out $(TOP_LAYOUT)
 	test -s $(TOP_LAYOUT)/layout/final.v && test -s $(TOP_LAYOUT)/parasitics/SS.spef && test -s $(TOP_LAYOUT)/parasitics/FF.spef
 
@@ -470,18 +498,18 @@ SCAN_TOP_AFTER ?=
 scan-top: layout-top signoff-subnet | $(SCAN_TOP_AFTER)
 	$(call verdict,scan-top,tests/scan/run.sh fiord_slv $(TOP_LAYOUT)/layout/final.v $(SUBNET_SIGNOFF)/layout/final.v)
 
-audit-top: eco2-top synth-top
+audit-top: eco3-top synth-top
 	$(call verdict,audit-top,\
 	  tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit --top fiord_slv $(TOP_OUT)/synth/1_synth.v && \
 	  tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit --top fiord_slv $(TOP_OUT)/final/6_final.v && \
 	  tclsh scripts/audit_cells.tcl --kit $(BUILD)/kit $(TOP_OUT)/final/6_final.odb)
 
-check-floorplan-top: eco2-top
+check-floorplan-top: eco3-top
 	$(call verdict,floorplan-top,\
 	  CHECK_LEVEL=fiord_slv CHECK_ODB=$(TOP_OUT)/final/6_final.odb CHECK_SETTINGS=flow/fiord_slv/config.mk \
 	    $(OPENROAD) scripts/check_floorplan.tcl)
 
-bump-sources: eco2-top
+bump-sources: eco3-top
 	$(call verdict,bump-sources,\
 	  SOURCES_ODB=$(TOP_OUT)/final/6_final.odb SOURCES_OUT=$(BUILD)/fiord_slv.power.toml \
 	    $(OPENROAD) scripts/power_sources.tcl && \
@@ -509,7 +537,7 @@ own-checks: own-checks-subnet own-checks-top
 handoff-subnet: eco-subnet
 	$(call verdict,handoff-subnet,THREADS=$(HANDOFF_THREADS) VARIANT=$(VARIANT) scripts/handoff.sh fiord_subnet)
 
-handoff-top: eco2-top
+handoff-top: eco3-top
 	$(call verdict,handoff-top,THREADS=$(HANDOFF_THREADS) VARIANT=$(VARIANT) scripts/handoff.sh fiord_slv)
 
 handoff: handoff-subnet handoff-top
