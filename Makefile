@@ -306,12 +306,13 @@ eco2-top: eco-top
 	  mkdir -p $(TOP_OUT)/eco2 && cp $(TOP_RESULTS)/5_2_route.odb $(TOP_OUT)/eco2/)
 
 # A third round of the timing ECO, on the sign-off command's own extraction of the second round's
-# result (its netlist and parasitics alone, as layout-top makes them, into a folder of its own). The
-# flow's extraction reads some nets lighter than the sign-off command's: in C2 the second round left
-# u_schur/u_store/_14206_/Y (NAND2x1p5, SLVT) at 23.73 fF at FF on sign-off's extraction, over its
-# limit of 23.04 fF, where the flow's extraction had it under. The sign-off command extracts one set
-# of RC for the slow and fast corners, so its SS.spef serves both. With no miss on that extraction
-# the second round's results are kept.
+# result (its netlist and parasitics alone, as layout-top makes them, into a folder of its own), so
+# that the last round is judged on the parasitics that sign-off reads. In C2 the second round left
+# u_schur/u_store/_14206_/Y (NAND2x1p5, SLVT) at 23.73 fF at FF, over its limit of 23.04 fF, and the
+# sign-off run failed on it: the ECO had counted its misses with sta::max_capacitance_violation_count,
+# which gave 0 for that pin (timing_eco.tcl now counts the pins that report_check_types lists). The
+# sign-off command extracts one set of RC for the slow and fast corners, so its SS.spef serves both.
+# With no miss on that extraction the second round's results are kept.
 TOP_ECO3_INPUTS = $(TOP_ECO_SCRIPTS) signoff/fiord_slv.toml $(BUILD)/stamps/eco2-top
 TOP_ECO3_LAYOUT := $(BUILD)/signoff-eco3/fiord_slv
 eco3-top: eco2-top

@@ -37,11 +37,15 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# Worst hold and setup slack (ps) and the slew and capacitance misses, over both corners
+# Worst hold and setup slack (ps) and the slew and capacitance misses, over both corners. The misses
+# are the pins that report_check_types lists as violated, the list that the passes below mend:
+# sta::max_capacitance_violation_count gave 0 on C2's second-round layout while report_check_types
+# put u_schur/u_store/_14206_/Y at 23.729 fF against 23.040 at the fast corner (the sign-off run's
+# figure), so the round had been left unchanged with the miss in it.
 proc fiord_figures { } {
   return [list [format %.2f [expr { [sta::worst_slack_cmd min] * 1e12 }]] \
     [format %.2f [expr { [sta::worst_slack_cmd max] * 1e12 }]] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    [llength [fiord_slew_pins -max_slew]] [llength [fiord_slew_pins -max_capacitance]]]
 }
 proc fiord_text { figures } {
   lassign $figures hold setup slew cap

@@ -161,7 +161,7 @@ floorplan and placement 1,021 s; `route-top` 3,986 s and 3,743 s (detailed route
 | `make place-top`, `make route-top` | top floorplan, grid, scan and placement, then clock tree, routing, fill and GDS with the partitions merged |
 | `make eco-top` | the scripted ECOs on the top's routed database: the nets of the violations that the detailed route left are routed again (`route_eco.tcl`), then the hold, slew and capacitance misses on the flow's extraction are repaired and the touched nets rerouted (`timing_eco.tcl`), then fill, final report and GDS again (kept as route-top left it when neither finds anything) |
 | `make eco2-top` | a second round of the timing and clock-slew ECOs on the flow's extraction of the first round's routed result (the first round times its new nets without extraction and has left slew misses that only the routed wires show), then fill, final report and GDS again (kept as `eco-top` left it when it finds nothing) |
-| `make eco3-top` | a third round of the timing ECO on the sign-off command's own extraction of the second round's result (`signoff run --only parasitics` into `build/signoff-eco3`; the flow's extraction reads some nets lighter), then fill, final report and GDS again (kept as `eco2-top` left it when it finds nothing) |
+| `make eco3-top` | a third round of the timing ECO on the sign-off command's own extraction of the second round's result (`signoff run --only parasitics` into `build/signoff-eco3`), so that the last round is judged on the parasitics that sign-off reads, then fill, final report and GDS again (kept as `eco2-top` left it when it finds nothing) |
 | `make audit` | cell-list audit of both synthesized netlists and the placed partition |
 | `make check` | floorplan and scan targets on the placed partition and the settings, with the failing cases |
 | `make own-checks` | the project's own checks on the final layouts, listed below |
