@@ -38,14 +38,15 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 }
 
 # Worst hold and setup slack (ps) and the slew and capacitance misses, over both corners. The misses
-# are the pins that report_check_types lists as violated, the list that the passes below mend:
-# sta::max_capacitance_violation_count gave 0 on C2's second-round layout while report_check_types
-# put u_schur/u_store/_14206_/Y at 23.729 fF against 23.040 at the fast corner (the sign-off run's
-# figure), so the round had been left unchanged with the miss in it.
+# are the pins that the passes below mend (fiord_slew_pins, fiord_cap_pins). On C2's second-round
+# layout sta::max_capacitance_violation_count gave 0, and report_check_types -max_capacitance
+# -violators listed nothing, while the same command's worst pin (-verbose) was
+# u_schur/u_store/_14206_/Y at 23.729 fF against 23.040 at the fast corner, VIOLATED (the sign-off
+# run's figure), so the round had been left unchanged with the miss in it.
 proc fiord_figures { } {
   return [list [format %.2f [expr { [sta::worst_slack_cmd min] * 1e12 }]] \
     [format %.2f [expr { [sta::worst_slack_cmd max] * 1e12 }]] \
-    [llength [fiord_slew_pins -max_slew]] [llength [fiord_slew_pins -max_capacitance]]]
+    [llength [fiord_slew_pins -max_slew]] [llength [fiord_cap_pins]]]
 }
 proc fiord_text { figures } {
   lassign $figures hold setup slew cap
@@ -67,6 +68,27 @@ proc fiord_slew_pins { {check -max_slew} } {
     }
   }
   close $fh
+  return [lsort -unique $pins]
+}
+# Pins over their capacitance limit: those that report_check_types lists as violators, and its
+# worst pin when that is violated, which the list can leave out (see fiord_figures)
+proc fiord_cap_worst { } {
+  set file [file join $::env(RESULTS_DIR) timing_eco_cap_worst.rpt]
+  report_check_types -max_capacitance -verbose > $file
+  set fh [open $file]
+  set text [read $fh]
+  close $fh
+  if { [regexp {\nPin (\S+) [\^v]} $text -> name] && [string match *VIOLATED* $text] } {
+    return $name
+  }
+  return ""
+}
+proc fiord_cap_pins { } {
+  set pins [fiord_slew_pins -max_capacitance]
+  set worst [fiord_cap_worst]
+  if { $worst ne "" } {
+    lappend pins $worst
+  }
   return [lsort -unique $pins]
 }
 proc fiord_load_slew { net } {
@@ -197,52 +219,57 @@ proc fiord_mend_slews { buffer {only ""} } {
 # 23.04 at TT and FF after the ECO): each missing driver is sized up, one equivalent at a time, until
 # the timer reports no capacitance miss on its pin
 proc fiord_cap_missing { pin_name } {
-  set file [file join $::env(RESULTS_DIR) timing_eco_cap_pin.rpt]
-  report_check_types -max_capacitance -violators > $file
-  set fh [open $file]
-  set text [read $fh]
-  close $fh
-  foreach line [split $text \n] {
-    if { [lindex [split [string trim $line]] 0] eq $pin_name && [string match *VIOLATED* $line] } {
-      return 1
-    }
-  }
-  return 0
+  return [expr { $pin_name in [fiord_cap_pins] }]
 }
 proc fiord_mend_caps { } {
   set sized 0
-  foreach name [fiord_slew_pins -max_capacitance] {
-    set pin [get_pins -quiet $name]
-    if { $pin == "" || [get_property $pin direction] ne "output" } {
-      puts "timing_eco: capacitance miss at $name, not a cell's output, left"
-      continue
+  set mended {}
+  # The worst pin is found one at a time, so the pass repeats until no pin is left that it has not
+  # tried
+  while { 1 } {
+    set names {}
+    foreach name [fiord_cap_pins] {
+      if { $name ni $mended } {
+        lappend names $name
+      }
     }
-    set inst [get_cells -of_objects $pin]
-    set cell [get_lib_cells -of_objects $inst]
-    set from [get_name $cell]
-    set candidates {}
-    if { [regexp {^(.+)x[0-9p]+f?_(ASAP7_75t_[A-Z]+)$} $from -> function suffix] } {
-      foreach equiv [get_lib_cells -quiet */${function}x*_$suffix] {
-        set equiv_name [get_name $equiv]
-        if { [regexp "^${function}x\[0-9p\]+f?_${suffix}\$" $equiv_name]
-             && [get_property $equiv area] > [get_property $cell area] } {
-          lappend candidates [list [get_property $equiv area] $equiv]
+    if { $names eq "" } {
+      break
+    }
+    foreach name $names {
+      lappend mended $name
+      set pin [get_pins -quiet $name]
+      if { $pin == "" || [get_property $pin direction] ne "output" } {
+        puts "timing_eco: capacitance miss at $name, not a cell's output, left"
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set cell [get_lib_cells -of_objects $inst]
+      set from [get_name $cell]
+      set candidates {}
+      if { [regexp {^(.+)x[0-9p]+f?_(ASAP7_75t_[A-Z]+)$} $from -> function suffix] } {
+        foreach equiv [get_lib_cells -quiet */${function}x*_$suffix] {
+          set equiv_name [get_name $equiv]
+          if { [regexp "^${function}x\[0-9p\]+f?_${suffix}\$" $equiv_name]
+               && [get_property $equiv area] > [get_property $cell area] } {
+            lappend candidates [list [get_property $equiv area] $equiv]
+          }
         }
       }
-    }
-    set to ""
-    foreach candidate [lsort -real -index 0 $candidates] {
-      set to [lindex $candidate 1]
-      replace_cell $inst $to
-      if { ![fiord_cap_missing $name] } {
-        break
+      set to ""
+      foreach candidate [lsort -real -index 0 $candidates] {
+        set to [lindex $candidate 1]
+        replace_cell $inst $to
+        if { ![fiord_cap_missing $name] } {
+          break
+        }
       }
-    }
-    if { $to ne "" } {
-      incr sized
-      puts "timing_eco: [get_full_name $inst] $from -> [get_name $to] for capacitance"
-    } else {
-      puts "timing_eco: capacitance miss at $name: no larger equivalent of $from"
+      if { $to ne "" } {
+        incr sized
+        puts "timing_eco: [get_full_name $inst] $from -> [get_name $to] for capacitance"
+      } else {
+        puts "timing_eco: capacitance miss at $name: no larger equivalent of $from"
+      }
     }
   }
   puts "timing_eco: capacitance: $sized drivers sized up"
