@@ -130,11 +130,101 @@ result and repaired it on the placement's estimate::
     timing_eco: before: hold 1.96 ps, setup 17.29 ps, 368 slew and 2 capacitance misses, 0 late port registers
     timing_eco: after the repair: hold 10.55 ps, setup 17.29 ps, 0 slew and 0 capacitance misses
 
-(T32 before its round: hold −14.82 ps, setup −38.41 ps, 298 slew misses.) The
-run was stopped there, in ``eco-top``'s detailed route, to land this record:
-``eco-top``, ``eco2-top``, the top's whole ``signoff run`` at 743635b, flat
-timing and the top's own checks have not run. The partition's and the top's
-stages up to ``route-top`` are stamped in the build folder.
+(T32 before its round: hold −14.82 ps, setup −38.41 ps, 298 slew misses.) C2a
+was stopped there, in ``eco-top``'s detailed route, with the partition's and
+the top's stages up to ``route-top`` stamped in the build folder.
+
+C2b, resumed at e096f43 with the same command (04:49 UTC; no flow input had
+changed since f253684): every stage up to ``route-top`` kept by its inputs'
+hashes. ``eco-top`` 3,878 s: the router's report had no violation; the timing
+round sized six drivers and added five buffers, its slew rounds one more
+buffer, and its detailed route of the 43 touched nets was clean after four
+passes (1,179 / 79 / 61 / 0, 40.9 minutes, peak 29.4 GB); the clock-slew
+round found no register clock pin over 55 ps at TT (worst 44.12 ps).
+``eco2-top`` 3,368 s, on the flow's extraction of that result::
+
+    timing_eco: before: hold 9.29 ps, setup 19.64 ps, 2 slew and 0 capacitance misses, 0 late port registers
+    timing_eco: after the repair: hold 10.65 ps, setup 19.64 ps, 0 slew and 0 capacitance misses
+
+with two cells changed and their two nets routed again (clean after six
+passes: 61 / 28 / 20 / 1 / 1 / 0, 35.4 minutes). The partition's whole ``signoff run`` passed again beside these
+(4,297 s on 4 cores, **SIGNOFF PASS**, 29 checks, the same figures as C2a),
+with its hand-off views (923 s), the RTL's four-state simulation (313 s), the
+scan flush (98 s), the audit and the floorplan check.
+
+The top's whole ``signoff run`` on ``eco2-top``'s layout (``-j 10``) then
+failed its electrical check on one pin at FF, in both modes::
+
+    fail capacitance/func/FF: 1 pins over; worst u_schur/u_store/_14206_/Y 23.73 fF (at most 23.04)
+
+Every other check that ended before the run was stopped passed: lock, size,
+placement, design, structure, crossings (7 of 7), grid, equiv, bench,
+coverage, macros, parasitics, slack (36 of 36: setup +19.07 ps at SS, hold
++11.18 ps at FF), corners, gatesim, power, ir, lvs, mutants, exceptions,
+constrained, clocks, sdc, rtl and routing; drc had not ended. Flat timing on
+that layout in mode func: setup +19.1 ps at slow; hold inside the partitions
++35.8 / +9.5 ps, across the boundary +29.3 / +15.5 ps, in the top +32.4 /
++11.2 ps (slow / fast); mode shift was not reached.
+
+The pin is the output of a NAND2x1p5 (SLVT) with ten loads: 14.92 fF of wire
+and 6.45 to 8.81 fF of pins at FF, 21.38 to 23.73 fF in all (``report_net`` on
+the final database with the sign-off command's extraction). The timing ECO had
+counted it as no miss: in OpenROAD ``sta::max_capacitance_violation_count``
+gave 0, and ``report_check_types -max_capacitance -violators`` listed nothing,
+while the same command's worst pin (``-verbose``) was this pin, VIOLATED at
+23.729 fF against 23.040. c16e969 adds ``eco3-top``, a third round of the
+timing ECO on the sign-off command's own extraction of the second round's
+result; 7e61f7d and da54bd5 make ``timing_eco.tcl`` count and mend the
+capacitance check's worst pin when it is violated. The first two tries of
+``eco3-top`` (c16e969 and 7e61f7d, each 12 minutes) found no miss and kept the
+layout, which is how the count was found wrong. At da54bd5 (``make -o
+signoff-subnet -o eco2-top`` with ``TOP_THREADS=15``, the copy of the second
+round's routed database made by hand, since ``eco2-top`` had run before it kept
+it)::
+
+    timing_eco: before: hold 11.10 ps, setup 19.07 ps, 0 slew and 1 capacitance misses, 0 late port registers
+    timing_eco: u_schur/u_store/_14206_ NAND2x1p5_ASAP7_75t_SL -> NAND2x2_ASAP7_75t_SL for capacitance
+    timing_eco: after the repair: hold 11.10 ps, setup 19.07 ps, 0 slew and 0 capacitance misses
+
+The round's log reads ``1 cells added, resized or moved; wires taken off 0
+nets``: the resized cell's three nets had no wire left by then. Its detailed
+route was clean after six passes (62 / 27 / 27 / 1 / 1 / 0, 27.5 minutes, peak
+30.8 GB), and the script's test found every net routed; with fill, final report
+and GDS ``eco3-top`` took 3,403 s.
+
+The invocation then ran the top's sign-off and own checks side by side
+(``make -k -j 3``, the sign-off run on 12 cores):
+
+- ``layout-top``, then the top's whole ``signoff run`` (4,491 s, its drc
+  ending at 4,471 s): **SIGNOFF FAIL fiord_slv: 29 passed; failed: record**
+  (frozen, antenna, rebuilt and faults not applicable). Electrical passed (13
+  of 13), crossings 7 of 7, equiv, drc 0 (on 480 of the die's 2,397 windows,
+  by its note), lvs. Setup +19.11 ps (SS, func), hold +11.18 ps (FF; +26.71 ps
+  at SS), drop 1.28%, power 225.35 mW (208.13 mW of it the partitions),
+  clock-pin slew 44.11 ps, port skew 44.0 ps, 85,993 placed cells, cell area
+  11,025.1 µm², 83,335 cells after synthesis, router markers 0. The record
+  check failed on one figure::
+
+      fail excepted_endpoints: 356, recorded as 372 (within 0.02)
+
+  runs/signoff.csv holds T32b's figures, of the RTL before the register
+  crossing changed. Which endpoints left the exceptions was not read. The
+  other 17 figures were within 2%.
+- flat timing (one job, 3,646 s): **PASS** in both modes at both corners,
+  setup +19.1 ps (slow, func), hold inside the partitions +35.8 / +9.5 ps,
+  across the boundary +29.5 / +15.2 ps, in the top +32.6 / +11.2 ps (slow /
+  fast; the same in shift);
+- four-state gate simulation (428 s), audit (0 banned, SLVT 899 of 85,993
+  instances, 1.05%), floorplan check, bump feed points, clock-pin slew (at most
+  46.98 / 32.01 / 24.41 ps against 60 / 50 / 40 ps, and the low-budget case
+  failed as it must), the scan flush (791 s, 360 chains, 0 failing) and the
+  top's hand-off views (1,048 s): PASS.
+
+runs/c2-signoff-excerpt.txt has both levels' check tables and the verdicts.
+
+``eco-top`` and ``eco2-top`` ran with ``timing_eco.tcl`` as it stood at
+e096f43; their stamps no longer match the script, so the next ``make
+signoff`` runs both rounds again before ``eco3-top``.
 
 .. image:: fiord_slv-c2-placed.png
 

@@ -580,17 +580,17 @@ routing.
      - 84,232 placed
      - 10,434.3 (sign-off)
    * - C2
-     - f253684 (RTL of 743635b)
+     - f253684 to da54bd5 (RTL of 743635b)
      - ``fiord_slv``
      - 1
-     - the same run, the top at the new register crossing: to GDS (detailed route clean after eight passes); the first ECO round's repair, then stopped before its route; not signed off
-     - +17.29 (flow's extraction, SS)
-     - not read
-     - +1.96 ps (flow's extraction, before the ECO)
+     - the same run in three invocations, the top at the new register crossing: to GDS (detailed route clean after eight passes), three timing ECO rounds (the third, ``eco3-top``, added after the sign-off run on the second round's layout failed electrical on one pin at FF); whole sign-off run **SIGNOFF FAIL**, 29 checks passed, record failed (excepted endpoints 356 against 372 recorded); flat timing and own checks passed
+     - +19.1 (sign-off, SS)
      - 0
-     - 0 router markers; sign-off DRC not run
-     - 82,978 placed
-     - 10,993.3 (placed)
+     - +11.2 ps (sign-off, FF)
+     - 0
+     - 0 and 0; lvs passed
+     - 85,993 placed
+     - 11,025.1 (sign-off)
    * - T22 [#hand]_
      - a4b681b (working tree)
      - ``fiord_slv``

@@ -15,16 +15,17 @@ The picture is the routed partition of run P8 (one lane): cells coloured by unit
 grey, the two SRAMs at the north-east corner with eight free rows between them and their
 pin edges facing the logic. P9's layout has the same floorplan.
 
-![Routed top, T32b](runs/fiord_slv-t32b.png)
+![Routed top, C2](runs/fiord_slv-c2.png)
 
-The routed top of run T32b after its timing ECO rounds (`flow/scripts/layout_raster.tcl` on the
-final database of commit f72fbd3): the eight partitions dark grey, the top's cells coloured
-by unit (u_schur blue, the stream ports' g_port green, cells at the top level such as tree
-and hold buffers orange, u_regfile purple, u_distributor red, u_stream_out teal,
-u_collector brown, u_cross_apb pink, u_cross_core light green, u_stream_in dark blue),
-ports black and scan ports red; `runs/fiord_slv-t32b.legend.txt` lists the colours.
+The routed top of run C2 at the RTL of 743635b, after its three timing ECO rounds
+(`flow/scripts/layout_raster.tcl` on the final database of `eco3-top` at da54bd5): the eight
+partitions dark grey, the top's cells coloured by unit (u_schur blue, the stream ports' g_port
+green, cells at the top level such as tree and hold buffers orange, u_regfile purple,
+u_distributor red, u_stream_out teal, u_collector brown, u_cross_apb pink, u_cross_core light
+green, u_stream_in dark blue), ports black and scan ports red; `runs/fiord_slv-c2.legend.txt`
+lists the colours.
 
-**State.** The RTL changed at 743635b (the register crossing, in the top alone), so the top's signed-off layout (run C1, 080049a, SIGNOFF PASS with 30 checks) is of the previous RTL, c2fb75b, and the top at 743635b is not signed off yet. Run C2 (`make signoff` from an empty build folder at f253684, on a machine about 1.65 times slower than C1's) rebuilt the partition to P10's layout again (84,232 placed cells, setup +35.2 ps at SS, hold +7.2 ps at FF, 26.02 mW, drop 0.26%): its whole `signoff run` gave SIGNOFF PASS with 29 checks, and its hand-off views, four-state simulation and scan flush passed. C2's top layout at 743635b reached GDS (`route-top` 7,068 s, detailed route clean after eight passes; on the flow's extraction setup +17.29 ps and hold +1.96 ps with 368 slew and 2 capacitance misses, which the first ECO round's repair took to 0 on its estimate), and the run was stopped in that round's detailed route to land. At 743635b the top passes its function checks (bench, coverage 99.80% and 99.38%, mutants 30 of 30 and 19 of 20), the crossing bench and its four failing cases, `signoff run --early` on its synthesized netlist, the four-state simulation of the RTL, and the crossings check on its floorplan netlist. Open: the top's layout, ECO rounds and whole `signoff run` at 743635b, with flat timing and its own checks, then the top's `signoff run --release` and release 1.0. Records: runs/register-crossing.rst (the crossing and C2), runs/top-route.rst (T28 to T32b, C1).
+**State.** The RTL changed at 743635b (the register crossing, in the top alone), and run C2 rebuilt both levels at it (`make signoff` from an empty build folder at f253684 on a machine about 1.65 times slower than C1's, resumed at e096f43 and, for the top's last ECO round, sign-off and own checks, at da54bd5). The partition came out as P10's layout again (84,232 placed cells, setup +35.2 ps at SS, hold +7.2 ps at FF, 26.02 mW, drop 0.26%): SIGNOFF PASS with 29 checks, and its hand-off views, four-state simulation and scan flush passed. The top at 743635b, after three timing ECO rounds (the third, `eco3-top`, added in C2 on the sign-off command's own extraction, after the sign-off run on the second round's layout failed on one capacitance pin at FF that the ECO's count had missed): its whole `signoff run` passed 29 checks, among them crossings, equiv, drc, lvs, slack (setup +19.11 ps at SS, hold +11.18 ps at FF) and electrical, and **failed one, record**: the excepted endpoints number 356, where runs/signoff.csv holds the 372 that T32b recorded at the RTL before the crossing changed. The top is therefore not signed off at 743635b yet (SIGNOFF FAIL), though nothing but that record figure missed. Flat timing passed in both modes at both corners, and the top's own checks and hand-off views passed (the scan flush: see the targets below). Open: a whole `signoff run` of the top with the record renewed, its `signoff run --release`, and release 1.0. Records: runs/register-crossing.rst (the crossing and C2), runs/c2-signoff-excerpt.txt, runs/top-route.rst (T28 to T32b, C1).
 
 **RTL freeze.** The RTL is frozen at commit 743635b. Its logic is that of c2fb75b with the
 register crossing changed in the top alone: the APB half reads `rst_n` and the
@@ -41,8 +42,8 @@ entry here and in the specification (RTL freeze and measured outlines).
 
 Each figure names its run and commit; runs/runs.rst has the table and the records, and
 runs/signoff.csv the figures that `signoff run --record` wrote. The top's layout figures
-below (C1, T32b) are of the RTL of c2fb75b, before the register crossing changed at
-743635b; the top's layout at 743635b is not signed off yet.
+are of C2 at the RTL of 743635b (C2b, da54bd5), whose sign-off run failed only its record
+check; T32b's and C1's were of the RTL of c2fb75b.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -55,19 +56,19 @@ below (C1, T32b) are of the RTL of c2fb75b, before the register crossing changed
 | Partition static IR drop | 1.0% | 0.26% | P9 sign-off, 5d81104 | met |
 | Partition DRC, router markers | 0 | 0 and 0 | P9 sign-off, 5d81104 | met |
 | Partition power (workload, TT) | reported | 26.02 mW over the workload's steps (P10d; P9 gave 20.81 mW, 8.56 mW of it in the SRAMs, over its whole run) | P10d sign-off, 67c5881 | |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (frozen, antenna, rebuilt and faults not applicable); T32b passed before with 29 (its record check not applicable, since that run wrote the record) | C1, 080049a | met at c2fb75b's RTL; open at 743635b |
-| Top size | 160,000 cells | 83,437 cells after synthesis, 75,489 logic cells; 86,638 placed, partitions apart (T32b: 86,637) | C1 sign-off, 080049a | met at c2fb75b's RTL; 83,343 cells after synthesis at 743635b (C2) |
-| Top setup and hold | slack ≥ 0 | setup +18.65 ps (SS, func), hold +4.59 ps (FF; +18.53 ps at SS), every mode and corner met, on the corrected partition views | C1 sign-off, 080049a | met at c2fb75b's RTL; open at 743635b |
-| Top static IR drop | 1.5% | 1.28% (the partitions drawn at their own runs' 26.02 mW each) | C1 sign-off, 080049a | met at c2fb75b's RTL; open at 743635b |
-| Top power (workload, TT) | reported | 225.61 mW over the workload's steps, 208.1 mW of it the eight partitions at their own run's 26.02 mW | C1 sign-off, 080049a | |
-| Top outline | die at most 231,500 µm², aspect at most 1.2 | die 501.12 × 461.43 µm (231,232 µm²), aspect 1.09; the core the die but for two rows (0.54 µm) on the south and north edges | T32b sign-off, f72fbd3 | met |
+| Top sign-off | SIGNOFF PASS | at 743635b: SIGNOFF FAIL, 29 checks passed and one failed, record (excepted endpoints 356 against the 372 that T32b recorded at the RTL before; frozen, antenna, rebuilt and faults not applicable); at c2fb75b's RTL C1 gave SIGNOFF PASS, 30 checks (080049a) | C2b, da54bd5 | open: a whole run with the record renewed |
+| Top size | 160,000 cells | 83,335 cells after synthesis, 75,400 logic cells; 85,993 placed, partitions apart | C2b sign-off, da54bd5 | met |
+| Top setup and hold | slack ≥ 0 | setup +19.11 ps (SS, func), hold +11.18 ps (FF; +26.71 ps at SS), every mode and corner met, on the corrected partition views | C2b sign-off, da54bd5 | met |
+| Top static IR drop | 1.5% | 1.28% (the partitions drawn at their own runs' 26.02 mW each) | C2b sign-off, da54bd5 | met |
+| Top power (workload, TT) | reported | 225.35 mW over the workload's steps, 208.13 mW of it the eight partitions at their own run's 26.02 mW | C2b sign-off, da54bd5 | |
+| Top outline | die at most 231,500 µm², aspect at most 1.2 | die 501.12 × 461.43 µm (231,232 µm²), aspect 1.09; the core the die but for two rows (0.54 µm) on the south and north edges | T32b sign-off, f72fbd3; the same in C2b (da54bd5) | met |
 | Channels between partitions | at most 12 µm | widest 11.93 µm (set at 11.9 µm since 894bd2b; T26's four of 12.01 to 12.02 µm) | floorplan check on T32b | met |
-| Banned masters | 0 | 0 in both levels' synthesized and final netlists and routed databases | own checks on P10, T32b and C1 | met |
-| SLVT share | at most 28% | partition 2.66%, top 1.40% of the routed databases' instances | own checks on P10, T32b and C1 | met |
-| Scan chains | at most 250 flops, flushed | partition: 40 chains of 206 to 207 flops, flush passed on the final netlist; top: 360 chains of 92 to 229 flops (320 through the partitions), flush passed on both final netlists (0 failing chains) | own checks on P10; C1 (080049a), before it T32b and T31 | met |
+| Banned masters | 0 | 0 in both levels' synthesized and final netlists and routed databases | own checks on P10, T32b, C1 and C2b | met |
+| SLVT share | at most 28% | partition 2.66%, top 1.05% (899 of 85,993) of the routed databases' instances | own checks on C2 (partition), C2b (top, da54bd5) | met |
+| Scan chains | at most 250 flops, flushed | partition: 40 chains of 206 to 207 flops, flush passed on the final netlist; top: 360 chains of 92 to 229 flops (320 through the partitions), flush passed on both final netlists (0 failing chains) | own checks on C2 (partition, e096f43) and C2b (top, da54bd5); before them C1, T32b and T31 | met |
 | Lines and branches covered | 90% | partition 99.93% and 99.64%; top 99.80% and 99.38% (the same at 743635b) | P10d (67c5881) and T31 (3915d60) sign-off runs; top function checks at 527235c | met |
 | Mutants caught | 26 of 30, 14 of 20 | partition 30 of 30 and 19 of 20; top 30 of 30 and 19 of 20 (the same at 743635b) | P10d (67c5881) and T31 (3915d60) sign-off runs; top function checks at 527235c | met |
-| Flat timing, both levels | slack ≥ 0 | met in func and shift at slow and fast: setup +18.7 ps (slow), hold inside the partitions +35.8 / +9.4 ps, across the boundary +20.0 / +12.2 ps, in the top +18.8 / +10.8 ps (slow / fast); T31 missed crossing hold (−11.6 ps at slow, 81 endpoints to −13.2 ps at fast) on the uncorrected views | C1, 080049a | met at c2fb75b's RTL; open at 743635b |
+| Flat timing, both levels | slack ≥ 0 | met in func and shift at slow and fast: setup +19.1 ps (slow, func), hold inside the partitions +35.8 / +9.5 ps, across the boundary +29.5 / +15.2 ps, in the top +32.6 / +11.2 ps (slow / fast, both modes); T31 missed crossing hold (−11.6 ps at slow, 81 endpoints to −13.2 ps at fast) on the uncorrected views | C2b, da54bd5 | met |
 
 `LANES` (FMA lanes per partition) is 1. The first synthesis on the restricted view gave
 97,353 partition cells with two lanes and 79,448 with one, and one lane is the nearer to
@@ -126,7 +127,7 @@ and extraction that `signoff run --only parasitics` writes into `build/signoff-l
 run, whose DRC takes most of its hour; each is a target of its own (`flat-timing`,
 `xsim-gate`, `scan-top`, `audit-top`, `check-floorplan-top`, `bump-sources`). Each check
 writes its verdict and time to `build/verdicts`, every check runs, and the target fails if
-any check failed or did not run. Under it the scan flush of the top waits for flat timing (`SCAN_TOP_AFTER`), since the three side by side ran the machine out of memory in C1. It has not yet run end to end in one invocation. C1 (`make signoff SUBNET_THREADS=8 TOP_THREADS=11 SIGNOFF_JOBS=10 SUBNET_SIGNOFF_JOBS=4 SIGNOFF_MAKE_JOBS=3 FLAT_JOBS=1 SCAN_PARTS=2`, from an empty build folder at 8628eee, resumed three times up to 080049a) gave these stage times on the critical path: partition synthesis 145 s, placement 404 s, clock tree to GDS 3,416 s, ECO round 1,527 s, views 182 s (5,685 s with the kit); top synthesis 158 s beside the partition's route; top placement 1,148 s, `route-top` 4,396 s (detailed route clean after seven passes), `eco-top` 2,426 s, `eco2-top` 2,396 s, `layout-top` about 400 s, the top's whole `signoff run` 3,679 s on 10 cores: about 5.6 hours, over the five-hour aim. Beside them: the partition's `signoff run` 2,556 to 2,677 s on 4 cores, its hand-off views 499 to 598 s, flat timing 2,701 s on one job, the scan flush 519 s, the top's hand-off views 695 s. Stage times from an empty build folder (P10 on 8 threads; T14 on 10 threads):
+any check failed or did not run. Under it the scan flush of the top waits for flat timing (`SCAN_TOP_AFTER`), since the three side by side ran the machine out of memory in C1. It has not yet run end to end in one invocation. C1 (`make signoff SUBNET_THREADS=8 TOP_THREADS=11 SIGNOFF_JOBS=10 SUBNET_SIGNOFF_JOBS=4 SIGNOFF_MAKE_JOBS=3 FLAT_JOBS=1 SCAN_PARTS=2`, from an empty build folder at 8628eee, resumed three times up to 080049a) gave these stage times on the critical path: partition synthesis 145 s, placement 404 s, clock tree to GDS 3,416 s, ECO round 1,527 s, views 182 s (5,685 s with the kit); top synthesis 158 s beside the partition's route; top placement 1,148 s, `route-top` 4,396 s (detailed route clean after seven passes), `eco-top` 2,426 s, `eco2-top` 2,396 s, `layout-top` about 400 s, the top's whole `signoff run` 3,679 s on 10 cores: about 5.6 hours, over the five-hour aim. Beside them: the partition's `signoff run` 2,556 to 2,677 s on 4 cores, its hand-off views 499 to 598 s, flat timing 2,701 s on one job, the scan flush 519 s, the top's hand-off views 695 s. C2 (the same command from an empty build folder at f253684, on a machine about 1.65 times slower, resumed at e096f43 and da54bd5): partition synthesis 239 s, placement 662 s, clock tree to GDS 5,646 s, ECO round 2,514 s, views 325 s; top placement 2,488 s, `route-top` 7,068 s (detailed route clean after eight passes), `eco-top` 3,878 s, `eco2-top` 3,368 s, `eco3-top` 3,403 s (15 threads), the top's whole `signoff run` 4,491 s on 12 cores; beside them the partition's `signoff run` 4,297 to 4,901 s on 4 cores, flat timing 3,646 s on one job, the scan flush 791 s, the top's hand-off views 1,048 s. Stage times from an empty build folder (P10 on 8 threads; T14 on 10 threads):
 partition synthesis 161 s, placement 465 s, clock tree to GDS 3,602 s (detailed route
 42 minutes), ECO round 1,389 s, views 128 s; top synthesis 157 s, placement 630 s, clock
 tree 9.4 minutes, global route 15.3 minutes (failed on congestion in T14); the
@@ -217,14 +218,24 @@ for what it does not judge:
 ## Open items
 
 `signoff/pending` is empty: no target is held open as missed after three attempts. Open:
-the top's layout at the RTL of 743635b, its whole `signoff run` (with the crossings and
-equivalence checks), flat timing and its own checks; one uninterrupted `make signoff` from
-an empty build folder within the five-hour aim (C1's stages added up to about 5.6 hours, 40
-minutes of it the second ECO round, and C2's partition stages alone took 9,485 s on a slower
-machine); the top's `signoff run --release`; and release 1.0. The timing ECO's first round
-still judges its new wires by the placement's estimate, which read a 168 µm wire under the
-slew limit that the routed extraction put at 490 ps; the second round mends what the first
-leaves. The crossing bench's `tag-stable` check reads the structure (the APB half's tag match
+the top's sign-off at the RTL of 743635b. C2b's whole `signoff run` failed only its record
+check (excepted endpoints 356 against the 372 that T32b recorded in runs/signoff.csv at the
+RTL before the register crossing changed); it needs the record renewed with `signoff run --record` and a
+whole run that passes, then the top's `signoff run --release` and release 1.0. Also open: one
+uninterrupted `make signoff` from an empty build folder within the five-hour aim (C1's stages
+added up to about 5.6 hours; C2's critical path on a slower machine, over three sessions, about
+9.7 hours: partition stages 9,485 s, top placement 2,488 s, `route-top` 7,068 s, the three ECO
+rounds 10,649 s, `layout-top` and the top's sign-off run about 5,200 s); and `eco-top` and `eco2-top`, whose stamps no longer match `timing_eco.tcl` after
+7e61f7d and da54bd5, so that the next `make signoff` runs the three ECO rounds again. The
+timing ECO's first round still judges its new wires by the placement's estimate, which read a
+168 µm wire under the slew limit that the routed extraction put at 490 ps; the second round
+mends what the first leaves, and the third reads the sign-off command's extraction. OpenROAD's
+capacitance violator list (`report_check_types -max_capacitance -violators`, and
+`sta::max_capacitance_violation_count`) left out a pin over its limit that the same command's
+worst pin and the sign-off run showed; `timing_eco.tcl` now adds that worst pin, but other
+hidden pins would be found one at a time, and the slew list has not been compared with
+sign-off's in the same way (sign-off's slew checks passed). The sign-off run's drc reads 480
+of the die's 2,397 windows, by its own note. The crossing bench's `tag-stable` check reads the structure (the APB half's tag match
 is stable between `pclk` edges while it waits), since no simulation makes flops disagree on
 an asynchronous compare, and it does not check the data of reads that end with
 `apb_pslverr`. The partition's views are corrected
