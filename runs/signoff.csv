@@ -2,19 +2,19 @@ name,figure,value
 fiord_slv,bench_solve_cycles,621
 fiord_slv,bench_steps_from_ns,60465.9
 fiord_slv,bench_steps_to_ns,65325.9
-fiord_slv,cell_area_um2,11071.1
+fiord_slv,cell_area_um2,11025.1
 fiord_slv,core_area_um2,230691
 fiord_slv,die_area_um2,231232
-fiord_slv,excepted_endpoints,372
+fiord_slv,excepted_endpoints,356
 fiord_slv,exceptions,14
-fiord_slv,hold_slack_ns,0.005365
+fiord_slv,hold_slack_ns,0.011183
 fiord_slv,max_delays_ns,1.25
 fiord_slv,period_ns,1.25
-fiord_slv,power_mw,225.609
-fiord_slv,setup_slack_ns,0.018659
-fiord_slv,synth_cells,83437
-fiord_slv,timed_endpoints,39512
-fiord_slv,wire_length_um,762860
+fiord_slv,power_mw,225.351
+fiord_slv,setup_slack_ns,0.019105
+fiord_slv,synth_cells,83335
+fiord_slv,timed_endpoints,39514
+fiord_slv,wire_length_um,758384
 fiord_subnet,bench_solve_cycles,621
 fiord_subnet,bench_steps_from_ns,60465.9
 fiord_subnet,bench_steps_to_ns,65325.9
