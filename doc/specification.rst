@@ -550,7 +550,7 @@ in the repository's run table):
   10,974 µm² of cells; die 501.28 × 461.70 µm (231,442 µm²), aspect 1.09, core
   equal to the die; the partitions' lower left corners stand at x = 42.71,
   198.67 and 354.58 µm and y = 2.73, 158.64 and 314.59 µm (the centre tile empty
-  of partitions). The routed top is not measured yet.
+  of partitions).
 - Top at 743635b (run C2): 83,343 cells after synthesis, against 83,437 in
   run C1 at c2fb75b with the same flow; routed, after three timing ECO rounds,
   85,993 placed cells, partitions apart, in 11,025.1 µm² of cells (the sign-off

@@ -226,6 +226,43 @@ runs/c2-signoff-excerpt.txt has both levels' check tables and the verdicts.
 e096f43; their stamps no longer match the script, so the next ``make
 signoff`` runs both rounds again before ``eco3-top``.
 
+Record and release runs
+-----------------------
+
+On the same layouts, with no flow or design input changed since da54bd5:
+
+- The partition's ``signoff run --release`` (0bea8d0, 4 cores, 3,929
+  s): **SIGNOFF PASS fiord_subnet: 29 passed** (frozen, antenna, rebuilt,
+  levels and faults not applicable), its record check 17 of 17 within 2%.
+- The top's whole ``signoff run --record`` (0bea8d0, 11 cores, 4,931 s) ran
+  beside it. It wrote the top's 16 figures into runs/signoff.csv, but ended
+  **SIGNOFF FAIL** on levels (``fiord_subnet: no run of its own has judged
+  this GDS``) and read the power as 17.22 mW, the top's cells alone: the
+  partition's run empties its report folder when it starts, and the top's run
+  reads the partition's report for both. Every other check passed, with the
+  figures of C2b's run (setup +19.11 ps at SS, hold +11.18 ps at FF, drc 0).
+  ``make signoff`` starts the top's run only after the partition's has ended.
+- ``signoff run --only power --record`` of the top (533 s, the partition's
+  report in place) renewed the power figure alone: 225.35 mW, each partition
+  counted at its own run's 26.02 mW. 5a4ceff commits the renewed record:
+  excepted endpoints 356 (372 before), cell area 11,025.1 µm² (11,071.1),
+  setup +19.11 ps (+18.66), hold +11.18 ps (+5.37), 83,335 cells after
+  synthesis (83,437), timed endpoints 39,514 (39,512), wire 758,384 µm
+  (762,860), power 225.35 mW (225.61). Which endpoints left the exceptions
+  was not compared one by one.
+- The top's ``signoff run --release`` (5a4ceff, 15 cores, 3,780 s):
+  **SIGNOFF PASS fiord_slv: 30 passed** (frozen, antenna,
+  rebuilt and faults not applicable), its record check 18 of 18 within 2%,
+  drc 0 on 480 of the die's 2,397 windows by its note, the slack, electrical,
+  crossings, equiv and levels checks passed, with the figures above.
+- The cell-list audit of both levels' synthesized and final netlists and
+  routed databases again (``scripts/audit_cells.tcl``, 0bea8d0): 0 banned
+  masters in each; SLVT 2,244 of 84,232 instances in the partition (2.66%)
+  and 899 of 85,993 in the top (1.05%).
+
+runs/release-1.0.txt has the check tables of both release runs and the audit
+lines.
+
 .. image:: fiord_slv-c2-placed.png
 
 The top's placement in C2 (``flow/scripts/layout_image.tcl``): the eight

@@ -571,7 +571,7 @@ routing.
      - f253684 (stages at 1738183)
      - ``fiord_subnet``
      - 1
-     - ``make signoff`` from an empty build folder: the partition rebuilt to P10's layout again; whole sign-off run **SIGNOFF PASS**, 29 checks
+     - ``make signoff`` from an empty build folder: the partition rebuilt to P10's layout again; whole sign-off run **SIGNOFF PASS**, 29 checks; ``signoff run --release`` at 0bea8d0 **SIGNOFF PASS**, 29 checks
      - +35.2 (sign-off, SS)
      - 0
      - +7.2 ps (sign-off, FF)
@@ -583,7 +583,7 @@ routing.
      - f253684 to da54bd5 (RTL of 743635b)
      - ``fiord_slv``
      - 1
-     - the same run in three invocations, the top at the new register crossing: to GDS (detailed route clean after eight passes), three timing ECO rounds (the third, ``eco3-top``, added after the sign-off run on the second round's layout failed electrical on one pin at FF); whole sign-off run **SIGNOFF FAIL**, 29 checks passed, record failed (excepted endpoints 356 against 372 recorded); flat timing and own checks passed
+     - the same run in three invocations, the top at the new register crossing: to GDS (detailed route clean after eight passes), three timing ECO rounds (the third, ``eco3-top``, added after the sign-off run on the second round's layout failed electrical on one pin at FF); whole sign-off run **SIGNOFF FAIL**, 29 checks passed, record failed (excepted endpoints 356 against 372 recorded); flat timing and own checks passed; record renewed from this layout and ``signoff run --release`` at 5a4ceff **SIGNOFF PASS**, 30 checks
      - +19.1 (sign-off, SS)
      - 0
      - +11.2 ps (sign-off, FF)

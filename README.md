@@ -25,7 +25,7 @@ u_distributor red, u_stream_out teal, u_collector brown, u_cross_apb pink, u_cro
 green, u_stream_in dark blue), ports black and scan ports red; `runs/fiord_slv-c2.legend.txt`
 lists the colours.
 
-**State.** The RTL changed at 743635b (the register crossing, in the top alone), and run C2 rebuilt both levels at it (`make signoff` from an empty build folder at f253684 on a machine about 1.65 times slower than C1's, resumed at e096f43 and, for the top's last ECO round, sign-off and own checks, at da54bd5). The partition came out as P10's layout again (84,232 placed cells, setup +35.2 ps at SS, hold +7.2 ps at FF, 26.02 mW, drop 0.26%): SIGNOFF PASS with 29 checks, and its hand-off views, four-state simulation and scan flush passed. The top at 743635b, after three timing ECO rounds (the third, `eco3-top`, added in C2 on the sign-off command's own extraction, after the sign-off run on the second round's layout failed on one capacitance pin at FF that the ECO's count had missed): its whole `signoff run` passed 29 checks, among them crossings, equiv, drc, lvs, slack (setup +19.11 ps at SS, hold +11.18 ps at FF) and electrical, and **failed one, record**: the excepted endpoints number 356, where runs/signoff.csv holds the 372 that T32b recorded at the RTL before the crossing changed. The top is therefore not signed off at 743635b yet (SIGNOFF FAIL), though nothing but that record figure missed. Flat timing passed in both modes at both corners, and the top's own checks and hand-off views passed (the scan flush: see the targets below). Open: a whole `signoff run` of the top with the record renewed, its `signoff run --release`, and release 1.0. Records: runs/register-crossing.rst (the crossing and C2), runs/c2-signoff-excerpt.txt, runs/top-route.rst (T28 to T32b, C1).
+**State.** Both levels are signed off at the RTL of 743635b (the register crossing changed in the top alone): each level's `signoff run --release` gave SIGNOFF PASS on the layouts of run C2. C2 rebuilt both levels with `make signoff` from an empty build folder at f253684, on a machine about 1.65 times slower than C1's, resumed at e096f43 and, for the top's third timing ECO round (`eco3-top`), its sign-off run and own checks, at da54bd5. The partition came out as P10's layout again (84,232 placed cells, setup +35.2 ps at SS, hold +7.2 ps at FF, 26.02 mW, drop 0.26%); its release run at 0bea8d0 passed 29 checks (frozen, antenna, rebuilt, levels and faults not applicable). The top's record (runs/signoff.csv) was renewed from C2b's layout by runs at 0bea8d0 and committed as 5a4ceff, and the top's release run at 5a4ceff gave SIGNOFF PASS with 30 checks (3,780 s on 15 cores): setup +19.11 ps at SS, hold +11.18 ps at FF, drop 1.28%, 225.35 mW, 85,993 placed cells. Flat timing passed in both modes at both corners on that layout, and so did the top's own checks and hand-off views. Open: one uninterrupted `make signoff` within the five-hour aim, and the first two ECO rounds, which ran `timing_eco.tcl` as it stood at e096f43 (see Release 1.0 and Open items). Records: runs/register-crossing.rst (the crossing and C2), runs/release-1.0.txt, runs/c2-signoff-excerpt.txt, runs/top-route.rst (T28 to T32b, C1).
 
 **RTL freeze.** The RTL is frozen at commit 743635b. Its logic is that of c2fb75b with the
 register crossing changed in the top alone: the APB half reads `rst_n` and the
@@ -42,13 +42,13 @@ entry here and in the specification (RTL freeze and measured outlines).
 
 Each figure names its run and commit; runs/runs.rst has the table and the records, and
 runs/signoff.csv the figures that `signoff run --record` wrote. The top's layout figures
-are of C2 at the RTL of 743635b (C2b, da54bd5), whose sign-off run failed only its record
-check; T32b's and C1's were of the RTL of c2fb75b.
+are of C2 at the RTL of 743635b (C2b, da54bd5, signed off by the release run at 5a4ceff);
+T32b's and C1's were of the RTL of c2fb75b.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Solve cycles, every link map | 799 (one lane) | 621 ring, 723 star (620 and 722 on the bench before fabb71a, which wrote inputs at the sampling edge) | signoff bench, P10d (67c5881) and T31 (3915d60) sign-off runs; the same at 743635b (function checks at 527235c) | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and `signoff run --release` SIGNOFF PASS, 29 checks, on the layout that C1 rebuilt from an empty build folder (P10's again); before it P10d (28 checks; its record check not applicable, since that run wrote the record), P9 | C1 (the partition's stages at 8628eee; the sign-off run at 080049a, the release run at 8628eee; no partition input changed between) | met |
+| Partition sign-off | SIGNOFF PASS | `signoff run --release` SIGNOFF PASS, 29 checks, on C2's layout (P10's again); the whole sign-off run of C2 SIGNOFF PASS, 29 checks; before them C1 (both), P10d, P9 | C2 (the partition's stages at 1738183, the sign-off run at e096f43), the release run at 0bea8d0; no partition input changed between | met |
 | Partition size | 160,000 cells | 82,770 after synthesis, 75,035 logic cells (buffers and ties aside), 84,232 placed | P9, 5d81104; the same in P10 | met; about 80,000 planned |
 | Partition outline | die at most 20,730 µm² | 143.938 µm square (20,718 µm²), core 141.75 µm square; utilization 55.9% routed | P9, 5d81104 | met |
 | Partition setup, SS, 800 MHz | slack ≥ 0 | +35.2 ps (func), +6.19 ns (shift) | P9 sign-off, 5d81104 | met |
@@ -56,7 +56,7 @@ check; T32b's and C1's were of the RTL of c2fb75b.
 | Partition static IR drop | 1.0% | 0.26% | P9 sign-off, 5d81104 | met |
 | Partition DRC, router markers | 0 | 0 and 0 | P9 sign-off, 5d81104 | met |
 | Partition power (workload, TT) | reported | 26.02 mW over the workload's steps (P10d; P9 gave 20.81 mW, 8.56 mW of it in the SRAMs, over its whole run) | P10d sign-off, 67c5881 | |
-| Top sign-off | SIGNOFF PASS | at 743635b: SIGNOFF FAIL, 29 checks passed and one failed, record (excepted endpoints 356 against the 372 that T32b recorded at the RTL before; frozen, antenna, rebuilt and faults not applicable); at c2fb75b's RTL C1 gave SIGNOFF PASS, 30 checks (080049a) | C2b, da54bd5 | open: a whole run with the record renewed |
+| Top sign-off | SIGNOFF PASS | `signoff run --release` SIGNOFF PASS, 30 checks (frozen, antenna, rebuilt and faults not applicable); before it, C2b's whole run at da54bd5 failed only its record check (excepted endpoints 356 against the 372 of T32b, at the RTL before), and the record was renewed from that layout | C2b's layout (eco3-top at da54bd5), the record runs at 0bea8d0 (committed as 5a4ceff), the release run at 5a4ceff | met |
 | Top size | 160,000 cells | 83,335 cells after synthesis, 75,400 logic cells; 85,993 placed, partitions apart | C2b sign-off, da54bd5 | met |
 | Top setup and hold | slack ≥ 0 | setup +19.11 ps (SS, func), hold +11.18 ps (FF; +26.71 ps at SS), every mode and corner met, on the corrected partition views | C2b sign-off, da54bd5 | met |
 | Top static IR drop | 1.5% | 1.28% (the partitions drawn at their own runs' 26.02 mW each) | C2b sign-off, da54bd5 | met |
@@ -76,6 +76,28 @@ the planned size of about 80,000 cells. The requirements accept an 800-cycle (1 
 model step with one lane, so a step may take at most 799 cycles (interface document, Step
 timing), which the design meets on every link map. Two lanes would be held to
 399 cycles, and the same RTL measures 371 (ring) and 367 (star) with two.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It holds the RTL frozen at 743635b and is signed
+off on the layouts of run C2:
+
+| Level | Layout | `signoff run --release` |
+|---|---|---|
+| `fiord_subnet` | C2's partition stages (1738183; P10's layout again) | SIGNOFF PASS, 29 checks (0bea8d0, 3,929 s on 4 cores) |
+| `fiord_slv` | C2b: `route-top` at f253684, `eco-top` and `eco2-top` at e096f43, `eco3-top` at da54bd5 | SIGNOFF PASS, 30 checks (5a4ceff, 3,780 s on 15 cores) |
+
+From f253684 to this commit no design, constraint or flow input changed but
+`flow/fiord_slv/timing_eco.tcl` (7e61f7d, da54bd5) and the Makefile's `eco3-top` stage, for which
+`eco2-top` keeps its routed database (c16e969); the released `eco3-top` ran with both. The project's own checks on these layouts passed
+(`build/verdicts` of C2b: flat timing, both four-state simulations, both scan flushes, the
+audits, both floorplan checks, the bump feed points and the clock-pin slew), and the cell-list
+audit was run again at 0bea8d0 (runs/release-1.0.txt). The hand-off views of both levels
+(`make handoff`, into `build/handoff`, not committed; doc/integration.rst) were built from the
+same final databases: the partition's at e096f43 (923 s), the top's at da54bd5 (1,048 s). At
+this commit `make signoff` from an empty build folder runs the top's first two ECO rounds with
+the current `timing_eco.tcl`, so its layout need not equal the released one and has not been
+built (Open items).
 
 ## Using the repository
 
@@ -218,15 +240,16 @@ for what it does not judge:
 ## Open items
 
 `signoff/pending` is empty: no target is held open as missed after three attempts. Open:
-the top's sign-off at the RTL of 743635b. C2b's whole `signoff run` failed only its record
-check (excepted endpoints 356 against the 372 that T32b recorded in runs/signoff.csv at the
-RTL before the register crossing changed); it needs the record renewed with `signoff run --record` and a
-whole run that passes, then the top's `signoff run --release` and release 1.0. Also open: one
-uninterrupted `make signoff` from an empty build folder within the five-hour aim (C1's stages
+one uninterrupted `make signoff` from an empty build folder within the five-hour aim (C1's stages
 added up to about 5.6 hours; C2's critical path on a slower machine, over three sessions, about
 9.7 hours: partition stages 9,485 s, top placement 2,488 s, `route-top` 7,068 s, the three ECO
-rounds 10,649 s, `layout-top` and the top's sign-off run about 5,200 s); and `eco-top` and `eco2-top`, whose stamps no longer match `timing_eco.tcl` after
-7e61f7d and da54bd5, so that the next `make signoff` runs the three ECO rounds again. The
+rounds 10,649 s, `layout-top` and the top's sign-off run about 5,200 s); and `eco-top` and
+`eco2-top`, which made the released layout with `timing_eco.tcl` as it stood at e096f43: their
+stamps no longer match the script after 7e61f7d and da54bd5, so the next `make signoff` runs the
+three ECO rounds again, and its layout has not been built or signed off. The top's sign-off run
+reads the partition's own sign-off report (levels, and the partitions' power): run beside the
+partition's, which empties that report first, it failed levels and counted no partition power
+(runs/release-1.0.txt); `make signoff` orders the two. The
 timing ECO's first round still judges its new wires by the placement's estimate, which read a
 168 µm wire under the slew limit that the routed extraction put at 490 ps; the second round
 mends what the first leaves, and the third reads the sign-off command's extraction. OpenROAD's
