@@ -134,7 +134,7 @@ sign-off run on 3 cores shared the machine; the top's function run took 31 minut
 on its 2 cores. From a fresh clone of e917e85, with a HOME of its own and only `PATH` passed in,
 `.ci/run` (the default split of 5, 5 and 4 cores) passed in 15 minutes while a
 flat-timing run shared the machine (794e11a: 16 minutes); on a quiet machine, from a fresh clone
-of 86b89e8 with a HOME of its own and only `PATH` passed in, `.ci/run` passed in 988 s (16 minutes). From a fresh clone of f253684 (with `make cross-test`), a HOME of its own and only `PATH` passed in, `make ci CI_JOBS=2 CI_THREADS=2 SIGNOFF_JOBS=2` passed in 2,782 s on a slower machine, shared with the partition's sign-off run, its hand-off views and the top's placement. Before this change the function runs went one after the other, and `make ci`
+of 86b89e8 with a HOME of its own and only `PATH` passed in, `.ci/run` passed in 988 s (16 minutes). From a fresh clone of f253684 (with `make cross-test`), a HOME of its own and only `PATH` passed in, `make ci CI_JOBS=2 CI_THREADS=2 SIGNOFF_JOBS=2` passed in 2,782 s on a slower machine, shared with the partition's sign-off run, its hand-off views and the top's placement. From a fresh clone of 941f76c, with a HOME of its own and only `PATH` passed in, `.ci/run` passed in 1,095 s on that machine, alone on it. Before this change the function runs went one after the other, and `make ci`
 took 51 minutes (a204a82, `THREADS=3 SIGNOFF_JOBS=3`, machine shared).
 
 `make signoff` rebuilds both levels to GDS (the stages below, each redone only when the
